@@ -1,0 +1,34 @@
+{
+  "top": "kalymnos_vlc",
+  "files": [
+    "rtl/kvlc_pkg.sv",
+    "rtl/kvlc_sync.sv",
+    "rtl/kvlc_reset_sync.sv",
+    "rtl/kvlc_clock_gate.sv",
+    "rtl/sram_sp_256x64.sv",
+    "rtl/sram_2p_256x32.sv",
+    "rtl/kalymnos_vlc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 7.2727, "target_ns": 7.2727},
+    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "kvlc_tb",
+    "files": ["tb/kvlc_model.sv", "tb/kvlc_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/kvlc_model.sv",
+  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "Makefile", "sdc": ["constraints/kalymnos_vlc.sdc"]},
+  "goal": {"figure": "bench_coefficients_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,527 @@
+Kalymnos-VLC interface specification
+=====================================
+
+Kalymnos-VLC takes quantized 16-bit coefficients four per beat, codes each
+slice in one of ``LANES`` lanes and streams the coded slices, in the order in
+which they arrived, on a 64-bit AXI4-Stream. Each lane reports the coded size
+of every slice it finishes on its own size channel. An APB3 slave on its own
+clock holds the geometry, the enable, status and counters. This document
+specifies what is seen at the ports and registers. The units behind them, the
+floorplan and the clocking are in the plan (``doc/plan.rst``).
+
+``LANES`` is 4 in this revision. Every width below that follows it is written
+in terms of it.
+
+Ports
+-----
+
+Every input is captured by a register and every output is driven by a
+register, except ``m_axis_tready``, which drives the load enable of the output
+buffer. No input reaches an output without passing a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 10 56
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     -
+     - Core clock, 137.5 MHz
+   * - ``rst_n``
+     - in
+     - async
+     - Core reset, active low
+   * - ``coef_valid``
+     - in
+     - ``clk``
+     - Beat valid
+   * - ``coef_data[63:0]``
+     - in
+     - ``clk``
+     - Four coefficients, coefficient *j* of the beat in bits ``16j+15:16j``,
+       two's complement
+   * - ``coef_first``
+     - in
+     - ``clk``
+     - First beat of a slice
+   * - ``coef_comp[1:0]``
+     - in
+     - ``clk``
+     - Component of the beat: 0 Y, 1 Cb, 2 Cr (3 is never correct)
+   * - ``coef_ready``
+     - out
+     - ``clk``
+     - Beat accepted when ``coef_valid`` and ``coef_ready`` are both 1
+   * - ``size_valid[LANES-1:0]``
+     - out
+     - ``clk``
+     - One-cycle strobe per lane: a slice size is reported
+   * - ``size_bytes[16*LANES-1:0]``
+     - out
+     - ``clk``
+     - Lane *i* drives bits ``16i+15:16i``, the coded size in bytes, valid with
+       ``size_valid[i]`` and held until that lane's next report
+   * - ``m_axis_tvalid``
+     - out
+     - ``clk``
+     - Stream beat valid
+   * - ``m_axis_tdata[63:0]``
+     - out
+     - ``clk``
+     - Eight bytes of coded data, byte *b* in bits ``8b+7:8b``
+   * - ``m_axis_tkeep[7:0]``
+     - out
+     - ``clk``
+     - Valid bytes of the beat
+   * - ``m_axis_tlast``
+     - out
+     - ``clk``
+     - Last beat of a slice
+   * - ``m_axis_tuser[15:0]``
+     - out
+     - ``clk``
+     - Size of the slice in bytes on its last beat, 0 on other beats
+   * - ``m_axis_tready``
+     - in
+     - ``clk``
+     - Stream sink ready
+   * - ``pclk``
+     - in
+     -
+     - APB clock, 50 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - async
+     - APB reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - ``pclk``
+     - APB3 control
+   * - ``apb_paddr[11:0]``
+     - in
+     - ``pclk``
+     - Byte address; bits 1:0 are ignored
+   * - ``apb_pwdata[31:0]``
+     - in
+     - ``pclk``
+     - Write data
+   * - ``apb_prdata[31:0]``
+     - out
+     - ``pclk``
+     - Read data, valid in the access phase
+   * - ``apb_pready``
+     - out
+     - ``pclk``
+     - Access complete
+   * - ``apb_pslverr``
+     - out
+     - ``pclk``
+     - Access to an unmapped address
+   * - ``test_mode``
+     - in
+     - static
+     - Takes both resets straight from their pins and opens every clock gate
+   * - ``scan_en``
+     - in
+     - static
+     - Scan shift enable
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - ``clk``
+     - Scan chains; the chains are inserted in the layout, and the RTL ties
+       ``scan_out`` low
+
+Slice format at the input
+-------------------------
+
+A slice is two 4:2:2 macroblocks: 16 blocks of 8x8 coefficients in the order
+Y0 to Y7, Cb0 to Cb3, Cr0 to Cr3. Block *k* of a slice is carried by beats
+``16k`` to ``16k+15``, so a slice is exactly 256 beats. Within a block the
+coefficients are in natural (raster) order: coefficient ``p = 8*row + column``
+is coefficient ``p mod 4`` of beat ``16k + p/4``. ``coef_first`` is 1 on beat 0
+of a slice and 0 on the others. ``coef_comp`` is 0 on beats 0 to 127, 1 on
+beats 128 to 191 and 2 on beats 192 to 255.
+
+Slices are assigned to lanes in turn over the whole stream: the *n*-th slice
+accepted since reset goes to lane ``n mod LANES``. A discarded slice (see
+Enable) does not advance the lane.
+
+Coded format
+------------
+
+Each slice is coded on its own, with no state carried over from the slice
+before. The coded slice is a string of bits, written into bytes from the most
+significant bit down, so the first bit of the slice is bit 7 of byte 0. The
+slice is padded with 0 bits to a whole byte.
+
+Components
+~~~~~~~~~~
+
+The three components are coded in turn, Y, then Cb, then Cr. A component with
+*B* blocks (8 for Y, 4 for Cb and Cr) is coded as its *B* DC codes in block
+order, then its ``63*B`` AC coefficients as run-level pairs. The AC
+coefficients are taken by scan position *s* from 1 to 63 and, for each *s*, in
+block order, so the AC index of block *b* at scan position *s* is
+``a = (s-1)*B + b``.
+
+Universal code
+~~~~~~~~~~~~~~
+
+Every value is coded as a non-negative integer *n* with a codebook ``(k, L)``:
+a Rice code of parameter *k* for quotients below *L*, and an exponential Golomb
+code of order ``k+1`` above. With ``q = n >> k``:
+
+- If ``q < L``, the code is *q* zero bits, a 1 bit, then the *k* low bits of
+  *n*, most significant first. Its length is ``q + 1 + k``.
+- Otherwise let ``m = n - L*2^k``, ``x = m + 2^(k+1)`` and ``w`` the bit
+  length of *x* (the position of its leading 1, plus one). The code is
+  ``L + w - k - 2`` zero bits, then *x* in *w* bits. Its length is
+  ``L + 2w - k - 2``.
+
+A decoder counts the leading zeros *z*. If ``z < L`` the Rice branch applies;
+otherwise ``w = z - L + k + 2`` bits follow, the first of them 1.
+
+DC codes
+~~~~~~~~
+
+The DC difference of block *b* of a component is ``d = DC(b) - DC(b-1)``, with
+``DC(-1) = 0``, where ``DC`` is coefficient 0 of the block. It lies in
+-65535 to 65535 and is mapped to ``u = 2d`` for ``d >= 0`` and
+``u = -2d - 1`` for ``d < 0``. *u* is coded with ``L = 3`` and the parameter
+*k* taken from the previous block's *u* of the same component:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Previous *u*
+     - *k*
+   * - none (first block of the component)
+     - 5
+   * - 0
+     - 0
+   * - 1
+     - 1
+   * - 2 to 3
+     - 2
+   * - 4 to 7
+     - 3
+   * - 8 to 15
+     - 4
+   * - 16 and above
+     - 5
+
+AC codes
+~~~~~~~~
+
+The AC coefficients of a component are coded as pairs. A pair is the run, the
+number of zero coefficients since the last non-zero one (or since the start of
+the component's AC coefficients), followed by the level of the next non-zero
+coefficient *v*. The run is coded with the run codebook, then ``|v| - 1`` with
+the level codebook, then one sign bit, 1 for a negative *v*.
+
+If the component's last AC coefficient is zero, the component ends with one
+more run code, the end run: the number of zero coefficients from the last
+non-zero one to the end of the component, with no level or sign. A decoder
+recognises it because the run reaches the component's last coefficient. An
+end run is 1 to ``63*B``.
+
+The run codebook follows the run of the previous pair of the component, and the
+level codebook follows the magnitude of the previous pair's level. Before a
+component's first pair, the previous run is taken as 1 and the previous
+magnitude as 1.
+
+.. list-table:: Run codebook
+   :header-rows: 1
+
+   * - Previous run
+     - *k*
+     - *L*
+   * - 0
+     - 0
+     - 1
+   * - 1
+     - 0
+     - 2
+   * - 2 to 3
+     - 1
+     - 2
+   * - 4 to 7
+     - 2
+     - 2
+   * - 8 and above
+     - 3
+     - 2
+
+.. list-table:: Level codebook
+   :header-rows: 1
+
+   * - Previous magnitude
+     - *k*
+     - *L*
+   * - 1
+     - 0
+     - 2
+   * - 2 to 3
+     - 1
+     - 2
+   * - 4 to 7
+     - 2
+     - 2
+   * - 8 to 15
+     - 3
+     - 2
+   * - 16 and above
+     - 4
+     - 2
+
+Scan table
+~~~~~~~~~~
+
+Scan position *s* takes natural coefficient ``p = SCAN[s]`` (the usual 8x8
+zigzag):
+
+.. code-block:: text
+
+   s  0- 7:  0  1  8 16  9  2  3 10
+   s  8-15: 17 24 32 25 18 11  4  5
+   s 16-23: 12 19 26 33 40 48 41 34
+   s 24-31: 27 20 13  6  7 14 21 28
+   s 32-39: 35 42 49 56 57 50 43 36
+   s 40-47: 29 22 15 23 30 37 44 51
+   s 48-55: 58 59 52 45 38 31 39 46
+   s 56-63: 53 60 61 54 47 55 62 63
+
+Longest codes
+~~~~~~~~~~~~~
+
+A lane reads one coefficient a cycle and emits at most one code for it: a DC
+code, a pair (for a non-zero AC coefficient) or an end run (for a zero last AC
+coefficient). The longest of each follows from the universal code's length,
+which for a fixed *L* is largest at ``k = 0``:
+
+- DC: *u* is at most 131070. With ``k = 0`` and ``L = 3``, ``x = 131069`` has
+  17 bits, so the code is ``3 + 34 - 0 - 2 = 35`` bits.
+- Run: at most 504. With ``k = 0`` and ``L = 2``, ``x = 504`` has 9 bits, so
+  18 bits.
+- Level: ``|v| - 1`` is at most 32767. With ``k = 0`` and ``L = 2``,
+  ``x = 32767`` has 15 bits, so 30 bits, plus the sign.
+
+The longest code a coefficient can produce is therefore ``18 + 30 + 1 = 49``
+bits, within the packer's 64-bit input, and the first code of a slice, a DC
+code, is at most 35 bits, shorter than one 64-bit word.
+
+Output stream
+-------------
+
+Each slice is sent as ``ceil(S/8)`` beats, where *S* is its size in bytes.
+Byte *i* of the slice is byte ``i mod 8`` of beat ``i/8``, and a slice always
+starts on byte 0 of a beat. The last beat has ``m_axis_tlast`` 1, its
+``m_axis_tkeep`` has bits 0 to ``((S-1) mod 8)`` set and the bytes above them
+are 0, and ``m_axis_tuser`` carries *S*. Every other beat has ``m_axis_tkeep``
+``0xFF``, ``m_axis_tlast`` 0 and ``m_axis_tuser`` 0.
+
+Slices leave in the order in which they were assigned to lanes. While
+``m_axis_tvalid`` is 1 and ``m_axis_tready`` is 0, ``m_axis_tvalid`` and the
+payload hold. A slice's size *S* is at most 6,272 bytes (1,024 coefficients of
+at most 49 bits), which fits ``m_axis_tuser``.
+
+Size reports
+------------
+
+When a lane has coded a slice it pulses ``size_valid[i]`` for one cycle with
+the slice's size *S* on ``size_bytes[16i+15:16i]``. The strobe comes at most 10
+``clk`` cycles after the clock edge at which the lane reads the slice's last
+coefficient from its bank (8 in this design). Lanes report independently, and
+several strobes can be 1 in one cycle. Reports are not held back by the output
+stream.
+
+Rate control receives a slice's size about 1,290 cycles after the slice's first
+beat at full rate, which is after slice *n+2* has started, so the size of slice
+*n* can set the scale of the lane's own slice after next (slice ``n +
+2*LANES``), not of slice *n+2* of the stream.
+
+APB registers
+-------------
+
+The slave has no wait states. ``apb_pready`` is 1 in the access phase of every
+transfer and 0 otherwise, and ``apb_prdata`` and ``apb_pslverr`` are valid with
+it. An access to an address outside the map reads 0, writes nothing and sets
+``apb_pslverr``. Writes to read-only registers are ignored without an error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 14 50
+
+   * - Offset
+     - Register
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - CTRL
+     - RW
+     - 0
+     - bit 0 ENABLE: code slices
+   * - 0x04
+     - GEOMETRY
+     - RW
+     - 1
+     - bits 15:0 SLICES_PER_PICTURE, 0 is taken as 1
+   * - 0x08
+     - STATUS
+     - RO
+     - 0x8 with the core in reset, else 0
+     - bit 0 ENABLED (the core codes), bit 1 BUSY (the core holds slices),
+       bit 2 CONFIG_PENDING, bit 3 CORE_RESET
+   * - 0x0C
+     - ERRORS
+     - RO
+     - 0
+     - bit 0 EARLY_FIRST, bit 1 MISSING_FIRST, bit 2 COMPONENT
+   * - 0x10
+     - SLICE_COUNT
+     - RO
+     - 0
+     - Slices sent on the stream since the core reset, modulo 2^32
+   * - 0x14
+     - PICTURE_COUNT
+     - RO
+     - 0
+     - Pictures completed on the stream since the core reset, modulo 2^32
+   * - 0x18
+     - LANE_COUNT
+     - RO
+     - ``LANES``
+     - bits 3:0 the number of lanes
+
+The status bits, errors and counters are copies from the ``clk`` domain and
+lag it by a few ``pclk`` cycles. SLICE_COUNT and PICTURE_COUNT are copied
+together, so a read pair is consistent. While the core is in reset they read
+their reset values.
+
+Enable and errors
+-----------------
+
+The core codes only while its enable is on. Its enable is CTRL.ENABLE,
+synchronized into ``clk``, and is held off after a core reset until the first
+GEOMETRY transfer after that reset has completed (see Configuration crossing).
+
+- After a reset, and whenever the enable rises, beats are dropped (accepted and
+  discarded) until one with ``coef_first``. The picture position restarts at
+  that beat, so it is the first slice of a picture.
+- From then on the beat count, not ``coef_first``, marks the slices.
+- A beat with ``coef_first`` before beat 256 of a slice ends that slice early.
+  ``coef_ready`` is held low while the rest of the slice is filled with zero
+  coefficients, then the beat is accepted as beat 0 of the next slice. EARLY_FIRST
+  is set.
+- Beat 0 of a slice without ``coef_first`` is taken as the start of the slice.
+  MISSING_FIRST is set.
+- A beat whose ``coef_comp`` differs from the value above is taken as it is.
+  COMPONENT is set.
+- When the enable falls, a partly received slice is discarded: its beats are
+  not coded, no size is reported, and the lane assignment does not advance.
+  Slices already received complete are coded and sent.
+
+ERRORS bits are sticky and clear when the enable rises and at a core reset.
+While the enable is off ``coef_ready`` is 1 and beats are dropped, except while
+the core is in reset, when ``coef_ready`` is 0.
+
+A picture is SLICES_PER_PICTURE slices. PICTURE_COUNT counts the pictures whose
+last slice has left on the stream.
+
+Back-pressure
+-------------
+
+``coef_ready`` falls when the lane that is due for the next slice has no free
+bank, and during the zero fill of an early end. A lane codes one coefficient a
+cycle. Its coding stops only while its ring (2,048 bytes) is nearly full or
+its table of finished slices (four entries) is full, which happens only while
+the stream is held. At full rate the block takes four coefficients a cycle.
+
+Clocks and resets
+-----------------
+
+``clk`` and ``pclk`` are asynchronous. ``rst_n`` clears the core and
+``presetn`` the APB slave. Each is asserted asynchronously and released through
+a two-flop synchronizer in its own domain. Each reset also clears, at once, the
+other domain's side of every crossing, and releases it through a synchronizer
+in that domain, so no crossing is left half done.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n`` alone
+     - 4 ``clk`` cycles
+     - All core state is cleared: slices in the banks, rings and output buffer
+       are lost, ``coef_ready``, ``m_axis_tvalid`` and ``size_valid`` are 0.
+       The registers keep their values. STATUS.CORE_RESET is 1 and the core's
+       counters, errors and status read their reset values. After release
+       the configuration is sent again before the core is enabled.
+   * - ``presetn`` alone
+     - 4 ``pclk`` cycles
+     - Registers return to their reset values, so the enable falls: the core
+       discards a partly received slice, finishes the slices it holds and
+       stops. ``apb_pready`` is 0 until two ``pclk`` edges after release.
+   * - both
+     - the longer of the two
+     - Both of the above
+
+Every flip-flop in a reset's scope is cleared asynchronously, so the minimum
+lengths only cover the flip-flops' own pulse width with margin; nothing waits
+for a clock edge to be cleared. After release, a domain leaves reset two edges
+of its own clock later. A beat offered in the first ``clk`` cycle after
+``rst_n`` rises is not accepted, and an APB access started in the first
+``pclk`` cycle after ``presetn`` rises is held with ``apb_pready`` 0 until the
+slave is out of reset.
+
+``test_mode`` takes each reset straight from its pin, bypassing the
+synchronizers, and opens every clock gate, so a tester controls both. It is 0
+in functional operation.
+
+Configuration crossing
+----------------------
+
+GEOMETRY reaches the core through a request and acknowledge handshake that
+carries a held copy of the register. A pending flag in the ``pclk`` domain is
+set by every GEOMETRY or CTRL write and by the end of every core reset. While
+the flag is set and no transfer is open, the slave copies GEOMETRY into the
+held word and raises the request. The core takes the word and acknowledges.
+
+If the register is written again after the copy was taken, including in the
+cycle in which the acknowledge arrives, the acknowledge does not clear the flag:
+a new copy is taken and sent. Otherwise the acknowledge clears the flag. So the
+core always ends with the last value written, and STATUS.CONFIG_PENDING is 0
+only when it has it.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Meeting
+     - Outcome
+   * - APB write to GEOMETRY while a transfer is open
+     - The transfer completes with the old copy, then the new value is sent
+   * - APB write in the cycle in which the acknowledge arrives
+     - As above: the new value is sent
+   * - Core reset during a transfer
+     - The transfer is abandoned on both sides; after release the flag is set
+       and the value is sent again
+   * - Two lanes report a size in one cycle
+     - Both strobes are 1; each lane has its own channel
+   * - Two lanes finish a slice in one cycle
+     - Independent; the stream takes them in slice order
+   * - Distributor write and lane read of one bank
+     - Never: a bank is written only while empty and read only once full
+   * - Ring write and stream read of one word
+     - Never: a word is read only in a cycle after it was written
+   * - ``coef_first`` on the beat that would be beat 0 anyway
+     - An ordinary slice start

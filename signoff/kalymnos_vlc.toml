@@ -1,0 +1,27 @@
+include = "signoff/kalymnos_vlc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/kalymnos_vlc/synth/kalymnos_vlc.v"
+def = "build/kalymnos_vlc/layout/6_final.def"
+gds = "build/kalymnos_vlc/layout/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted in the layout; the RTL declares the ports and ties scan_out low"
