@@ -7,7 +7,7 @@ which they arrived, on a 64-bit AXI4-Stream. Each lane reports the coded size
 of every slice it finishes on its own size channel. An APB3 slave on its own
 clock holds the geometry, the enable, status and counters. This document
 specifies what is seen at the ports and registers. The units behind them, the
-floorplan and the clocking are in the plan (``doc/plan.rst``).
+floorplan and the clocking are in the Kalymnos-VLC design plan.
 
 ``LANES`` is 4 in this revision. Every width below that follows it is written
 in terms of it.

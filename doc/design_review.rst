@@ -1,0 +1,131 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had not
+written it, working concrete cases through it. A second review of the plan
+added two cases (C1 and C2). Each row gives the failing case as found, its
+severity, what the design does about it, and the test or run that shows it.
+Test names are the testbench runs (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - ``m_axis_tready`` taken only into a register: when the sink drops
+       ready for one cycle, the output stage drops a beat or sends it twice
+     - high
+     - ``m_axis_tready`` drives the load enable of the two-entry output
+       buffer directly; outputs stay registered, with no input-to-output
+       path
+     - ``random`` (single-cycle and long ready drops, payload stable while
+       stalled, every beat against the model)
+   * - R2
+     - Flat slices code to one or two ring words, so the ring never fills
+       while the stream is held, but slice ends keep arriving and overflow
+       the table of slice ends
+     - high
+     - The read stage also holds when the table of slice ends has no free
+       entry (see C1 for how entries are counted)
+     - ``stall`` (all-zero slices, stream held 20,000 cycles, then released)
+   * - R3
+     - A 64-bit code at bit position 10 with a 6-bit position adder loses
+       bit 6 of the length and no full word is flagged
+     - low
+     - Code length is 7 bits, 0 to 64, and bit 6 of position plus length
+       marks a full word. The coded format never produces more than 49 bits
+       for a coefficient, so 64-bit codes are reached only by the packer's
+       own test
+     - packer unit test (64-bit codes at positions 0, 10, 37 and 63);
+       ``extremes`` (49-bit codes at the top level)
+   * - R4
+     - A slice's last code ends at bit 60 plus 9 bits, and the next slice
+       must start at bit 0 in the next cycle, so two words seem due in one
+       cycle
+     - medium
+     - The partial last word is written in the cycle after the slice's last
+       code while the next slice's first code, a DC code of at most 35 bits,
+       starts at bit 0, so it cannot fill a word in that cycle
+     - ``extremes`` (slice end at position 60 followed by the longest first
+       DC code); ``workload`` (a lane never holds its read in steady
+       traffic)
+   * - R5
+     - At full rate a slice's size reaches rate control about 1,290 cycles
+       after its first beat, after slice *n+2* has started, so the loop to
+       the slice after next cannot close in stream order
+     - high
+     - The 10-cycle limit stands and is met at E8. The interface
+       specification states the latency and that the loop closes in each
+       lane's own order
+     - ``workload`` (each size strobe logged against the slice starts); lane
+       assertion of at most 10 cycles from the last read
+   * - R6
+     - A geometry write made while ``rst_n`` is low, or a core reset one
+       cycle after a geometry request, is dropped by the cleared handshake
+     - medium
+     - A pending flag on the ``pclk`` side is set by every configuration
+       write and by the end of every core reset and cleared only by an
+       acknowledge; the core stays disabled until its first transfer after
+       reset is acknowledged
+     - ``resets`` (geometry write in each ``pclk`` cycle around ``rst_n``
+       release, both orders, ``rst_n`` in each cycle of a transfer)
+   * - R7
+     - Enable falls at beat 99 of a slice; a restart with ``coef_first``
+       counts as early, so the partial slice is zero-filled and sent as an
+       extra slice
+     - medium
+     - A partly received slice is discarded when the enable falls, and after
+       a reset or an enable rise beats are dropped until ``coef_first``
+     - ``enable`` (enable and, separately, ``presetn`` dropped at beat 100)
+   * - R8
+     - A clock trunk from the south with taps at four heights spreads the
+       port registers beyond the sign-off window, and the ECO cannot touch
+       the tree
+     - medium
+     - ``clk`` is carried to the die's middle and fans out to equal-latency
+       taps; port registers are on ungated branches, within 0.1 ns of their
+       mean
+     - Not run yet: needs the clock tree
+   * - R9
+     - SRAM input hold is about 1.05 ns at the slow corner, so about 1,000
+       pins fail hold by up to 0.7 ns
+     - low
+     - SRAM clock pins arrive 0.3 to 0.4 ns early; about one delay cell an
+       SRAM input is budgeted; bit masks are tied
+     - Not run yet: needs the clock tree
+   * - R10
+     - The first strip widths leave no room for halos, and the center strip
+       reaches 68 to 78% while the edge strips sit near 10%
+     - low
+     - Edge strips of about 110 um, 10 um halos, a center strip of about
+       480 um, each sized from its contents
+     - Placement run: density per strip and global-route overflow
+   * - R11
+     - With three lanes a 191 um center strip must hold 144% of its area
+     - medium
+     - A three-lane floorplan is given and is checked by a trial placement
+       before three lanes are chosen
+     - First synthesis (lane count chosen)
+   * - C1
+     - The slice-end table is tested only at a slice's first read, so the
+       previous slice's end, still in the pipeline, is not counted; with the
+       stream held and near-black slices back to back, the fifth end is lost
+     - high
+     - An entry is reserved at each slice's first read; the lane counts
+       slices started whose ends are not yet sent and holds the first read
+       while that count equals the table's depth
+     - ``stall`` (stream held about 5,400 cycles, near-black slices back to
+       back)
+   * - C2
+     - A geometry write made while a transfer is open is lost, because the
+       acknowledge of the older copy clears the pending flag
+     - medium
+     - A write after the copy was taken, including one in the acknowledge's
+       cycle, keeps the flag set, and a new copy is sent
+     - ``resets`` (two writes 40 ns apart, and a write two ``pclk`` cycles
+       after a core reset ends)

@@ -1,0 +1,314 @@
+Kalymnos-VLC design plan
+========================
+
+Kalymnos-VLC is the entropy coder of the recorder's intermediate codec. It
+takes quantized coefficients four per beat, codes each slice in one of four
+lanes and streams the coded slices in picture order to the DMA writer. It is
+built flat as one level, ``kalymnos_vlc``, in IHP SG13G2 at 137.5 MHz, and is
+re-closed later by one ECO that moves the output stream. What is seen at the
+ports and registers, including the coded format, is specified in the Kalymnos-VLC interface
+specification; this note covers the units, the
+clocking, the floorplan and the budgets.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Unit
+     - Instance
+     - Function
+   * - Coefficient distributor
+     - ``u_dist``
+     - Registers the input at the west edge, counts beats, checks tags, writes
+       slice *n* into a free bank of lane ``n mod LANES``
+   * - Lane
+     - ``u_lane[i]``
+     - Reads its full bank in coding order, codes DC and AC, packs the codes
+       into its ring, reports the slice size
+   * - Slice assembler
+     - ``u_asm``
+     - Drains the rings in slice order onto the AXI4-Stream with TKEEP, TLAST
+       and the size in TUSER; counts slices and pictures
+   * - APB registers
+     - ``u_apb``
+     - APB3 slave on ``pclk``
+   * - Clock-domain crossings
+     - ``u_cdc``
+     - Configuration into ``clk``, status and counters into ``pclk``, each
+       domain's reset into the other
+
+A lane contains, in pipeline order, the bank controller with two
+``sram_sp_256x64`` wrappers, the scan-order address generator, the
+coefficient classifier, the codebook selector, the codeword encoder, the bit
+packer, the ring controller with two ``sram_2p_256x32`` wrappers side by side
+(256 words of 64 bits) and its table of slice ends, and the size reporter.
+Clock gates, synchronizers and reset synchronizers stand behind wrappers of
+their own.
+
+The lane count is the package parameter ``LANES``. We planned four lanes and
+about 32,000 cells, three quarters of them in the lanes, and accept three if
+the first synthesis comes out nearer 32,000 with three. The count and the
+choice are recorded in ``runs/``.
+
+Lane pipeline
+-------------
+
+A lane reads one coefficient every cycle, 1,024 reads a slice, each read a
+64-bit bank word of which one 16-bit coefficient is used. Nothing after the
+bank read stalls. The read stage is held instead when the ring cannot take
+what the pipeline may still write, when the table of slice ends has no entry
+left for a new slice, or when the next bank is not full yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Edge
+     - Stage
+     - Work
+   * - E0
+     - bank read
+     - Address register at the bank's address pins
+   * - E1
+     - capture
+     - Bank data captured at the data pins with no logic in front
+   * - E2
+     - select
+     - Bank and coefficient select, 2 x 64 to 16 bits
+   * - E3
+     - classify
+     - Sign, magnitude, zero run, DC difference, end of component
+   * - E4
+     - codebook
+     - Parameters from the registered previous run, level or DC value
+   * - E5
+     - encode
+     - One code of up to 64 bits and its 7-bit length; slice length sums
+   * - E6
+     - pack
+     - Shift by the registered bit position into 128 bits of staging
+   * - E7
+     - ring write
+     - A full 64-bit word to the ring, data register at the ring's pins
+   * - E8
+     - size
+     - Slice size registered at the west edge
+
+The two one-cycle loops are the packer's bit position and the codebook
+choice, and the choice reads only registered values. The interface
+specification shows that the longest code a coefficient can produce is 49
+bits and that the first code of a slice is at most 35 bits. A code is 0 to 64
+bits long, so the length has 7 bits and bit 6 of position plus length marks a
+full word. Because a slice's first code is shorter than a word, the partial
+last word of a slice can be written in the cycle after its last code while the
+next slice starts at bit 0, and one ring write a cycle is enough.
+
+The table of slice ends holds four entries. An entry is reserved at a slice's
+first read and freed when the assembler sends the slice's last word, so the
+ends still in the pipeline are counted. Near-black slices with the stream
+held then stop the lane at its fifth slice instead of overflowing the table.
+
+The size is final at E7 and registered at E8, eight cycles after the read of
+the slice's last coefficient, two inside the ten that the interface allows.
+
+Throughput
+~~~~~~~~~~
+
+A slice arrives in 256 input cycles and a lane needs 1,024 cycles to code it,
+so four lanes keep pace with an input that never stalls, less a few cycles a
+slice for the bank hand-over. 1080p60 10-bit 4:2:2 needs about 249 million
+coefficients a second, 1.8 a cycle at 137.5 MHz, so four lanes give about
+twice the need. With three lanes the margin falls to 1.6 times.
+
+Distributor, assembler and rings
+--------------------------------
+
+The distributor drives ``coef_ready`` from a register and keeps a two-entry
+skid buffer. It fills a lane's banks in turn and starts a bank only when the
+lane reports it free. A slice abandoned when the enable falls gets no
+completion, so its bank is simply filled again by the lane's next slice.
+
+Each ring holds 256 words. The packer writes on port A and the assembler
+reads on port B. The assembler reads the lane of slice *n* until that slice's
+last word, then the next lane. A lane whose slice is not being drained goes
+on coding until its ring is full, so only the lane of the current slice
+waits for the stream, and in-order draining cannot deadlock.
+``m_axis_tready`` drives the load enable of the two-entry output buffer
+directly, since a registered ready would drop or repeat a beat.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Mode
+   * - ``clk``
+     - 7.2727 ns (137.5 MHz)
+     - ``func``
+   * - ``pclk``
+     - 20 ns (50 MHz), asynchronous to ``clk``
+     - ``func``
+   * - ``clk`` and ``pclk``
+     - 40 ns (25 MHz), in phase, from the tester
+     - ``shift``
+
+Resets are asserted asynchronously and released through two-flop
+synchronizers in each domain. Each reset also clears the other domain's side
+of every crossing at once. Configuration crosses by a request and
+acknowledge handshake with a held word, enable and status bits by two-flop
+synchronizers, and the counters by a handshake snapshot. The rules seen at
+the ports, including each reset's minimum length, are in the interface
+specification.
+
+``test_mode`` takes each reset from its pin and opens every clock gate. In
+``shift``, ``scan_en`` is 1 and eight chains shift. The ``pclk`` flops stand
+at the head of one chain behind a lockup latch.
+
+Clock gates sit at the root of each lane, of the assembler's logic, of the
+distributor's write path and of the APB register file. With no coefficients
+offered every lane, the assembler and the write path stop, so only the
+trunk, the gates and a few control flops toggle. Port registers and SRAM
+clock pins are on ungated branches.
+
+Floorplan
+---------
+
+The outline follows from 53% utilization, counted as standard cells after
+scan insertion plus macros over the core area, at 1.25:1 with the long side
+east to west.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Bank macro (8)
+     - 784.5 x 118.8 um, 0.745 mm2 together
+   * - Ring macro (8)
+     - 702.8 x 137.0 um, 0.770 mm2 together
+   * - Macros
+     - 1.516 mm2
+   * - Standard cells at placement (planned)
+     - about 0.59 mm2
+   * - Core at 53%
+     - (1.516 + 0.59) / 0.53 = 3.97 mm2, about 2.23 x 1.78 mm
+
+The core is cut into five vertical strips from west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip
+     - Width
+     - Contents
+   * - West logic
+     - about 110 um
+     - Input registers, distributor, size registers
+   * - Bank column
+     - 784.5 um plus halos
+     - Two banks a lane
+   * - Center
+     - about 480 um
+     - Lane coders and packers, clock root, APB and crossings at the south end
+   * - Ring column
+     - 702.8 um plus halos
+     - Two ring macros a lane
+   * - East logic
+     - about 110 um
+     - Assembler, output buffer and registers in the northern half
+
+110 + 784.5 + 480 + 702.8 + 110 um and four 10 um halos make 2.23 mm. The
+strip widths are set from the cells each strip holds, so that no strip's
+placement density is far above the average.
+
+Each lane has a horizontal band, lane 0 at the north, about 445 um tall.
+In each column a band holds its two macros, the upper one R0 with its pins
+facing down and the lower one MX with its pins facing up, so the pair shares
+one pin channel. Macros of neighbouring bands stand back to back. The macro
+pins run the full width of the bottom edge, so each data capture and data
+drive register is placed in the channel beside its pin. A band of banks is
+237.6 um of macros and a band of rings 274 um, which leaves 207 um and 171 um
+for the channel and the back-to-back gaps. A partial placement blockage keeps
+the channels' density low enough for the pin escapes.
+
+The macros block Metal1 to Metal4 and Metal5 runs horizontally, so nothing
+crosses a macro column north to south. Vertical traffic runs only in the
+three strips, and the data flow needs it only at the distributor's fan-out
+and the assembler's fan-in.
+
+Pins are placed by side and range: coefficients and size reports on the west
+edge, each lane's size report beside its band; the stream on the east edge in
+its northern half; APB and scan on the south edge; ``clk`` and ``rst_n`` in
+the middle of the south edge.
+
+With three lanes the core would be about 2.02 x 1.61 mm with the macro
+columns unchanged, so the strips would shrink to about 530 um together and
+the three 537 um bands would take part of the lane logic in their channels.
+That variant would be checked by a trial placement before it is chosen.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 rails, Metal5 horizontal straps over the whole core, and TopMetal1
+vertical straps that are the block's supply pins. The rails join TopMetal1
+through via stacks wherever they cross it, since Metal5 runs parallel to
+them. Over the macros the Metal5 straps join the macros' Metal4 supply pins,
+and their pitch stays below the height of those pins' regions (about 38 um).
+Nothing is drawn on TopMetal2. Static IR drop must stay within 3% per rail,
+fed at the TopMetal1 pins.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the south edge of the center strip and is carried to the
+middle of the die, where a balanced tree fans out to equal-latency taps, one
+a band in the center strip and one for each strip's port registers. A tree
+rising from the south with taps at four heights would put about 0.5 ns
+between lane 3 and lane 0. Each lane's gate sits right below its tap. The
+port registers form one group within 0.1 ns of their mean arrival at every
+corner. SRAM clock pins arrive 0.3 to 0.4 ns before their capture and launch
+registers, which adds margin to the read path and cuts the hold repair on
+the SRAM inputs. Insertion delay must stay within 3.0 ns and skew within 0.6
+ns over every sink, macros included.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at the slow corner
+   * - SRAM read to capture
+     - 7.27 - 5.66 (clock to data with 5% derate) - 0.22 = about 1.4 ns for
+       wire and setup, so capture registers sit at the pins
+   * - Coefficient input
+     - 7.27 - 2.9 - 0.22 = 4.15 ns; 3.45 ns after the ECO's 3.6 ns
+   * - Stream output
+     - 4.15 ns; 3.05 ns after the ECO's 4.0 ns at the north edge
+   * - Size output
+     - 7.27 - 3.3 - 0.22 = 3.75 ns
+   * - APB
+     - 20 - 8 - 0.22 = 11.78 ns each way
+   * - Crossings
+     - ``set_max_delay`` of one ``clk`` period with hold false paths
+
+The input registers sit within about 100 um of their pins, so the ECO's
+later input delay needs no change there. The stream's output registers sit in
+the north-east, within about 500 um of both pin sites, with whitespace along
+the east half of the north edge for the ECO's buffers.
+
+ECO
+---
+
+The ECO moves the output stream to the east half of the north edge with a
+4.0 ns output delay and raises the coefficient input delay to 3.6 ns. It is a
+script on the base's routed database with its own sign-off configuration. The
+clock tree, its gates and the SRAM placement stay fixed, and at most 5% of
+instances are added or moved.
