@@ -1,0 +1,142 @@
+// APB3 register slave with zero wait states on the APB clock.
+module kvlc_apb
+  import kvlc_pkg::*;
+(
+  input  logic        pclk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+
+  input  logic        psel,
+  input  logic        penable,
+  input  logic        pwrite,
+  input  logic [11:0] paddr,
+  input  logic [31:0] pwdata,
+  output logic [31:0] prdata,
+  output logic        pready,
+  output logic        pslverr,
+
+  output logic        ctrl_enable,
+  output logic [15:0] slices_per_picture,
+  output logic        ctrl_write,
+  output logic        geometry_write,
+  output logic        counter_hold,     // keeps the counter copies still
+
+  input  logic        config_pending,
+  input  logic        core_in_reset,
+  input  logic        status_enabled,
+  input  logic        status_busy,
+  input  logic [2:0]  status_errors,
+  input  logic [31:0] slice_count,
+  input  logic [31:0] picture_count
+);
+
+  // ADDRESS MAP
+  localparam logic [2:0] INDEX_CTRL = 3'd0;
+  localparam logic [2:0] INDEX_GEOMETRY = 3'd1;
+  localparam logic [2:0] INDEX_STATUS = 3'd2;
+  localparam logic [2:0] INDEX_ERRORS = 3'd3;
+  localparam logic [2:0] INDEX_SLICE_COUNT = 3'd4;
+  localparam logic [2:0] INDEX_PICTURE_COUNT = 3'd5;
+  localparam logic [2:0] INDEX_LANE_COUNT = 3'd6;
+
+  logic       access;
+  logic       mapped;
+  logic [2:0] index;
+  logic       write_access;
+  logic       counter_read;
+  logic       counter_pair_open;
+  logic [2:0] counter_pair_timer;
+  logic       register_clock_enable;
+  logic       register_clock;
+  logic [31:0] read_value;
+
+  // ACCESS DECODE
+  // The response is registered in the setup phase. An access phase that
+  // still sees pready low started while the slave was in reset, so it is
+  // answered one cycle late.
+  assign access = psel && !(penable && pready);
+  assign index = paddr[4:2];
+  assign mapped = (paddr[11:5] == 7'd0) && (index != 3'd7);
+  assign write_access = access && pwrite && mapped;
+
+  assign ctrl_write = write_access && (index == INDEX_CTRL);
+  assign geometry_write = write_access && (index == INDEX_GEOMETRY);
+
+  // REGISTER FILE
+  assign register_clock_enable = ctrl_write || geometry_write;
+
+  kvlc_clock_gate u_register_clock_gate (
+    .clk         (pclk),
+    .enable      (register_clock_enable),
+    .test_enable (test_mode),
+    .gated_clk   (register_clock)
+  );
+
+  always_ff @(posedge register_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      ctrl_enable <= 1'b0;
+    end else if (ctrl_write) begin
+      ctrl_enable <= pwdata[0];
+    end
+  end
+
+  always_ff @(posedge register_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      slices_per_picture <= 16'd1;
+    end else if (geometry_write) begin
+      slices_per_picture <= pwdata[15:0];
+    end
+  end
+
+  // COUNTER PAIRS
+  // A read of either counter stops the copies until the next access or for
+  // eight cycles, so SLICE_COUNT and PICTURE_COUNT read back to back come
+  // from one snapshot. The time limit keeps a lone read from leaving the
+  // copies stale.
+  assign counter_read = access && !pwrite && mapped
+                        && ((index == INDEX_SLICE_COUNT) || (index == INDEX_PICTURE_COUNT));
+
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      counter_pair_open <= 1'b0;
+      counter_pair_timer <= '0;
+    end else if (access) begin
+      counter_pair_open <= counter_read && !counter_pair_open;
+      counter_pair_timer <= '1;
+    end else if (counter_pair_open) begin
+      counter_pair_open <= (counter_pair_timer != '0);
+      counter_pair_timer <= counter_pair_timer - 3'd1;
+    end
+  end
+
+  assign counter_hold = counter_pair_open || counter_read;
+
+  // READ MUX
+  always_comb begin
+    read_value = '0;
+    case (index)
+      INDEX_CTRL:          read_value[0] = ctrl_enable;
+      INDEX_GEOMETRY:      read_value[15:0] = slices_per_picture;
+      INDEX_STATUS:        read_value[3:0] = {core_in_reset, config_pending, status_busy, status_enabled};
+      INDEX_ERRORS:        read_value[2:0] = status_errors;
+      INDEX_SLICE_COUNT:   read_value = slice_count;
+      INDEX_PICTURE_COUNT: read_value = picture_count;
+      INDEX_LANE_COUNT:    read_value[3:0] = 4'(LANES);
+      default:             read_value = '0;
+    endcase
+  end
+
+  // RESPONSE
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      pready <= 1'b0;
+      pslverr <= 1'b0;
+      prdata <= '0;
+    end else begin
+      pready <= access;
+      pslverr <= access && !mapped;
+      prdata <= (access && !pwrite && mapped) ? read_value : '0;
+    end
+  end
+
+endmodule
