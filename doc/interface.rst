@@ -400,8 +400,10 @@ it. An access to an address outside the map reads 0, writes nothing and sets
 
 The status bits, errors and counters are copies from the ``clk`` domain and
 lag it by a few ``pclk`` cycles. SLICE_COUNT and PICTURE_COUNT are copied
-together, so a read pair is consistent. While the core is in reset they read
-their reset values.
+together. A read of either holds both copies until the next APB access, or
+for at most 8 ``pclk`` cycles, so the two read back to back, in either order,
+come from one snapshot. While the core is in reset they read their reset
+values, and STATUS reads exactly 0x8.
 
 Enable and errors
 -----------------
@@ -497,8 +499,16 @@ held word and raises the request. The core takes the word and acknowledges.
 If the register is written again after the copy was taken, including in the
 cycle in which the acknowledge arrives, the acknowledge does not clear the flag:
 a new copy is taken and sent. Otherwise the acknowledge clears the flag. So the
-core always ends with the last value written, and STATUS.CONFIG_PENDING is 0
-only when it has it.
+core always ends with the last value written, and outside a core reset
+STATUS.CONFIG_PENDING is 0 only when it has it.
+
+``presetn`` returns the core's copy of GEOMETRY to its reset value together
+with the register, so no transfer is needed after an APB reset alone.
+
+CTRL.ENABLE crosses through a synchronizer, which is faster than the
+handshake. Software must therefore write GEOMETRY and wait for
+CONFIG_PENDING to read 0 before it sets ENABLE, or the first slices can be
+counted with the old picture length.
 
 Where requests meet
 -------------------
