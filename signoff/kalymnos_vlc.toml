@@ -25,3 +25,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted in the layout; the RTL declares the ports and ties scan_out low"
+
+# PORTS OUTSIDE THE FUNCTIONAL BUDGETS
+# Clocks, resets, test pins and every port in shift mode, which the locked
+# budgets leave out, get the coefficient budget, driver and load.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_4"
+load_ff = 15

@@ -1,0 +1,29 @@
+# CORE CLOCK
+create_clock -name clk -period 7.2727 [get_ports clk]
+set_clock_uncertainty -setup 0.22 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# APB CLOCK
+create_clock -name pclk -period 20.0 [get_ports pclk]
+set_clock_uncertainty -setup 0.22 [get_clocks pclk]
+set_clock_uncertainty -hold 0.05 [get_clocks pclk]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# TEST INPUTS
+# Functional operation keeps test mode off, so resets pass their synchronizers and clock gates follow their enables.
+set_case_analysis 0 [get_ports test_mode]
+# Functional operation keeps scan shift off, so every flop loads its functional data.
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/common.tcl
+
+# SCAN PORTS
+set_input_delay {*}$outside -max 2.9 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 2.9 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

@@ -1,0 +1,30 @@
+# CORE CLOCK
+create_clock -name clk -period 7.2727 [get_ports clk]
+set_clock_uncertainty -setup 0.22 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# APB CLOCK
+create_clock -name pclk -period 20.0 [get_ports pclk]
+set_clock_uncertainty -setup 0.22 [get_clocks pclk]
+set_clock_uncertainty -hold 0.05 [get_clocks pclk]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+source constraints/common.tcl
+
+# TEST INPUTS
+set_input_delay {*}$outside -max 0.0 [get_ports {test_mode scan_en}]
+set_input_delay {*}$outside -min 0.0 [get_ports {test_mode scan_en}]
+# test_mode and scan_en stay free here, so the layout times and repairs the shift paths with the functional
+# ones. Both are static while the clocks run, so they get a whole core period and no hold check.
+set_false_path -hold -from [get_ports {test_mode scan_en}]
+
+# SCAN PORTS
+set_input_delay {*}$outside -max 2.9 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 2.9 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

@@ -1,0 +1,29 @@
+# SHIFT CLOCKS
+# The tester drives both clock ports from one 25 MHz source, in phase.
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 0.22 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+create_clock -name pclk -period 40.0 [get_ports pclk]
+set_clock_uncertainty -setup 0.22 [get_clocks pclk]
+set_clock_uncertainty -hold 0.05 [get_clocks pclk]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# TEST INPUTS
+# Shift mode holds the scan enable high, so every chain shifts one bit a clock.
+set_case_analysis 1 [get_ports scan_en]
+# Test mode takes both resets from their pins and opens every clock gate, so the tester controls every flop.
+set_case_analysis 1 [get_ports test_mode]
+
+source constraints/common.tcl
+
+# SCAN PORTS
+# A quarter of the shift period is left to the tester on each side.
+set_input_delay {*}$outside -max 10.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 10.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
