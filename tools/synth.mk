@@ -1,0 +1,46 @@
+SYNTH_DIR = $(BUILD)/synth
+EQCHECK_DIR = $(BUILD)/eqcheck
+SYNTH_THREADS ?= 4
+SYNTH_CPUS ?= 0-3
+SYNTH_PIN = taskset -c $(SYNTH_CPUS)
+
+SYNTH_RTL := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+SYNTH_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SYNTH_LIBS = $(SYNTH_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(SYNTH_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+             $(SYNTH_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: synth eqcheck eqcheck-place
+
+# SYNTHESIS
+synth: $(SYNTH_DIR)/kalymnos_vlc.v
+
+$(SYNTH_DIR)/kalymnos_vlc.v: tools/synth.tcl constraints/kalymnos_vlc.sdc constraints/common.tcl $(SYNTH_RTL)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_PIN) gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '^(Note: \[FLOW-04[06]\]|cells [0-9]+, area|without buffers|standard cells)' $(SYNTH_DIR)/synth.log
+
+# EQUIVALENCE
+# eqcheck refuses a path through a symbolic link and inputs in its working folder, so each job runs in the
+# resolved folder with its inputs in in/ below it.
+eqcheck: $(SYNTH_DIR)/kalymnos_vlc.v
+	rm -rf $(EQCHECK_DIR)/synth
+	mkdir -p $(EQCHECK_DIR)/synth/in
+	$(SYNTH_PIN) gatesyn ref --top kalymnos_vlc $(addprefix --lib ,$(SYNTH_LIBS)) \
+	  --findings $(EQCHECK_DIR)/synth/in/ref.findings -o $(EQCHECK_DIR)/synth/in/ref.v $(SYNTH_RTL)
+	cp $(SYNTH_DIR)/kalymnos_vlc.v $(EQCHECK_DIR)/synth/in/kalymnos_vlc.v
+	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/synth/in/stages
+	sed -e 's|@KIT@|$(SYNTH_KIT)|g' -e 's|@THREADS@|$(SYNTH_THREADS)|' tools/eqcheck/synth.yaml > $(EQCHECK_DIR)/synth/job.yaml
+	cd "$$(readlink -f $(EQCHECK_DIR)/synth)" && $(SYNTH_PIN) eqcheck --config job.yaml
+
+# The placement stage writes its netlist beside the database.
+eqcheck-place: $(BUILD)/layout/4_place.odb $(SYNTH_DIR)/kalymnos_vlc.v
+	rm -rf $(EQCHECK_DIR)/place
+	mkdir -p $(EQCHECK_DIR)/place/in
+	$(SYNTH_PIN) gatesyn ref --top kalymnos_vlc $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
+	  --findings $(EQCHECK_DIR)/place/in/ref.findings -o $(EQCHECK_DIR)/place/in/ref.v $(SYNTH_RTL)
+	tclsh tools/eqcheck/drop_ports.tcl $(BUILD)/layout/4_place.v $(EQCHECK_DIR)/place/in/kalymnos_vlc.v scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/place/in/stages
+	sed -e 's|@KIT@|$(SYNTH_KIT)|g' -e 's|@THREADS@|$(SYNTH_THREADS)|' tools/eqcheck/place.yaml > $(EQCHECK_DIR)/place/job.yaml
+	cd "$$(readlink -f $(EQCHECK_DIR)/place)" && $(SYNTH_PIN) eqcheck --config job.yaml
