@@ -1,0 +1,216 @@
+# DESIGN AND FILES
+set design_name $::env(DESIGN)
+set netlist_file $::env(NETLIST)
+set sdc_file $::env(SDC)
+set layout_dir $::env(LAYOUT_DIR)
+set thread_count $::env(THREADS)
+
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set bank_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set ring_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set macro_masters [list $bank_master $ring_master]
+
+# Fast SRAM views are characterised at -55 C, the cells at -40 C
+set corner_libs [dict create \
+  slow [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $kit_dir/sg13g2_sram/lib/${bank_master}_slow_1p08V_125C.lib \
+             $kit_dir/sg13g2_sram/lib/${ring_master}_slow_1p08V_125C.lib] \
+  fast [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+             $kit_dir/sg13g2_sram/lib/${bank_master}_fast_1p32V_m55C.lib \
+             $kit_dir/sg13g2_sram/lib/${ring_master}_fast_1p32V_m55C.lib]]
+set setup_corner slow
+set hold_corner fast
+
+# FLOORPLAN
+set target_utilization 0.53
+set aspect_ratio 1.25
+set site_name CoreSite
+
+# Margins are whole sites and rows, so cells and tracks share the die's grid
+set core_margin_x 10.08
+set core_margin_y 11.34
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+set lane_pattern {u_lane\\?\[([0-9]+)\\?\]}
+set macro_halo 10.0
+set back_to_back_gap 7.56
+set north_margin 30.24
+set south_margin 15.12
+set edge_strip_min_width 110.0
+set strip_target_density 0.45
+set channel_max_density 50
+
+# Instance patterns that decide the width of the edge strips
+set west_strip_cells {u_dist*}
+set east_strip_cells {u_asm*}
+
+# Distributor registers held in the west strip, but for the bank write registers, which sit at the bank pins
+set distributor_cells {u_dist.*}
+set distributor_exceptions {u_dist.g_lane_write*}
+
+set eco_strip_height 22.68
+set port_register_column 30.24
+
+# PINS
+set pin_hor_layer Metal3
+set pin_ver_layer Metal4
+set pin_width 0.2
+set pin_length 0.72
+set coefficient_pin_span 400.0
+set stream_pin_span 300.0
+set clock_pin_span 40.0
+
+# SCAN
+set scan_chain_count 8
+set scan_balance_limit 0.05
+set scan_cells [dict create \
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1 \
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2 \
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 \
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2]
+set scan_lockup_cell sg13g2_dllrq_1
+set scan_tie_high_cell sg13g2_tiehi
+set scan_head_clock pclk
+set synchronizer_first_stage {*stage1*}
+set scan_stripe_height 40.0
+set scan_enable_fanout 8
+set scan_enable_buffer sg13g2_buf_4
+
+# POWER GRID
+set power_net VDD
+set ground_net VSS
+set rail_width 0.44
+set strap_m5_width 2.0
+set strap_m5_pitch 30.24
+set strap_m5_offset 6.0
+set strap_tm1_width 5.0
+set strap_tm1_pitch 100.8
+set strap_tm1_offset 25.0
+
+# PLACEMENT
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set place_density 0.55
+set edge_register_ports {coef_* size_* m_axis_*}
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set setup_target -0.36
+
+# LIBRARIES AND CORNERS
+proc read_libraries {} {
+  global tech_lef cell_lef kit_dir macro_masters corner_libs
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach master $macro_masters {
+    read_lef $kit_dir/sg13g2_sram/lef/$master.lef
+  }
+  define_corners {*}[dict keys $corner_libs]
+  dict for {corner libs} $corner_libs {
+    foreach lib $libs {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Stage scripts source the platform's wire values in place
+set wire_rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+proc read_constraints {} {
+  global sdc_file
+  tee -variable sdc_messages [list read_sdc $sdc_file]
+  set unmatched {}
+  foreach line [split $sdc_messages "\n"] {
+    if {[regexp {not found|does nothing|matches nothing} $line]} {
+      lappend unmatched $line
+    }
+  }
+  if {[llength $unmatched] > 0} {
+    puts [join $unmatched "\n"]
+    error "constraints: [llength $unmatched] lines match nothing in $sdc_file"
+  }
+}
+
+proc connect_supplies {} {
+  global power_net ground_net
+  add_global_connection -net $power_net -pin_pattern {^VDD$} -power
+  add_global_connection -net $power_net -pin_pattern {^VDD!$}
+  add_global_connection -net $power_net -pin_pattern {^VDDARRAY!$}
+  add_global_connection -net $ground_net -pin_pattern {^VSS$} -ground
+  add_global_connection -net $ground_net -pin_pattern {^VSS!$}
+  global_connect
+}
+
+proc check_supply_pins {} {
+  set unconnected 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach term [$inst getITerms] {
+      if {[$term getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} {
+        puts "unconnected supply pin [$inst getName]/[[$term getMTerm] getName]"
+        incr unconnected
+      }
+    }
+  }
+  if {$unconnected > 0} {
+    error "supplies: $unconnected supply pins are on no net"
+  }
+}
+
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set checked {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "macros: [$inst getName] lies outside the core"
+    }
+    if {[$box xMin] % 5 || [$box yMin] % 5} {
+      error "macros: [$inst getName] is off the manufacturing grid"
+    }
+    if {![$inst isFixed]} {
+      error "macros: [$inst getName] is not fixed"
+    }
+    foreach other $checked {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        error "macros: [$inst getName] and [$other getName] overlap"
+      }
+    }
+    lappend checked $inst
+  }
+}
+
+# Registers that a port feeds or that drive it, by the timing graph
+proc port_registers {ports} {
+  global register_lookup
+  if {![info exists register_lookup]} {
+    set register_lookup [dict create]
+    foreach cell [all_registers -cells] {
+      dict set register_lookup [get_full_name $cell] $cell
+    }
+  }
+  set found [dict create]
+  foreach port $ports {
+    if {[get_property $port direction] eq "input"} {
+      set cells [get_fanout -from $port -endpoints_only -flat -only_cells]
+    } else {
+      set cells [get_fanin -to $port -startpoints_only -flat -only_cells]
+    }
+    foreach cell $cells {
+      set name [get_full_name $cell]
+      if {[dict exists $register_lookup $name]} {
+        dict set found $name [dict get $register_lookup $name]
+      }
+    }
+  }
+  dict values $found
+}
+
+set_thread_count $thread_count
