@@ -1,0 +1,104 @@
+-include tools/synth.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+# TOOLS
+PNR_CPUS ?= 7-14
+PNR ?= taskset -c $(PNR_CPUS) laypnr
+OPENROAD ?= openroad
+PNR_FLAGS = -exit -no_splash -threads $(THREADS)
+
+# FILES
+LAYOUT ?= $(BUILD)/layout
+NETLIST ?= $(BUILD)/synth/$(DESIGN).v
+SDC ?= constraints/$(DESIGN).sdc
+PICTURE_WIDTH ?= 1200
+
+export DESIGN NETLIST SDC THREADS PDK_ROOT FLOW_HOME
+export LAYOUT_DIR := $(LAYOUT)
+
+# A stage's sum changes only with the content of its inputs, so a stage reruns only then
+define content_sum
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_stage
+	@mkdir -p $(LAYOUT)/logs
+	@start=$$(date +%s); \
+	$(PNR) $(PNR_FLAGS) flow/$(1).tcl 2>&1 | tee $(LAYOUT)/logs/$(2).log; \
+	status=$${PIPESTATUS[0]}; \
+	echo "$(2) $$(( $$(date +%s) - start )) s exit $$status" | tee -a $(LAYOUT)/logs/times.txt; \
+	exit $$status
+endef
+
+.PHONY: floorplan pdn place picture check-floorplan check-floorplan-selftest ci-flow FORCE
+
+floorplan: $(LAYOUT)/1_floorplan.odb
+pdn: $(LAYOUT)/2_pdn.odb
+place: $(LAYOUT)/4_place.odb
+picture: $(LAYOUT)/4_place.png
+
+# FLOORPLAN
+$(LAYOUT)/1_floorplan.sum: $(NETLIST) FORCE
+	$(call content_sum,$(NETLIST) $(SDC) flow/settings.tcl flow/floorplan.tcl)
+
+$(LAYOUT)/1_floorplan.odb: $(LAYOUT)/1_floorplan.sum
+	$(call run_stage,floorplan,1_floorplan)
+
+# POWER GRID
+$(LAYOUT)/2_pdn.sum: $(LAYOUT)/1_floorplan.odb FORCE
+	$(call content_sum,$(LAYOUT)/1_floorplan.def flow/settings.tcl flow/pdn.tcl)
+
+$(LAYOUT)/2_pdn.odb: $(LAYOUT)/2_pdn.sum
+	$(call run_stage,pdn,2_pdn)
+
+# PLACEMENT
+$(LAYOUT)/4_place.sum: $(LAYOUT)/2_pdn.odb FORCE
+	$(call content_sum,$(LAYOUT)/2_pdn.def $(SDC) flow/settings.tcl flow/place.tcl)
+
+$(LAYOUT)/4_place.odb: $(LAYOUT)/4_place.sum
+	$(call run_stage,place,4_place)
+	@sed -n '/GRT-0096/,/^Total /p' $(LAYOUT)/logs/4_place.log > $(LAYOUT)/reports/4_place_route.txt
+	@grep -E 'GRT-(0018|9010|9011|9012|0115)' $(LAYOUT)/logs/4_place.log >> $(LAYOUT)/reports/4_place_route.txt || true
+	@cat $(LAYOUT)/reports/4_place_route.txt
+
+# PICTURE
+# The place and route tool draws no pictures, so OpenROAD draws the DEF
+$(LAYOUT)/4_place.png: $(LAYOUT)/4_place.odb flow/picture.tcl
+	PICTURE_DEF=$(LAYOUT)/4_place.def PICTURE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_splash flow/picture.tcl > $(LAYOUT)/logs/picture.log 2>&1
+
+# FLOORPLAN CHECK
+CHECK = $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+
+check-floorplan: $(LAYOUT)/4_place.odb
+	CHECK_DEF=$(LAYOUT)/1_floorplan.def CHECK_STAGE=floorplan $(CHECK) 2>&1 | grep -v 'ODB-0' | tee $(LAYOUT)/logs/check_floorplan.log
+	CHECK_DEF=$(LAYOUT)/4_place.def CHECK_STAGE=placed $(CHECK) 2>&1 | grep -v 'ODB-0' | tee -a $(LAYOUT)/logs/check_floorplan.log
+
+SELFTEST = $(LAYOUT)/selftest
+
+check-floorplan-selftest: $(LAYOUT)/4_place.odb
+	@mkdir -p $(SELFTEST)
+	awk '!done && /RM_IHPSG13_1P_256x64.*FIXED.* N ;/ { sub(/ N ;/, " FS ;"); done = 1 } { print }' \
+	  $(LAYOUT)/4_place.def > $(SELFTEST)/flipped_macro.def
+	awk '/^DIEAREA/ { east = $$7 } /^    - coef_data\[0\] / { pin = 1 } \
+	  pin && /PLACED|FIXED/ { sub(/\( [0-9]+ /, "( " east " "); sub(/\) [NSEW] ;/, ") W ;"); pin = 0 } { print }' \
+	  $(LAYOUT)/4_place.def > $(SELFTEST)/moved_pin.def
+	@for case in flipped_macro:'upper MX' moved_pin:'pin coef_data\[0\]'; do \
+	  name=$${case%%:*}; expected=$${case#*:}; \
+	  if CHECK_DEF=$(SELFTEST)/$$name.def CHECK_STAGE=placed $(CHECK) > $(SELFTEST)/$$name.log 2>&1; then \
+	    echo "selftest: the check passed $$name.def"; exit 1; \
+	  fi; \
+	  if ! grep -q "MISS.*$$expected" $(SELFTEST)/$$name.log; then \
+	    echo "selftest: the check failed $$name.def without naming it"; exit 1; \
+	  fi; \
+	  grep "MISS\|FAILED" $(SELFTEST)/$$name.log; \
+	done
+	@echo "selftest: the check failed both bad inputs as it should"
+
+# CI
+ci-flow: synth check-floorplan
