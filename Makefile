@@ -8,3 +8,4 @@ FLOW_HOME ?= /opt/orfs/flow
 all: place
 
 include tools/flow.mk
+include tools/sim.mk
