@@ -1,0 +1,98 @@
+LAYOUT ?= $(BUILD)/layout
+CHECKS_BUILD ?= build/checks
+CHECK_DEF ?= $(LAYOUT)/6_final.def
+CHECK_GDS ?= $(LAYOUT)/6_final.gds
+CHECK_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+CHECK_THREADS ?= 2
+CHECK_TIMEOUT ?= 1800
+CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CLOCK_SLEW_MODES ?= func shift
+
+CHECK_OPENROAD = THREADS=$(CHECK_THREADS) timeout $(CHECK_TIMEOUT) openroad -exit -no_splash -threads $(CHECK_THREADS)
+
+# Reading three corners' Liberty makes OpenROAD list every cell it holds twice, which hides the figures
+CHECK_QUIET = sed -e '/^  sg13g2_/d' -e '/^  RM_IHPSG13_/d' -e '/^\[INFO ODB-0/d'
+
+.PHONY: check-own check-clock-tree check-outline check-tm2 check-clock-slew checks-selftest
+
+check-own: check-clock-tree check-outline check-tm2 check-clock-slew
+
+# CLOCK TREE
+check-clock-tree:
+	@mkdir -p $(CHECKS_BUILD)
+	set -o pipefail; CHECK_DEF=$(CHECK_DEF) CHECK_SDC=constraints/func.sdc CHECK_PARASITICS=$(CHECK_PARASITICS) \
+	  $(CHECK_OPENROAD) scripts/check_clock_tree.tcl 2>&1 | tee $(CHECKS_BUILD)/clock_tree.log | $(CHECK_QUIET)
+
+# OUTLINE
+check-outline:
+	@mkdir -p $(CHECKS_BUILD)
+	set -o pipefail; CHECK_DEF=$(CHECK_DEF) $(CHECK_OPENROAD) scripts/check_outline.tcl 2>&1 \
+	  | tee $(CHECKS_BUILD)/outline.log | $(CHECK_QUIET)
+
+# TOPMETAL2 SPACING
+check-tm2:
+	@mkdir -p $(CHECKS_BUILD)
+	set -o pipefail; timeout $(CHECK_TIMEOUT) $(CHECK_PYTHON) scripts/check_tm2.py $(CHECK_GDS) --top $(DESIGN) 2>&1 \
+	  | tee $(CHECKS_BUILD)/tm2.log
+
+# CLOCK SLEW
+# No mode's constraints set a clock-path slew limit (set_max_transition -clock_path) yet, so each mode
+# reports that and passes. Once a mode sets one, the same target reads the slew at every pin of the clock
+# tree at each corner and fails where one is over.
+check-clock-slew:
+	@mkdir -p $(CHECKS_BUILD)
+	set -o pipefail; for mode in $(CLOCK_SLEW_MODES); do \
+	  CHECK_DEF=$(CHECK_DEF) CHECK_SDC=constraints/$$mode.sdc CHECK_MODE=$$mode CHECK_PARASITICS=$(CHECK_PARASITICS) \
+	    $(CHECK_OPENROAD) scripts/check_clock_slew.tcl 2>&1 | tee $(CHECKS_BUILD)/clock_slew_$$mode.log | $(CHECK_QUIET) || exit 1; \
+	done
+
+# SELF-TEST
+# Each case builds a bad input in the build folder and expects its check to exit non-zero with a given
+# line. The placed layout stands in for a layout before its clock tree, and the SRAM view for a small GDS.
+SELFTEST_BUILD = $(CHECKS_BUILD)/selftest
+SELFTEST_DEF ?= $(LAYOUT)/4_place.def
+SELFTEST_GDS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+NO_PARASITICS = $(SELFTEST_BUILD)/no_parasitics
+
+# $(1) case, $(2) command, $(3) expected line
+define expect_failure
+	@if $(2) > $(SELFTEST_BUILD)/$(1).log 2>&1; then \
+	  echo "selftest $(1): the check passed a bad input"; exit 1; \
+	fi
+	@if ! grep -q -e '$(3)' $(SELFTEST_BUILD)/$(1).log; then \
+	  echo "selftest $(1): the check failed without '$(3)'"; tail -5 $(SELFTEST_BUILD)/$(1).log; exit 1; \
+	fi
+	@echo "selftest $(1): failed as expected"; grep -e '$(3)' $(SELFTEST_BUILD)/$(1).log | head -3
+endef
+
+# Two TopMetal2 lines, 10 um and 2 um wide and 100 um long, at a given space
+DRAW_LINES = $(CHECK_PYTHON) -c "import sys, klayout.db as db; \
+  layout = db.Layout(); layout.read(sys.argv[1]); shapes = layout.top_cell().shapes(layout.layer(134, 0)); \
+  space = float(sys.argv[3]); shapes.insert(db.DBox(0, 0, 100, 10)); shapes.insert(db.DBox(0, 10 + space, 100, 12 + space)); \
+  layout.write(sys.argv[2])"
+
+TREE_CASE = CHECK_SDC=constraints/func.sdc CHECK_PARASITICS=$(NO_PARASITICS) $(CHECK_OPENROAD) scripts/check_clock_tree.tcl
+OUTLINE_CASE = $(CHECK_OPENROAD) scripts/check_outline.tcl
+SLEW_CASE = CHECK_MODE=func CHECK_PARASITICS=$(NO_PARASITICS) $(CHECK_OPENROAD) scripts/check_clock_slew.tcl
+TM2_CASE = $(CHECK_PYTHON) scripts/check_tm2.py
+
+checks-selftest:
+	@mkdir -p $(SELFTEST_BUILD)
+	@test -r $(SELFTEST_DEF) || { echo "selftest: no $(SELFTEST_DEF)"; exit 1; }
+	@test -r $(SELFTEST_GDS) || { echo "selftest: no $(SELFTEST_GDS)"; exit 1; }
+	sed -e '0,/ B_CLK )/s/( [^()]* B_CLK )//' $(SELFTEST_DEF) > $(SELFTEST_BUILD)/unclocked_sram.def
+	$(call expect_failure,unclocked_sram,CHECK_DEF=$(SELFTEST_BUILD)/unclocked_sram.def $(TREE_CASE),^FAIL SRAM clock pin .*B_CLK is not reached)
+	cp $(LAYOUT)/4_place.def $(SELFTEST_BUILD)/no_clock_tree.def
+	$(call expect_failure,no_clock_tree,CHECK_DEF=$(SELFTEST_BUILD)/no_clock_tree.def $(TREE_CASE),^FAIL slow_1p08V_125C: )
+	awk '/^DIEAREA/ { top = $$8 } /^ROW / && $$5 > top / 2 { next } { print }' $(SELFTEST_DEF) > $(SELFTEST_BUILD)/half_rows.def
+	$(call expect_failure,half_rows,CHECK_DEF=$(SELFTEST_BUILD)/half_rows.def $(OUTLINE_CASE),^FAIL utilization)
+	awk '/^DIEAREA/ { $$8 = 2 * $$8 } { print }' $(SELFTEST_DEF) > $(SELFTEST_BUILD)/tall_die.def
+	$(call expect_failure,tall_die,CHECK_DEF=$(SELFTEST_BUILD)/tall_die.def $(OUTLINE_CASE),^FAIL die aspect)
+	$(DRAW_LINES) $(SELFTEST_GDS) $(SELFTEST_BUILD)/close_lines.gds 3
+	$(call expect_failure,close_lines,$(TM2_CASE) $(SELFTEST_BUILD)/close_lines.gds,^FAIL TM2.bR: 1 spacing error)
+	$(DRAW_LINES) $(SELFTEST_GDS) $(SELFTEST_BUILD)/spaced_lines.gds 6
+	$(TM2_CASE) $(SELFTEST_BUILD)/spaced_lines.gds > $(SELFTEST_BUILD)/spaced_lines.log
+	@grep '^PASS TM2.bR: 2 TopMetal2 shapes' $(SELFTEST_BUILD)/spaced_lines.log
+	{ cat constraints/func.sdc; echo 'set_max_transition -clock_path 0.05 [get_clocks clk]'; } > $(SELFTEST_BUILD)/clock_slew_limit.sdc
+	$(call expect_failure,clock_slew_limit,CHECK_DEF=$(SELFTEST_DEF) CHECK_SDC=$(SELFTEST_BUILD)/clock_slew_limit.sdc $(SLEW_CASE),^FAIL func slow_1p08V_125C clk: worst clock slew)
+	@echo "selftest: every check failed its bad input"
