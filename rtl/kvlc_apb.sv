@@ -63,7 +63,8 @@ module kvlc_apb
   assign geometry_write = write_access && (index == INDEX_GEOMETRY);
 
   // REGISTER FILE
-  assign register_clock_enable = ctrl_write || geometry_write;
+  // Open in reset too, so the reset takes effect however the clock gate starts
+  assign register_clock_enable = ctrl_write || geometry_write || !rst_n;
 
   kvlc_clock_gate u_register_clock_gate (
     .clk         (pclk),

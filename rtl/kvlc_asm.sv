@@ -267,8 +267,9 @@ module kvlc_asm
   );
 
   // INTERNAL CLOCK GATE
+  // Open in reset too, so the reset takes effect however the clock gate starts
   assign internal_clock_enable = word_ready[read_lane] || tag_valid || capture_valid
-                                 || (fifo_count != 3'd0) || accepted_last;
+                                 || (fifo_count != 3'd0) || accepted_last || !rst_n;
 
   kvlc_clock_gate u_internal_clock_gate (
     .clk         (clk),

@@ -268,7 +268,7 @@ module kvlc_dist
 
     kvlc_clock_gate u_write_clock_gate (
       .clk         (clk),
-      .enable      (write_lane),
+      .enable      (write_lane || !rst_n),
       .test_enable (test_mode),
       .gated_clk   (write_clock)
     );

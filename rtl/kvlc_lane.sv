@@ -251,7 +251,9 @@ module kvlc_lane #(
   // CLOCK ENABLE
   // Every lane register changes only on one of these, so the gate may close otherwise.
   // Bank writes go straight to the banks, which run on the free clock.
-  assign lane_enable = bank_done
+  // Open in reset too, so the reset takes effect however the clock gate starts
+  assign lane_enable = !rst_n
+                    || bank_done
                     || word_read
                     || issue
                     || e0_flags.valid
