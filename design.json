@@ -52,14 +52,27 @@
     "top": "kvlc_tb",
     "files": [
       "tb/kvlc_model.sv",
+      "tb/kvlc_stimulus.sv",
       "tb/kvlc_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4",
+      "+test=hold",
+      "+test=errors",
+      "+test=restart",
+      "+test=extremes",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=config"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/kvlc_model.sv",
