@@ -920,7 +920,7 @@ module kvlc_tb;
 
   // KNOWN ANSWERS
 
-  function automatic bit same_bytes(const ref byte unsigned left [$], const ref byte unsigned right [$]);
+  function automatic bit same_bytes(byte unsigned left [$], byte unsigned right [$]);
     if (left.size() != right.size())
       return 1'b0;
     foreach (left[i])
