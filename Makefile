@@ -9,3 +9,33 @@ all: place
 
 include tools/flow.mk
 include tools/sim.mk
+-include scripts/checks.mk
+
+.PHONY: gds layout picture-final
+
+gds: $(LAYOUT)/6_final.gds
+layout: gds picture-final
+picture-final: $(LAYOUT)/6_final.png
+
+# GDS
+# The DEF is streamed with the kit's layer map, and every cell and SRAM takes its layout from the kit's GDS
+KIT = $(PDK_ROOT)/ihp-sg13g2
+LAYER_MAP = $(KIT)/libs.tech/klayout/tech/sg13g2.map
+MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+LAYOUT_LEFS = $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(MACROS),$(KIT)/libs.ref/sg13g2_sram/lef/$(macro).lef)
+CELL_LAYOUTS = $(KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach macro,$(MACROS),$(KIT)/libs.ref/sg13g2_sram/gds/$(macro).gds)
+comma := ,
+space := $(subst ,, )
+
+$(LAYOUT)/6_final.gds: $(LAYOUT)/6_final.def
+	strm2gds --lefdef-map $(LAYER_MAP) --lefdef-no-implicit-lef \
+	  --lefdef-lefs $(subst $(space),$(comma),$(LAYOUT_LEFS)) \
+	  --lefdef-macro-resolution-mode 2 --lefdef-lef-layouts $(subst $(space),$(comma),$(CELL_LAYOUTS)) \
+	  $< $@ > $(LAYOUT)/logs/6_final_gds.log 2>&1
+
+# ROUTED PICTURE
+$(LAYOUT)/6_final.png: $(LAYOUT)/6_final.def flow/picture.tcl
+	PICTURE_DEF=$(LAYOUT)/6_final.def PICTURE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_splash flow/picture.tcl > $(LAYOUT)/logs/picture_final.log 2>&1

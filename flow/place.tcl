@@ -248,7 +248,7 @@ while {[dict size $loads] > $scan_enable_fanout} {
     set group [lrange $ordered $first [expr {$first + $scan_enable_fanout - 1}]]
     set name scan_enable_${tree_level}_[expr {$first / $scan_enable_fanout}]
     set buffer [odb::dbInst_create $block [$db findMaster $scan_enable_buffer] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     set x 0
     set y 0
     foreach inst $group {
@@ -295,8 +295,11 @@ set unrepaired_wns [worst_slack -max -corner $setup_corner]
 set unrepaired_tns [total_negative_slack -max -corner $setup_corner]
 
 # SETUP REPAIR
-# The reset, test_mode and m_axis_tready nets each fan out to hundreds of flops, which only this repair buffers for timing
+# The reset, test_mode and m_axis_tready nets each fan out to hundreds of flops, which only this repair buffers for timing.
+# It buffers with buffers alone, because the floorplan check traces a chain through buffers and not through inverter pairs.
+set_dont_use {sg13g2_inv_*}
 repair_timing -setup
+unset_dont_use {sg13g2_inv_*}
 detailed_placement
 optimize_mirroring
 connect_supplies

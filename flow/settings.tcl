@@ -99,6 +99,39 @@ set edge_register_ports {coef_* size_* m_axis_*}
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set setup_target -0.36
 
+# CLOCK TREE
+set port_buffer sg13g2_buf_2
+set clock_gate_master sg13g2_slgcp_1
+set band_gate_patterns [list {u_lane\\?\[([0-9]+)\\?\]\.u_lane\.u_clock_gate} {u_dist\.g_lane_write\\?\[([0-9]+)\\?\]}]
+set assembler_cells {u_asm.*}
+set trunk_buffer sg13g2_buf_16
+set branch_buffer sg13g2_buf_16
+set tap_buffer sg13g2_buf_8
+set group_buffer sg13g2_buf_4
+set sram_buffer sg13g2_buf_8
+set group_trim_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set sram_trim_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set pad_buffer sg13g2_buf_1
+set pad_delay 0.11
+set trunk_step 900.0
+set trunk_layers Metal4-Metal5
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_fanout 8
+set tree_skew 0.05
+set sram_clock_lead 0.35
+set port_register_window 0.1
+set insertion_limit 3.0
+set skew_limit 0.6
+set hold_margin 0.1
+
+# ROUTING
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# FINISHING
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
 # LIBRARIES AND CORNERS
 proc read_libraries {} {
   global tech_lef cell_lef kit_dir macro_masters corner_libs
@@ -130,6 +163,13 @@ proc read_constraints {} {
   if {[llength $unmatched] > 0} {
     puts [join $unmatched "\n"]
     error "constraints: [llength $unmatched] lines match nothing in $sdc_file"
+  }
+}
+
+# Settings of the layout tool that OpenROAD has no command for come from the make include
+proc apply_tool_settings {} {
+  if {[info exists ::env(LAYOUT_TOOL_SETTINGS)]} {
+    uplevel #0 $::env(LAYOUT_TOOL_SETTINGS)
   }
 }
 
@@ -211,6 +251,133 @@ proc port_registers {ports} {
     }
   }
   dict values $found
+}
+
+# CLOCK ARRIVALS
+# An arrival is taken midway between the earliest and the latest edge at the pin, each clock edge counted from
+# its own time, as sign-off takes it
+proc pin_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner $pin}
+  set early {}
+  set late {}
+  foreach {line clock edge} [regexp -all -inline -line {^\((\S+) ([\^v])\) [rf] .*} $text] {
+    set offset [expr {$edge eq "^" ? 0.0 : [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 1]]}]
+    foreach {pair first last} [regexp -all -inline {(-?[0-9][0-9.]*):(-?[0-9][0-9.]*)} $line] {
+      lappend early [expr {$first - $offset}]
+      lappend late [expr {$last - $offset}]
+    }
+  }
+  if {[llength $early] == 0} {
+    error "clock: no arrival at [get_full_name $pin]"
+  }
+  expr {([tcl::mathfunc::min {*}$early] + [tcl::mathfunc::max {*}$late]) / 2.0}
+}
+
+proc average_arrival {pins corner} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [pin_arrival $pin $corner]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+proc clock_pin_of {cell} {
+  get_pins -of_objects $cell -filter "is_clock == 1"
+}
+
+# Registers that launch into or capture from a macro
+proc macro_registers {macro} {
+  set inputs [get_pins -of_objects $macro -filter "direction == input"]
+  set outputs [get_pins -of_objects $macro -filter "direction == output"]
+  set found [dict create]
+  foreach cell [concat [get_fanin -to $inputs -startpoints_only -flat -only_cells] \
+      [get_fanout -from $outputs -endpoints_only -flat -only_cells]] {
+    if {![get_property $cell is_macro] && [llength [clock_pin_of $cell]] == 1} {
+      dict set found [get_full_name $cell] $cell
+    }
+  }
+  dict values $found
+}
+
+# Insertion delay and skew over every sink of the core clock, the port registers against their mean, and
+# each SRAM's lead on its registers, at every corner. The summary lines are returned.
+proc report_clock_tree {prefix} {
+  global corner_libs edge_register_ports insertion_limit skew_limit port_register_window
+  set corners [dict keys $corner_libs]
+  set registers {}
+  set macro_pins {}
+  foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    if {[llength [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output && is_clock == 1"]] == 0} {
+      lappend registers $pin
+    }
+  }
+  set macros [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set macro [sta::db_to_sta_inst $inst]
+      dict set macros [get_full_name $macro] $macro
+      foreach pin [get_pins -of_objects $macro -filter "is_clock == 1"] {
+        if {[llength [get_property $pin clocks]] > 0} {
+          lappend macro_pins $pin
+        }
+      }
+    }
+  }
+  set sinks [concat $registers $macro_pins]
+  set port_pins [lmap cell [port_registers [get_ports $edge_register_ports]] {clock_pin_of $cell}]
+
+  set report [open ${prefix}_clock.rpt w]
+  set lines {}
+  set slowest_slew 0.0
+  foreach pin $sinks {
+    set slowest_slew [expr {max($slowest_slew, [get_property $pin slew_max])}]
+  }
+  foreach corner $corners {
+    set times [lmap pin $sinks {pin_arrival $pin $corner}]
+    set insertion [tcl::mathfunc::max {*}$times]
+    set skew [expr {$insertion - [tcl::mathfunc::min {*}$times]}]
+    set port_mean [average_arrival $port_pins $corner]
+    set port_offset 0.0
+    foreach pin $port_pins {
+      set port_offset [expr {max($port_offset, abs([pin_arrival $pin $corner] - $port_mean))}]
+    }
+    set leads {}
+    puts $report [format "%s corner: insertion %.3f ns, skew %.3f ns over %d registers and %d SRAM clock pins" \
+      $corner $insertion $skew [llength $registers] [llength $macro_pins]]
+    dict for {name macro} $macros {
+      set pins [lmap pin [get_pins -of_objects $macro -filter "is_clock == 1"] \
+        {expr {[llength [get_property $pin clocks]] > 0 ? $pin : [continue]}}]
+      set launch_capture [lmap cell [macro_registers $macro] {clock_pin_of $cell}]
+      set lead [expr {[average_arrival $launch_capture $corner] - [average_arrival $pins $corner]}]
+      lappend leads $lead
+      puts $report [format "  %-60s %.3f ns ahead of %d registers" $name $lead [llength $launch_capture]]
+    }
+    lappend lines [format "  %-5s insertion %.3f ns (limit %.1f), skew %.3f ns (limit %.1f)" $corner $insertion \
+      $insertion_limit $skew $skew_limit]
+    lappend lines [format "  %-5s port registers within %.3f ns of their mean (limit %.2f), SRAM clocks %.3f to %.3f ns ahead" \
+      $corner $port_offset $port_register_window [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+  }
+  lappend lines [format "  largest clock pin slew %.3f ns" $slowest_slew]
+  puts $report [join $lines "\n"]
+  close $report
+
+  set report [open ${prefix}_port_registers.rpt w]
+  puts $report [format "%-60s%s" register [join [lmap corner $corners {format " %8s %8s" $corner offset}] ""]]
+  set means {}
+  foreach corner $corners {
+    lappend means [average_arrival $port_pins $corner]
+  }
+  foreach pin $port_pins {
+    set line [format "%-60s" [get_full_name [get_cells -of_objects $pin]]]
+    foreach corner $corners mean $means {
+      set time [pin_arrival $pin $corner]
+      append line [format " %8.3f %+8.3f" $time [expr {$time - $mean}]]
+    }
+    puts $report $line
+  }
+  puts $report [format "%-60s%s" mean [join [lmap mean $means {format " %8.3f %8s" $mean {}}] ""]]
+  close $report
+  return $lines
 }
 
 set_thread_count $thread_count
