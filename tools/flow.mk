@@ -19,6 +19,10 @@ PICTURE_WIDTH ?= 1200
 export DESIGN NETLIST SDC THREADS PDK_ROOT FLOW_HOME
 export LAYOUT_DIR := $(LAYOUT)
 
+# The stages from the clock tree on read this through apply_tool_settings. It stops the buffering against
+# crosstalk, which no limit of the design asks for.
+export LAYOUT_TOOL_SETTINGS := set_signoff_parts -noise_cures 0
+
 # A stage's sum changes only with the content of its inputs, so a stage reruns only then
 define content_sum
 	@mkdir -p $(@D)
@@ -35,11 +39,14 @@ define run_stage
 	exit $$status
 endef
 
-.PHONY: floorplan pdn place picture check-floorplan check-floorplan-selftest ci-flow FORCE
+.PHONY: floorplan pdn place cts route final picture check-floorplan check-floorplan-selftest ci-flow FORCE
 
 floorplan: $(LAYOUT)/1_floorplan.odb
 pdn: $(LAYOUT)/2_pdn.odb
 place: $(LAYOUT)/4_place.odb
+cts: $(LAYOUT)/5_cts.odb
+route: $(LAYOUT)/6_route.odb
+final: $(LAYOUT)/6_final.odb
 picture: $(LAYOUT)/4_place.png
 
 # FLOORPLAN
@@ -65,6 +72,29 @@ $(LAYOUT)/4_place.odb: $(LAYOUT)/4_place.sum
 	@sed -n '/GRT-0096/,/^Total /p' $(LAYOUT)/logs/4_place.log > $(LAYOUT)/reports/4_place_route.txt
 	@grep -E 'GRT-(0018|9010|9011|9012|0115)' $(LAYOUT)/logs/4_place.log >> $(LAYOUT)/reports/4_place_route.txt || true
 	@cat $(LAYOUT)/reports/4_place_route.txt
+
+# CLOCK TREE
+$(LAYOUT)/5_cts.sum: $(LAYOUT)/4_place.odb FORCE
+	$(call content_sum,$(LAYOUT)/4_place.def $(SDC) flow/settings.tcl flow/cts.tcl)
+
+$(LAYOUT)/5_cts.odb: $(LAYOUT)/5_cts.sum
+	$(call run_stage,cts,5_cts)
+
+# ROUTING
+$(LAYOUT)/6_route.sum: $(LAYOUT)/5_cts.odb FORCE
+	$(call content_sum,$(LAYOUT)/5_cts.def $(SDC) flow/settings.tcl flow/route.tcl)
+
+$(LAYOUT)/6_route.odb: $(LAYOUT)/6_route.sum
+	$(call run_stage,route,6_route)
+
+# FINISHING
+$(LAYOUT)/6_final.sum: $(LAYOUT)/6_route.odb FORCE
+	$(call content_sum,$(LAYOUT)/6_route.def $(SDC) flow/settings.tcl flow/finish.tcl)
+
+$(LAYOUT)/6_final.odb: $(LAYOUT)/6_final.sum
+	$(call run_stage,finish,6_final)
+
+$(LAYOUT)/6_final.def $(LAYOUT)/6_final.v: $(LAYOUT)/6_final.odb
 
 # PICTURE
 # The place and route tool draws no pictures, so OpenROAD draws the DEF
