@@ -6,6 +6,11 @@ synth = "build/kalymnos_vlc/synth/kalymnos_vlc.v"
 def = "build/kalymnos_vlc/layout/6_final.def"
 gds = "build/kalymnos_vlc/layout/6_final.gds"
 
+# The kit's own technology LEF carries the TopMetal1 via rule that the power
+# grid is built with; the flow platform's copy lacks it.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
