@@ -60,7 +60,7 @@ set lockup_area [master_area [$db findMaster $scan_lockup_cell]]
 set scan_area [expr {$scan_area + $lockup_area}]
 
 # DIE AND CORE
-set placed_area [expr {$cell_area + $scan_area + $macro_area}]
+set placed_area [expr {($cell_area + $scan_area) * $layout_growth + $macro_area}]
 set core_target [expr {$placed_area / $target_utilization}]
 set core_width [snap [expr {sqrt($core_target * $aspect_ratio)}] $track_pitch_x]
 foreach lib [$db getLibs] {
@@ -83,7 +83,7 @@ puts "FLOORPLAN DERIVATION"
 puts [format "  standard cells            %10.0f um2 (%d flops)" $cell_area $flop_count]
 puts [format "  scan flops and lockup     %10.0f um2" $scan_area]
 puts [format "  macros                    %10.0f um2" $macro_area]
-puts [format "  placed area               %10.0f um2" $placed_area]
+puts [format "  routed area at %.2f growth %10.0f um2" $layout_growth $placed_area]
 puts [format "  core at %.2f utilization  %10.0f um2" $target_utilization $core_target]
 puts [format "  core width  sqrt(%.0f x %.2f) = %.2f um" $core_target $aspect_ratio $core_width]
 puts [format "  core height %.2f / %.2f = %.2f um (%d rows)" $core_width $aspect_ratio $core_height \

@@ -25,6 +25,10 @@ set hold_corner fast
 
 # FLOORPLAN
 set target_utilization 0.53
+# The clock tree, hold cells and repair grew the standard-cell area by a
+# factor of 1.196 from the scan netlist to the routed layout (run r003), so the
+# core is sized for the routed area
+set layout_growth 1.20
 set aspect_ratio 1.25
 set site_name CoreSite
 

@@ -100,10 +100,13 @@ foreach inst [$block getInsts] {
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+# The floorplan is sized for the routed cell area, so its cells count at the layout's growth
+set routed_utilization [expr {($cell_area * $layout_growth + $macro_area) / ($core_width * $core_height)}]
 set aspect [expr {$core_width / $core_height}]
 set summary [format "utilization %.4f, core %.2f x %.2f um, aspect %.4f" $utilization $core_width $core_height $aspect]
 if {$check_stage eq "floorplan"} {
-  if {abs($utilization - $utilization_target) > $utilization_tolerance} {
+  set summary [format "utilization %.4f at routed area, %s" $routed_utilization $summary]
+  if {abs($routed_utilization - $utilization_target) > $utilization_tolerance} {
     miss "floorplan: $summary"
   } else {
     pass "floorplan: $summary"
