@@ -535,7 +535,7 @@ module kvlc_tb;
       fail($sformatf("unknown control output: coef_ready %b tvalid %b size_valid %b", coef_ready, m_axis_tvalid, size_valid));
     if (m_axis_tvalid === 1'b1 && $isunknown({m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tuser}))
       fail("unknown stream payload while m_axis_tvalid is 1");
-    if (!rst_n || core_release_edges < 2) begin
+    if (!rst_n || core_release_edges < (test_mode ? 1 : 2)) begin
       if (coef_ready !== 1'b0)
         fail($sformatf("coef_ready is 1 with the core in reset (%0d edges after release)", core_release_edges));
       if (m_axis_tvalid !== 1'b0 || size_valid !== '0)
@@ -1203,10 +1203,17 @@ module kvlc_tb;
     send_video(1);
     wait_for_beat(input_index, 100);
     source_flush = 1'b1;
+    wait_pclk(8);
+    read_status(status);
+    if (status[BUSY] !== 1'b1 || status[ENABLED] !== 1'b1)
+      fail($sformatf("STATUS %08x with part of a slice received and nothing else held", status));
     apb_write(CTRL, 0);
     model_disable();
     wait_disabled();
     wait_cycles(1500);
+    read_status(status);
+    if (status[BUSY] !== 1'b0)
+      fail($sformatf("STATUS %08x after the partly received slice was discarded", status));
     apb_write(CTRL, 1);
     wait_enabled();
     send_video(3);
@@ -1527,6 +1534,39 @@ module kvlc_tb;
       apb_write(CTRL, 1);
       prove_geometry($sformatf("APB reset %0d pclk cycles after a GEOMETRY write", offset));
     end
+
+    // test mode, rst_n low
+    // test_mode is changed only with both resets low, where neither reset
+    // source nor clock gate can glitch the core.
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(4.0 * pclk_period);
+    test_mode = 1'b1;
+    presetn = 1'b1;
+    wait_pclk(4);
+    expect_register(STATUS, 32'h1 << CORE_RESET, 32'hFFFF_FFFF, "STATUS with rst_n low in test mode");
+
+    // release straight from the pin
+    @(negedge pclk);
+    rst_n = 1'b1;
+    expect_register(STATUS, 0, 32'h1 << CORE_RESET, "STATUS in the first pclk cycle after rst_n rose in test mode");
+
+    // assertion straight from the pin
+    wait_pclk(3);
+    @(negedge pclk);
+    rst_n = 1'b0;
+    expect_register(STATUS, 32'h1 << CORE_RESET, 32'hFFFF_FFFF, "STATUS in the first pclk cycle after rst_n fell in test mode");
+
+    // back to functional mode
+    presetn = 1'b0;
+    #(4.0 * pclk_period);
+    test_mode = 1'b0;
+    #(4.0 * pclk_period);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    sweep_geometry = next_geometry(sweep_geometry);
+    configure(sweep_geometry);
+    prove_geometry("after test mode");
   endtask
 
   // CONFIGURATION CROSSING
