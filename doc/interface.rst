@@ -375,7 +375,8 @@ it. An access to an address outside the map reads 0, writes nothing and sets
      - STATUS
      - RO
      - 0x8 with the core in reset, else 0
-     - bit 0 ENABLED (the core codes), bit 1 BUSY (the core holds slices),
+     - bit 0 ENABLED (the core codes), bit 1 BUSY (the core holds a slice,
+       complete or partly received, that has not left on the stream),
        bit 2 CONFIG_PENDING, bit 3 CORE_RESET
    * - 0x0C
      - ERRORS
