@@ -40,3 +40,45 @@ input_ns = [0.0, 2.9]
 output_ns = [0.0, 2.9]
 driver = "sg13g2_buf_4"
 load_ff = 15
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "the lockup latch between the pclk flops at the head of scan chain 0 and its clk flops"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word aligned and no writable field lies above bit 15, as the APB register map states"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.ctrl_enable", "u_cdc.config_request", "u_cdc.config_seen", "u_cdc.core_busy", "u_cdc.core_enable", "u_cdc.snapshot_request", "u_cdc.snapshot_seen", "u_dist.errors"]
+reason = "levels through two-flop synchronizers: the enable into clk, the request and acknowledge of the configuration and counter handshakes, and the status and sticky error bits into pclk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2", "u_cdc.u_crossing_reset_clk.stage1", "u_cdc.u_crossing_reset_clk.stage2", "u_cdc.u_crossing_reset_pclk.stage1", "u_cdc.u_crossing_reset_pclk.stage2"]
+reason = "presetn is asserted at once and released through a two-flop reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+reason = "rst_n is asserted at once and released through a two-flop reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.slice_count_snapshot", "u_cdc.picture_count_snapshot"]
+to = ["u_cdc.slice_count_copy", "u_cdc.picture_count_copy"]
+reason = "counter snapshot held in clk while its acknowledge crosses; pclk loads it when the synchronized acknowledge arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.held_slices_per_picture"]
+to = ["u_cdc.core_slices_per_picture"]
+reason = "configuration word held in pclk while the request is up; clk loads it when the synchronized request arrives"
