@@ -9,6 +9,7 @@ all: place
 
 include tools/flow.mk
 include tools/sim.mk
+include tools/test.mk
 -include scripts/checks.mk
 
 .PHONY: gds layout picture-final
@@ -39,3 +40,30 @@ $(LAYOUT)/6_final.gds: $(LAYOUT)/6_final.def
 $(LAYOUT)/6_final.png: $(LAYOUT)/6_final.def flow/picture.tcl
 	PICTURE_DEF=$(LAYOUT)/6_final.def PICTURE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_splash flow/picture.tcl > $(LAYOUT)/logs/picture_final.log 2>&1
+
+# CONTINUOUS INTEGRATION
+# The function checks, the flow through placement with its checks, equivalence
+# of the placed netlist, the early sign-off on the placed DEF and the unit and
+# self tests. Any failure stops the run.
+SIGNOFF_JOBS ?= 4
+
+.PHONY: ci ci-function ci-early ci-selftests tools-present
+
+tools-present:
+	@for tool in signoff verilator openroad tclsh python3; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+ci-function:
+	signoff run signoff/kalymnos_vlc.toml --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/ci-function -j $(SIGNOFF_JOBS)
+
+ci-early: $(LAYOUT)/4_place.odb
+	signoff run signoff/kalymnos_vlc.toml --early $(LAYOUT)/4_place.def \
+	  --out build/signoff/ci-early -j $(SIGNOFF_JOBS)
+
+ci-selftests: check-floorplan-selftest packer-test packer-test-selftest
+
+CI_STEPS = ci-function ci-flow eqcheck-place ci-early ci-selftests
+
+ci: tools-present $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
