@@ -9,6 +9,7 @@ all: place
 
 include tools/flow.mk
 include tools/sim.mk
+include tools/views.mk
 include tools/test.mk
 -include scripts/checks.mk
 
@@ -67,3 +68,17 @@ CI_STEPS = ci-function ci-flow eqcheck-place ci-early ci-selftests
 
 ci: tools-present $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+# SIGN-OFF
+# The whole sign-off run of the routed layout, then the project's own checks
+# of what the command does not measure. Every part runs, and any failure
+# fails the target.
+SIGNOFF_OUT = build/signoff/$(DESIGN)
+OWN_CHECKS = check-own scan-shift four-state
+
+.PHONY: signoff
+signoff: layout
+	status=0; \
+	signoff run signoff/kalymnos_vlc.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check CHECK_PARASITICS=$(SIGNOFF_OUT)/parasitics || status=1; done; \
+	exit $$status

@@ -229,8 +229,13 @@ foreach pin [all_registers -clock $clock -async_pins] {
   dict unset data_pins [get_full_name $pin]
 }
 
+# Scan ports carry data only in shift mode, so the chain ends are not port
+# registers of the functional interface
 set port_registers [dict create]
 foreach port [all_inputs -no_clocks] {
+  if {[string match scan_* [get_name $port]]} {
+    continue
+  }
   with_output_to_variable text [list report_arrival -scene [lindex $corners 0] $port]
   if {![regexp "\\($clock_name \[\\^v\]\\)" $text]} {
     continue
@@ -244,6 +249,9 @@ foreach port [all_inputs -no_clocks] {
   }
 }
 foreach port [all_outputs] {
+  if {[string match scan_* [get_name $port]]} {
+    continue
+  }
   foreach pin [get_fanin -to $port -startpoints_only -flat -trace_arcs enabled] {
     if {[dict exists $sinks [get_full_name $pin]]} {
       dict set port_registers [get_full_name $pin] [get_name $port]

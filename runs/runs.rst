@@ -1,0 +1,41 @@
+Runs
+====
+
+One row a run that decided something. Setup is at the slow corner
+(1.08 V, 125 C) with 5% OCV and 0.22 ns uncertainty, hold at the fast corner
+(1.32 V, -40 C); clocks are ideal before the clock tree. Area is standard
+cells without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - r001
+     - 2278a6e
+     - synthesis
+     - +0.01 (estimate)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 25,884
+     - 404,384 (without buffers)
+   * - r002
+     - 2f7b18c
+     - placement
+     - +0.521
+     - 0
+     - -0.293
+     - 0
+     - not run
+     - 32,760
+     - 542,224
