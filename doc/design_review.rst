@@ -23,8 +23,8 @@ Test names are the testbench runs (``+test=NAME``).
      - ``m_axis_tready`` drives the load enable of the two-entry output
        buffer directly; outputs stay registered, with no input-to-output
        path
-     - ``random`` (single-cycle and long ready drops, payload stable while
-       stalled, every beat against the model)
+     - ``random`` with four seeds (single-cycle and long ready drops,
+       payload stable while stalled, every beat against the model): pass
    * - R2
      - Flat slices code to one or two ring words, so the ring never fills
        while the stream is held, but slice ends keep arriving and overflow
@@ -32,7 +32,8 @@ Test names are the testbench runs (``+test=NAME``).
      - high
      - The read stage also holds when the table of slice ends has no free
        entry (see C1 for how entries are counted)
-     - ``stall`` (all-zero slices, stream held 20,000 cycles, then released)
+     - ``hold`` (all-zero slices, stream held 20,000 cycles, then released;
+       ``coef_ready`` refused 13,347 beats and every slice came out): pass
    * - R3
      - A 64-bit code at bit position 10 with a 6-bit position adder loses
        bit 6 of the length and no full word is flagged
@@ -41,8 +42,9 @@ Test names are the testbench runs (``+test=NAME``).
        marks a full word. The coded format never produces more than 49 bits
        for a coefficient, so 64-bit codes are reached only by the packer's
        own test
-     - packer unit test (64-bit codes at positions 0, 10, 37 and 63);
-       ``extremes`` (49-bit codes at the top level)
+     - packer unit test (64-bit codes at positions 0, 10, 37 and 63, fails
+       on a 6-bit position adder); ``extremes`` (49-bit codes at the top
+       level): pass
    * - R4
      - A slice's last code ends at bit 60 plus 9 bits, and the next slice
        must start at bit 0 in the next cycle, so two words seem due in one
@@ -51,9 +53,9 @@ Test names are the testbench runs (``+test=NAME``).
      - The partial last word is written in the cycle after the slice's last
        code while the next slice's first code, a DC code of at most 35 bits,
        starts at bit 0, so it cannot fill a word in that cycle
-     - ``extremes`` (slice end at position 60 followed by the longest first
-       DC code); ``workload`` (a lane never holds its read in steady
-       traffic)
+     - packer unit test and ``extremes`` (slice end at position 60 followed
+       by the longest first DC code); ``workload`` (size reports of a lane
+       exactly 1,024 cycles apart in steady traffic): pass
    * - R5
      - At full rate a slice's size reaches rate control about 1,290 cycles
        after its first beat, after slice *n+2* has started, so the loop to
@@ -62,8 +64,9 @@ Test names are the testbench runs (``+test=NAME``).
      - The 10-cycle limit stands and is met at E8. The interface
        specification states the latency and that the loop closes in each
        lane's own order
-     - ``workload`` (each size strobe logged against the slice starts); lane
-       assertion of at most 10 cycles from the last read
+     - ``workload`` (each size strobe logged against the slice starts, 1,291
+       cycles after the first beat); lane assertion of at most 10 cycles from
+       the last read (8 measured): pass
    * - R6
      - A geometry write made while ``rst_n`` is low, or a core reset one
        cycle after a geometry request, is dropped by the cleared handshake
@@ -72,8 +75,9 @@ Test names are the testbench runs (``+test=NAME``).
        write and by the end of every core reset and cleared only by an
        acknowledge; the core stays disabled until its first transfer after
        reset is acknowledged
-     - ``resets`` (geometry write in each ``pclk`` cycle around ``rst_n``
-       release, both orders, ``rst_n`` in each cycle of a transfer)
+     - ``resets`` with two seeds (geometry write in each ``pclk`` cycle
+       around ``rst_n`` release, both orders, ``rst_n`` in each cycle of a
+       transfer, counters against the model): pass
    * - R7
      - Enable falls at beat 99 of a slice; a restart with ``coef_first``
        counts as early, so the partial slice is zero-filled and sent as an
@@ -81,7 +85,8 @@ Test names are the testbench runs (``+test=NAME``).
      - medium
      - A partly received slice is discarded when the enable falls, and after
        a reset or an enable rise beats are dropped until ``coef_first``
-     - ``enable`` (enable and, separately, ``presetn`` dropped at beat 100)
+     - ``restart`` (enable and, separately, ``presetn`` dropped at beat
+       100, restart at a picture start, no extra slice or size report): pass
    * - R8
      - A clock trunk from the south with taps at four heights spreads the
        port registers beyond the sign-off window, and the ECO cannot touch
@@ -90,27 +95,33 @@ Test names are the testbench runs (``+test=NAME``).
      - ``clk`` is carried to the die's middle and fans out to equal-latency
        taps; port registers are on ungated branches, within 0.1 ns of their
        mean
-     - Not run yet: needs the clock tree
+     - Run r004: 231 port registers within 0.028 ns of their mean at the
+       slow corner (own clock-tree check on sign-off's parasitics); sign-off
+       clocks check: pass
    * - R9
      - SRAM input hold is about 1.05 ns at the slow corner, so about 1,000
        pins fail hold by up to 0.7 ns
      - low
      - SRAM clock pins arrive 0.3 to 0.4 ns early; about one delay cell an
        SRAM input is budgeted; bit masks are tied
-     - Not run yet: needs the clock tree
+     - Run r003: 947 hold cells after the tree; hold on the SRAM inputs
+       +0.134 ns slow and +0.100 ns fast; sign-off hold at every corner:
+       pass
    * - R10
      - The first strip widths leave no room for halos, and the center strip
        reaches 68 to 78% while the edge strips sit near 10%
      - low
      - Edge strips of about 110 um, 10 um halos, a center strip of about
        480 um, each sized from its contents
-     - Placement run: density per strip and global-route overflow
+     - Run r002: strip densities 10, 22, 39, 26 and 13% west to east, no
+       global-route overflow
    * - R11
      - With three lanes a 191 um center strip must hold 144% of its area
      - medium
      - A three-lane floorplan is given and is checked by a trial placement
        before three lanes are chosen
-     - First synthesis (lane count chosen)
+     - Run r001: 25,884 cells at four lanes and 20,394 at three, so four
+       lanes were kept and the three-lane floorplan was not needed
    * - C1
      - The slice-end table is tested only at a slice's first read, so the
        previous slice's end, still in the pipeline, is not counted; with the
@@ -119,13 +130,13 @@ Test names are the testbench runs (``+test=NAME``).
      - An entry is reserved at each slice's first read; the lane counts
        slices started whose ends are not yet sent and holds the first read
        while that count equals the table's depth
-     - ``stall`` (stream held about 5,400 cycles, near-black slices back to
-       back)
+     - ``hold`` (stream held 5,400 and 5,900 cycles, near-black slices back
+       to back, every slice whole and in order): pass
    * - C2
      - A geometry write made while a transfer is open is lost, because the
        acknowledge of the older copy clears the pending flag
      - medium
      - A write after the copy was taken, including one in the acknowledge's
        cycle, keeps the flag set, and a new copy is sent
-     - ``resets`` (two writes 40 ns apart, and a write two ``pclk`` cycles
-       after a core reset ends)
+     - ``config`` and ``resets`` (two writes 40 ns apart, and a write two
+       ``pclk`` cycles after a core reset ends): pass
