@@ -9,7 +9,7 @@ all: place
 
 include tools/flow.mk
 include tools/sim.mk
--include tools/views.mk
+include tools/views.mk
 include tools/test.mk
 -include scripts/checks.mk
 
