@@ -39,3 +39,23 @@ cells without macros.
      - not run
      - 32,760
      - 542,224
+   * - r003
+     - b746d93
+     - GDS, sign-off timing
+     - +1.011
+     - 0
+     - +0.041
+     - 6 tracks
+     - 0
+     - 36,345
+     - 590,095
+   * - r004
+     - 5af7159
+     - full sign-off (PASS)
+     - +0.778
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 36,923
+     - 595,849
