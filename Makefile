@@ -5,7 +5,7 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all
-all: place
+all: signoff
 
 include tools/flow.mk
 include tools/sim.mk
@@ -70,15 +70,16 @@ ci: tools-present $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # SIGN-OFF
-# The whole sign-off run of the routed layout, then the project's own checks
-# of what the command does not measure. Every part runs, and any failure
-# fails the target.
+# The whole sign-off run of the routed layout, the project's own checks of
+# what the command does not measure, and the hand-off views. Every part runs,
+# and any failure fails the target.
 SIGNOFF_OUT = build/signoff/$(DESIGN)
-OWN_CHECKS = check-own scan-shift four-state
+OWN_CHECKS = check-own scan-shift four-state idle-power
 
 .PHONY: signoff
 signoff: layout
 	status=0; \
 	signoff run signoff/kalymnos_vlc.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check CHECK_PARASITICS=$(SIGNOFF_OUT)/parasitics || status=1; done; \
+	$(MAKE) views VIEWS_PARASITICS=$(SIGNOFF_OUT)/parasitics || status=1; \
 	exit $$status
