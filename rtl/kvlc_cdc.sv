@@ -76,6 +76,7 @@ module kvlc_cdc (
   logic        config_start;
   logic        config_done;
   logic [15:0] held_slices_per_picture;
+  logic        held_clock;
 
   assign config_write = ctrl_write || geometry_write;
   assign config_done = config_open && (config_ack_synced == config_request);
@@ -120,7 +121,14 @@ module kvlc_cdc (
     end
   end
 
-  always_ff @(posedge pclk or negedge apb_reset_n) begin
+  kvlc_clock_gate u_held_clock_gate (
+    .clk         (pclk),
+    .enable      (config_start || !apb_reset_n),
+    .test_enable (test_mode),
+    .gated_clk   (held_clock)
+  );
+
+  always_ff @(posedge held_clock or negedge apb_reset_n) begin
     if (!apb_reset_n) begin
       held_slices_per_picture <= 16'd1;
     end else if (config_start) begin
@@ -136,6 +144,7 @@ module kvlc_cdc (
   logic config_seen;
   logic config_capture;
   logic config_received;
+  logic capture_clock;
 
   kvlc_sync u_config_request_sync (
     .clk      (clk),
@@ -146,7 +155,14 @@ module kvlc_cdc (
 
   assign config_capture = config_request_synced != config_seen;
 
-  always_ff @(posedge clk or negedge core_side_reset_n) begin
+  kvlc_clock_gate u_capture_clock_gate (
+    .clk         (clk),
+    .enable      (config_capture || !core_side_reset_n),
+    .test_enable (test_mode),
+    .gated_clk   (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock or negedge core_side_reset_n) begin
     if (!core_side_reset_n) begin
       config_seen <= 1'b0;
       core_slices_per_picture <= 16'd1;
@@ -220,6 +236,10 @@ module kvlc_cdc (
   logic        snapshot_seen;
   logic [31:0] slice_count_snapshot;
   logic [31:0] picture_count_snapshot;
+  logic        copy_clock;
+  logic        counters_moved;
+  logic        snapshot_take;
+  logic        snapshot_clock;
 
   assign snapshot_arrived = snapshot_open && (snapshot_ack_synced == snapshot_request);
   assign snapshot_load = snapshot_arrived && !counter_hold;
@@ -236,7 +256,14 @@ module kvlc_cdc (
     end
   end
 
-  always_ff @(posedge pclk or negedge apb_side_reset_n) begin
+  kvlc_clock_gate u_copy_clock_gate (
+    .clk         (pclk),
+    .enable      (snapshot_load || !apb_side_reset_n),
+    .test_enable (test_mode),
+    .gated_clk   (copy_clock)
+  );
+
+  always_ff @(posedge copy_clock or negedge apb_side_reset_n) begin
     if (!apb_side_reset_n) begin
       slice_count_copy <= '0;
       picture_count_copy <= '0;
@@ -254,12 +281,24 @@ module kvlc_cdc (
     .data_out (snapshot_request_synced)
   );
 
-  always_ff @(posedge clk or negedge core_side_reset_n) begin
+  // A request is answered once a counter has moved since the last snapshot,
+  // so the handshake rests while the counters stand still.
+  assign counters_moved = (slice_count != slice_count_snapshot) || (picture_count != picture_count_snapshot);
+  assign snapshot_take = (snapshot_request_synced != snapshot_seen) && counters_moved;
+
+  kvlc_clock_gate u_snapshot_clock_gate (
+    .clk         (clk),
+    .enable      (snapshot_take || !core_side_reset_n),
+    .test_enable (test_mode),
+    .gated_clk   (snapshot_clock)
+  );
+
+  always_ff @(posedge snapshot_clock or negedge core_side_reset_n) begin
     if (!core_side_reset_n) begin
       snapshot_seen <= 1'b0;
       slice_count_snapshot <= '0;
       picture_count_snapshot <= '0;
-    end else if (snapshot_request_synced != snapshot_seen) begin
+    end else if (snapshot_take) begin
       snapshot_seen <= snapshot_request_synced;
       slice_count_snapshot <= slice_count;
       picture_count_snapshot <= picture_count;

@@ -76,6 +76,7 @@ module kvlc_dist
   logic [63:0]           head_data;
   logic                  take;
   logic                  fill_next;
+  logic                  skid_clock;
 
   assign head_valid = (skid_count != 2'd0) || input_valid;
   assign head = (skid_count != 2'd0) ? skid_head : input_beat;
@@ -92,7 +93,15 @@ module kvlc_dist
   assign skid_load_tail = skid_push && (((skid_count == 2'd1) && !skid_pop)
                                         || ((skid_count == 2'd2) && skid_pop));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The buffer changes only on a push or a pop, so its clock stops between them
+  kvlc_clock_gate u_skid_clock_gate (
+    .clk         (clk),
+    .enable      (skid_push || skid_pop || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock or negedge rst_n) begin
     if (!rst_n) begin
       skid_count <= '0;
       skid_head <= '0;
@@ -138,6 +147,8 @@ module kvlc_dist
   logic                 start_fill;
   logic                 sync_beat;
   logic [63:0]          write_data;
+  logic                 slice_clock_enable;
+  logic                 slice_clock;
 
   assign enable_rise = enable && !enable_seen;
   assign lane_bank = bank_next[lane];
@@ -179,19 +190,36 @@ module kvlc_dist
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_seen <= 1'b0;
-      started <= 1'b0;
       fill <= 1'b0;
+    end else begin
+      enable_seen <= enable;
+      fill <= fill_next;
+    end
+  end
+
+  // SLICE REGISTERS
+  // Every change of these registers comes with a write, or with the enable
+  // off while a slice is open, so their clock stops otherwise.
+  assign slice_clock_enable = write || (!enable && (started || (beat_count != 8'd0))) || !rst_n;
+
+  kvlc_clock_gate u_slice_clock_gate (
+    .clk         (clk),
+    .enable      (slice_clock_enable),
+    .test_enable (test_mode),
+    .gated_clk   (slice_clock)
+  );
+
+  always_ff @(posedge slice_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      started <= 1'b0;
       beat_count <= '0;
       lane <= '0;
       bank_next <= '0;
     end else begin
-      enable_seen <= enable;
       if (!enable) begin
         started <= 1'b0;
-        fill <= 1'b0;
         beat_count <= '0;
       end else begin
-        fill <= fill_next;
         if (sync_beat) begin
           started <= 1'b1;
         end
@@ -225,7 +253,7 @@ module kvlc_dist
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge slice_clock or negedge rst_n) begin
     if (!rst_n) begin
       position <= '0;
     end else if (write && slice_start) begin
