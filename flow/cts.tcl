@@ -103,8 +103,8 @@ proc nearest_band {y} {
 }
 
 # CLOCK SINKS
-# Gates and SRAM clock pins go by lane, the assembler's gate and registers to taps of their own, and other
-# registers to the strip or band that holds them
+# Lane gates and SRAM clock pins go by lane, the assembler's gate and registers to taps of their own, other
+# registers to the strip or band that holds them, and other gates to the strip or band of their registers
 proc gate_lane {name} {
   foreach pattern $::band_gate_patterns {
     if {[regexp $pattern $name -> lane]} {
@@ -112,6 +112,38 @@ proc gate_lane {name} {
     }
   }
   return {}
+}
+
+proc gated_registers {gate} {
+  set pins {}
+  foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$term isInputSignal]} {
+      lappend pins $term
+    }
+  }
+  return $pins
+}
+
+proc register_tap {gate} {
+  global bank_x0 ring_x1
+  set xs {}
+  set ys {}
+  foreach term [gated_registers $gate] {
+    set box [[$term getInst] getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  if {[llength $xs] == 0} {
+    error "clock tree: gate [$gate getName] drives no register"
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+  if {$x <= $bank_x0} {
+    return west
+  } elseif {$x >= $ring_x1} {
+    return east
+  }
+  return band_[nearest_band $y]
 }
 
 set port_register_names [dict create]
@@ -147,7 +179,7 @@ foreach term [$clock_net getITerms] {
     } elseif {[string match $assembler_cells $name]} {
       set tap assembler
     } else {
-      error "clock tree: gate $name has no tap"
+      set tap [register_tap $inst]
     }
     dict lappend tap_gates $tap $inst
   } elseif {[string match $assembler_cells $name] || [$box xMin] >= $ring_x1} {
@@ -158,16 +190,6 @@ foreach term [$clock_net getITerms] {
     set tap band_[nearest_band [$box yCenter]]
   }
   dict lappend tap_sinks $tap $term
-}
-
-proc gated_registers {gate} {
-  set pins {}
-  foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$term isInputSignal]} {
-      lappend pins $term
-    }
-  }
-  return $pins
 }
 
 # Registers on each SRAM driver's macros, for the driver's lead
@@ -356,8 +378,23 @@ detailed_placement
 # LEAF TREES
 # The APB gate's tree comes before its tap's, so that the tap's tree balances against its latency
 set apb_gated_nets [lmap gate $apb_gates {[$gate findITerm GCLK] getNet}]
+set gated_nets {}
+set free_nets {}
+foreach net $leaf_nets {
+  if {[string match clock_*_registers_net [$net getName]]} {
+    lappend free_nets [$net getName]
+  } else {
+    lappend gated_nets [$net getName]
+  }
+}
 clock_tree_synthesis -buf_list $tree_buffers -sink_clustering_size $tree_fanout -max_skew $tree_skew \
-  -clk_nets [lmap net [concat $leaf_nets $apb_gated_nets] {$net getName}]
+  -clk_nets [concat $gated_nets [lmap net $apb_gated_nets {$net getName}]]
+
+# Trees of free registers switch in every cycle, idle or not, so they take the middle sizes only. The largest
+# buffer is more than eight registers need, and the smallest splits a group into many small leaves.
+set free_tree_buffers {sg13g2_buf_4 sg13g2_buf_8}
+clock_tree_synthesis -buf_list $free_tree_buffers -sink_clustering_size $tree_fanout -max_skew $tree_skew \
+  -clk_nets $free_nets
 clock_tree_synthesis -buf_list $tree_buffers -sink_clustering_size $tree_fanout -max_skew $tree_skew \
   -clk_nets [list [$apb_tap_net getName]]
 set_propagated_clock [all_clocks]
