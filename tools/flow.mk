@@ -94,7 +94,10 @@ $(LAYOUT)/6_final.sum: $(LAYOUT)/6_route.odb FORCE
 $(LAYOUT)/6_final.odb: $(LAYOUT)/6_final.sum
 	$(call run_stage,finish,6_final)
 
-$(LAYOUT)/6_final.def $(LAYOUT)/6_final.v: $(LAYOUT)/6_final.odb
+# The stage writes these beside its database; the recipe makes make read
+# their new dates, so the GDS, picture and views that follow them rebuild
+$(LAYOUT)/6_final.def $(LAYOUT)/6_final.v $(LAYOUT)/6_final.spef: $(LAYOUT)/6_final.odb
+	@test -f $@
 
 # PICTURE
 # The place and route tool draws no pictures, so OpenROAD draws the DEF
