@@ -44,3 +44,8 @@ eqcheck-place: $(BUILD)/layout/4_place.odb $(SYNTH_DIR)/kalymnos_vlc.v
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/place/in/stages
 	sed -e 's|@KIT@|$(SYNTH_KIT)|g' -e 's|@THREADS@|$(SYNTH_THREADS)|' tools/eqcheck/place.yaml > $(EQCHECK_DIR)/place/job.yaml
 	cd "$$(readlink -f $(EQCHECK_DIR)/place)" && $(SYNTH_PIN) eqcheck --config job.yaml
+
+# Tool-neutral names for the equivalence targets
+.PHONY: equivalence equivalence-place
+equivalence: eqcheck
+equivalence-place: eqcheck-place
