@@ -64,7 +64,7 @@ ci-early: $(LAYOUT)/4_place.odb
 
 ci-selftests: check-floorplan-selftest packer-test packer-test-selftest
 
-CI_STEPS = ci-function ci-flow eqcheck-place ci-early ci-selftests
+CI_STEPS = ci-function ci-flow equivalence-place ci-early ci-selftests
 
 ci: tools-present $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

@@ -400,7 +400,8 @@ it. An access to an address outside the map reads 0, writes nothing and sets
      - bits 3:0 the number of lanes
 
 The status bits, errors and counters are copies from the ``clk`` domain and
-lag it by a few ``pclk`` cycles. SLICE_COUNT and PICTURE_COUNT are copied
+lag it by a few ``pclk`` cycles. The counters are copied whenever one of them
+has changed. SLICE_COUNT and PICTURE_COUNT are copied
 together. A read of either holds both copies until the next APB access, or
 for at most 8 ``pclk`` cycles, so the two read back to back, in either order,
 come from one snapshot. While the core is in reset they read their reset

@@ -10,6 +10,9 @@ ports and registers, including the coded format, is specified in the Kalymnos-VL
 specification; this note covers the units, the
 clocking, the floorplan and the budgets.
 
+The RTL is frozen at commit caef2cb. From there on, an RTL change needs a
+reason from a report, a review or a failing test, and its commit states it.
+
 Units
 -----
 
@@ -170,11 +173,22 @@ specification.
 ``shift``, ``scan_en`` is 1 and eight chains shift. The ``pclk`` flops stand
 at the head of one chain behind a lockup latch.
 
-Clock gates sit at the root of each lane, of the assembler's logic, of the
-distributor's write path and of the APB register file. With no coefficients
-offered every lane, the assembler and the write path stop, so only the
-trunk, the gates and a few control flops toggle. Port registers and SRAM
-clock pins are on ungated branches.
+Clock gates sit at the root of each lane, of the assembler's logic, of each
+lane's write registers in the distributor, of the distributor's skid buffer
+and slice state, of the APB register file, and of each word that crosses
+between the clocks (the held and captured configuration, the counter
+snapshot and its copy). Each gate is also open while its domain is in reset.
+The counter snapshot is taken only when a counter has changed, so the
+crossing rests at idle. With no coefficients offered every lane, the
+assembler and the distributor stop, so only the trunk, the gates, the port
+registers and a few control flops toggle. Port registers and SRAM clock pins
+are on ungated branches, whose trees are built of small buffers because they
+run at idle too.
+
+The first routed layout read 20.6% of full-load power at idle, with only the
+lane, assembler, write-path and APB gates (run r004). The added gates and the
+smaller always-on trees brought it to 13.2% (run r005). Most of what is left
+is the port registers, which must stay ungated, and their trees.
 
 Floorplan
 ---------

@@ -67,9 +67,11 @@ Other tests
 Surviving mutants
 -----------------
 
-The sign-off command's mutant check passes its bars (28 of 30 and 17 of 20
-in the last run). These survivors remain, each with the reason no port
-shows it:
+The sign-off command's mutant check passes its bars. Two survivors of the
+first draw were answered with tests: the core reset's copy in the ``pclk``
+domain under test mode (``resets``) and the distributor's share of
+STATUS.BUSY (``restart``). These survivors remain, each with the reason no
+port shows it:
 
 .. list-table::
    :header-rows: 1
@@ -94,6 +96,9 @@ shows it:
        simulation without delays any load is still a consistent pair. The
        real fault, a copy taken while the word changes, is a crossing defect
        that only delays would show
+   * - A bit of the counter snapshot lost on its hold path
+     - The snapshot's clock gate opens only for a new snapshot or in reset,
+       so the hold path is never selected while the register is clocked
    * - A ring write enable not reset
      - With the lane's clock gate open in reset the register loads 0 before
        release; it shows only if ``clk`` stops through a reset in test mode,

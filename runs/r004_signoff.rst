@@ -85,3 +85,8 @@ An earlier whole run on this layout (not recorded) failed structure and
 crossings, which had no entries yet, and LVS and DRC, because the GDS had
 been streamed from an earlier DEF; the entries were added and the GDS
 streamed again before this run.
+
+The bench, coverage and mutant checks of this run read RTL files that were
+being edited at the time for run r005, so those three results are
+superseded by the run of r005. The layout, timing, crossing and deck checks
+judged the layout as built.
