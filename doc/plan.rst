@@ -313,6 +313,10 @@ Timing budgets
    * - Crossings
      - ``set_max_delay`` of one ``clk`` period with hold false paths
 
+The block is one flat level, so the sign-off command's timing, which reads
+the whole layout with its extracted parasitics, is the flat timing of the
+block; no separate flat analysis across levels is needed.
+
 The input registers sit within about 100 um of their pins, so the ECO's
 later input delay needs no change there. The stream's output registers sit in
 the north-east, within about 500 um of both pin sites, with whitespace along

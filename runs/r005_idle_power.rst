@@ -75,6 +75,52 @@ Flow summary of the rebuilt layout (``layout/logs/6_final.log``)::
 
   PASS idle power 4.860 mW is 13.2% of full load 36.773 mW (limit 15%)
 
+Sign-off
+--------
+
+The whole sign-off run on this layout (``signoff run signoff/kalymnos_vlc.toml
+--record``, configuration of commit 3220b41)::
+
+  PASS  slack        39 of 39 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  mutants      2 of 2 items passed, 511 s
+  PASS  lvs          11 of 11 items passed, 717 s
+  PASS  drc          3 of 3 items passed, 1956 s
+  SIGNOFF PASS kalymnos_vlc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, slow corner, func and shift
+     - +0.975 ns, +2.216 ns
+   * - Hold slack, fast corner, both modes
+     - +0.053 ns
+   * - Clock latency, skew, clock-pin slew (sign-off)
+     - 2.45 ns, 0.33 ns, 71 ps
+   * - Port-register spread (sign-off's set, scan ends included)
+     - 0.155 ns
+   * - Static IR drop
+     - 0.08%
+   * - Power, whole workload run
+     - 55.6 mW
+   * - Cells, utilization
+     - 36,642, 53.05%
+   * - Wire length, vias
+     - 2,512,433 um, 268,092
+
+The own checks on the same layout, with the run's parasitics: insertion
+2.047 / 1.296 / 0.884 ns and skew 0.408 / 0.262 / 0.179 ns over all 4,596
+clock sinks (slow, typical, fast); the 231 functional port registers within
+0.042 ns of their mean; utilization 53.05%, aspect 1.250; no TopMetal2
+shape; the scan shift through all eight chains and the four-state check
+pass. The hand-off views were written and checked (``make views``).
+
+Global routing still ends 6 tracks over the adjusted capacity on 5 gcell
+edges beside the coefficient input and skid registers, with no edge short
+of real tracks; detailed routing has no violation. This stands open.
+
 Areas at RTL freeze
 -------------------
 

@@ -59,3 +59,13 @@ cells without macros.
      - 0
      - 36,923
      - 595,849
+   * - r005
+     - 3220b41
+     - full sign-off (PASS)
+     - +0.975
+     - 0
+     - +0.053
+     - 6 tracks
+     - 0
+     - 36,642
+     - 595,519
