@@ -119,7 +119,14 @@ pass. The hand-off views were written and checked (``make views``).
 
 Global routing still ends 6 tracks over the adjusted capacity on 5 gcell
 edges beside the coefficient input and skid registers, with no edge short
-of real tracks; detailed routing has no violation. This stands open.
+of real tracks; detailed routing has no violation. This stands open. The
+overflow sits where the distributor's wires enter the lane 2 bank channel
+from the west strip and at the corner of its upper bank. A trial through
+routing only, with a 20 um placement blockage at the west mouth of every
+bank channel, halved it to 3 tracks on 3 edges at the same places (setup
++0.760 ns, hold +0.046 ns after repair); it was not adopted, since it does
+not clear the overflow, and the next step is to spread the skid buffer and
+input registers of that band away from the channel's corner.
 
 Areas at RTL freeze
 -------------------
