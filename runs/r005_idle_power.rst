@@ -128,6 +128,13 @@ bank channel, halved it to 3 tracks on 3 edges at the same places (setup
 not clear the overflow, and the next step is to spread the skid buffer and
 input registers of that band away from the channel's corner.
 
+``make signoff`` was then run as one command at commit ad08834 on the same
+layout: the whole sign-off gave ``SIGNOFF PASS kalymnos_vlc: 30 passed``
+(the record check now compares with ``runs/signoff.csv``), every own check
+passed (clock tree, outline, TM2.bR, clock slew, scan shift, four-state,
+idle power at 13.2%), the views were written and checked, and the target
+exited 0.
+
 Areas at RTL freeze
 -------------------
 
