@@ -95,3 +95,9 @@ min = 2.9
 figure = "coefficients_per_lane_cycle"
 value = "bench_coefficients_per_cycle / bench_lanes"
 min = 0.97
+
+# OUTLINE
+# 53% utilization at 1.25:1 from the areas at RTL freeze: core 2230.56 x 1784.16 um, die 2250.72 x 1806.84 um
+[[goal]]
+figure = "die_area_um2"
+max = 4070000
