@@ -7,9 +7,18 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival pclk]
 
+# BUDGETS
+# A revision that moves the stream or the coefficient inputs sets its own budgets before it sources this file
+if {![info exists coefficient_input_max]} {
+  set coefficient_input_max 2.9
+}
+if {![info exists stream_output_max]} {
+  set stream_output_max 2.9
+}
+
 # COEFFICIENT INPUT
 set coefficient_inputs [get_ports {coef_valid coef_data[*] coef_first coef_comp[*]}]
-set_input_delay {*}$outside -max 2.9 $coefficient_inputs
+set_input_delay {*}$outside -max $coefficient_input_max $coefficient_inputs
 set_input_delay {*}$outside -min 0.0 $coefficient_inputs
 set_output_delay {*}$outside -max 2.9 [get_ports coef_ready]
 set_output_delay {*}$outside -min 0.0 [get_ports coef_ready]
@@ -23,7 +32,7 @@ set_output_delay {*}$outside -min 0.0 $size_outputs
 set stream_outputs [get_ports {m_axis_tvalid m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*]}]
 set_input_delay {*}$outside -max 2.9 [get_ports m_axis_tready]
 set_input_delay {*}$outside -min 0.0 [get_ports m_axis_tready]
-set_output_delay {*}$outside -max 2.9 $stream_outputs
+set_output_delay {*}$outside -max $stream_output_max $stream_outputs
 set_output_delay {*}$outside -min 0.0 $stream_outputs
 
 # APB
@@ -41,13 +50,3 @@ set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 # and a tester holds both resets still while it shifts.
 set_max_delay 7.2727 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
-
-# CLOCK DOMAIN CROSSINGS
-# Every signal between clk and pclk is a held word under a handshake or enters a two-flop synchronizer, so
-# only its delay needs a bound. It is one core period each way, with no hold check between the clocks. In
-# shift mode the one other path between them is the scan hop through the lockup latch, which holds its
-# data for half a shift period.
-set_max_delay 7.2727 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 7.2727 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

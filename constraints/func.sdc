@@ -22,6 +22,14 @@ set_case_analysis 0 [get_ports scan_en]
 
 source constraints/common.tcl
 
+# CLOCK DOMAIN CROSSINGS
+# Every signal between clk and pclk is a held word under a handshake or enters a two-flop synchronizer, so
+# only its delay needs a bound. It is one core period each way, with no hold check between the clocks.
+set_max_delay 7.2727 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 7.2727 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
 # SCAN PORTS
 set_input_delay {*}$outside -max 2.9 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]

@@ -1,5 +1,7 @@
 # SHIFT CLOCKS
-# The tester drives both clock ports from one 25 MHz source, in phase.
+# The tester drives both clock ports from one 25 MHz source, in phase, so the two clocks are timed as one
+# synchronous pair with their propagated latency. The scan hop from the pclk flops through the lockup latch
+# to the clk flops gets its setup and hold checks there.
 create_clock -name clk -period 40.0 [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
