@@ -12,6 +12,7 @@ include tools/sim.mk
 include tools/views.mk
 include tools/test.mk
 -include scripts/checks.mk
+-include tools/eco.mk
 
 .PHONY: gds layout picture-final
 
