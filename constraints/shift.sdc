@@ -33,3 +33,11 @@ set_input_delay {*}$outside -max 10.0 $clk_scan_inputs
 set_input_delay {*}$outside -min 0.0 $clk_scan_inputs
 set_output_delay {*}$outside -max 10.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+
+# CROSSING CAPTURE FLOPS
+set pclk_capture_pins [get_pins {u_cdc.u_config_request_sync.stage1*/D u_cdc.u_enable_sync.stage1*/D \
+  u_cdc.u_snapshot_request_sync.stage1*/D u_cdc.core_slices_per_picture*/D}]
+# In shift mode every flop loads its scan input, so the functional inputs of the clk flops that take a
+# word or a level from pclk carry nothing that is captured. Their hold check against pclk is dropped, since
+# the pclk tree is about 0.7 ns shorter than the clk tree. Setup stays checked.
+set_false_path -hold -from [get_clocks pclk] -to $pclk_capture_pins

@@ -61,15 +61,16 @@ set scan_area [expr {$scan_area + $lockup_area}]
 
 # DIE AND CORE
 set placed_area [expr {($cell_area + $scan_area) * $layout_growth + $macro_area}]
-set core_target [expr {$placed_area / $target_utilization}]
-set core_width [snap [expr {sqrt($core_target * $aspect_ratio)}] $track_pitch_x]
 foreach lib [$db getLibs] {
   set site [$lib findSite $site_name]
   if {$site ne "NULL"} {
     set row_height [expr {[$site getHeight] / double($dbu)}]
   }
 }
-set core_height [snap [expr {$core_width / $aspect_ratio}] $row_height]
+if {abs($core_width / $track_pitch_x - round($core_width / $track_pitch_x)) > 1e-6 ||
+    abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+  error "floorplan: core $core_width x $core_height um is off the site and row grid"
+}
 set core_utilization [expr {$placed_area / ($core_width * $core_height)}]
 
 set core_x0 $core_margin_x
@@ -79,17 +80,15 @@ set core_y1 [expr {$core_y0 + $core_height}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 
-puts "FLOORPLAN DERIVATION"
+puts "FLOORPLAN"
 puts [format "  standard cells            %10.0f um2 (%d flops)" $cell_area $flop_count]
 puts [format "  scan flops and lockup     %10.0f um2" $scan_area]
 puts [format "  macros                    %10.0f um2" $macro_area]
 puts [format "  routed area at %.2f growth %10.0f um2" $layout_growth $placed_area]
-puts [format "  core at %.2f utilization  %10.0f um2" $target_utilization $core_target]
-puts [format "  core width  sqrt(%.0f x %.2f) = %.2f um" $core_target $aspect_ratio $core_width]
-puts [format "  core height %.2f / %.2f = %.2f um (%d rows)" $core_width $aspect_ratio $core_height \
-  [expr {round($core_height / $row_height)}]]
-puts [format "  die %.2f x %.2f um, core utilization %.4f, aspect %.4f" $die_width $die_height \
-  $core_utilization [expr {$core_width / $core_height}]]
+puts [format "  fixed core %.2f x %.2f um (%d rows), aspect %.4f" $core_width $core_height \
+  [expr {round($core_height / $row_height)}] [expr {$core_width / $core_height}]]
+puts [format "  die %.2f x %.2f um, %.0f um2" $die_width $die_height [expr {$die_width * $die_height}]]
+puts [format "  core utilization at routed area %.4f (target %.2f)" $core_utilization $target_utilization]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \

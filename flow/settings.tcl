@@ -24,10 +24,14 @@ set setup_corner slow
 set hold_corner fast
 
 # FLOORPLAN
+# The outline was fixed at RTL freeze from the areas of run r005 (53% at 1.25:1 for the routed area), and
+# is an input from then on, so that a later netlist moves the utilization and not the outline
+set core_width 2230.56
+set core_height 1784.16
 set target_utilization 0.53
 # The clock tree, hold cells and repair grew the standard-cell area by a
-# factor of 1.196 from the scan netlist to the routed layout (run r003), so the
-# core is sized for the routed area
+# factor of 1.196 from the scan netlist to the routed layout (run r003), so
+# utilization is reported for the routed area
 set layout_growth 1.20
 set aspect_ratio 1.25
 set site_name CoreSite
