@@ -1,4 +1,4 @@
-.PHONY: idle-power idle-power-selftest views views-selftest
+.PHONY: idle-power idle-power-selftest views eco-views hand-off views-selftest
 
 # IDLE POWER
 POWER_DIR ?= build/power
@@ -64,66 +64,99 @@ idle-power-selftest: $(POWER_DIR)/load.vcd $(POWER_DIR)/idle.vcd $(LAYOUT)/6_fin
 	@echo "selftest: the idle power check failed every bad input"
 
 # HAND-OFF VIEWS
+# Each revision's views come from its own layout, constraints and sign-off parasitics. `make views` writes
+# the base's, `make eco-views` the ECO's and `make hand-off` both. A revision's views need its sign-off run
+# first, since the SPEF files are that run's extraction.
 VIEWS ?= $(BUILD)/views
 VIEWS_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+ECO_VIEWS_LAYOUT ?= $(BUILD)/eco
+ECO_VIEWS ?= $(BUILD)/eco/views
+ECO_VIEWS_PARASITICS ?= build/signoff/$(DESIGN)_eco/parasitics
 VIEWS_THREADS ?= 3
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES = func shift
-VIEW_PNR = THREADS=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS) $(PNR) -exit -no_splash -threads $(VIEWS_THREADS) flow/views.tcl
-VIEW_FILES = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(VIEW_CORNERS:%=$(DESIGN)_%.lib) \
+VIEW_PNR = THREADS=$(VIEWS_THREADS) $(PNR) -exit -no_splash -threads $(VIEWS_THREADS) flow/views.tcl
+VIEW_FILES = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_pin_order.txt $(VIEW_CORNERS:%=$(DESIGN)_%.lib) \
   $(VIEW_CORNERS:%=$(DESIGN)_%.spef) $(VIEW_MODES:%=$(DESIGN)_%.sdc)
+VIEW_CHECK = VIEW_DESIGN=$(DESIGN) VIEW_FILES="$(VIEW_FILES)" tclsh scripts/check_views.tcl
+PIN_CHECK = VIEW_DESIGN=$(DESIGN) tclsh scripts/check_pins.tcl
+VIEW_SOURCED = $(wildcard constraints/*.sdc constraints/*.tcl) scripts/expand_sdc.tcl
 
-# A mode's constraints with constraints/common.tcl written in place, less the lines that match $(2)
-# $(1) mode, $(2) pattern of dropped lines
-define inline_constraints
-	awk -v drop='$(2)' '$$1 == "source" && $$2 == "constraints/common.tcl" { \
-	  while ((getline line < $$2) > 0) if (drop == "" || line !~ drop) print line; next } { print }' constraints/$(1).sdc
+# The ECO's constraint files set its budgets and source the base's, which source constraints/common.tcl.
+# Every such source line is written out in the SDC views, and the Liberty views are timed without
+# set_driving_cell, which the model would otherwise add to every arc.
+# $(1) revision, $(2) layout folder, $(3) views folder, $(4) constraint folder, $(5) parasitics folder
+define revision_views
+$(3)/$(DESIGN).gds: $(2)/6_final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(3)/$(DESIGN).v: $(2)/6_final.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(3)/$(DESIGN)_%.spef: $(5)/%.spef $(2)/6_final.def
+	@mkdir -p $$(@D)
+	@test $$< -nt $(2)/6_final.def || { echo "views: $$< is older than the layout"; exit 1; }
+	cp $$< $$@
+
+$(3)/$(DESIGN)_%.sdc: $(4)/%.sdc $(VIEW_SOURCED)
+	@mkdir -p $$(@D)
+	tclsh scripts/expand_sdc.tcl $$< > $$@
+	@! grep -q '^ *source constraints/' $$@
+
+$(3)/work/func_no_driver.sdc: $(4)/func.sdc $(VIEW_SOURCED)
+	@mkdir -p $$(@D)
+	tclsh scripts/expand_sdc.tcl $$< '^ *set_driving_cell' > $$@
+	@! grep -q '^ *set_driving_cell\|^ *source constraints/' $$@
+
+$(3)/$(DESIGN).lef: $(2)/6_final.odb flow/views.tcl
+	@mkdir -p $(3)/logs
+	VIEW=lef LAYOUT_DIR=$(2) VIEWS_DIR=$(3) $(VIEW_PNR) > $(3)/logs/lef.log 2>&1 || { tail -n 20 $(3)/logs/lef.log; exit 1; }
+
+$(3)/$(DESIGN)_pin_order.txt: $(2)/6_final.odb flow/views.tcl
+	@mkdir -p $(3)/logs
+	VIEW=pins LAYOUT_DIR=$(2) VIEWS_DIR=$(3) $(VIEW_PNR) > $(3)/logs/pins.log 2>&1 || { tail -n 20 $(3)/logs/pins.log; exit 1; }
+
+$(3)/$(DESIGN)_%.lib: $(2)/6_final.odb $(3)/$(DESIGN)_%.spef $(3)/work/func_no_driver.sdc flow/views.tcl
+	@mkdir -p $(3)/logs
+	VIEW=$$* VIEW_SPEF=$(3)/$(DESIGN)_$$*.spef VIEW_SDC=$(3)/work/func_no_driver.sdc LAYOUT_DIR=$(2) VIEWS_DIR=$(3) \
+	  $(VIEW_PNR) > $(3)/logs/$$*.log 2>&1 || { tail -n 20 $(3)/logs/$$*.log; exit 1; }
+
+$(1)-views: $(VIEW_FILES:%=$(3)/%) $(2)/6_final.def scripts/check_views.tcl scripts/check_pins.tcl
+	VIEWS_DIR=$(3) VIEW_NETLIST=$(2)/6_final.v $(VIEW_CHECK)
+	$(PIN_CHECK) $(2)/6_final.def $(3)/$(DESIGN).lef $(3)/$(DESIGN)_pin_order.txt
 endef
 
-$(VIEWS)/$(DESIGN).gds: $(LAYOUT)/6_final.gds
-	@mkdir -p $(@D)
-	cp $< $@
+$(eval $(call revision_views,base,$(LAYOUT),$(VIEWS),constraints,$(VIEWS_PARASITICS)))
+$(eval $(call revision_views,eco,$(ECO_VIEWS_LAYOUT),$(ECO_VIEWS),constraints/eco,$(ECO_VIEWS_PARASITICS)))
 
-$(VIEWS)/$(DESIGN).v: $(LAYOUT)/6_final.v
-	@mkdir -p $(@D)
-	cp $< $@
+.PHONY: base-views
 
-$(VIEWS)/$(DESIGN)_%.spef: $(VIEWS_PARASITICS)/%.spef $(LAYOUT)/6_final.def
-	@mkdir -p $(@D)
-	@test $< -nt $(LAYOUT)/6_final.def || { echo "views: $< is older than the layout"; exit 1; }
-	cp $< $@
+views: base-views
 
-$(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc constraints/common.tcl
-	@mkdir -p $(@D)
-	$(call inline_constraints,$*,) > $@
-	@! grep -q '^source constraints/' $@
-
-$(VIEWS)/work/func_no_driver.sdc: constraints/func.sdc constraints/common.tcl
-	@mkdir -p $(@D)
-	$(call inline_constraints,func,^set_driving_cell) > $@
-	@! grep -q 'set_driving_cell\|^source constraints/' $@
-
-$(VIEWS)/$(DESIGN).lef: $(LAYOUT)/6_final.odb flow/views.tcl
-	@mkdir -p $(VIEWS)/logs
-	VIEW=lef $(VIEW_PNR) > $(VIEWS)/logs/lef.log 2>&1 || { tail -n 20 $(VIEWS)/logs/lef.log; exit 1; }
-
-$(VIEWS)/$(DESIGN)_%.lib: $(LAYOUT)/6_final.odb $(VIEWS)/$(DESIGN)_%.spef $(VIEWS)/work/func_no_driver.sdc flow/views.tcl
-	@mkdir -p $(VIEWS)/logs
-	VIEW=$* VIEW_SPEF=$(VIEWS)/$(DESIGN)_$*.spef VIEW_SDC=$(VIEWS)/work/func_no_driver.sdc \
-	  $(VIEW_PNR) > $(VIEWS)/logs/$*.log 2>&1 || { tail -n 20 $(VIEWS)/logs/$*.log; exit 1; }
-
-VIEW_CHECK = VIEW_NETLIST=$(LAYOUT)/6_final.v VIEW_DESIGN=$(DESIGN) VIEW_FILES="$(VIEW_FILES)" tclsh scripts/check_views.tcl
-
-views: $(VIEW_FILES:%=$(VIEWS)/%)
-	VIEWS_DIR=$(VIEWS) $(VIEW_CHECK)
+hand-off: base-views eco-views
 
 # A view folder with the GDS missing, an empty SPEF, and one port taken out of the LEF and of the slow timing
-# model must fail the check, which must name all four faults
+# model must fail the view check, which must name all four faults. A pin-order file with two coefficient pins
+# swapped and the scan input of chain 3 left out, and a LEF with m_axis_tlast moved 5 um along its edge, must
+# fail the pin check, which must name the three faults.
 VIEWS_SELFTEST = $(VIEWS)/selftest
 VIEWS_FAULTS = '^FAIL $(DESIGN).gds is missing' '^FAIL $(DESIGN)_typ_1p20V_25C.spef is empty' \
   '^FAIL $(DESIGN).lef has no pin coef_data\[5\]' '^FAIL $(DESIGN)_slow_1p08V_125C.lib has no pin coef_data\[5\]'
+PIN_FAULTS = '^FAIL pin order on the west edge: the file has coef_data\[9\] where the layout has coef_data\[8\]' \
+  '^FAIL pin order on the west edge: the file has coef_data\[8\] where the layout has coef_data\[9\]' \
+  '^FAIL pin-order file has no row for scan_in\[3\]' '^FAIL LEF pin m_axis_tlast is at '
 
-views-selftest: views
+# $(1) log, $(2) expected lines
+define named_faults
+	@for fault in $(2); do \
+	  grep -q -e "$$fault" $(1) || { echo "selftest: the check did not report $$fault"; cat $(1); exit 1; }; \
+	done
+	@grep '^FAIL' $(1)
+endef
+
+views-selftest: base-views
 	@rm -rf $(VIEWS_SELFTEST) && mkdir -p $(VIEWS_SELFTEST)
 	for file in $(filter-out $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow_1p08V_125C.lib,$(VIEW_FILES)); do \
 	  ln -s $(abspath $(VIEWS))/$$file $(VIEWS_SELFTEST)/$$file; done
@@ -132,11 +165,15 @@ views-selftest: views
 	  $(VIEWS)/$(DESIGN).lef > $(VIEWS_SELFTEST)/$(DESIGN).lef
 	sed 's/pin("coef_data\[5\]")/pin("coef_data_5")/' $(VIEWS)/$(DESIGN)_slow_1p08V_125C.lib \
 	  > $(VIEWS_SELFTEST)/$(DESIGN)_slow_1p08V_125C.lib
-	@if VIEWS_DIR=$(VIEWS_SELFTEST) $(VIEW_CHECK) > $(VIEWS_SELFTEST)/check.log 2>&1; then \
+	@if VIEWS_DIR=$(VIEWS_SELFTEST) VIEW_NETLIST=$(LAYOUT)/6_final.v $(VIEW_CHECK) > $(VIEWS_SELFTEST)/check.log 2>&1; then \
 	  echo "selftest: the view check passed a bad folder"; exit 1; fi
-	@for fault in $(VIEWS_FAULTS); do \
-	  grep -q -e "$$fault" $(VIEWS_SELFTEST)/check.log || \
-	    { echo "selftest: the view check did not report $$fault"; cat $(VIEWS_SELFTEST)/check.log; exit 1; }; \
-	done
-	@grep '^FAIL' $(VIEWS_SELFTEST)/check.log
+	$(call named_faults,$(VIEWS_SELFTEST)/check.log,$(VIEWS_FAULTS))
 	@echo "selftest: the view check failed the bad folder and named every fault"
+	awk '$$3 == "coef_data[8]" { held = $$0; next } $$3 == "coef_data[9]" { print; print held; next } \
+	  $$3 != "scan_in[3]" { print }' $(VIEWS)/$(DESIGN)_pin_order.txt > $(VIEWS_SELFTEST)/swapped_pin_order.txt
+	awk '/^  PIN m_axis_tlast$$/ { pin = 1 } pin && $$1 == "RECT" { $$3 += 5; $$5 += 5; $$0 = "        " $$0 } \
+	  /^  END m_axis_tlast$$/ { pin = 0 } { print }' $(VIEWS)/$(DESIGN).lef > $(VIEWS_SELFTEST)/moved_pin.lef
+	@if $(PIN_CHECK) $(LAYOUT)/6_final.def $(VIEWS_SELFTEST)/moved_pin.lef $(VIEWS_SELFTEST)/swapped_pin_order.txt \
+	  > $(VIEWS_SELFTEST)/pins.log 2>&1; then echo "selftest: the pin check passed a bad pin order and LEF"; exit 1; fi
+	$(call named_faults,$(VIEWS_SELFTEST)/pins.log,$(PIN_FAULTS))
+	@echo "selftest: the pin check failed the bad pin order and LEF and named every fault"
