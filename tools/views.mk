@@ -71,6 +71,7 @@ VIEWS ?= $(BUILD)/views
 VIEWS_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
 ECO_VIEWS_LAYOUT ?= $(BUILD)/eco
 ECO_VIEWS ?= $(BUILD)/eco/views
+ECO_VIEWS_CONSTRAINTS ?= constraints/eco
 ECO_VIEWS_PARASITICS ?= build/signoff/$(DESIGN)_eco/parasitics
 VIEWS_THREADS ?= 3
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -129,7 +130,7 @@ $(1)-views: $(VIEW_FILES:%=$(3)/%) $(2)/6_final.def scripts/check_views.tcl scri
 endef
 
 $(eval $(call revision_views,base,$(LAYOUT),$(VIEWS),constraints,$(VIEWS_PARASITICS)))
-$(eval $(call revision_views,eco,$(ECO_VIEWS_LAYOUT),$(ECO_VIEWS),constraints/eco,$(ECO_VIEWS_PARASITICS)))
+$(eval $(call revision_views,eco,$(ECO_VIEWS_LAYOUT),$(ECO_VIEWS),$(ECO_VIEWS_CONSTRAINTS),$(ECO_VIEWS_PARASITICS)))
 
 .PHONY: base-views
 
