@@ -1,0 +1,379 @@
+Kalymnos-VLC integration notes
+==============================
+
+Kalymnos-VLC is delivered as one hard block, ``kalymnos_vlc``, laid out flat
+in IHP SG13G2 on a die of 2,250.72 x 1,806.84 um. It runs its core on
+``clk`` at 137.5 MHz and its APB3 slave on ``pclk`` at 50 MHz, asynchronous
+to each other, from one supply pair, ``VDD`` and ``VSS``. There are two
+revisions. The base has the output stream on the east edge. The ECO revision
+moves the stream to the east half of the north edge and changes two port
+budgets. Everything else is the same in both. The ECO serves the top's
+floorplan with the DMA writer moved, and the base the floorplan without
+that move.
+
+These notes give what the chip's top needs to place, connect, time and
+power the block. What the ports do is specified in the Kalymnos-VLC
+interface specification, and the floorplan and clocking are derived in the
+Kalymnos-VLC design plan. Base figures come from run r005, the signed-off
+base layout.
+
+Views
+-----
+
+Each revision has its own folder of views, written from that revision's
+routed layout, its constraints and its sign-off extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``kalymnos_vlc.gds``
+     - Layout with the kit's cells and SRAMs merged in
+   * - ``kalymnos_vlc.lef``
+     - Abstract with pins, supply straps, obstructions and the pins' antenna
+       data
+   * - ``kalymnos_vlc.v``
+     - Routed netlist, scan chains stitched
+   * - ``kalymnos_vlc_pin_order.txt``
+     - Every signal pin with its edge, layer and center, in order along
+       each edge
+   * - ``kalymnos_vlc_CORNER.lib``
+     - Timing model at each corner (``slow_1p08V_125C``,
+       ``typ_1p20V_25C``, ``fast_1p32V_m40C``)
+   * - ``kalymnos_vlc_CORNER.spef``
+     - Parasitics of the block at each corner, from the sign-off extraction
+   * - ``kalymnos_vlc_func.sdc``, ``kalymnos_vlc_shift.sdc``
+     - The block's constraints by mode, with every file they source written
+       out in place
+
+``make views`` writes the base's views into ``build/kalymnos_vlc/views``,
+``make eco-views`` the ECO's into ``build/kalymnos_vlc/eco/views``, and
+``make hand-off`` both. Each target then checks its folder:
+
+- Every file is present and not empty, and every port of the netlist is a
+  pin of the LEF and of each timing model.
+- The LEF's pins and the pin-order file agree with the layout's DEF in name,
+  direction, edge, layer, position (within 5 nm) and order along each edge.
+  The LEF's supply straps match the layout's.
+
+``make views-selftest`` feeds both checks a bad folder and passes only if
+each fault is named.
+
+Each timing model is written in a session with only its own corner loaded,
+from the functional constraints without ``set_driving_cell``, so the fast
+model keeps the fast clock-to-output. In the views of the r005 layout,
+``m_axis_tdata[0]`` switches 3.02 ns after ``clk`` at the slow corner and
+1.24 ns after it at the fast corner (first entry of each table).
+
+Pins
+----
+
+Signal pins are 0.2 x 0.72 um rectangles on the die edge, on Metal3 on the
+west and east edges and on Metal4 on the south and north edges. Positions
+below are pin centers in um from the die's south-west corner, as the base's
+pin-order file gives them. On the base's edges, bus bits rise with the
+coordinate. The ECO's pin-order file gives the stream's order on the north
+edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 24 22
+
+   * - Edge
+     - Ports
+     - Position (um)
+     - Pins
+   * - West
+     - ``coef_valid``, ``coef_data[63:0]``, ``coef_first``,
+       ``coef_comp[1:0]``, ``coef_ready``
+     - y 706.4 to 1,100.4
+     - 69
+   * - West
+     - Lane 0: ``size_valid[0]``, ``size_bytes[15:0]``
+     - y 1,343.2 to 1,752.7
+     - 17
+   * - West
+     - Lane 1: ``size_valid[1]``, ``size_bytes[31:16]``
+     - y 1,110.1 to 1,323.8
+     - 17
+   * - West
+     - Lane 2: ``size_valid[2]``, ``size_bytes[47:32]``
+     - y 468.3 to 696.4
+     - 17
+   * - West
+     - Lane 3: ``size_valid[3]``, ``size_bytes[63:48]``
+     - y 39.1 to 448.6
+     - 17
+   * - East (base)
+     - ``m_axis_tvalid``, ``m_axis_tdata[63:0]``, ``m_axis_tkeep[7:0]``,
+       ``m_axis_tlast``, ``m_axis_tuser[15:0]``, ``m_axis_tready``
+     - y 1,474.6 to 1,771.1
+     - 91
+   * - North (ECO)
+     - The same 91 stream pins
+     - east half of the edge, as the ECO's pin-order file gives
+     - 91
+   * - South
+     - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - x 930.7 to 1,140.0
+     - 18
+   * - South
+     - ``clk``, ``rst_n``
+     - x 1,155.8 and 1,176.0
+     - 2
+   * - South
+     - ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``,
+       ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``,
+       ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - x 1,187.5 to 1,405.9
+     - 83
+
+Every other pin is in the same place in both revisions.
+``apb_paddr[1:0]`` and ``apb_pwdata[31:16]`` are read by nothing inside the
+block, so their pins carry no antenna gate area.
+
+Budgets
+-------
+
+A port's budget is the delay outside the block, counted from the mean
+arrival of the port's clock at the block's registers (the next section gives
+that arrival). The sign-off port model is an ``sg13g2_buf_4`` driving every
+input and 15 fF on every output. Every minimum delay is 0 ns, so hold at the
+block's pins is checked against a zero delay outside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 12 22 22
+
+   * - Ports
+     - Clock
+     - Base (ns)
+     - ECO (ns)
+   * - Coefficient inputs (``coef_valid``, ``coef_data``, ``coef_first``,
+       ``coef_comp``)
+     - ``clk``
+     - 2.9 in
+     - 3.6 in
+   * - ``coef_ready``
+     - ``clk``
+     - 2.9 out
+     - 2.9 out
+   * - Size reports (``size_valid``, ``size_bytes``)
+     - ``clk``
+     - 3.3 out
+     - 3.3 out
+   * - Stream outputs (``m_axis_tvalid``, ``m_axis_tdata``,
+       ``m_axis_tkeep``, ``m_axis_tlast``, ``m_axis_tuser``)
+     - ``clk``
+     - 2.9 out
+     - 4.0 out
+   * - ``m_axis_tready``
+     - ``clk``
+     - 2.9 in
+     - 2.9 in
+   * - APB inputs
+     - ``pclk``
+     - 8.0 in
+     - 8.0 in
+   * - APB outputs
+     - ``pclk``
+     - 8.0 out
+     - 8.0 out
+   * - ``scan_in``, ``scan_out`` in functional mode
+     - ``clk``
+     - 2.9 in and out
+     - 2.9 in and out
+   * - ``scan_in[0]`` in shift
+     - ``pclk``
+     - 10.0 in
+     - 10.0 in
+   * - ``scan_in[7:1]`` in shift
+     - ``clk``
+     - 10.0 in
+     - 10.0 in
+   * - ``scan_out[7:0]`` in shift
+     - ``clk``
+     - 10.0 out
+     - 10.0 out
+
+``m_axis_tready`` drives the load enable of the block's output buffer
+directly. It is the only input that does not go straight into a register,
+and no input reaches an output without passing a register.
+
+``rst_n`` and ``presetn`` have no port delay. Each is bounded to one core
+period (7.2727 ns) from its pin to every flop it reaches, with no hold
+check. ``test_mode`` and ``scan_en`` are static in both modes.
+
+Clocks
+------
+
+``clk`` and ``pclk`` each enter at one pin on the south edge and drive the
+block's own trees. The top must deliver its clocks so that its
+registers on the block's port paths see the edge when the block's registers
+do, which is the mean arrival below. The figures are sign-off's mean
+arrival over each clock's registers, in both modes, for the base of run
+r005.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``clk``
+     - 2.45
+     - 1.54
+     - 1.03
+   * - ``pclk``
+     - 0.91
+     - 0.57
+     - 0.39
+
+Inside the block, sign-off measured a clock skew of 0.33 ns and a clock-pin
+slew of 71 ps, with the registers on port paths (scan ends included) within
+0.155 ns of each other (run r005). The project's own clock-tree check on the
+same layout reads an insertion delay of 2.047 / 1.296 / 0.884 ns and a skew
+of 0.408 / 0.262 / 0.179 ns over all 4,596 ``clk`` sinks, SRAMs included
+(slow / typical / fast), and the 231 functional port registers within
+0.042 ns of their mean. Its insertion delay at the slow corner lies below
+sign-off's mean arrival, so the two measure differently and the cause is
+not found yet. The top must balance to sign-off's figures, which are the
+ones that the budgets count from.
+
+In ``shift`` the tester drives ``clk`` and ``pclk`` from one 25 MHz source,
+in phase, and the block times them as one synchronous pair.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through
+two-flop synchronizers inside the block. Each also clears the other
+domain's side of every crossing. The top can therefore release either reset
+at any time, in any order. The minimum lengths are those of the
+Kalymnos-VLC interface specification, section Clocks and resets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+   * - ``rst_n`` alone
+     - 4 ``clk`` cycles
+   * - ``presetn`` alone
+     - 4 ``pclk`` cycles
+   * - Both
+     - The longer of the two
+
+Test
+----
+
+``test_mode`` and ``scan_en`` are tied to 0 in functional operation. In
+test, ``test_mode`` at 1 takes both resets straight from their pins and
+opens every clock gate, and ``scan_en`` at 1 shifts eight chains, chain *i*
+from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 starts with the ``pclk``
+flops, followed by a lockup latch and then ``clk`` flops, which is why its
+input counts from ``pclk``. In the r005 layout, chains 0 to 5 hold 592 flops
+and chains 6 and 7 hold 591.
+
+Only shift is constrained for test. No mode times a capture cycle with
+``test_mode`` at 1 and ``scan_en`` at 0, and functional operation with
+``test_mode`` at 1 is not specified.
+
+Power
+-----
+
+The supply pins are the block's TopMetal1 straps: 22 for ``VDD`` and 22 for
+``VSS``, each 5 um wide, running north to south over the whole core height.
+Straps of one net are 100.8 um apart and the two nets alternate, so a strap
+of the other net lies every 50.4 um. The first ``VSS`` strap is centered at
+x = 35.08 um and the first ``VDD`` strap at x = 85.48 um.
+
+Below them the block has Metal1 rails along the cell rows, joined to
+TopMetal1 by via stacks where they cross it, and 2 um Metal5 straps running
+east to west at a pitch of 30.24 um, which also feed the SRAMs' Metal4
+supply pins. Nothing is drawn on TopMetal2.
+
+The LEF obstructs Metal1 to TopMetal1 over the whole block, pins included,
+so the top reaches the supply straps only from TopMetal2. We expect the top
+to run TopMetal2 straps east to west across the block and drop TopVia2 onto
+every TopMetal1 strap it crosses. This connection has not been built or
+checked at a top yet.
+
+Sign-off read a static IR drop of 0.08% (0.98 mV) per rail in run r005, fed
+at the block's TopMetal1 pins.
+
+.. pending: TopMetal2 pitch and drop share
+
+TopMetal2 over the block is entirely the top's. The kit's TM2.bR rule
+(5 um between TopMetal2 lines where one is wider than 5 um and they run side
+by side for over 50 um) applies to the top's own straps there, and the block
+adds no shape that the top must space from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure (base, run r005)
+     - Value
+     - Source
+   * - Standard-cell power at full load, typical corner
+     - 36.77 mW
+     - own idle-power check
+   * - Standard-cell power at idle (clock running, no coefficients)
+     - 4.86 mW (13.2% of full load)
+     - own idle-power check
+   * - Full load with the SRAMs, typical corner
+     - 69.72 mW (32.95 mW in the SRAMs)
+     - own idle-power check
+   * - Idle with the SRAMs, typical corner
+     - 5.20 mW (0.34 mW in the SRAMs)
+     - own idle-power check
+   * - Whole workload run, SRAMs included, typical corner
+     - 55.6 mW (26.0 mW in the SRAMs)
+     - sign-off power
+
+Full load and idle are windows of the testbench's workload run, while
+sign-off averages the whole run. The idle share moves by a few tenths of a
+percent between builds of the same scripts, as the run r005 record
+explains.
+
+The ECO revision
+----------------
+
+The ECO is a script on the base's routed database. Compared with the base:
+
+- The 91 stream pins, ``m_axis_tready`` among them, stand on the east half
+  of the north edge on Metal4 instead of the east edge.
+- The coefficient inputs have 3.6 ns and the stream outputs 4.0 ns outside
+  the block. ``m_axis_tready`` keeps 2.9 ns.
+- Buffers are added between the stream's registers and its new pins, and
+  at most 5% of instances are added or moved in all.
+
+The outline, every other pin, the supply straps, the clock tree with its
+gates and the SRAM placement are those of the base. The ECO's sign-off
+configuration holds the pins and the pin order of the base, the stream's
+pins excepted. The ECO's sign-off run had not been made when these notes
+were written, so they give no ECO figures. Its clock arrivals, power and
+IR drop are to be taken from that run.
+
+What the views leave out
+------------------------
+
+- The timing models cover functional mode only. Shift is timed with the
+  shift SDC view on the netlist and its SPEF.
+- The timing models carry no power tables. Use the figures above.
+- The timing models drop path exceptions given with ``-through`` or
+  ``-to``. The block's only such exceptions bound its internal crossings,
+  which no port path passes.
+- The SDC views read the sign-off command's SDC helper for the mean clock
+  arrival, so they load only where that command is installed.
+- The LEF obstructs Metal1 to TopMetal1 over the whole block, free tracks
+  included.
+- The GDS holds filler cells but no metal density fill.
+- The SPEF views are the block alone. Coupling to the top's TopMetal2 over
+  the block is not in them.
+- No view lists the scan chains. They are stitched in the netlist, which is
+  the reference for their order.
