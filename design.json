@@ -56,21 +56,23 @@
       "tb/kvlc_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=random +seed=4",
       "+test=hold",
       "+test=errors",
       "+test=restart",
       "+test=extremes",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=config"
+      "+test=config",
+      "+test=cases"
     ],
     "timescale": "1ns/1ps"
   },

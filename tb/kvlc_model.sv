@@ -46,6 +46,15 @@ package kvlc_model;
     return coefficient_index(block, SCAN[scan_position]);
   endfunction
 
+  // INPUT HANDSHAKE
+  localparam int WAITING_BEATS = 2;            // beats the core can hold behind its input register
+  localparam int BANK_FREE_BEFORE_REPORT = 8;  // cycles from a bank's release to the size report of its slice
+
+  // coef_ready of the next cycle, from the beats still waiting after this one
+  function automatic bit next_ready(int waiting, bit filling, bit ready_now);
+    return !filling && (waiting == 0 || (waiting == 1 && !ready_now));
+  endfunction
+
   // CODEBOOKS
 
   function automatic int dc_parameter(int previous_u);

@@ -161,7 +161,8 @@ module kvlc_tb;
   task automatic finish_run();
     if (failures == 0 && slices_checked == 0)
       fail("no slice was checked");
-    $display("slices checked %0d, beats dropped %0d, failures %0d", slices_checked, beats_dropped, failures);
+    $display("slices checked %0d, beats dropped %0d, coef_ready judged in %0d cycles, failures %0d",
+             slices_checked, beats_dropped, ready_cycles_judged, failures);
     if (failures == 0) begin
       $display("BENCH PASS");
       $finish;
@@ -189,6 +190,7 @@ module kvlc_tb;
     bit steady;
     longint first_cycle;
     longint full_cycle;
+    int known;                 // known-answer case, -1 for none
   } slice_record_t;
 
   slice_record_t stream_slices [$];
@@ -218,6 +220,147 @@ module kvlc_tb;
   bit steady_slices = 1'b0;
   bit report_log = 1'b0;
 
+  // KNOWN-ANSWER CASES
+
+  localparam int CASE_COUNT = 4;
+  localparam int SLICE_BYTES_MAX = 6272;
+
+  string case_names [CASE_COUNT] = '{"all_zero", "dc_steps", "ac_pairs", "whole_beats"};
+  string case_folder = "tests/cases";
+  byte unsigned case_bytes [CASE_COUNT][$];
+  int known_slices [$];        // case of each slice sent, in order
+
+  function automatic string slice_label(const ref slice_record_t record);
+    if (record.known >= 0)
+      return {"case ", case_names[record.known]};
+    return $sformatf("slice %0d", record.index);
+  endfunction
+
+  function automatic void compare_known_answer(int known);
+    int count;
+    count = (coder.bytes.size() < case_bytes[known].size()) ? coder.bytes.size() : case_bytes[known].size();
+    for (int i = 0; i < count; i++)
+      if (coder.bytes[i] != case_bytes[known][i]) begin
+        fail($sformatf("model: case %s byte %0d: model has %02x, the case file %02x", case_names[known], i, coder.bytes[i], case_bytes[known][i]));
+        return;
+      end
+    if (coder.bytes.size() != case_bytes[known].size())
+      fail($sformatf("model: case %s codes to %0d bytes, the case file has %0d", case_names[known], coder.bytes.size(), case_bytes[known].size()));
+  endfunction
+
+  // INPUT HANDSHAKE MODEL
+  // Accepted beats wait in order and the core takes at most one a cycle. The
+  // model runs READY_LAG cycles behind the ports, because a bank's release is
+  // only known from the size report that follows it.
+
+  localparam int READY_LAG = 12;
+
+  localparam int BEAT_PLAIN = 0;          // taken in its first cycle
+  localparam int BEAT_SLICE_START = 1;    // waits for a free bank
+  localparam int BEAT_EARLY_FIRST = 2;    // waits for the zero fill, then for a free bank
+
+  typedef struct {
+    longint cycle;                        // first cycle in which the core can take it
+    int kind;
+    int fill;
+    longint slice;
+  } waiting_beat_t;
+
+  typedef struct {
+    bit ready;
+    bit judged;
+  } ready_sample_t;
+
+  waiting_beat_t waiting_beats [$];
+  ready_sample_t ready_samples [longint];   // by cycle
+  longint report_cycles [longint];          // by slice index
+  int fill_left = 0;
+  bit handshake_synced = 1'b0;
+  bit enable_moving = 1'b1;                 // the core's enable may change
+  longint ready_cycles_judged = 0;
+
+  function automatic void hold_beat(int kind, int fill, longint slice);
+    waiting_beat_t beat;
+    beat.cycle = cycle;
+    beat.kind = kind;
+    beat.fill = fill;
+    beat.slice = slice;
+    waiting_beats.push_back(beat);
+  endfunction
+
+  function automatic bit bank_free(longint slice, longint now);
+    longint previous;
+    previous = slice - 2 * LANES;
+    if (previous < 0)
+      return 1'b1;
+    return report_cycles.exists(previous) && now >= report_cycles[previous] - BANK_FREE_BEFORE_REPORT;
+  endfunction
+
+  // Two cycles in a row with coef_ready at 1 mean that nothing waited after
+  // the first, which brings the model back in step after an enable change.
+  function automatic void model_handshake_cycle(longint now);
+    ready_sample_t sample;
+    ready_sample_t next;
+    bit take;
+    bit filling;
+    bit predicted;
+    int waiting;
+    sample = ready_samples[now];
+    next = ready_samples[now + 1];
+    take = 1'b0;
+    filling = 1'b0;
+    if (fill_left > 0) begin
+      fill_left--;
+      filling = (fill_left > 0);
+    end else if (waiting_beats.size() > 0 && waiting_beats[0].cycle <= now) begin
+      if (waiting_beats[0].kind == BEAT_EARLY_FIRST) begin
+        fill_left = waiting_beats[0].fill;
+        waiting_beats[0].kind = BEAT_SLICE_START;
+        filling = 1'b1;
+      end else if (waiting_beats[0].kind == BEAT_SLICE_START) begin
+        take = bank_free(waiting_beats[0].slice, now);
+      end else begin
+        take = 1'b1;
+      end
+    end
+    if (take)
+      void'(waiting_beats.pop_front());
+    waiting = 0;
+    foreach (waiting_beats[i])
+      if (waiting_beats[i].cycle <= now)
+        waiting++;
+    predicted = next_ready(waiting, filling, sample.ready);
+    if (handshake_synced && sample.judged && next.judged) begin
+      ready_cycles_judged++;
+      if (waiting > WAITING_BEATS) begin
+        fail($sformatf("cycle %0d: %0d accepted beats wait, more than the core holds", now, waiting));
+        handshake_synced = 1'b0;
+      end else if (next.ready != predicted) begin
+        fail($sformatf("coef_ready is %0d in cycle %0d, expected %0d with %0d beats waiting%s", next.ready, now + 1,
+                       predicted, waiting, filling ? " in a zero fill" : ""));
+        handshake_synced = 1'b0;
+      end
+    end
+    if (!(sample.judged && next.judged))
+      handshake_synced = 1'b0;
+    if (sample.ready && next.ready) begin
+      while (waiting_beats.size() > 0 && waiting_beats[0].cycle <= now)
+        void'(waiting_beats.pop_front());
+      fill_left = 0;
+      handshake_synced = sample.judged && next.judged;
+    end
+    ready_samples.delete(now);
+  endfunction
+
+  function automatic void watch_handshake();
+    ready_sample_t sample;
+    sample.ready = ready_seen;
+    sample.judged = judging && rst_n && core_release_edges >= 3 && !enable_moving && !test_mode;
+    ready_samples[cycle] = sample;
+    if (ready_samples.exists(cycle - READY_LAG) && ready_samples.exists(cycle - READY_LAG + 1))
+      model_handshake_cycle(cycle - READY_LAG);
+  endfunction
+
   // INPUT MODEL
 
   function automatic int expected_component(int beat);
@@ -231,21 +374,29 @@ module kvlc_tb;
   function automatic void complete_slice();
     slice_record_t record;
     int geometry;
+    byte unsigned expected [$];
     coder.encode(input_slice);
     if (!decoder.decode(coder.bytes, decoded_slice))
       fail($sformatf("model: slice %0d does not decode", input_index));
     else if (decoded_slice != input_slice)
       fail($sformatf("model: slice %0d decodes to other coefficients", input_index));
+    record.known = -1;
+    expected = coder.bytes;
+    if (known_slices.size() > 0) begin
+      record.known = known_slices.pop_front();
+      expected = case_bytes[record.known];
+      compare_known_answer(record.known);
+    end
     geometry = (core_geometry == 0) ? 1 : core_geometry;
     record.index = input_index;
     record.lane = input_lane;
-    record.size = coder.bytes.size();
+    record.size = expected.size();
     record.picture_end = (picture_position == geometry - 1);
     record.steady = steady_slices;
     record.first_cycle = input_first_cycle;
     record.full_cycle = cycle;
-    foreach (coder.bytes[i])
-      stream_bytes.push_back(coder.bytes[i]);
+    foreach (expected[i])
+      stream_bytes.push_back(expected[i]);
     stream_slices.push_back(record);
     lane_slices[input_lane].push_back(record);
     picture_position = record.picture_end ? 0 : picture_position + 1;
@@ -255,22 +406,30 @@ module kvlc_tb;
   endfunction
 
   function automatic void take_beat(logic [63:0] data, logic first, logic [1:0] comp);
+    int fill;
     beats_taken++;
     last_beat_time = $realtime;
     if (!input_enabled || (input_waiting && !first)) begin
       beats_dropped++;
+      hold_beat(BEAT_PLAIN, 0, 0);
       return;
     end
+    fill = 0;
     if (input_waiting) begin
       input_waiting = 1'b0;
       input_beat = 0;
       picture_position = 0;
     end else if (first && input_beat != 0) begin
       error_bits[EARLY_FIRST] = 1'b1;
+      fill = SLICE_BEATS - input_beat;
       complete_slice();
     end else if (!first && input_beat == 0) begin
       error_bits[MISSING_FIRST] = 1'b1;
     end
+    if (input_beat != 0)
+      hold_beat(BEAT_PLAIN, 0, 0);
+    else
+      hold_beat((fill > 0) ? BEAT_EARLY_FIRST : BEAT_SLICE_START, fill, input_index);
     if (comp != expected_component(input_beat))
       error_bits[COMPONENT] = 1'b1;
     if (input_beat == 0) begin
@@ -434,10 +593,16 @@ module kvlc_tb;
         data[8 * b +: 8] = stream_bytes[b];
     keep = last ? 8'((1 << remaining) - 1) : 8'hFF;
     user = last ? 16'(record.size) : 16'd0;
-    if (tdata_seen !== data || tkeep_seen !== keep || tlast_seen !== last || tuser_seen !== user)
-      fail($sformatf("slice %0d (lane %0d, %0d bytes) beat %0d: expected %016x keep %02x last %0d user %0d, got %016x keep %02x last %0d user %0d",
-                     record.index, record.lane, record.size, stream_offset / 8, data, keep, last, user,
-                     tdata_seen, tkeep_seen, tlast_seen, tuser_seen));
+    for (int b = 0; b < 8; b++)
+      if (tdata_seen[8 * b +: 8] !== data[8 * b +: 8]) begin
+        fail($sformatf("%s byte %0d: expected %02x, stream has %02x (lane %0d, beat %0d)", slice_label(record),
+                       stream_offset + b, data[8 * b +: 8], tdata_seen[8 * b +: 8], record.lane, stream_offset / 8));
+        break;
+      end
+    if (tkeep_seen !== keep || tlast_seen !== last || tuser_seen !== user)
+      fail($sformatf("%s (lane %0d, %0d bytes) beat %0d: expected keep %02x last %0d user %0d, got keep %02x last %0d user %0d",
+                     slice_label(record), record.lane, record.size, stream_offset / 8, keep, last, user,
+                     tkeep_seen, tlast_seen, tuser_seen));
     for (int b = 0; b < 8 && b < remaining; b++)
       void'(stream_bytes.pop_front());
     if (last) begin
@@ -476,6 +641,7 @@ module kvlc_tb;
       return;
     end
     record = lane_slices[lane].pop_front();
+    report_cycles[record.index] = cycle;
     if (size != record.size)
       fail($sformatf("lane %0d reported %0d bytes for slice %0d, model has %0d", lane, size, record.index, record.size));
     since_first = cycle - record.first_cycle;
@@ -569,6 +735,7 @@ module kvlc_tb;
       if (rst_n && core_release_edges >= 2)
         watch_size_reports();
       watch_early_fill();
+      watch_handshake();
       if (coef_valid && !ready_seen && rst_n && input_enabled)
         ready_low_cycles++;
     end
@@ -616,6 +783,12 @@ module kvlc_tb;
     pictures_sent = 0;
     early_watch = 1'b0;
     source_flush = 1'b1;
+    waiting_beats.delete();
+    ready_samples.delete();
+    report_cycles.delete();
+    fill_left = 0;
+    handshake_synced = 1'b0;
+    enable_moving = 1'b1;
   end
 
   always @(posedge rst_n)
@@ -625,6 +798,7 @@ module kvlc_tb;
   always @(negedge presetn) begin
     apb_release_edges = 0;
     geometry_register = 1;
+    enable_moving = 1'b1;
     model_disable();
   end
 
@@ -712,6 +886,8 @@ module kvlc_tb;
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] unused;
     logic error;
+    if (address[11:2] == CTRL[11:2])
+      enable_moving = 1'b1;
     apb_access(1'b1, address, data, unused, error);
     if (error !== 1'b0)
       fail($sformatf("APB write to 0x%03x answered apb_pslverr %b", address, error));
@@ -801,6 +977,7 @@ module kvlc_tb;
       fail($sformatf("core not enabled with its configuration: STATUS %08x", status));
     core_geometry = geometry_register;
     model_enable();
+    enable_moving = 1'b0;
   endtask
 
   task automatic wait_disabled();
@@ -813,6 +990,7 @@ module kvlc_tb;
     end while (status[ENABLED] !== 1'b0 && polls < 100);
     if (polls >= 100)
       fail($sformatf("core still enabled: STATUS %08x", status));
+    enable_moving = 1'b0;
   endtask
 
   task automatic configure(int geometry);
@@ -1397,6 +1575,65 @@ module kvlc_tb;
     check_counters("extremes");
   endtask
 
+  // KNOWN ANSWERS FROM FILES
+
+  task automatic load_case(int known);
+    string path;
+    int file;
+    logic [15:0] coefficients [SLICE_COEFFICIENTS];
+    logic [8:0] bytes [SLICE_BYTES_MAX];
+
+    // coefficients, the ones a file leaves out are 0
+    path = {case_folder, "/", case_names[known], ".coef"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read %s", path));
+      return;
+    end
+    $fclose(file);
+    foreach (coefficients[i])
+      coefficients[i] = '0;
+    $readmemh(path, coefficients);
+    foreach (coefficients[i])
+      work_slice[i] = shortint'(coefficients[i]);
+
+    // expected bytes, up to the first entry left at its 9-bit marker
+    path = {case_folder, "/", case_names[known], ".bytes"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read %s", path));
+      return;
+    end
+    $fclose(file);
+    foreach (bytes[i])
+      bytes[i] = 9'h100;
+    $readmemh(path, bytes);
+    case_bytes[known].delete();
+    for (int i = 0; i < SLICE_BYTES_MAX && bytes[i] != 9'h100; i++)
+      case_bytes[known].push_back(bytes[i][7:0]);
+    if (case_bytes[known].size() == 0)
+      fail($sformatf("no bytes in %s", path));
+  endtask
+
+  // Each case passes twice, through two different lanes.
+  task automatic run_cases();
+    int total;
+    initial_reset(1'b0);
+    void'($value$plusargs("cases=%s", case_folder));
+    configure(1);
+    total = 2 * CASE_COUNT;
+    for (int i = 0; i < total; i++) begin
+      int known;
+      known = (i + i / CASE_COUNT) % CASE_COUNT;
+      load_case(known);
+      known_slices.push_back(known);
+      push_slice(work_slice);
+    end
+    wait_drain(20000);
+    check_counters("cases");
+    $display("known-answer cases: %0d slices from %s", total, case_folder);
+  endtask
+
   // RESET SEQUENCES
 
   int sweep_geometry = 2;
@@ -1708,7 +1945,7 @@ module kvlc_tb;
     join_none
 
     check_model();
-    if (!(test_name inside {"workload", "random", "hold", "errors", "restart", "extremes", "resets", "config"})) begin
+    if (!(test_name inside {"workload", "random", "hold", "errors", "restart", "extremes", "resets", "config", "cases"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1778,6 +2015,14 @@ module kvlc_tb;
     wait (bench_started);
     if (test_name == "config") begin
       run_config();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "cases") begin
+      run_cases();
       finish_run();
     end
   end
