@@ -13,9 +13,9 @@ CHECK_OPENROAD = THREADS=$(CHECK_THREADS) timeout $(CHECK_TIMEOUT) openroad -exi
 # Reading three corners' Liberty makes OpenROAD list every cell it holds twice, which hides the figures
 CHECK_QUIET = sed -e '/^  sg13g2_/d' -e '/^  RM_IHPSG13_/d' -e '/^\[INFO ODB-0/d'
 
-.PHONY: check-own check-clock-tree check-outline check-tm2 check-clock-slew checks-selftest
+.PHONY: check-own check-clock-tree check-outline check-tm2 check-clock-slew check-power-sources power-sources checks-selftest
 
-check-own: check-clock-tree check-outline check-tm2 check-clock-slew
+check-own: check-clock-tree check-outline check-tm2 check-clock-slew check-power-sources
 
 # CLOCK TREE
 check-clock-tree:
@@ -45,6 +45,25 @@ check-clock-slew:
 	  CHECK_DEF=$(CHECK_DEF) CHECK_SDC=constraints/$$mode.sdc CHECK_MODE=$$mode CHECK_PARASITICS=$(CHECK_PARASITICS) \
 	    $(CHECK_OPENROAD) scripts/check_clock_slew.tcl 2>&1 | tee $(CHECKS_BUILD)/clock_slew_$$mode.log | $(CHECK_QUIET) || exit 1; \
 	done
+
+# SUPPLY FEED POINTS
+# The top joins the TopMetal1 straps from TopMetal2 straps 10 um wide, VDD and VSS each at a 200 um pitch and
+# 100 um apart. Sign-off feeds the supplies at those crossings, which signoff/kalymnos_vlc.power.toml lists.
+POWER_SOURCES = signoff/kalymnos_vlc.power.toml
+POWER_SOURCE_ARGS = --pitch 200 --width 10 --offset VDD=50 --offset VSS=150
+
+power-sources:
+	$(CHECK_PYTHON) scripts/power_sources.py $(CHECK_DEF) $(POWER_SOURCE_ARGS) > $(POWER_SOURCES)
+
+check-power-sources:
+	@mkdir -p $(CHECKS_BUILD)
+	$(CHECK_PYTHON) scripts/power_sources.py $(CHECK_DEF) $(POWER_SOURCE_ARGS) > $(CHECKS_BUILD)/power_sources.toml
+	@if cmp -s $(CHECKS_BUILD)/power_sources.toml $(POWER_SOURCES); then \
+	  echo "PASS power sources: $(POWER_SOURCES) lists the crossings of $(CHECK_DEF)"; \
+	else \
+	  echo "FAIL power sources: $(POWER_SOURCES) differs from the crossings of $(CHECK_DEF)"; \
+	  diff $(POWER_SOURCES) $(CHECKS_BUILD)/power_sources.toml | head -n 6; exit 1; \
+	fi
 
 # SELF-TEST
 # Each case builds a bad input in the build folder and expects its check to exit non-zero with a given
@@ -95,4 +114,6 @@ checks-selftest:
 	@grep '^PASS TM2.bR: 2 TopMetal2 shapes' $(SELFTEST_BUILD)/spaced_lines.log
 	{ cat constraints/func.sdc; echo 'set_max_transition -clock_path 0.05 [get_clocks clk]'; } > $(SELFTEST_BUILD)/clock_slew_limit.sdc
 	$(call expect_failure,clock_slew_limit,CHECK_DEF=$(SELFTEST_DEF) CHECK_SDC=$(SELFTEST_BUILD)/clock_slew_limit.sdc $(SLEW_CASE),^FAIL func slow_1p08V_125C clk: worst clock slew)
+	sed -e '/TopMetal1 5000 + SHAPE STRIPE/s/( \([0-9]*\) /( 1\1 /g' $(CHECK_DEF) > $(SELFTEST_BUILD)/moved_straps.def
+	$(call expect_failure,moved_straps,$(MAKE) --no-print-directory check-power-sources CHECK_DEF=$(SELFTEST_BUILD)/moved_straps.def,^FAIL power sources)
 	@echo "selftest: every check failed its bad input"
