@@ -55,6 +55,9 @@ package kvlc_model;
     return !filling && (waiting == 0 || (waiting == 1 && !ready_now));
   endfunction
 
+  // COUNTER COPIES
+  localparam int COUNT_COPY_RISES = 4;          // first pclk rise after a slice's last beat whose read can show it
+
   // CODEBOOKS
 
   function automatic int dc_parameter(int previous_u);

@@ -213,6 +213,8 @@ module kvlc_tb;
 
   int stream_offset = 0;
   longint slices_sent = 0;
+  longint pclk_rises = 0;
+  longint sent_rises [longint];      // pclk rises before the last beat of each slice, by slice count
   longint pictures_sent = 0;
 
   int geometry_register = 1;
@@ -609,6 +611,7 @@ module kvlc_tb;
       void'(stream_slices.pop_front());
       stream_offset = 0;
       slices_sent++;
+      sent_rises[slices_sent] = pclk_rises;
       slices_checked++;
       if (record.picture_end)
         pictures_sent++;
@@ -786,6 +789,7 @@ module kvlc_tb;
     waiting_beats.delete();
     ready_samples.delete();
     report_cycles.delete();
+    sent_rises.delete();
     fill_left = 0;
     handshake_synced = 1'b0;
     enable_moving = 1'b1;
@@ -809,9 +813,11 @@ module kvlc_tb;
 
   bit apb_no_wait = 1'b0;
 
-  always @(posedge pclk)
+  always @(posedge pclk) begin
+    pclk_rises++;
     if (presetn && apb_release_edges < 100)
       apb_release_edges++;
+  end
 
   always @(negedge pclk) begin
     #1.0;
@@ -836,6 +842,7 @@ module kvlc_tb;
   logic [31:0] request_data;
   logic [31:0] answer_data;
   logic answer_error;
+  longint answer_rises;              // pclk rises up to the one that registered the answer
   int apb_requests = 0;
   int apb_answers = 0;
 
@@ -864,6 +871,7 @@ module kvlc_tb;
         fail($sformatf("APB access to 0x%03x got no apb_pready in 40 cycles", request_address));
       answer_data = apb_prdata;
       answer_error = apb_pslverr;
+      answer_rises = pclk_rises;
       @(negedge pclk);
       apb_psel = 1'b0;
       apb_penable = 1'b0;
@@ -1019,6 +1027,45 @@ module kvlc_tb;
       fail($sformatf("%s: SLICE_COUNT %0d PICTURE_COUNT %0d, model %0d and %0d", label, slices, pictures, slices_sent, pictures_sent));
     if (errors !== 32'(error_bits))
       fail($sformatf("%s: ERRORS %03b, model %03b", label, errors, error_bits));
+  endtask
+
+  // SLICE_COUNT read while slices leave. A count may show only from the
+  // COUNT_COPY_RISES-th pclk rise after the last beat of its slice.
+  bit count_polling = 1'b0;
+  bit count_poller_idle = 1'b1;
+  longint count_reads_judged = 0;
+  longint count_rises_least = 0;
+
+  task automatic poll_slice_count();
+    logic [31:0] count;
+    longint rises;
+    count_poller_idle = 1'b0;
+    while (count_polling) begin
+      apb_read(SLICE_COUNT, count);
+      if (count != 0 && sent_rises.exists(longint'(count))) begin
+        rises = answer_rises - sent_rises[longint'(count)];
+        if (count_reads_judged == 0 || rises < count_rises_least)
+          count_rises_least = rises;
+        count_reads_judged++;
+        if (rises < COUNT_COPY_RISES)
+          fail($sformatf("SLICE_COUNT read %0d at pclk rise %0d after the last beat of that slice, before rise %0d", count, rises, COUNT_COPY_RISES));
+      end
+    end
+    count_poller_idle = 1'b1;
+  endtask
+
+  task automatic start_count_polling();
+    count_polling = 1'b1;
+    fork
+      poll_slice_count();
+    join_none
+  endtask
+
+  task automatic stop_count_polling();
+    count_polling = 1'b0;
+    wait (count_poller_idle);
+    $display("SLICE_COUNT polled: %0d reads of a sent count, the earliest at pclk rise %0d after its slice's last beat",
+             count_reads_judged, count_rises_least);
   endtask
 
   task automatic check_ready_high(int count, input string label);
@@ -1198,6 +1245,7 @@ module kvlc_tb;
     fork
       sink_phases();
     join_none
+    start_count_polling();
     for (int i = 0; i < slice_count; i++) begin
       int pick;
       pick = source_random.range(0, 9);
@@ -1210,6 +1258,7 @@ module kvlc_tb;
     wait_source_empty(200000);
     traffic_done = 1'b1;
     wait_drain(60000);
+    stop_count_polling();
     check_counters("random");
   endtask
 
@@ -1621,6 +1670,7 @@ module kvlc_tb;
     initial_reset(1'b0);
     void'($value$plusargs("cases=%s", case_folder));
     configure(1);
+    start_count_polling();
     total = 2 * CASE_COUNT;
     for (int i = 0; i < total; i++) begin
       int known;
@@ -1630,6 +1680,7 @@ module kvlc_tb;
       push_slice(work_slice);
     end
     wait_drain(20000);
+    stop_count_polling();
     check_counters("cases");
     $display("known-answer cases: %0d slices from %s", total, case_folder);
   endtask
