@@ -13,9 +13,9 @@ CHECK_OPENROAD = THREADS=$(CHECK_THREADS) timeout $(CHECK_TIMEOUT) openroad -exi
 # Reading three corners' Liberty makes OpenROAD list every cell it holds twice, which hides the figures
 CHECK_QUIET = sed -e '/^  sg13g2_/d' -e '/^  RM_IHPSG13_/d' -e '/^\[INFO ODB-0/d'
 
-.PHONY: check-own check-clock-tree check-outline check-tm2 check-clock-slew check-power-sources power-sources checks-selftest
+.PHONY: check-own check-clock-tree check-outline check-tm2 check-clock-slew check-power-sources power-sources check-scan-hop checks-selftest
 
-check-own: check-clock-tree check-outline check-tm2 check-clock-slew check-power-sources
+check-own: check-clock-tree check-outline check-tm2 check-clock-slew check-power-sources check-scan-hop
 
 # CLOCK TREE
 check-clock-tree:
@@ -44,6 +44,17 @@ check-clock-slew:
 	set -o pipefail; for mode in $(CLOCK_SLEW_MODES); do \
 	  CHECK_DEF=$(CHECK_DEF) CHECK_SDC=constraints/$$mode.sdc CHECK_MODE=$$mode CHECK_PARASITICS=$(CHECK_PARASITICS) \
 	    $(CHECK_OPENROAD) scripts/check_clock_slew.tcl 2>&1 | tee $(CHECKS_BUILD)/clock_slew_$$mode.log | $(CHECK_QUIET) || exit 1; \
+	done
+
+# SCAN HOP
+# Shift mode times clk and pclk as one synchronous pair, and the hop through the lockup latch at the head of
+# chain 0 is reported at the slow and fast corners, with sign-off's parasitics
+check-scan-hop:
+	@mkdir -p $(CHECKS_BUILD)
+	set -o pipefail; for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  CHECK_DEF=$(CHECK_DEF) CHECK_SDC=constraints/shift.sdc CHECK_CORNER=$$corner CHECK_PARASITICS=$(CHECK_PARASITICS) \
+	    CHECK_REPORT=$(CHECKS_BUILD)/scan_hop_$$corner.rpt $(CHECK_OPENROAD) scripts/scan_hop.tcl 2>&1 \
+	    | tee $(CHECKS_BUILD)/scan_hop_$$corner.log | $(CHECK_QUIET) | grep -v '^\[' || exit 1; \
 	done
 
 # SUPPLY FEED POINTS
@@ -114,6 +125,9 @@ checks-selftest:
 	@grep '^PASS TM2.bR: 2 TopMetal2 shapes' $(SELFTEST_BUILD)/spaced_lines.log
 	{ cat constraints/func.sdc; echo 'set_max_transition -clock_path 0.05 [get_clocks clk]'; } > $(SELFTEST_BUILD)/clock_slew_limit.sdc
 	$(call expect_failure,clock_slew_limit,CHECK_DEF=$(SELFTEST_DEF) CHECK_SDC=$(SELFTEST_BUILD)/clock_slew_limit.sdc $(SLEW_CASE),^FAIL func slow_1p08V_125C clk: worst clock slew)
+	{ cat constraints/shift.sdc; echo 'set_clock_latency -source 25.0 [get_clocks clk]'; } > $(SELFTEST_BUILD)/late_clk.sdc
+	$(call expect_failure,late_clk,CHECK_DEF=$(CHECK_DEF) CHECK_SDC=$(SELFTEST_BUILD)/late_clk.sdc CHECK_CORNER=fast_1p32V_m40C \
+	  CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_REPORT=$(SELFTEST_BUILD)/late_clk.rpt $(CHECK_OPENROAD) scripts/scan_hop.tcl,^FAIL scan hop fast_1p32V_m40C hold out of)
 	sed -e '/TopMetal1 5000 + SHAPE STRIPE/s/( \([0-9]*\) /( 1\1 /g' $(CHECK_DEF) > $(SELFTEST_BUILD)/moved_straps.def
 	$(call expect_failure,moved_straps,$(MAKE) --no-print-directory check-power-sources CHECK_DEF=$(SELFTEST_BUILD)/moved_straps.def,^FAIL power sources)
 	@echo "selftest: every check failed its bad input"
