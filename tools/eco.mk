@@ -1,0 +1,112 @@
+# ECO REVISION
+# The stream moves to the north edge by a script on the base's routed database. Its outputs stand in their
+# own folder, and the base's are only read.
+ECO ?= $(BUILD)/eco
+ECO_SDC = constraints/eco/flow.sdc
+ECO_INPUTS = $(LAYOUT)/6_final.def $(LAYOUT)/6_final.spef flow/eco.tcl flow/settings.tcl $(ECO_SDC) \
+  constraints/kalymnos_vlc.sdc constraints/common.tcl
+ECO_PARASITICS ?= build/signoff/$(DESIGN)_eco/parasitics
+ECO_SIGNOFF_JOBS ?= 8
+
+.PHONY: eco eco-equivalence eco-checks eco-check eco-check-selftest eco-signoff
+
+eco: $(ECO)/6_final.gds $(ECO)/6_final.png
+
+# STAGE
+$(ECO)/6_final.sum: $(LAYOUT)/6_final.odb FORCE
+	$(call content_sum,$(ECO_INPUTS))
+
+$(ECO)/6_final.odb: $(ECO)/6_final.sum
+	@mkdir -p $(ECO)/logs
+	@start=$$(date +%s); \
+	LAYOUT_DIR=$(ECO) BASE_LAYOUT_DIR=$(LAYOUT) SDC=$(ECO_SDC) \
+	  $(PNR) $(PNR_FLAGS) flow/eco.tcl 2>&1 | tee $(ECO)/logs/6_final.log; \
+	status=$${PIPESTATUS[0]}; \
+	echo "eco $$(( $$(date +%s) - start )) s exit $$status" | tee -a $(ECO)/logs/times.txt; \
+	exit $$status
+	@grep -E 'GRT-(1279|9010|9011|9012|0115|0118)' $(ECO)/logs/6_final.log > $(ECO)/reports/eco_global_route.txt || true
+	@sed -n '/^ECO SUMMARY/,$$p' $(ECO)/logs/6_final.log
+
+$(ECO)/6_final.def $(ECO)/6_final.v $(ECO)/6_final.spef: $(ECO)/6_final.odb
+	@test -f $@
+
+# GDS AND PICTURE
+$(ECO)/6_final.gds: $(ECO)/6_final.def
+	strm2gds --lefdef-map $(LAYER_MAP) --lefdef-no-implicit-lef \
+	  --lefdef-lefs $(subst $(space),$(comma),$(LAYOUT_LEFS)) \
+	  --lefdef-macro-resolution-mode 2 --lefdef-lef-layouts $(subst $(space),$(comma),$(CELL_LAYOUTS)) \
+	  $< $@ > $(ECO)/logs/6_final_gds.log 2>&1
+
+$(ECO)/6_final.png: $(ECO)/6_final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_splash flow/picture.tcl > $(ECO)/logs/picture_final.log 2>&1
+
+# EQUIVALENCE
+# As for the placed netlist: the scan outputs come off both sides and shift is held off
+eco-equivalence: $(ECO)/6_final.v $(SYNTH_DIR)/kalymnos_vlc.v
+	rm -rf $(EQCHECK_DIR)/eco
+	mkdir -p $(EQCHECK_DIR)/eco/in
+	$(SYNTH_PIN) gatesyn ref --top kalymnos_vlc $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
+	  --findings $(EQCHECK_DIR)/eco/in/ref.findings -o $(EQCHECK_DIR)/eco/in/ref.v $(SYNTH_RTL)
+	tclsh tools/eqcheck/drop_ports.tcl $(ECO)/6_final.v $(EQCHECK_DIR)/eco/in/kalymnos_vlc.v scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/eco/in/stages
+	sed -e 's|@KIT@|$(SYNTH_KIT)|g' -e 's|@THREADS@|$(SYNTH_THREADS)|' tools/eqcheck/place.yaml > $(EQCHECK_DIR)/eco/job.yaml
+	cd "$$(readlink -f $(EQCHECK_DIR)/eco)" && $(SYNTH_PIN) eqcheck --config job.yaml
+
+# OWN CHECKS
+# The base's checks run on the ECO layout, its netlist and the parasitics of its sign-off run. The clock
+# tree and clock slew checks read the base's mode constraints, whose clocks the ECO's share.
+ECO_CHECKS = $(ECO)/checks
+ECO_MOVED_PINS = m_axis_*
+ECO_CHECK_OPTIONS = --moved-pins '$(ECO_MOVED_PINS)' --fill 'sg13g2_fill_*' --macros 'RM_IHPSG13_*'
+
+eco-check: $(ECO)/6_final.def
+	@mkdir -p $(ECO_CHECKS)
+	python3 scripts/check_eco.py $(LAYOUT)/6_final.def $(ECO)/6_final.def $(ECO_CHECK_OPTIONS) | tee $(ECO_CHECKS)/eco.log
+
+eco-checks: $(ECO)/6_final.gds
+	status=0; \
+	$(MAKE) eco-check || status=1; \
+	$(MAKE) check-own CHECK_DEF=$(ECO)/6_final.def CHECK_GDS=$(ECO)/6_final.gds \
+	  CHECK_PARASITICS=$(ECO_PARASITICS) CHECKS_BUILD=$(ECO_CHECKS) || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO)/6_final.v SCAN_CHAINS=$(LAYOUT)/scan_chains.txt TEST_DIR=$(ECO)/scan \
+	  || status=1; \
+	$(MAKE) four-state-netlist XCHECK_NETLIST=$(ECO)/6_final.v TEST_DIR=$(ECO)/scan || status=1; \
+	$(MAKE) idle-power LAYOUT=$(ECO) POWER_DIR=$(ECO)/power POWER_SPEF=$(ECO)/6_final.spef \
+	  -o $(ECO)/6_final.odb || status=1; \
+	exit $$status
+
+# Three bad layouts: a stream pin on the north edge's west half, a coefficient pin moved along the west
+# edge, and a tenth of the cells moved one site east
+ECO_SELFTEST = $(ECO_CHECKS)/selftest
+
+# $(1) case, $(2) expected line
+define eco_case
+	@if python3 scripts/check_eco.py $(LAYOUT)/6_final.def $(ECO_SELFTEST)/$(1).def $(ECO_CHECK_OPTIONS) \
+	  > $(ECO_SELFTEST)/$(1).log 2>&1; then \
+	  echo "selftest $(1): the check passed a bad layout"; exit 1; fi
+	@grep -q -e '$(2)' $(ECO_SELFTEST)/$(1).log || \
+	  { echo "selftest $(1): no '$(2)'"; tail -n 5 $(ECO_SELFTEST)/$(1).log; exit 1; }
+	@echo "selftest $(1): failed as expected"; grep -e '$(2)' $(ECO_SELFTEST)/$(1).log
+endef
+
+eco-check-selftest: $(ECO)/6_final.def
+	@mkdir -p $(ECO_SELFTEST)
+	awk '/^DIEAREA/ { west = int($$7 / 4) } /^    - m_axis_tvalid / { pin = 1 } \
+	  pin && /PLACED|FIXED/ { sub(/\( [0-9]+ /, "( " west " "); pin = 0 } { print }' \
+	  $(ECO)/6_final.def > $(ECO_SELFTEST)/west_stream_pin.def
+	$(call eco_case,west_stream_pin,^FAIL pin m_axis_tvalid .* is not on the east half of the north edge)
+	awk '/^    - coef_data\[0\] / { pin = 1 } \
+	  pin && /PLACED|FIXED/ { $$5 = $$5 + 4200; pin = 0 } { print }' \
+	  $(ECO)/6_final.def > $(ECO_SELFTEST)/moved_coefficient_pin.def
+	$(call eco_case,moved_coefficient_pin,^FAIL pin coef_data\[0\] moved)
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && $$3 ~ /^sg13g2_/ && $$3 !~ /^sg13g2_fill_/ && ++count % 10 == 0 && match($$0, /PLACED \( [0-9]+/) { \
+	    x = substr($$0, RSTART + 9, RLENGTH - 9) + 480; $$0 = substr($$0, 1, RSTART - 1) "PLACED ( " x substr($$0, RSTART + RLENGTH) } \
+	  { print }' $(ECO)/6_final.def > $(ECO_SELFTEST)/moved_cells.def
+	$(call eco_case,moved_cells,^FAIL cells added$(comma) moved or removed: .* (limit 5%))
+	@echo "selftest: the ECO check failed every bad layout"
+
+# SIGN-OFF
+eco-signoff: $(ECO)/6_final.gds
+	signoff run signoff/kalymnos_vlc_eco.toml -j $(ECO_SIGNOFF_JOBS) --out build/signoff/$(DESIGN)_eco
