@@ -8,7 +8,7 @@ ECO_INPUTS = $(LAYOUT)/6_final.def $(LAYOUT)/6_final.spef flow/eco.tcl flow/sett
 ECO_PARASITICS ?= build/signoff/$(DESIGN)_eco/parasitics
 ECO_SIGNOFF_JOBS ?= 8
 
-.PHONY: eco eco-equivalence eco-checks eco-check eco-check-selftest eco-signoff
+.PHONY: eco eco-equivalence eco-checks eco-check eco-budgets eco-checks-selftest eco-signoff
 
 eco: $(ECO)/6_final.gds $(ECO)/6_final.png
 
@@ -64,9 +64,22 @@ eco-check: $(ECO)/6_final.def
 	@mkdir -p $(ECO_CHECKS)
 	python3 scripts/check_eco.py $(LAYOUT)/6_final.def $(ECO)/6_final.def $(ECO_CHECK_OPTIONS) | tee $(ECO_CHECKS)/eco.log
 
+# Each ECO mode against the base's mode of the same name
+ECO_MODES = func shift
+ECO_BUDGETS = THREADS=$(CHECK_THREADS) timeout $(CHECK_TIMEOUT) $(OPENROAD) -exit -no_splash -threads $(CHECK_THREADS) \
+  scripts/check_eco_budgets.tcl
+
+eco-budgets: $(ECO)/6_final.def
+	@mkdir -p $(ECO_CHECKS)
+	for mode in $(ECO_MODES); do \
+	  CHECK_DEF=$(ECO)/6_final.def CHECK_BASE_SDC=constraints/$$mode.sdc CHECK_ECO_SDC=constraints/eco/$$mode.sdc \
+	    $(ECO_BUDGETS) 2>&1 | tee $(ECO_CHECKS)/budgets_$$mode.log | $(CHECK_QUIET) || exit 1; \
+	done
+
 eco-checks: $(ECO)/6_final.gds
 	status=0; \
 	$(MAKE) eco-check || status=1; \
+	$(MAKE) eco-budgets || status=1; \
 	$(MAKE) check-own CHECK_DEF=$(ECO)/6_final.def CHECK_GDS=$(ECO)/6_final.gds \
 	  CHECK_PARASITICS=$(ECO_PARASITICS) CHECKS_BUILD=$(ECO_CHECKS) || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO)/6_final.v SCAN_CHAINS=$(LAYOUT)/scan_chains.txt TEST_DIR=$(ECO)/scan \
@@ -76,36 +89,43 @@ eco-checks: $(ECO)/6_final.gds
 	  -o $(ECO)/6_final.odb || status=1; \
 	exit $$status
 
-# Three bad layouts: a stream pin on the north edge's west half, a coefficient pin moved along the west
-# edge, and a tenth of the cells moved one site east
+# SELF-TEST
+# Three bad layouts for the pin and instance check (a stream pin on the north edge's west half, a coefficient
+# pin moved along the west edge, a tenth of the cells moved one site east), and two bad sets of constraints
+# for the budget check (the base's own, and the ECO's with one size output changed)
 ECO_SELFTEST = $(ECO_CHECKS)/selftest
 
-# $(1) case, $(2) expected line
+# $(1) case, $(2) command, $(3) expected line
 define eco_case
-	@if python3 scripts/check_eco.py $(LAYOUT)/6_final.def $(ECO_SELFTEST)/$(1).def $(ECO_CHECK_OPTIONS) \
-	  > $(ECO_SELFTEST)/$(1).log 2>&1; then \
-	  echo "selftest $(1): the check passed a bad layout"; exit 1; fi
-	@grep -q -e '$(2)' $(ECO_SELFTEST)/$(1).log || \
-	  { echo "selftest $(1): no '$(2)'"; tail -n 5 $(ECO_SELFTEST)/$(1).log; exit 1; }
-	@echo "selftest $(1): failed as expected"; grep -e '$(2)' $(ECO_SELFTEST)/$(1).log
+	@if $(2) > $(ECO_SELFTEST)/$(1).log 2>&1; then echo "selftest $(1): the check passed a bad input"; exit 1; fi
+	@grep -q -e '$(3)' $(ECO_SELFTEST)/$(1).log || \
+	  { echo "selftest $(1): no '$(3)'"; tail -n 5 $(ECO_SELFTEST)/$(1).log; exit 1; }
+	@echo "selftest $(1): failed as expected"; grep -m 3 -e '$(3)' $(ECO_SELFTEST)/$(1).log
 endef
 
-eco-check-selftest: $(ECO)/6_final.def
+ECO_LAYOUT_CASE = python3 scripts/check_eco.py $(LAYOUT)/6_final.def $(ECO_SELFTEST)/$(1).def $(ECO_CHECK_OPTIONS)
+ECO_BUDGET_CASE = CHECK_DEF=$(ECO)/6_final.def CHECK_BASE_SDC=constraints/func.sdc CHECK_ECO_SDC=$(1) $(ECO_BUDGETS)
+
+eco-checks-selftest: $(ECO)/6_final.def
 	@mkdir -p $(ECO_SELFTEST)
 	awk '/^DIEAREA/ { west = int($$7 / 4) } /^    - m_axis_tvalid / { pin = 1 } \
 	  pin && /PLACED|FIXED/ { sub(/\( [0-9]+ /, "( " west " "); pin = 0 } { print }' \
 	  $(ECO)/6_final.def > $(ECO_SELFTEST)/west_stream_pin.def
-	$(call eco_case,west_stream_pin,^FAIL pin m_axis_tvalid .* is not on the east half of the north edge)
+	$(call eco_case,west_stream_pin,$(call ECO_LAYOUT_CASE,west_stream_pin),^FAIL pin m_axis_tvalid .* is not on the east half of the north edge)
 	awk '/^    - coef_data\[0\] / { pin = 1 } \
 	  pin && /PLACED|FIXED/ { $$5 = $$5 + 4200; pin = 0 } { print }' \
 	  $(ECO)/6_final.def > $(ECO_SELFTEST)/moved_coefficient_pin.def
-	$(call eco_case,moved_coefficient_pin,^FAIL pin coef_data\[0\] moved)
+	$(call eco_case,moved_coefficient_pin,$(call ECO_LAYOUT_CASE,moved_coefficient_pin),^FAIL pin coef_data\[0\] moved)
 	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
 	  inside && $$3 ~ /^sg13g2_/ && $$3 !~ /^sg13g2_fill_/ && ++count % 10 == 0 && match($$0, /PLACED \( [0-9]+/) { \
 	    x = substr($$0, RSTART + 9, RLENGTH - 9) + 480; $$0 = substr($$0, 1, RSTART - 1) "PLACED ( " x substr($$0, RSTART + RLENGTH) } \
 	  { print }' $(ECO)/6_final.def > $(ECO_SELFTEST)/moved_cells.def
-	$(call eco_case,moved_cells,^FAIL cells added$(comma) moved or removed: .* (limit 5%))
-	@echo "selftest: the ECO check failed every bad layout"
+	$(call eco_case,moved_cells,$(call ECO_LAYOUT_CASE,moved_cells),^FAIL cells added$(comma) moved or removed: .* (limit 5%))
+	$(call eco_case,base_budgets,$(call ECO_BUDGET_CASE,constraints/func.sdc),^FAIL coef_data\[0\] input delay -max is 2.9 ns$(comma) the ECO.s budget is 3.6 ns)
+	{ cat constraints/eco/func.sdc; echo 'set_output_delay {*}$$outside -max 3.0 [get_ports {size_valid[0]}]'; } \
+	  > $(ECO_SELFTEST)/changed_size_budget.sdc
+	$(call eco_case,changed_size_budget,$(call ECO_BUDGET_CASE,$(ECO_SELFTEST)/changed_size_budget.sdc),^FAIL size_valid\[0\] output delay -max is 3.0 ns$(comma) the base.s is 3.3 ns)
+	@echo "selftest: the ECO checks failed every bad input"
 
 # SIGN-OFF
 eco-signoff: $(ECO)/6_final.gds
