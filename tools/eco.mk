@@ -10,7 +10,7 @@ ECO_SIGNOFF_JOBS ?= 8
 
 .PHONY: eco eco-equivalence eco-checks eco-check eco-budgets eco-checks-selftest eco-signoff
 
-eco: $(ECO)/6_final.gds $(ECO)/6_final.png
+eco: $(ECO)/6_final.gds $(ECO)/6_final.png $(ECO)/6_final_corner.png
 
 # STAGE
 $(ECO)/6_final.sum: $(LAYOUT)/6_final.odb FORCE
@@ -40,6 +40,10 @@ $(ECO)/6_final.gds: $(ECO)/6_final.def
 $(ECO)/6_final.png: $(ECO)/6_final.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_splash flow/picture.tcl > $(ECO)/logs/picture_final.log 2>&1
+
+$(ECO)/6_final_corner.png: $(ECO)/6_final.def flow/eco_picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_splash flow/eco_picture.tcl > $(ECO)/logs/picture_corner.log 2>&1
 
 # EQUIVALENCE
 # As for the placed netlist: the scan outputs come off both sides and shift is held off
