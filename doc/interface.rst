@@ -314,6 +314,293 @@ The longest code a coefficient can produce is therefore ``18 + 30 + 1 = 49``
 bits, within the packer's 64-bit input, and the first code of a slice, a DC
 code, is at most 35 bits, shorter than one 64-bit word.
 
+Worked examples
+~~~~~~~~~~~~~~~
+
+The four slices below are coded by hand from the rules above. Coefficients
+that are not listed are 0. A coefficient is named by its component, block and
+natural index *p* (Y3 *p* = 1 is coefficient 1 of block Y3), and an AC
+coefficient also by its AC index *a*. The bits of each code are given in
+stream order, with a space only where a code's parts meet. A Rice code is
+marked with its quotient *q*, and an exponential Golomb code with *m* and
+*x*.
+
+**All zero.** Every DC difference is 0 and every component ends with an end
+run over all its AC coefficients. The slice is 81 bits, padded to 11 bytes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 18 34
+
+   * - Code
+     - Value
+     - Codebook
+     - Bits
+   * - Y0 DC
+     - *u* = 0, *q* = 0
+     - *k* = 5
+     - ``1 00000``
+   * - Y1 to Y7 DC
+     - *u* = 0, *q* = 0
+     - *k* = 0
+     - ``1`` each
+   * - Y end run
+     - 504, *m* = 502, *x* = 504
+     - *k* = 0, *L* = 2
+     - ``000000000 111111000``
+   * - Cb0 DC, Cb1 to Cb3 DC
+     - *u* = 0
+     - *k* = 5, then 0
+     - ``1 00000``, then ``1`` each
+   * - Cb end run
+     - 252, *m* = 250, *x* = 252
+     - *k* = 0, *L* = 2
+     - ``00000000 11111100``
+   * - Cr DC and end run
+     - as Cb
+     -
+     - as Cb
+   * - Padding
+     -
+     -
+     - ``0000000``
+
+Bytes: ``83 F8 03 F1 07 00 FC 83 80 7E 00``. The slice leaves in two beats.
+The first has ``m_axis_tdata`` ``0x83FC0007F103F883``, the second
+``0x0000000000007E80`` with ``m_axis_tkeep`` ``0x07``, ``m_axis_tlast`` 1 and
+``m_axis_tuser`` 11.
+
+**DC steps.** The DC coefficients are 8, 8, 7, 5, 2, -3, 47 and 48 in Y0 to
+Y7, 0, 3, -1 and -1 in Cb0 to Cb3, and -100 in every Cr block. Every row of
+the DC table is used, and three codes take the exponential Golomb branch. The
+AC end runs are those of the all-zero slice. The slice is 134 bits, padded to
+17 bytes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 12 34
+
+   * - Code
+     - Value
+     - *k*
+     - Bits
+   * - Y0 DC
+     - *d* = 8, *u* = 16, *q* = 0
+     - 5
+     - ``1 10000``
+   * - Y1 DC
+     - *d* = 0, *u* = 0, *q* = 0
+     - 5
+     - ``1 00000``
+   * - Y2 DC
+     - *d* = -1, *u* = 1, *q* = 1
+     - 0
+     - ``01``
+   * - Y3 DC
+     - *d* = -2, *u* = 3, *q* = 1
+     - 1
+     - ``01 1``
+   * - Y4 DC
+     - *d* = -3, *u* = 5, *q* = 1
+     - 2
+     - ``01 01``
+   * - Y5 DC
+     - *d* = -5, *u* = 9, *q* = 1
+     - 3
+     - ``01 001``
+   * - Y6 DC
+     - *d* = 50, *u* = 100, *m* = 52, *x* = 84
+     - 4
+     - ``0000 1010100``
+   * - Y7 DC
+     - *d* = 1, *u* = 2, *q* = 0
+     - 5
+     - ``1 00010``
+   * - Y end run
+     - 504
+     -
+     - ``000000000 111111000``
+   * - Cb0 DC
+     - *d* = 0, *u* = 0, *q* = 0
+     - 5
+     - ``1 00000``
+   * - Cb1 DC
+     - *d* = 3, *u* = 6, *m* = 3, *x* = 5
+     - 0
+     - ``0000 101``
+   * - Cb2 DC
+     - *d* = -4, *u* = 7, *q* = 0
+     - 3
+     - ``1 111``
+   * - Cb3 DC
+     - *d* = 0, *u* = 0, *q* = 0
+     - 3
+     - ``1 000``
+   * - Cb end run
+     - 252
+     -
+     - ``00000000 11111100``
+   * - Cr0 DC
+     - *d* = -100, *u* = 199, *m* = 103, *x* = 167
+     - 5
+     - ``0000 10100111``
+   * - Cr1 DC
+     - *d* = 0, *u* = 0, *q* = 0
+     - 5
+     - ``1 00000``
+   * - Cr2, Cr3 DC
+     - *u* = 0
+     - 0
+     - ``1`` each
+   * - Cr end run
+     - 252
+     -
+     - ``00000000 11111100``
+   * - Padding
+     -
+     -
+     - ``00``
+
+Bytes: ``C2 05 AA 42 A4 40 0F C4 01 7E 00 3F 02 9E 0C 03 F0``.
+
+**Run-level pairs.** The Y AC coefficients are +2 at *a* = 0 (Y0 *p* = 1),
+-4 at *a* = 3 (Y3 *p* = 1), +9 at *a* = 9 (Y1 *p* = 8), -20 at *a* = 19 (Y3
+*p* = 16) and +1 at *a* = 23 (Y7 *p* = 16), and the last Cr AC coefficient,
+*a* = 251 (Cr3 *p* = 63), is +1. Every DC coefficient is 0. The five Y pairs
+use every row of both AC codebooks, and Cr ends with a pair instead of an end
+run. The slice is 129 bits, padded to 17 bytes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 18 34
+
+   * - Code
+     - Value
+     - Codebook
+     - Bits
+   * - Y DC
+     - as the all-zero slice
+     -
+     - ``100000 1111111``
+   * - Y pair 1 run
+     - 0, *q* = 0
+     - *k* = 0, *L* = 2
+     - ``1``
+   * - level, sign
+     - 1, *q* = 1
+     - *k* = 0, *L* = 2
+     - ``01 0``
+   * - Y pair 2 run
+     - 2, *m* = 1, *x* = 3
+     - *k* = 0, *L* = 1
+     - ``0 11``
+   * - level, sign
+     - 3, *q* = 1
+     - *k* = 1, *L* = 2
+     - ``01 1 1``
+   * - Y pair 3 run
+     - 5, *m* = 1, *x* = 5
+     - *k* = 1, *L* = 2
+     - ``00 101``
+   * - level, sign
+     - 8, *m* = 0, *x* = 8
+     - *k* = 2, *L* = 2
+     - ``00 1000 0``
+   * - Y pair 4 run
+     - 9, *m* = 1, *x* = 9
+     - *k* = 2, *L* = 2
+     - ``00 1001``
+   * - level, sign
+     - 19, *m* = 3, *x* = 19
+     - *k* = 3, *L* = 2
+     - ``00 10011 1``
+   * - Y pair 5 run
+     - 3, *q* = 0
+     - *k* = 3, *L* = 2
+     - ``1 011``
+   * - level, sign
+     - 0, *q* = 0
+     - *k* = 4, *L* = 2
+     - ``1 0000 0``
+   * - Y end run
+     - 480, *m* = 476, *x* = 480
+     - *k* = 1, *L* = 2
+     - ``00000000 111100000``
+   * - Cb DC and end run
+     - as the all-zero slice
+     -
+     - ``100000 111 00000000 11111100``
+   * - Cr DC
+     - as the all-zero slice
+     -
+     - ``100000 111``
+   * - Cr pair run
+     - 251, *m* = 249, *x* = 251
+     - *k* = 0, *L* = 2
+     - ``00000000 11111011``
+   * - level, sign
+     - 0, *q* = 0
+     - *k* = 0, *L* = 2
+     - ``1 0``
+   * - Padding
+     -
+     -
+     - ``0000000``
+
+Bytes: ``83 FD 37 29 02 49 EE 00 0F 04 1C 03 F2 0E 01 F7 00``.
+
+**Whole beats.** The Y AC coefficient at *a* = 0 (Y0 *p* = 1) is -32768, the
+Cb DC coefficients are all 48 and the Cr DC coefficients all 32. The slice is
+exactly 128 bits, so it has no padding and its last beat has ``m_axis_tkeep``
+``0xFF``, ``m_axis_tlast`` 1 and ``m_axis_tuser`` 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 16 34
+
+   * - Code
+     - Value
+     - Codebook
+     - Bits
+   * - Y DC
+     - as the all-zero slice
+     -
+     - ``100000 1111111``
+   * - Y pair run
+     - 0, *q* = 0
+     - *k* = 0, *L* = 2
+     - ``1``
+   * - level, sign
+     - 32767, *m* = 32765, *x* = 32767
+     - *k* = 0, *L* = 2
+     - 15 zeros, 15 ones, ``1``
+   * - Y end run
+     - 503, *m* = 502, *x* = 504
+     - *k* = 0, *L* = 1
+     - ``00000000 111111000``
+   * - Cb0 DC
+     - *d* = 48, *u* = 96, *m* = 0, *x* = 64
+     - *k* = 5
+     - ``000 1000000``
+   * - Cb1 to Cb3 DC
+     - *u* = 0
+     - *k* = 5, then 0
+     - ``1 00000``, ``1``, ``1``
+   * - Cb end run
+     - 252
+     - *k* = 0, *L* = 2
+     - ``00000000 11111100``
+   * - Cr0 DC
+     - *d* = 32, *u* = 64, *q* = 2
+     - *k* = 5
+     - ``001 00000``
+   * - Cr1 to Cr3 DC, end run
+     - as Cb
+     -
+     - ``1 00000``, ``1``, ``1``, ``00000000 11111100``
+
+Bytes: ``83 FC 00 07 FF F8 07 E0 40 83 00 FC 20 83 00 FC``.
+
 Output stream
 -------------
 
@@ -401,11 +688,16 @@ it. An access to an address outside the map reads 0, writes nothing and sets
 
 The status bits, errors and counters are copies from the ``clk`` domain and
 lag it by a few ``pclk`` cycles. The counters are copied whenever one of them
-has changed. SLICE_COUNT and PICTURE_COUNT are copied
-together. A read of either holds both copies until the next APB access, or
-for at most 8 ``pclk`` cycles, so the two read back to back, in either order,
-come from one snapshot. While the core is in reset they read their reset
-values, and STATUS reads exactly 0x8.
+has changed. SLICE_COUNT and PICTURE_COUNT are copied together, and a copy
+waits for the acknowledge of its handshake. A read of either holds both copies
+until the next APB access, or for at most 8 ``pclk`` cycles, so the two read
+back to back, in either order, come from one snapshot. While the core is in
+reset they read their reset values, and STATUS reads exactly 0x8.
+
+A read returns the value registered at the ``pclk`` edge that starts its
+access phase. A slice is therefore counted in SLICE_COUNT and PICTURE_COUNT
+only by a read whose access phase starts at the fourth rising ``pclk`` edge
+after the ``clk`` edge at which the slice's last beat was taken, or later.
 
 Enable and errors
 -----------------
@@ -419,8 +711,9 @@ GEOMETRY transfer after that reset has completed (see Configuration crossing).
   that beat, so it is the first slice of a picture.
 - From then on the beat count, not ``coef_first``, marks the slices.
 - A beat with ``coef_first`` before beat 256 of a slice ends that slice early.
-  ``coef_ready`` is held low while the rest of the slice is filled with zero
-  coefficients, then the beat is accepted as beat 0 of the next slice. EARLY_FIRST
+  The beat has been accepted at the port already. ``coef_ready`` is held low
+  while the rest of the slice is filled with zero coefficients (see
+  Back-pressure), then the beat becomes beat 0 of the next slice. EARLY_FIRST
   is set.
 - Beat 0 of a slice without ``coef_first`` is taken as the start of the slice.
   MISSING_FIRST is set.
@@ -445,6 +738,27 @@ bank, and during the zero fill of an early end. A lane codes one coefficient a
 cycle. Its coding stops only while its ring (2,048 bytes) is nearly full or
 its table of finished slices (four entries) is full, which happens only while
 the stream is held. At full rate the block takes four coefficients a cycle.
+
+``coef_ready`` comes from a register, and up to two accepted beats can wait
+behind the input register. The core takes accepted beats in order, at most
+one a cycle, from the cycle that follows the edge at which a beat was
+accepted. A beat is held back only in two cases:
+
+- It is beat 0 of a slice and its lane has no free bank. A lane frees a bank
+  8 cycles before it reports the size of the slice that the bank held, and a
+  waiting beat 0 is taken in that cycle.
+- It is an early ``coef_first`` beat. The zero beats are written one a cycle
+  from the cycle after the one in which the beat would have been taken. The
+  beat then counts as beat 0 of the next slice.
+
+At each ``clk`` edge, ``coef_ready`` is set to 1 when no beat accepted at an
+earlier edge is still waiting, or when exactly one is and ``coef_ready`` was 0
+before the edge. Otherwise it is set to 0, and it is 0 in every cycle of a
+zero fill. With one waiting beat and no new beat offered, ``coef_ready``
+therefore alternates between 0 and 1. With a beat offered in every cycle,
+``coef_ready`` returns to 1 exactly 7 cycles before the size report that
+frees the bank, and after an early ``coef_first`` on beat *p* it is 0 for
+exactly ``257 - p`` cycles when the next slice's bank is free.
 
 Clocks and resets
 -----------------

@@ -5,8 +5,11 @@ The top-level testbench was written from the interface specification, not
 from the RTL. Its reference model codes each slice from its 1,024
 coefficients, and every run decodes the model's own output back and compares
 it with the input, so the model is checked against the specification's
-decoding rules as well as used. The bench drives and reads ports only, so the
-same runs serve the RTL, the synthesized netlist and the final netlist.
+decoding rules as well as used. A code table that the model and its decoder
+read the same wrong way would still pass that check, so the ``cases`` run
+also holds the model and the RTL to slices coded by hand. The bench drives and
+reads ports only, so the same runs serve the RTL, the synthesized netlist and
+the final netlist.
 
 Bench runs
 ----------
@@ -21,9 +24,10 @@ Bench runs
      - Full rate with the stream always ready, an idle window with the
        clock running, 48 slices; throughput, size report timing against the
        slice starts, the windows for power
-   * - ``random`` (4 seeds)
+   * - ``random`` (3 seeds)
      - Random input gaps and random single-cycle and long ready drops;
-       payload stable while stalled
+       payload stable while stalled; SLICE_COUNT read back to back while
+       slices leave
    * - ``hold``
      - Stream held 20,000 cycles with all-zero slices, and 5,400 and 5,900
        cycles with near-black slices back to back
@@ -43,10 +47,76 @@ Bench runs
    * - ``config``
      - GEOMETRY writes 40 ns apart and in the acknowledge's cycle; the core
        ends with the last value written
+   * - ``cases``
+     - The four hand-coded slices from ``tests/cases``, each twice through
+       two different lanes; SLICE_COUNT read back to back while they leave
 
 Every slice is compared with the model: bytes, TKEEP, TLAST and TUSER, and
-each size report against the size of the slice assigned to that lane. The
-register map, reset values and PSLVERR are checked in every run.
+each size report against the size of the slice assigned to that lane. In the
+``cases`` run the expected bytes come from the case files instead, and the
+model is compared with them as well. A wrong byte is reported with its
+position in the slice. The register map, reset values and PSLVERR are checked
+in every run.
+
+Every run also predicts ``coef_ready`` for each cycle from the accepted
+beats, the zero fills and the size reports, by the rule in the interface
+specification's Back-pressure section, and compares it with the port. The
+prediction runs 12 cycles behind the ports, because a bank's release is
+known only from the size report 8 cycles later. Cycles from a CTRL write or
+either reset until the bench has read the new enable state are not judged,
+and the prediction restarts at the next two cycles in which ``coef_ready`` is
+1. The ``cases`` and ``random`` runs check that no SLICE_COUNT read shows a
+slice before the fourth ``pclk`` rise after its last beat, the bound in the
+specification's APB registers section.
+
+Twelve runs is the most the sign-off command takes, so the ``cases`` run took
+the place of a fourth ``random`` seed.
+
+Known-answer cases
+------------------
+
+The slices in ``tests/cases`` are the worked examples of the interface
+specification (Coded format, Worked examples), whose bits were derived by
+hand from the specification's text and tables and not by running the model.
+Each case is a ``.coef`` file (coefficient index and 16-bit value, for
+``$readmemh``, with the zero coefficients left out) and a ``.bytes`` file
+with the coded bytes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Case
+     - Bytes
+     - Covers
+   * - ``all_zero``
+     - 11
+     - Every component ending in an end run, 7 bits of padding, a last beat
+       with TKEEP ``0x07``
+   * - ``dc_steps``
+     - 17
+     - Every row of the DC parameter table, exponential Golomb DC codes at
+       *k* = 0, 4 and 5, negative differences
+   * - ``ac_pairs``
+     - 17
+     - A pair from every row of the run and level codebooks, escapes in both,
+       both signs, a component that ends with a pair instead of an end run
+   * - ``whole_beats``
+     - 16
+     - The 32-bit pair of a level of -32768, an end run after a run of 0, a
+       slice of exactly two beats with no padding and TKEEP ``0xFF``
+
+``make cases`` runs the ``cases`` test in the simulator. ``make
+cases-selftest`` copies the cases, changes byte 9 of ``dc_steps`` from
+``7E`` to ``7F`` in the copy, and passes only if the run fails and names that
+byte. Its output with the bench of commit 3e6afcc was::
+
+  CHECK FAILED 4119.588 ns cycle 567: model: case dc_steps byte 9: model has 7e, the case file 7f
+  CHECK FAILED 9704.484 ns cycle 1335: model: case dc_steps byte 9: model has 7e, the case file 7f
+  CHECK FAILED 11689.740 ns cycle 1608: case dc_steps byte 9: expected 7f, stream has 7e (lane 1, beat 1)
+  CHECK FAILED 17274.636 ns cycle 2376: case dc_steps byte 9: expected 7f, stream has 7e (lane 0, beat 1)
+  BENCH FAIL model: case dc_steps byte 9: model has 7e, the case file 7f
+  selftest: the cases run failed on byte 9 of dc_steps
 
 Other tests
 -----------
@@ -70,8 +140,23 @@ Surviving mutants
 The sign-off command's mutant check passes its bars. Two survivors of the
 first draw were answered with tests: the core reset's copy in the ``pclk``
 domain under test mode (``resets``) and the distributor's share of
-STATUS.BUSY (``restart``). These survivors remain, each with the reason no
-port shows it:
+STATUS.BUSY (``restart``). Two more were answered after the interface
+specification was made to state what the ports show:
+
+- The distributor's ready decision rising one cycle late after a wait. The
+  specification now gives the cycle in which ``coef_ready`` returns to 1, and
+  every run checks it. The ``errors`` run catches the mutant at the first
+  early ``coef_first``.
+- The counter copy in ``pclk`` loaded without waiting for the acknowledge.
+  The specification now bounds how early a read can show a new count, and
+  the mutant shows it at the second or third ``pclk`` rise. The ``cases`` run
+  catches it.
+
+The function checks (``signoff run signoff/kalymnos_vlc.toml --only
+lock,design,bench,coverage,mutants -j 4``) with the bench of commit 3e6afcc
+passed with 27 of 30 mutants caught in the whole draw and 19 of 20 in
+control logic. Line coverage was 99.7% and branch coverage 99.5%. These
+survivors remain, each with the reason no port shows it:
 
 .. list-table::
    :header-rows: 1
@@ -87,22 +172,14 @@ port shows it:
      - A reset clears the core enable at once, so the register loads 0 at
        the first edge in reset; at worst one write of zeros reaches a free
        bank, which is refilled before it is read
-   * - The distributor's ready decision rising one cycle later after a wait
-     - Only the length of a ``coef_ready`` low period changes, by one cycle;
-       the interface specification does not fix that length
-   * - The counter copy in ``pclk`` loaded without waiting for the
-       acknowledge
-     - Both snapshot registers change on one ``clk`` edge, so in a
-       simulation without delays any load is still a consistent pair. The
-       real fault, a copy taken while the word changes, is a crossing defect
-       that only delays would show
    * - A bit of the counter snapshot lost on its hold path
      - The snapshot's clock gate opens only for a new snapshot or in reset,
        so the hold path is never selected while the register is clocked
    * - A ring write enable not reset
      - With the lane's clock gate open in reset the register loads 0 before
        release; it shows only if ``clk`` stops through a reset in test mode,
-       where the stream is not specified
+       where the stream is not specified. In functional mode the reset
+       synchronizer needs two ``clk`` edges to release, and they clear it
 
 Known weaknesses
 ----------------
@@ -115,5 +192,13 @@ Known weaknesses
   beat is constant at full rate.
 - The bench's geometry checks distinguish 1, 2 and 3 or more slices a
   picture, since each check sends only a few slices.
+- ``coef_ready`` is not judged around enable changes and resets, where the
+  bench does not know the cycle in which the core's enable moves. A fault
+  that shows only there is not caught by the prediction.
+- Only the lower bound of the counter copies' lag is checked. The upper
+  bound is left as "a few ``pclk`` cycles" in the specification.
+- The hand-coded cases are four slices. Codes longer than 32 bits, and a
+  slice that ends in the last bits of a word before the next slice's first
+  code, are covered only by the model (``extremes``).
 - Gate-level simulation uses cell models without delays, so hold during
   shift and the lockup latch's margin rest on timing analysis alone.
