@@ -244,6 +244,12 @@ set coefficient_y0 [expr {$middle_y - $coefficient_pin_span / 2.0}]
 set coefficient_y1 [expr {$middle_y + $coefficient_pin_span / 2.0}]
 spread_pins [port_names coef_*] west $coefficient_y0 $coefficient_y1
 
+# The skid buffer feeds every lane from the west strip's east edge beside the coefficient pins, where its
+# wires meet the buses that turn into the nearest bank channel, so cells are kept sparse along that edge
+set strip_edge_x1 [expr {$bank_x - $macro_halo}]
+create_blockage -region [list [expr {$strip_edge_x1 - $strip_edge_width}] $coefficient_y0 $strip_edge_x1 \
+  $coefficient_y1] -max_density $strip_edge_density
+
 set size_ranges [dict create]
 for {set lane 0} {$lane < $lane_count} {incr lane} {
   lassign [band_range $lane] y0 y1

@@ -51,6 +51,8 @@ set south_margin 15.12
 set edge_strip_min_width 110.0
 set strip_target_density 0.45
 set channel_max_density 50
+set strip_edge_width 40.0
+set strip_edge_density 15
 
 # Instance patterns that decide the width of the edge strips
 set west_strip_cells {u_dist*}
