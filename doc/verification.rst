@@ -155,8 +155,10 @@ specification was made to state what the ports show:
 The function checks (``signoff run signoff/kalymnos_vlc.toml --only
 lock,design,bench,coverage,mutants -j 4``) with the bench of commit 3e6afcc
 passed with 27 of 30 mutants caught in the whole draw and 19 of 20 in
-control logic. Line coverage was 99.7% and branch coverage 99.5%. These
-survivors remain, each with the reason no port shows it:
+control logic. Line coverage was 99.7% and branch coverage 99.5%. With the
+same bench, ``--only gatesim`` passed all 24 runs on the synthesized and
+final netlists of run r005. These survivors remain, each with the reason no
+port shows it:
 
 .. list-table::
    :header-rows: 1
