@@ -11,6 +11,7 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/views.mk
 include tools/test.mk
+include tools/cases.mk
 -include scripts/checks.mk
 -include tools/eco.mk
 
@@ -63,7 +64,7 @@ ci-early: $(LAYOUT)/4_place.odb
 	signoff run signoff/kalymnos_vlc.toml --early $(LAYOUT)/4_place.def \
 	  --out build/signoff/ci-early -j $(SIGNOFF_JOBS)
 
-ci-selftests: check-floorplan-selftest packer-test packer-test-selftest
+ci-selftests: check-floorplan-selftest packer-test packer-test-selftest cases-selftest
 
 CI_STEPS = ci-function ci-flow equivalence-place ci-early ci-selftests
 
