@@ -64,7 +64,7 @@ ECO_CHECKS = $(ECO)/checks
 ECO_MOVED_PINS = m_axis_*
 ECO_CHECK_OPTIONS = --moved-pins '$(ECO_MOVED_PINS)' --fill 'sg13g2_fill_*' --macros 'RM_IHPSG13_*'
 
-eco-check: $(ECO)/6_final.def
+eco-check:
 	@mkdir -p $(ECO_CHECKS)
 	python3 scripts/check_eco.py $(LAYOUT)/6_final.def $(ECO)/6_final.def $(ECO_CHECK_OPTIONS) | tee $(ECO_CHECKS)/eco.log
 
@@ -73,12 +73,16 @@ ECO_MODES = func shift
 ECO_BUDGETS = THREADS=$(CHECK_THREADS) timeout $(CHECK_TIMEOUT) $(OPENROAD) -exit -no_splash -threads $(CHECK_THREADS) \
   scripts/check_eco_budgets.tcl
 
-eco-budgets: $(ECO)/6_final.def
+eco-budgets:
 	@mkdir -p $(ECO_CHECKS)
 	for mode in $(ECO_MODES); do \
 	  CHECK_DEF=$(ECO)/6_final.def CHECK_BASE_SDC=constraints/$$mode.sdc CHECK_ECO_SDC=constraints/eco/$$mode.sdc \
 	    $(ECO_BUDGETS) 2>&1 | tee $(ECO_CHECKS)/budgets_$$mode.log | $(CHECK_QUIET) || exit 1; \
 	done
+
+# The power rules read the netlist and DEF of a layout folder, so the ECO's are linked into one of their own,
+# whose database the base flow is told to leave alone
+ECO_POWER_LAYOUT = $(ECO)/power/layout
 
 eco-checks: $(ECO)/6_final.gds
 	status=0; \
@@ -89,8 +93,10 @@ eco-checks: $(ECO)/6_final.gds
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO)/6_final.v SCAN_CHAINS=$(LAYOUT)/scan_chains.txt TEST_DIR=$(ECO)/scan \
 	  || status=1; \
 	$(MAKE) four-state-netlist XCHECK_NETLIST=$(ECO)/6_final.v TEST_DIR=$(ECO)/scan || status=1; \
-	$(MAKE) idle-power LAYOUT=$(ECO) POWER_DIR=$(ECO)/power POWER_SPEF=$(ECO)/6_final.spef \
-	  -o $(ECO)/6_final.odb || status=1; \
+	mkdir -p $(ECO_POWER_LAYOUT); \
+	ln -sf ../../6_final.v ../../6_final.def $(ECO_POWER_LAYOUT)/; \
+	$(MAKE) idle-power LAYOUT=$(ECO_POWER_LAYOUT) POWER_DIR=$(ECO)/power POWER_SPEF=$(ECO)/6_final.spef \
+	  -o $(ECO_POWER_LAYOUT)/6_final.odb || status=1; \
 	exit $$status
 
 # SELF-TEST
