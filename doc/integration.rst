@@ -65,7 +65,9 @@ Each timing model is written in a session with only its own corner loaded,
 from the functional constraints without ``set_driving_cell``, so the fast
 model keeps the fast clock-to-output. In the views of the r005 layout,
 ``m_axis_tdata[0]`` switches 3.02 ns after ``clk`` at the slow corner and
-1.24 ns after it at the fast corner (first entry of each table).
+1.24 ns after it at the fast corner (first entry of each table). In the ECO's
+views of run r007, where the pin has moved north, the same arcs read 3.33 ns
+and 1.37 ns.
 
 Pins
 ----
@@ -73,9 +75,10 @@ Pins
 Signal pins are 0.2 x 0.72 um rectangles on the die edge, on Metal3 on the
 west and east edges and on Metal4 on the south and north edges. Positions
 below are pin centers in um from the die's south-west corner, as the base's
-pin-order file gives them. On the base's edges, bus bits rise with the
-coordinate. The ECO's pin-order file gives the stream's order on the north
-edge.
+pin-order files of run r005 (base) and run r007 (ECO) give them. On the
+base's edges, bus bits rise with the coordinate. On the ECO's north edge
+the stream runs from ``m_axis_tvalid`` at the west end to
+``m_axis_tdata[0]`` at the east end, so its bits fall with the coordinate.
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +116,7 @@ edge.
      - 91
    * - North (ECO)
      - The same 91 stream pins
-     - east half of the edge, as the ECO's pin-order file gives
+     - x 1,942.1 to 2,239.2
      - 91
    * - South
      - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
@@ -355,9 +358,30 @@ The ECO is a script on the base's routed database. Compared with the base:
 The outline, every other pin, the supply straps, the clock tree with its
 gates and the SRAM placement are those of the base. The ECO's sign-off
 configuration holds the pins and the pin order of the base, the stream's
-pins excepted. The ECO's sign-off run had not been made when these notes
-were written, so they give no ECO figures. Its clock arrivals, power and
-IR drop are to be taken from that run.
+pins excepted, and the pin-order files of the two revisions differ only in
+the stream's rows.
+
+The figures below come from the ECO's sign-off run r007, which left out the
+function checks, DRC and LVS. The ECO is built on a base layout rebuilt after
+run r005 with a changed west strip, so its clock arrivals are not those of
+the r005 base above. The whole sign-off run of the ECO had not been made
+when these notes were written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ECO, run r007)
+     - Value
+   * - Mean ``clk`` arrival, slow / typical / fast
+     - 2.28 / 1.44 / 0.96 ns
+   * - Mean ``pclk`` arrival, slow / typical / fast
+     - 0.90 / 0.57 / 0.38 ns
+   * - Setup slack (slow), hold slack (fast)
+     - +1.028 ns, +0.054 ns
+   * - Whole workload run, SRAMs included, typical corner
+     - 55.0 mW (26.0 mW in the SRAMs)
+   * - Static IR drop per rail
+     - 0.08%
 
 What the views leave out
 ------------------------
