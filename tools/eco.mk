@@ -88,7 +88,7 @@ eco-checks: $(ECO)/6_final.gds
 	status=0; \
 	$(MAKE) eco-check || status=1; \
 	$(MAKE) eco-budgets || status=1; \
-	$(MAKE) check-own CHECK_DEF=$(ECO)/6_final.def CHECK_GDS=$(ECO)/6_final.gds \
+	$(MAKE) -k check-own CHECK_DEF=$(ECO)/6_final.def CHECK_GDS=$(ECO)/6_final.gds \
 	  CHECK_PARASITICS=$(ECO_PARASITICS) CHECKS_BUILD=$(ECO_CHECKS) || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO)/6_final.v SCAN_CHAINS=$(LAYOUT)/scan_chains.txt TEST_DIR=$(ECO)/scan \
 	  || status=1; \
