@@ -39,6 +39,8 @@ except = ["m_axis_*"]
 reason = "the stream's pins move to the north edge, and each gets a buffer in the strip below it"
 
 # PORTS OUTSIDE THE FUNCTIONAL BUDGETS
+# Clocks, resets, test pins and every port in shift mode, which the locked
+# budgets leave out, get the coefficient budget, driver and load.
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 2.9]
@@ -47,6 +49,9 @@ driver = "sg13g2_buf_4"
 load_ff = 15
 
 # ECO BUDGETS
+# The locked coef_* and m_axis_* entries come first by the include, so they
+# bind these ports at 2.9 ns and the two entries below bind nothing. The own
+# check make eco-budgets holds the mode constraints to 3.6 and 4.0 ns.
 [[timing.port]]
 name = "coef_*"
 modes = ["func"]
@@ -64,6 +69,8 @@ driver = "sg13g2_buf_4"
 load_ff = 15
 
 # INSTANCES ADDED OR MOVED
+# Counted as placed_cells counts them (standard cells without fill). The base's
+# count is the ECO's less the cells it added, plus those it removed.
 [[goal]]
 figure = "eco_changed_share"
 value = "(cells_added + cells_moved) / (placed_cells - cells_added + cells_removed)"
