@@ -72,16 +72,31 @@ ci: tools-present $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # SIGN-OFF
-# The whole sign-off run of the routed layout, the project's own checks of
-# what the command does not measure, and the hand-off views. Every part runs,
-# and any failure fails the target.
+# Both revisions from their layouts: the sign-off command on each configuration, side by side, with the
+# figures recorded in runs/signoff.csv, then the project's own checks of what the command does not measure
+# on each, and the hand-off views of both. Every part runs, and any failure fails the target. The second run
+# starts two minutes later, so that the two do not rewrite runs/signoff.csv at the same moment.
 SIGNOFF_OUT = build/signoff/$(DESIGN)
+ECO_SIGNOFF_OUT = build/signoff/$(DESIGN)_eco
+SIGNOFF_THREADS ?= 7
+SIGNOFF_RECORD ?= --record
 OWN_CHECKS = check-own scan-shift four-state idle-power
 
 .PHONY: signoff
-signoff: layout
+
+signoff: layout eco
+	@mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/kalymnos_vlc.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/kalymnos_vlc.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) \
+	  > $(SIGNOFF_OUT).log 2>&1 & base=$$!; \
+	sleep 120; \
+	signoff run signoff/kalymnos_vlc_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(ECO_SIGNOFF_OUT) \
+	  > $(ECO_SIGNOFF_OUT).log 2>&1 & eco=$$!; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	grep -h '^SIGNOFF' $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check CHECK_PARASITICS=$(SIGNOFF_OUT)/parasitics || status=1; done; \
-	$(MAKE) views VIEWS_PARASITICS=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) eco-checks ECO_PARASITICS=$(ECO_SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) hand-off VIEWS_PARASITICS=$(SIGNOFF_OUT)/parasitics ECO_VIEWS_PARASITICS=$(ECO_SIGNOFF_OUT)/parasitics \
+	  || status=1; \
 	exit $$status
