@@ -56,6 +56,16 @@ about 32,000 cells, three quarters of them in the lanes, and accept three if
 the first synthesis comes out nearer 32,000 with three. The count and the
 choice are recorded in ``runs/``.
 
+With ``LANES`` at four, its largest planned value, synthesis gives 26,022
+standard cells (23,788 without the buffers it adds), and the routed layout
+36,561 with the clock tree, scan lockup, hold and repair buffers, not
+counting fill (run r006). The planned size is therefore about 26,000 cells
+at synthesis and 36,600 routed, near the estimate of 32,000 between the two.
+The locked limits' cell count of 64,000 is a ceiling on the synthesized
+count, twice the estimate, because synthesis settings alone move the count
+by about half. It is not a planned size, and the design is neither padded
+nor cut to it.
+
 Lane pipeline
 -------------
 
@@ -197,6 +207,14 @@ The outline follows from 53% utilization, counted as standard cells after
 scan insertion plus macros over the core area, at 1.25:1 with the long side
 east to west.
 
+The outline was fixed at RTL freeze from the areas of run r005: a core of
+2230.56 x 1784.16 um in a die of 2250.72 x 1806.84 um (4,066,650 um2). The
+locked limits hold it as a goal on the die area of at most 4,070,000 um2.
+From then on the outline is an input of the floorplan script, so a later
+netlist moves the utilization and not the outline. The floorplan prints the
+utilization that results, counted at the routed area, and the floorplan and
+outline checks hold it within one point of 53%.
+
 .. list-table::
    :header-rows: 1
 
@@ -251,6 +269,12 @@ drive register is placed in the channel beside its pin. A band of banks is
 for the channel and the back-to-back gaps. A partial placement blockage keeps
 the channels' density low enough for the pin escapes.
 
+The distributor's skid buffer feeds every lane, and placement puts it at the
+west strip's east edge beside the coefficient pins, next to the mouth of the
+lane 2 bank channel. Its wires meet the lane buses there, so the last 40 um
+of the strip beside the coefficient pins are held to 15% density during
+global placement, which spreads the skid buffer westward (run r006).
+
 The macros block Metal1 to Metal4 and Metal5 runs horizontally, so nothing
 crosses a macro column north to south. Vertical traffic runs only in the
 three strips, and the data flow needs it only at the distributor's fan-out
@@ -274,8 +298,12 @@ vertical straps that are the block's supply pins. The rails join TopMetal1
 through via stacks wherever they cross it, since Metal5 runs parallel to
 them. Over the macros the Metal5 straps join the macros' Metal4 supply pins,
 and their pitch stays below the height of those pins' regions (about 38 um).
-Nothing is drawn on TopMetal2. Static IR drop must stay within 3% per rail,
-fed at the TopMetal1 pins.
+Nothing is drawn on TopMetal2. The top joins the TopMetal1 straps from its
+own TopMetal2 straps where they cross. We plan for TopMetal2 straps 10 um
+wide, VDD and VSS each at a 200 um pitch and 100 um apart, which gives 198
+crossings a net, and sign-off feeds each supply only at those crossings.
+Static IR drop must stay within 3% per rail from there. The top's own drop
+to the crossings adds to it, as the integration notes say.
 
 Clock tree
 ~~~~~~~~~~
@@ -310,8 +338,19 @@ Timing budgets
      - 7.27 - 3.3 - 0.22 = 3.75 ns
    * - APB
      - 20 - 8 - 0.22 = 11.78 ns each way
-   * - Crossings
+   * - Crossings (``func``)
      - ``set_max_delay`` of one ``clk`` period with hold false paths
+   * - Crossings (``shift``)
+     - Both clocks at 40 ns from one source, timed as synchronous with
+       their propagated latency
+
+In ``shift`` every flop loads its scan input, so the scan hop from the
+``pclk`` flops through the lockup latch to the ``clk`` flops is the one path
+between the clocks that works there, and it is timed for setup and hold at
+both corners. The functional inputs of the ``clk`` flops that take a word or
+a level from ``pclk`` carry nothing that is captured in ``shift``, and their
+hold checks against ``pclk`` are dropped in that mode alone, since the
+``pclk`` tree is about 0.7 ns shorter than the ``clk`` tree.
 
 The block is one flat level, so the sign-off command's timing, which reads
 the whole layout with its extracted parasitics, is the flat timing of the
