@@ -305,10 +305,19 @@ to run TopMetal2 straps east to west across the block and drop TopVia2 onto
 every TopMetal1 strap it crosses. This connection has not been built or
 checked at a top yet.
 
-Sign-off read a static IR drop of 0.08% (0.98 mV) per rail in run r005, fed
-at the block's TopMetal1 pins.
+The block expects TopMetal2 straps 10 um wide, VDD and VSS each at a pitch of
+200 um and 100 um apart, which cross every TopMetal1 strap of their net nine
+times (198 crossings a net). Sign-off feeds each supply only at those
+crossings, at the points listed in the sign-off configuration's power
+sources, and reads a static drop of 0.0819% on VDD and 0.0661% on VSS at
+full load in run r006, against the specification's 3% per rail. A sparser
+top grid raises the block's share: the drop along a TopMetal1 strap grows
+with the distance between its feed points.
 
-.. pending: TopMetal2 pitch and drop share
+The block's share of the chip's static drop budget is its own 3% per rail,
+measured from the crossings. The top's drop from its pads to the crossings
+adds to it, so the chip's budget must hold 3% plus the top's own drop, and
+a top that spends more than its remainder must tighten the block's share.
 
 TopMetal2 over the block is entirely the top's. The kit's TM2.bR rule
 (5 um between TopMetal2 lines where one is wider than 5 um and they run side
