@@ -164,6 +164,9 @@ Checks run
   structure, crossings, equiv, rtl, frozen, placement, macros, grid,
   routing, antenna, power, ir, corners, parasitics, slack, clocks,
   electrical, sdc, constrained, exceptions).
+- Sign-off, ``--only decks`` on the same layout: DRC (1,446 s) and LVS
+  (814 s) pass, with the SRAMs as the kit's black boxes and density not
+  checked.
 - ``make eco-equivalence``: the equivalence checker proves the ECO netlist
   equal to the frozen RTL, with shift held off and the scan outputs taken
   off both sides.
@@ -187,8 +190,7 @@ Not run or not passed
   idle window. The same dump fails with the base's DEF too, and the dump
   behind run r005's figure reads with the ECO's DEF, so the fault lies in the
   dump and not in the layout. Idle power of the ECO is unchecked.
-- The decks (DRC, LVS), the function group, goals, lock and record were not
-  run. The record check needs rows of ``kalymnos_vlc_eco`` in
+- The function group, goals, lock and record were not run. The record check needs rows of ``kalymnos_vlc_eco`` in
   ``runs/signoff.csv``, written by a whole run with ``--record``.
 - The clock-tree and clock-slew checks read the base's mode constraints, whose
   clocks the ECO's share.
