@@ -179,6 +179,12 @@ Checks run
   (+0.166 ns against 0.1 ns, at ``u_asm.accepted_last``) and just at typical.
   The base's own DEF with its own parasitics gives the same figures, so the
   miss comes with the base and is not the ECO's.
+- The other own checks pass on the ECO layout: outline (53.02%, core
+  1.2502:1), TopMetal2 spacing (nothing drawn there), clock slew (no limit
+  set), the power sources and the scan hop at slow and fast.
+
+``make eco-checks`` as a whole therefore exits non-zero, for the
+port-register window and for idle power below.
 
 Not run or not passed
 ---------------------
@@ -190,8 +196,9 @@ Not run or not passed
   idle window. The same dump fails with the base's DEF too, and the dump
   behind run r005's figure reads with the ECO's DEF, so the fault lies in the
   dump and not in the layout. Idle power of the ECO is unchecked.
-- The function group, goals, lock and record were not run. The record check needs rows of ``kalymnos_vlc_eco`` in
-  ``runs/signoff.csv``, written by a whole run with ``--record``.
+- The function group, goals, lock and record were not run. The record
+  check needs rows of ``kalymnos_vlc_eco`` in ``runs/signoff.csv``, written
+  by a whole run with ``--record``.
 - The clock-tree and clock-slew checks read the base's mode constraints, whose
   clocks the ECO's share.
 
