@@ -47,15 +47,17 @@ $(ECO)/6_final_corner.png: $(ECO)/6_final.def flow/eco_picture.tcl
 
 # EQUIVALENCE
 # As for the placed netlist: the scan outputs come off both sides and shift is held off
+ECO_EQUIVALENCE = $(ECO)/eqcheck
+
 eco-equivalence: $(ECO)/6_final.v $(SYNTH_DIR)/kalymnos_vlc.v
-	rm -rf $(EQCHECK_DIR)/eco
-	mkdir -p $(EQCHECK_DIR)/eco/in
+	rm -rf $(ECO_EQUIVALENCE)
+	mkdir -p $(ECO_EQUIVALENCE)/in
 	$(SYNTH_PIN) gatesyn ref --top kalymnos_vlc $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
-	  --findings $(EQCHECK_DIR)/eco/in/ref.findings -o $(EQCHECK_DIR)/eco/in/ref.v $(SYNTH_RTL)
-	tclsh tools/eqcheck/drop_ports.tcl $(ECO)/6_final.v $(EQCHECK_DIR)/eco/in/kalymnos_vlc.v scan_out
-	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/eco/in/stages
-	sed -e 's|@KIT@|$(SYNTH_KIT)|g' -e 's|@THREADS@|$(SYNTH_THREADS)|' tools/eqcheck/place.yaml > $(EQCHECK_DIR)/eco/job.yaml
-	cd "$$(readlink -f $(EQCHECK_DIR)/eco)" && $(SYNTH_PIN) eqcheck --config job.yaml
+	  --findings $(ECO_EQUIVALENCE)/in/ref.findings -o $(ECO_EQUIVALENCE)/in/ref.v $(SYNTH_RTL)
+	tclsh tools/eqcheck/drop_ports.tcl $(ECO)/6_final.v $(ECO_EQUIVALENCE)/in/kalymnos_vlc.v scan_out
+	cp -r $(SYNTH_DIR)/stages $(ECO_EQUIVALENCE)/in/stages
+	sed -e 's|@KIT@|$(SYNTH_KIT)|g' -e 's|@THREADS@|$(SYNTH_THREADS)|' tools/eqcheck/place.yaml > $(ECO_EQUIVALENCE)/job.yaml
+	cd "$$(readlink -f $(ECO_EQUIVALENCE))" && $(SYNTH_PIN) eqcheck --config job.yaml
 
 # OWN CHECKS
 # The base's checks run on the ECO layout, its netlist and the parasitics of its sign-off run. The clock
