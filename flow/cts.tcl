@@ -524,11 +524,13 @@ set branch_pads [balance $items]
 
 # Then the groups behind the taps, and each SRAM driver, to lead the registers on its macros' pins
 proc group_items {} {
-  global group_heads group_registers
+  global group_heads group_registers group_target_offsets
   set target [highest_mean $group_registers]
   set items [dict create]
   dict for {group head} $group_heads {
-    dict set items group_[regsub -all {[^A-Za-z0-9]+} $group _] [list $head [dict get $group_registers $group] $target]
+    set offset [expr {[dict exists $group_target_offsets $group] ? [dict get $group_target_offsets $group] : 0.0}]
+    dict set items group_[regsub -all {[^A-Za-z0-9]+} $group _] \
+      [list $head [dict get $group_registers $group] [expr {$target + $offset}]]
   }
   return $items
 }

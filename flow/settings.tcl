@@ -99,7 +99,8 @@ set strap_m5_pitch 30.24
 set strap_m5_offset 6.0
 set strap_tm1_width 5.0
 set strap_tm1_pitch 100.8
-set strap_tm1_offset 25.0
+# No TopMetal1 strap, with its via stacks down to every rail, stands in the west mouths of the bank channels
+set strap_tm1_offset 40.0
 
 # PLACEMENT
 set signal_layers Metal2-Metal5
@@ -119,7 +120,10 @@ set branch_buffer sg13g2_buf_16
 set tap_buffer sg13g2_buf_8
 set group_buffer sg13g2_buf_4
 set sram_buffer sg13g2_buf_8
-set group_trim_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set group_trim_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The west port registers came out 0.1 ns earlier than the east ones after routing and extraction, where the
+# global-route estimates of the tree stage had the two groups level (run r006), so the west group is held later
+set group_target_offsets {west 0.10}
 set sram_trim_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set pad_buffer sg13g2_buf_1
 set pad_delay 0.11
@@ -132,7 +136,9 @@ set sram_clock_lead 0.35
 set port_register_window 0.1
 set insertion_limit 3.0
 set skew_limit 0.6
-set hold_margin 0.1
+# Hold into the SRAMs' inputs read 0.05 to 0.07 ns less after detailed routing and extraction than on the
+# global routes that the repair judges (run r006), so the repair aims above the 0.1 ns that IHP's SRAMs need
+set hold_margin 0.15
 
 # ROUTING
 set antenna_cell sg13g2_antennanp
