@@ -73,8 +73,8 @@ ci: tools-present $(CI_STEPS)
 
 # SIGN-OFF
 # Both revisions from their layouts: the sign-off command on each configuration, side by side, with the
-# figures recorded in runs/signoff.csv, then the project's own checks of what the command does not measure
-# on each, and the hand-off views of both. Every part runs, and any failure fails the target. The second run
+# figures recorded in runs/signoff.csv, then the equivalence of the ECO's netlist with the RTL, the project's
+# own checks of what the command does not measure on each, and the hand-off views of both. Every part runs, and any failure fails the target. The second run
 # starts two minutes later, so that the two do not rewrite runs/signoff.csv at the same moment.
 SIGNOFF_OUT = build/signoff/$(DESIGN)
 ECO_SIGNOFF_OUT = build/signoff/$(DESIGN)_eco
@@ -96,6 +96,7 @@ signoff: layout eco
 	wait $$eco || status=1; \
 	grep -h '^SIGNOFF' $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check CHECK_PARASITICS=$(SIGNOFF_OUT)/parasitics || status=1; done; \
+	$(MAKE) eco-equivalence || status=1; \
 	$(MAKE) eco-checks ECO_PARASITICS=$(ECO_SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) hand-off VIEWS_PARASITICS=$(SIGNOFF_OUT)/parasitics ECO_VIEWS_PARASITICS=$(ECO_SIGNOFF_OUT)/parasitics \
 	  || status=1; \

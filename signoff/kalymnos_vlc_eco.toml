@@ -1,4 +1,4 @@
-include = "signoff/kalymnos_vlc.limits.toml"
+include = ["signoff/kalymnos_vlc.limits.toml", "signoff/kalymnos_vlc.power.toml"]
 design = "design.json"
 
 [files]
