@@ -45,7 +45,11 @@ FNR == 1 {
 }
 
 # HEADER
+# Real variables are the SRAM models' own timing records, not nets. The power reader misreads their long
+# decimal values, so they are left out of the windows.
 in_header {
+  if ($1 == "$var" && $2 == "real")
+    next
   for (i = 1; i <= window_count; i++)
     print > file[names[i]]
   for (field = 1; field <= NF; field++) {
@@ -121,7 +125,11 @@ kind == "0" || kind == "1" || kind == "x" || kind == "z" || kind == "X" || kind 
   next
 }
 
-kind == "b" || kind == "B" || kind == "r" || kind == "R" {
+kind == "r" || kind == "R" {
+  next
+}
+
+kind == "b" || kind == "B" {
   value[$2] = $0
   if (open_count > 0)
     copy_line()
