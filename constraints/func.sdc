@@ -31,7 +31,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # SCAN PORTS
-set_input_delay {*}$outside -max 2.9 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+# Chain 0 starts on the pclk flops, so its input counts from pclk, as in shift mode
+set_input_delay {*}$apb_outside -max 2.9 [get_ports {scan_in[0]}]
+set_input_delay {*}$apb_outside -min 0.0 [get_ports {scan_in[0]}]
+set clk_scan_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$outside -max 2.9 $clk_scan_inputs
+set_input_delay {*}$outside -min 0.0 $clk_scan_inputs
 set_output_delay {*}$outside -max 2.9 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
