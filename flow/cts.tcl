@@ -523,14 +523,21 @@ dict for {tap head} $branch_heads {
 set branch_pads [balance $items]
 
 # Then the groups behind the taps, and each SRAM driver, to lead the registers on its macros' pins
+# A group's offset holds its mean that much later than the others', so the common target leaves it out
+proc group_offset {group} {
+  global group_target_offsets
+  expr {[dict exists $group_target_offsets $group] ? [dict get $group_target_offsets $group] : 0.0}
+}
+
 proc group_items {} {
-  global group_heads group_registers group_target_offsets
-  set target [highest_mean $group_registers]
+  global group_heads group_registers setup_corner
+  set target [tcl::mathfunc::max {*}[lmap {group terms} $group_registers {
+    expr {[mean_arrival $terms $setup_corner] - [group_offset $group]}
+  }]]
   set items [dict create]
   dict for {group head} $group_heads {
-    set offset [expr {[dict exists $group_target_offsets $group] ? [dict get $group_target_offsets $group] : 0.0}]
     dict set items group_[regsub -all {[^A-Za-z0-9]+} $group _] \
-      [list $head [dict get $group_registers $group] [expr {$target + $offset}]]
+      [list $head [dict get $group_registers $group] [expr {$target + [group_offset $group]}]]
   }
   return $items
 }
