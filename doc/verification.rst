@@ -134,6 +134,31 @@ Other tests
   chain length. ``make four-state`` checks that no control output is unknown
   after both resets, on the RTL and on the final netlist.
 
+Checks of the layout
+--------------------
+
+The project's own layout checks (``make check-own``) each fail once on a bad
+input in ``make checks-selftest``. The two added for the closure of the base
+were run at commit c525fc8 on that commit's layout and sign-off parasitics:
+
+- The scan hop report, given shift constraints with ``clk`` 25 ns late,
+  fails on the hold out of the lockup latch::
+
+    FAIL scan hop fast_1p32V_m40C hold out of: -5.328 ns, scan_lockup/Q to u_lane[3].u_lane.u_size_report.size_valid$_DFF_PP0_/SCD
+
+- The feed-point check, given a DEF whose TopMetal1 straps are moved, fails
+  because the committed list no longer matches::
+
+    FAIL power sources: signoff/kalymnos_vlc.power.toml differs from the crossings of build/checks/selftest/moved_straps.def
+
+The idle-power check read 51% of full load on the base of commit cf9037c
+and 111% on its ECO, while the same scripts had read 13.8% on the layout
+before. The windows cut from the workload's dump carried the SRAM models'
+real variables, with values such as ``r99702.75599999999``, which the power
+reader misread. The windows now leave real variables out, and the same
+layout reads 14.1%. The check's own self-test (``make
+idle-power-selftest``) was not run again after that change.
+
 Surviving mutants
 -----------------
 

@@ -8,13 +8,12 @@ revision is the stage script ``flow/eco.tcl`` (``make eco``), run on the
 base's routed database, with its own constraints in ``constraints/eco/`` and
 its own sign-off configuration ``signoff/kalymnos_vlc_eco.toml``.
 
-The figures below are from the base that ``make layout`` built from the flow
-of commit d9025fb (36,561 standard cells), with the ECO scripts of this
-record's commit. The same script ran first on run r005's layout (36,642 cells) before that
-base was replaced, also with 91 cells added and none moved, and sign-off's
-timing, layout and logic groups and the equivalence check passed there too.
-The script finds the stream ports, the strip and the cells by query, so
-a new base only needs ``make eco`` again.
+The figures below come from the same clean ``make signoff`` of commit
+6f93faa as run r006, which built the base (37,242 standard cells) and then
+this ECO on it, and signed off both. An earlier version of the script ran on
+run r005's layout and on an intermediate base before, with the same 91 cells
+added and none moved each time. The script finds the stream ports, the strip
+and the cells by query, so a new base only needs ``make eco`` again.
 
 How the moved paths closed
 --------------------------
@@ -33,7 +32,8 @@ buffering and routing alone:
 - The placement blockage that the floorplan left over the strip (22.68 um
   high) is removed, and each moved port gets an ``sg13g2_buf_2`` in the
   strip's top row right below its pin. The old port buffers stay where they
-  are and now drive the long wires, 224 to 609 um (338 um on average).
+  are and now drive the long wires (224 to 609 um, 338 um on average, on
+  the intermediate base; not measured again on this one).
 - Every cell of the base is locked around the legalization, so only the new
   buffers move. Only the 182 nets of the moved ports are routed again, with
   an incremental global route and detailed routing.
@@ -43,26 +43,29 @@ buffering and routing alone:
   to Metal5 cut by 97% stopped there (532 congested edges on the ECO's
   nets), as it should.
 
-Global route and detailed route (``build/kalymnos_vlc/eco/logs/6_final.log``)::
+The stage's own summary (``build/kalymnos_vlc/eco/logs/6_final.log``), timed
+with the flow's extraction, judged first on the global routes::
 
-  global     stream outputs       setup   0.823 ns (slow), hold   0.229 ns (fast)
-  global     m_axis_tready        setup   0.714 ns (slow), hold   0.301 ns (fast)
+  global     stream outputs       setup   0.736 ns (slow), hold   0.249 ns (fast)
+  global     m_axis_tready        setup   0.611 ns (slow), hold   0.331 ns (fast)
+  global     coefficient inputs   setup   1.835 ns (slow), hold   0.148 ns (fast)
   no congested gcell edge on the 182 nets of the ECO
+  after      stream outputs       setup   0.817 ns (slow), hold   0.244 ns (fast)
+  after      m_axis_tready        setup   0.969 ns (slow), hold   0.284 ns (fast)
   91 pins moved to the north edge, 182 nets routed again
-  36561 standard cells in the base, 91 added and 0 moved (0.25%)
+  37242 standard cells in the base, 91 added and 0 moved (0.24%)
   router violations 0, antenna violations 0
 
-The router cured 12 antenna violations with metal jumpers, and the strip's
+The router cured 17 antenna violations with metal jumpers, and the strip's
 free sites took 1,576 fill cells.
 
 Before and after
 ----------------
 
-Sign-off slack in the functional mode. Before is the ECO configuration with
-``files.def`` pointed at the base's DEF (``signoff run ... --only slack``,
-``build/signoff/eco-before``), after is ``signoff run
-signoff/kalymnos_vlc_eco.toml --only timing,layout,logic``
-(``build/signoff/eco-r007``).
+Slack of the moved paths in the functional mode, from ``scripts/port_slack.tcl``
+on sign-off's parasitics, with the ECO's constraints (``constraints/eco/func.sdc``)
+in both columns. Before is the base's layout with its pins still on the east
+edge, after is the ECO's layout.
 
 .. list-table::
    :header-rows: 1
@@ -75,40 +78,52 @@ signoff/kalymnos_vlc_eco.toml --only timing,layout,logic``
      - Hold, fast, after
    * - Stream outputs
      - 4.0 ns out
-     - +1.382 ns
-     - +1.093 ns
+     - +1.394 ns
+     - +1.023 ns
      - +0.243 ns
-     - +0.313 ns
+     - +0.330 ns
    * - ``m_axis_tready``
      - 2.9 ns in
-     - +1.305 ns
-     - +1.079 ns
-     - +0.170 ns
-     - +0.244 ns
+     - +0.959 ns
+     - +0.745 ns
+     - +0.213 ns
+     - +0.283 ns
    * - Coefficient inputs
      - 3.6 ns in
-     - +2.056 ns
-     - +2.056 ns
-     - +0.143 ns
-     - +0.143 ns
-   * - Whole design
-     -
-     - +1.028 ns
-     - +1.028 ns
-     - +0.063 ns
-     - +0.063 ns
+     - +1.491 ns
+     - +1.491 ns
+     - +0.186 ns
+     - +0.186 ns
 
-The worst paths after the ECO are ``u_asm.out_entry[74]`` to
-``m_axis_tuser[9]`` (the stream), ``m_axis_tready`` to ``u_asm.out_keep[1]``
-and ``coef_data[36]`` to ``u_dist.input_data[36]``. At the fast corner the
-stream's worst setup slack is +2.337 ns. Shift mode is unchanged by the ECO:
-setup +2.237 ns at slow and hold +0.054 ns at fast, before and after.
+At the fast corner the stream's setup slack is +2.351 ns after the ECO, and
+at the slow corner its hold slack is +0.955 ns. The worst paths after the
+ECO are ``u_asm.out_entry[73]`` to ``m_axis_tuser[8]``, ``m_axis_tready`` to
+``u_asm.out_keep[1]`` and ``coef_data[30]`` to ``u_dist.input_data[30]``.
+
+The script reads the kit's Liberty, as the flow does, while sign-off reads
+the flow platform's copy, an older revision. On ``m_axis_tready`` to
+``u_asm.out_keep[1]`` the script reads +0.745 ns where sign-off reads
++0.897 ns; the difference was not traced further. Sign-off's own worst
+paths of the ECO::
+
+  setup/func/slow_1p08V_125C 0.88669 ns (at least 0), m_axis_tready to u_asm.out_entry[30]$_DFFE_PP0P_/D
+  hold/func/fast_1p32V_m40C 0.092903 ns (at least 0), scan_in[2] to u_lane[2].u_lane.u_encode.code[12]$_DFF_PP0_/SCD
+  setup/shift/slow_1p08V_125C 2.5408 ns (at least 0), rst_n to u_lane[1].u_lane.u_clock_gate.u_cell/GATE
+  hold/shift/fast_1p32V_m40C 0.092903 ns (at least 0), scan_in[2] to u_lane[2].u_lane.u_encode.code[12]$_DFF_PP0_/SCD
+  SIGNOFF PASS kalymnos_vlc_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup at slow falls from the base's +0.958 ns to +0.887 ns, on the
+``m_axis_tready`` input, whose wire now runs from the north edge to the
+output buffer's registers. Hold and shift mode are as in the base.
 
 Added and moved
 ---------------
 
 Instances are counted as sign-off counts placed cells: standard cells without
-fill, macros left out. The base has 36,561.
+fill, macros left out. The base has 37,242 and the ECO 37,333
+(``placed_cells``). The goal in the ECO's configuration divides the cells
+added and moved by the base's count, the ECO's less the cells added plus the
+cells removed.
 
 .. list-table::
    :header-rows: 1
@@ -123,17 +138,15 @@ fill, macros left out. The base has 36,561.
      - 0, 0, 0
      - 0, 0, 0
    * - Share of the base
-     - 91 of 36,561, 0.25% (limit 5%)
-     - 0.25%
+     - goal ``eco_changed_share`` 0.0024 (at most 0.05)
+     - 91 of 37,242, 0.24% (limit 5%)
    * - Nets routed again
      - 182
      -
 
 The ``[frozen]`` table keeps the clock tree, ports, outline, logic, placement,
 pins and pin order of the base's DEF, with the stream's pins excepted; every
-part passed. The goal on the share of added and moved cells is in the
-configuration, but was not evaluated, since a goals check needs the function
-group's figures as well.
+part passed (``frozen 8 of 8 items passed``).
 
 Which port entry held the ports
 -------------------------------
@@ -160,47 +173,36 @@ stream output 4.0 ns and every other port delay the base's value::
 Checks run
 ----------
 
-- Sign-off, ``--only timing,layout,logic``: all 21 checks passed (size,
-  structure, crossings, equiv, rtl, frozen, placement, macros, grid,
-  routing, antenna, power, ir, corners, parasitics, slack, clocks,
-  electrical, sdc, constrained, exceptions).
-- Sign-off, ``--only decks`` on the same layout: DRC (1,446 s) and LVS
-  (814 s) pass, with the SRAMs as the kit's black boxes and density not
-  checked.
+All of these ran in the clean ``make signoff`` of commit 6f93faa:
+
+- The whole sign-off run of ``signoff/kalymnos_vlc_eco.toml`` with
+  ``--record``: SIGNOFF PASS, 30 checks, DRC and LVS included, with the
+  SRAMs as the kit's black boxes and density not checked.
 - ``make eco-equivalence``: the equivalence checker proves the ECO netlist
   equal to the frozen RTL, with shift held off and the scan outputs taken
-  off both sides.
-- ``make eco-check`` and ``make eco-budgets`` pass; ``make
-  eco-checks-selftest`` fails all five bad inputs with the expected line.
-- Scan shift through all eight chains (2,432 shift cycles) and the
-  four-state check on the ECO netlist pass.
-- The own clock-tree check: insertion 1.892 ns and skew 0.422 ns at slow
-  over all 4,596 sinks pass. The port-register window fails at slow
-  (+0.166 ns against 0.1 ns, at ``u_asm.accepted_last``) and just at typical.
-  The base's own DEF with its own parasitics gives the same figures, so the
-  miss comes with the base and is not the ECO's.
-- The other own checks pass on the ECO layout: outline (53.02%, core
-  1.2502:1), TopMetal2 spacing (nothing drawn there), clock slew (no limit
-  set), the power sources and the scan hop at slow and fast.
+  off both sides::
 
-``make eco-checks`` as a whole therefore exits non-zero, for the
-port-register window and for idle power below.
+    Verdict: EQUIVALENT (exit 0)
 
-Not run or not passed
----------------------
+- ``make eco-check``: 91 of 37,242 cells added or moved (0.24%), every moved
+  pin on the east half of the north edge and every other pin as in the base.
+  ``make eco-budgets``: 158 port delays at the ECO's budgets in each mode,
+  492 others as in the base's.
+- The base's own checks on the ECO layout: insertion 2.180 ns and skew
+  0.419 ns at slow over all 4,596 sinks, port registers within 0.076 ns of
+  their mean (slow), outline (53.26%, core 1.2502:1), nothing on TopMetal2,
+  no clock-path slew limit set, the feed points, and the scan hop at slow
+  and fast.
+- Scan shift through all eight chains and the four-state check on the ECO
+  netlist (``XCHECK PASS: 1532 clk and 552 pclk samples without an unknown
+  control output``).
+- Idle power: 5.140 of 36.434 mW, 14.1% (limit 15%).
+- ``make eco-checks-selftest`` was run before, on the intermediate base; it
+  fails all five bad inputs with the expected line. It was not run on this
+  layout.
 
-- Idle power: the power script cannot read the workload dump that the
-  simulator wrote for the current bench on the ECO netlist. ``read_vcd``
-  stops with ``stoll`` at a value of a real-valued variable in an SRAM
-  model, printed with 16 digits (``r99702.75599999999``), at the start of the
-  idle window. The same dump fails with the base's DEF too, and the dump
-  behind run r005's figure reads with the ECO's DEF, so the fault lies in the
-  dump and not in the layout. Idle power of the ECO is unchecked.
-- The function group, goals, lock and record were not run. The record
-  check needs rows of ``kalymnos_vlc_eco`` in ``runs/signoff.csv``, written
-  by a whole run with ``--record``.
-- The clock-tree and clock-slew checks read the base's mode constraints, whose
-  clocks the ECO's share.
+The clock-tree and clock-slew checks read the base's mode constraints, whose
+clocks the ECO's share.
 
 .. image:: pictures/r007_eco.png
    :width: 480

@@ -69,3 +69,23 @@ cells without macros.
      - 0
      - 36,642
      - 595,519
+   * - r006
+     - 6f93faa
+     - full sign-off (PASS), closure of the base
+     - +0.958
+     - 0
+     - +0.093
+     - 3 tracks
+     - 0
+     - 37,242
+     - 603,159
+   * - r007
+     - 6f93faa
+     - full sign-off (PASS), ECO on r006
+     - +0.887
+     - 0
+     - +0.093
+     - none on the ECO's nets
+     - 0
+     - 37,333
+     - 603,985

@@ -1,0 +1,264 @@
+r006: closure of the base revision
+==================================
+
+This run closes what run r005 left open on the base: the outline becomes a
+fixed input, shift mode times the scan hop between the clocks, the IR drop
+is fed as the chip will feed it, and the pending list is worked down. The
+RTL is unchanged (commit caef2cb). The figures come from one clean ``make signoff`` of
+commit 6f93faa, in a fresh checkout with an empty build folder, which built
+and signed off both revisions (this record for the base, run r007 for the
+ECO). Its sign-off configuration recorded the figures in
+``runs/signoff.csv`` with ``--record``.
+
+.. image:: pictures/r006_final.png
+   :width: 480
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run r005
+     - Run r006
+   * - Outline
+     - derived from the netlist's areas at each run
+     - fixed input, core 2230.56 x 1784.16 um, die 2250.72 x 1806.84 um;
+       goal ``die_area_um2`` 4,066,650 (at most 4,070,000) passes
+   * - Utilization at routed area
+     - 53.05%
+     - 53.24% (outline check), 53.01% at the floorplan
+   * - Clock crossings in shift mode
+     - ``set_max_delay`` and hold false paths between ``clk`` and
+       ``pclk``, the scan hop untimed for hold
+     - clocks synchronous; hop timed for setup and hold at both corners
+       (table below)
+   * - IR drop, fed at
+     - every point of the TopMetal1 straps
+     - 198 crossings a net with TopMetal2 straps at a 200 um pitch
+   * - IR drop, VDD and VSS
+     - 0.08% each
+     - 0.110% and 0.084% (limit 3%)
+   * - ``planned_cells`` row
+     - pending
+     - removed; the design plan states the counts
+   * - Global-route overflow (before detailed routing)
+     - 6 tracks on 5 edges
+     - 3 tracks on 3 edges, still pending
+   * - Setup, func, slow
+     - +0.975 ns
+     - +0.958 ns
+   * - Hold, fast
+     - +0.053 ns
+     - +0.093 ns
+   * - Routed standard cells
+     - 36,642
+     - 37,242
+
+Outline
+-------
+
+The locked limits now hold a goal on the die area. The floorplan script
+takes the core size from the flow settings instead of deriving it from the
+netlist's areas, and prints the utilization that results
+(``layout/logs/1_floorplan.log``)::
+
+  standard cells                426179 um2 (4734 flops)
+  scan flops and lockup          68744 um2
+  macros                       1515577 um2
+  routed area at 1.20 growth    2109485 um2
+  fixed core 2230.56 x 1784.16 um (472 rows), aspect 1.2502
+  die 2250.72 x 1806.84 um, 4066691 um2
+  core utilization at routed area 0.5301 (target 0.53)
+
+The floorplan check holds that figure within one point of 53% and the
+outline check does the same on the routed layout.
+
+Scan hop in shift mode
+----------------------
+
+The crossing exceptions now stand in the functional constraints alone. In
+shift mode both clocks run at 40 ns from one source, with their propagated
+latency, so every path between them is timed. A first timing run of the
+shift mode on run r005's layout found 19 hold misses at all three corners
+(worst -0.510 ns at fast, -1.158 ns at slow) on the functional inputs of the
+``clk`` flops that take a crossing from ``pclk``: the three synchronizers'
+first stages and the configuration word ``core_slices_per_picture``. The
+``pclk`` tree is about 0.7 ns shorter than the ``clk`` tree, and in shift
+every flop loads its scan input, so those inputs carry nothing that is
+captured. Only their hold checks against ``pclk`` are dropped, in the shift
+constraints alone, with that reason; their setup stays checked.
+
+The hop itself is read by ``make check-scan-hop`` on sign-off's parasitics
+(``build/checks/scan_hop_*.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - Last ``pclk`` flop of chain 0 into the lockup latch
+     - +19.199 ns
+     - +0.508 ns
+     - +19.541 ns
+     - +0.174 ns
+   * - Lockup latch to the first ``clk`` flop
+     - +19.191 ns
+     - +19.601 ns
+     - +19.674 ns
+     - +19.672 ns
+
+::
+
+  PASS scan hop fast_1p32V_m40C hold into: +0.174 ns, u_cdc.picture_count_copy[4]$_DFFE_PP0P_/Q to scan_lockup/D
+  PASS scan hop fast_1p32V_m40C hold out of: +19.672 ns, scan_lockup/Q to u_lane[3].u_lane.u_size_report.size_valid$_DFF_PP0_/SCD
+
+The hold into the latch is an ordinary ``pclk`` path. Out of the latch,
+the data moves when ``pclk`` falls and is held until it rises again, so the
+``clk`` flop has half a shift period of hold margin, as the slack shows.
+Sign-off's shift mode times the same paths, and its worst shift slacks are
+elsewhere (below).
+
+IR drop fed at the TopMetal2 crossings
+--------------------------------------
+
+We chose TopMetal2 straps 10 um wide, VDD and VSS each at a 200 um pitch and
+100 um apart, for the top's grid over the block. ``scripts/power_sources.py``
+lists their crossings with the block's TopMetal1 straps from the routed DEF
+into ``signoff/kalymnos_vlc.power.toml`` (generated, ``make
+power-sources``), which both sign-off configurations include, and ``make
+check-power-sources`` fails when the list no longer matches the layout.
+Sign-off's ir check::
+
+  PASS  ir           2 of 2 items passed
+        note: static, with ideal supplies: VDD at the 198 points of power.sources; VSS at the 198 points of power.sources
+  drop/VDD 0.11042 % (at most 3), 1.33 mV at clock_pad_group_band_211463 (1155.33, 680.232)
+  drop/VSS 0.084417 % (at most 3), 1.01 mV at clkbuf_leaf_22_clock_east_registers_net (2121.08, 1614.36)
+
+Fed along the whole length of the straps, the same grid read 0.08% in run
+r005. The drop stays small because each TopMetal1 strap carries about 3 mA
+and is fed every 200 um.
+
+Pending list
+------------
+
+``planned_cells`` is gone. The locked cell count is a ceiling on the
+synthesized count, and the design plan now states the estimate, the counts
+at synthesis and after routing, and the planned size corrected to them.
+
+The global-route overflow sat where the distributor's skid buffer, at the
+west strip's east edge beside the coefficient pins, sends its wires into the
+lane 2 bank channel. Each attempt was judged at global route (the last
+global route before detailed routing, after repair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Overflow
+     - Outcome
+   * - Run r005
+     - 6 tracks, 5 edges
+     -
+   * - Skid registers in a region facing the back-to-back banks between
+       lanes 1 and 2
+     - 751 tracks
+     - every bus then turned at the corners of both channels; dropped
+   * - Routability-driven global placement
+     - 6 tracks, 5 edges
+     - no change; dropped
+   * - Partial blockage (20%) over the first 20 um of each bank channel
+     - 5 tracks
+     - dropped
+   * - A buffer for each lane's share of the write bus at its channel's
+       mouth
+     - 44 tracks (10 with the sparse strip edge)
+     - the buffers themselves crowded the mouths; dropped
+   * - The last 30, 40 or 50 um of the west strip beside the coefficient
+       pins held to 25%, 15% or 25% density
+     - 2, 2 and 5 tracks
+     - 40 um at 15% adopted
+   * - TopMetal1 straps moved 15 um east, out of the channel mouths
+     - 2 tracks with the old tree
+     - adopted: the strap at x 135.9 um had dropped a via stack to every
+       rail just inside the channel mouths
+
+The clock-tree changes below then moved the cells again, and the last
+global route ends 3 tracks over on 3 edges, one track each, at the halo
+corners of the back-to-back banks of lanes 1 and 2 (capacity 13 to 18
+tracks there, against about 22 elsewhere). No edge is short of real tracks
+and detailed routing has no violation. The row stays in
+``signoff/pending`` with that figure and cause.
+
+Clock tree and margins
+----------------------
+
+The sparser strip moved the west tree, and the project's own clock-tree
+check then read the port registers 0.166 ns from their mean at slow, over
+the plan's 0.1 ns. Sign-off's extraction put the west group 0.1 ns earlier
+than the east group, while the tree stage's global-route estimates had them
+level. The tree stage now trims the group heads from five buffer sizes, and
+holds the west group 0.1 ns later than the others. The window is then
+0.076 ns at slow, 0.053 ns at typical and 0.032 ns at fast.
+
+Hold into the SRAMs read 0.05 to 0.07 ns less after detailed routing than
+on the global routes that the repair judges, so the repair now aims at
+0.15 ns, and the flow constraints time ``scan_in[0]`` against ``pclk``, as
+shift mode does, so its hold is repaired too. The functional constraints do
+the same for ``scan_in[0]``, whose hold buffers had read as a 0.84 ns clk
+crossing there.
+
+Worst paths by mode (sign-off ``timing/MODE/CORNER/``)::
+
+  setup/func/slow_1p08V_125C 0.95836 ns, u_lane[0].u_lane.u_ring_ctrl.g_half[1].u_ring.u_macro/B_DOUT[12] to u_asm.capture_data[44]$_DFF_PP0_/D
+  hold/func/fast_1p32V_m40C 0.092903 ns, scan_in[2] to u_lane[2].u_lane.u_encode.code[12]$_DFF_PP0_/SCD
+  setup/shift/slow_1p08V_125C 2.5408 ns, rst_n to u_lane[1].u_lane.u_clock_gate.u_cell/GATE
+  hold/shift/fast_1p32V_m40C 0.092903 ns, scan_in[2] to u_lane[2].u_lane.u_encode.code[12]$_DFF_PP0_/SCD
+
+  Startpoint: u_lane[0].u_lane.u_ring_ctrl.g_half[1].u_ring.u_macro
+  Endpoint: u_asm.capture_data[44]$_DFF_PP0_
+                                          8.1782   data arrival time
+                                          9.1366   data required time
+                                          0.9584   slack (MET)
+
+Setup at slow is 0.017 ns below run r005's +0.975 ns, on the same kind of
+path (a ring's read data into the assembler's capture registers, whose
+slack follows the tree's arrivals at the ring and the capture registers),
+and within what one placement to the next moves it. Hold at fast rose from
++0.053 ns to +0.093 ns. The sign-off verdict::
+
+  SIGNOFF PASS kalymnos_vlc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Own checks
+----------
+
+Every own check passed in the same ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Clock tree, slow
+     - insertion 2.180 ns, skew 0.419 ns over 4,596 sinks
+   * - Port registers
+     - within 0.076 ns of their mean (slow), 0.032 ns (fast)
+   * - Outline
+     - rectangle, 53.24%, core 1.2502:1, die 1.2457:1
+   * - TM2.bR, clock slew
+     - nothing on TopMetal2; no clock-path slew limit is set
+   * - Feed points
+     - the committed list matches the layout's crossings
+   * - Scan hop
+     - the table above
+   * - Scan shift, four-state
+     - all eight chains (591 or 592 flops); no control output unknown
+   * - Idle power
+     - 5.139 of 36.428 mW, 14.1% (limit 15%)
+
+Not run in this record: the self-tests of the checks, which ran separately
+(verification notes).
