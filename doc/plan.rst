@@ -58,9 +58,9 @@ choice are recorded in ``runs/``.
 
 With ``LANES`` at four, its largest planned value, synthesis gives 26,022
 standard cells (23,788 without the buffers it adds), and the routed layout
-36,561 with the clock tree, scan lockup, hold and repair buffers, not
+37,242 with the clock tree, scan lockup, hold and repair buffers, not
 counting fill (run r006). The planned size is therefore about 26,000 cells
-at synthesis and 36,600 routed, near the estimate of 32,000 between the two.
+at synthesis and 37,200 routed, near the estimate of 32,000 between the two.
 The locked limits' cell count of 64,000 is a ceiling on the synthesized
 count, twice the estimate, because synthesis settings alone move the count
 by about half. It is not a planned size, and the design is neither padded
@@ -208,7 +208,7 @@ scan insertion plus macros over the core area, at 1.25:1 with the long side
 east to west.
 
 The outline was fixed at RTL freeze from the areas of run r005: a core of
-2230.56 x 1784.16 um in a die of 2250.72 x 1806.84 um (4,066,650 um2). The
+2230.56 x 1784.16 um in a die of 2250.72 x 1806.84 um (4,066,691 um2). The
 locked limits hold it as a goal on the die area of at most 4,070,000 um2.
 From then on the outline is an input of the floorplan script, so a later
 netlist moves the utilization and not the outline. The floorplan prints the
@@ -298,6 +298,9 @@ vertical straps that are the block's supply pins. The rails join TopMetal1
 through via stacks wherever they cross it, since Metal5 runs parallel to
 them. Over the macros the Metal5 straps join the macros' Metal4 supply pins,
 and their pitch stays below the height of those pins' regions (about 38 um).
+The TopMetal1 straps are placed so that none stands in the west mouth of a
+bank channel, since each drops a via stack onto every rail that it crosses
+and the mouths carry the distributor's buses (run r006).
 Nothing is drawn on TopMetal2. The top joins the TopMetal1 straps from its
 own TopMetal2 straps where they cross. We plan for TopMetal2 straps 10 um
 wide, VDD and VSS each at a 200 um pitch and 100 um apart, which gives 198
