@@ -262,3 +262,13 @@ Every own check passed in the same ``make signoff``:
 
 Not run in this record: the self-tests of the checks, which ran separately
 (verification notes).
+
+Release run
+-----------
+
+From the same build, ``signoff run signoff/kalymnos_vlc.toml --release`` passed::
+
+  SIGNOFF PASS kalymnos_vlc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the note that the kit's extra DRC rules were not run for a release of
+over 10,000 cells.

@@ -213,3 +213,13 @@ the east strip to the old port buffers.
 
 .. image:: pictures/r007_eco_corner.png
    :width: 480
+
+Release run
+-----------
+
+From the same build, ``signoff run signoff/kalymnos_vlc_eco.toml --release`` passed::
+
+  SIGNOFF PASS kalymnos_vlc_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+with the note that the kit's extra DRC rules were not run for a release of
+over 10,000 cells.
