@@ -14,8 +14,9 @@ that move.
 These notes give what the chip's top needs to place, connect, time and
 power the block. What the ports do is specified in the Kalymnos-VLC
 interface specification, and the floorplan and clocking are derived in the
-Kalymnos-VLC design plan. Base figures come from run r005, the signed-off
-base layout.
+Kalymnos-VLC design plan. The figures come from one clean build and
+sign-off of both revisions, recorded as run r006 (base) and run r007 (ECO).
+Both revisions passed sign-off and every own check in that build.
 
 Views
 -----
@@ -63,21 +64,45 @@ each fault is named.
 
 Each timing model is written in a session with only its own corner loaded,
 from the functional constraints without ``set_driving_cell``, so the fast
-model keeps the fast clock-to-output. In the views of the r005 layout,
-``m_axis_tdata[0]`` switches 3.02 ns after ``clk`` at the slow corner and
-1.24 ns after it at the fast corner (first entry of each table). In the ECO's
-views of run r007, where the pin has moved north, the same arcs read 3.33 ns
-and 1.37 ns.
+model keeps the fast clock-to-output. The stream's clock-to-output in the
+views reads as follows, at the first entry of each table (a sharp clock edge
+and the table's smallest load, which is the pin's own capacitance in the
+model). The latest arc is given at the slow corner and the earliest at the
+fast corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Output
+     - Base, run r006 (ns)
+     - ECO, run r007 (ns)
+   * - ``m_axis_tdata[0]``, slow
+     - 3.35
+     - 3.77
+   * - ``m_axis_tdata[0]``, fast
+     - 1.34
+     - 1.47
+   * - All 90 stream outputs, slow
+     - 3.35 to 4.09
+     - 3.67 to 4.47
+   * - All 90 stream outputs, fast
+     - 1.33 to 1.52
+     - 1.44 to 1.64
+
+The ECO's arcs are longer because it adds a long wire and a pin buffer
+between each stream register and its pin. Every other output has the same
+tables in both revisions.
 
 Pins
 ----
 
 Signal pins are 0.2 x 0.72 um rectangles on the die edge, on Metal3 on the
 west and east edges and on Metal4 on the south and north edges. Positions
-below are pin centers in um from the die's south-west corner, as the base's
-pin-order files of run r005 (base) and run r007 (ECO) give them. On the
-base's edges, bus bits rise with the coordinate. On the ECO's north edge
-the stream runs from ``m_axis_tvalid`` at the west end to
+below are pin centers in um from the die's south-west corner, as the
+pin-order files of run r006 (base) and run r007 (ECO) give them. Within each
+group on the base's edges, bus bits rise with the coordinate. On the ECO's
+north edge the stream runs from ``m_axis_tvalid`` at the west end to
 ``m_axis_tdata[0]`` at the east end, so its bits fall with the coordinate.
 
 .. list-table::
@@ -215,36 +240,53 @@ Clocks
 ``clk`` and ``pclk`` each enter at one pin on the south edge and drive the
 block's own trees. The top must deliver its clocks so that its
 registers on the block's port paths see the edge when the block's registers
-do, which is the mean arrival below. The figures are sign-off's mean
-arrival over each clock's registers, in both modes, for the base of run
-r005.
+do, which is sign-off's mean arrival below. Sign-off takes the mean over the
+registers on each clock's port paths (245 for ``clk``, 123 for ``pclk``),
+and it is the same in both modes. The rows of the own clock-tree check are
+given for comparison.
 
 .. list-table::
    :header-rows: 1
+   :widths: 52 16 16 16
 
-   * - Clock
+   * - Figure (run r006)
      - Slow (ns)
      - Typical (ns)
      - Fast (ns)
-   * - ``clk``
-     - 2.45
-     - 1.54
-     - 1.03
-   * - ``pclk``
-     - 0.91
-     - 0.57
-     - 0.39
+   * - ``clk``, sign-off mean arrival
+     - 2.602
+     - 1.637
+     - 1.092
+   * - ``pclk``, sign-off mean arrival
+     - 0.900
+     - 0.570
+     - 0.385
+   * - ``clk``, own clock-tree check, insertion delay over all 4,596 sinks
+     - 2.180
+     - 1.380
+     - 0.940
+   * - ``clk``, own clock-tree check, mean over its 231 port registers
+     - 1.931
+     - 1.226
+     - 0.838
 
-Inside the block, sign-off measured a clock skew of 0.33 ns and a clock-pin
-slew of 71 ps, with the registers on port paths (scan ends included) within
-0.155 ns of each other (run r005). The project's own clock-tree check on the
-same layout reads an insertion delay of 2.047 / 1.296 / 0.884 ns and a skew
-of 0.408 / 0.262 / 0.179 ns over all 4,596 ``clk`` sinks, SRAMs included
-(slow / typical / fast), and the 231 functional port registers within
-0.042 ns of their mean. Its insertion delay at the slow corner lies below
-sign-off's mean arrival, so the two measure differently and the cause is
-not found yet. The top must balance to sign-off's figures, which are the
-ones that the budgets count from.
+The ECO's run r007 gives the same figures, rounded to the picosecond.
+
+Inside the block, sign-off measured a clock skew of 0.284 ns and a
+clock-pin slew of 52 ps at the typical corner, with the ``clk`` port
+registers within 0.131 ns of their mean arrival at the slow corner. The own
+clock-tree check reads a skew of 0.419 / 0.261 / 0.175 ns over all 4,596
+``clk`` sinks, SRAMs included, and its 231 functional port registers within
+0.076 / 0.053 / 0.032 ns of their mean (slow / typical / fast). Both
+revisions give these figures.
+
+The own check's arrivals lie below sign-off's at every corner, by 0.671 ns
+at the slow corner for the port registers' mean, so the two measure
+differently. The cause is not found yet. The two read different revisions
+of the standard-cell Liberty (see What the views leave out), but their
+tables differ by a few picoseconds a cell, far too little to explain the
+gap. The top must balance to sign-off's figures, which are the ones that
+the budgets count from.
 
 In ``shift`` the tester drives ``clk`` and ``pclk`` from one 25 MHz source,
 in phase, and the block times them as one synchronous pair.
@@ -278,8 +320,9 @@ test, ``test_mode`` at 1 takes both resets straight from their pins and
 opens every clock gate, and ``scan_en`` at 1 shifts eight chains, chain *i*
 from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 starts with the ``pclk``
 flops, followed by a lockup latch and then ``clk`` flops, which is why its
-input counts from ``pclk``. In the r005 layout, chains 0 to 5 hold 592 flops
-and chains 6 and 7 hold 591.
+input counts from ``pclk``. In both revisions (runs r006 and r007), chains
+0 to 5 hold 592 flops and chains 6 and 7 hold 591, and chain 0 also holds
+the lockup latch.
 
 Only shift is constrained for test. No mode times a capture cycle with
 ``test_mode`` at 1 and ``scan_en`` at 0, and functional operation with
@@ -292,7 +335,8 @@ The supply pins are the block's TopMetal1 straps: 22 for ``VDD`` and 22 for
 ``VSS``, each 5 um wide, running north to south over the whole core height.
 Straps of one net are 100.8 um apart and the two nets alternate, so a strap
 of the other net lies every 50.4 um. The first ``VSS`` strap is centered at
-x = 35.08 um and the first ``VDD`` strap at x = 85.48 um.
+x = 50.08 um and the first ``VDD`` strap at x = 100.48 um, in the LEF of both
+revisions.
 
 Below them the block has Metal1 rails along the cell rows, joined to
 TopMetal1 by via stacks where they cross it, and 2 um Metal5 straps running
@@ -309,10 +353,13 @@ The block expects TopMetal2 straps 10 um wide, VDD and VSS each at a pitch of
 200 um and 100 um apart, which cross every TopMetal1 strap of their net nine
 times (198 crossings a net). Sign-off feeds each supply only at those
 crossings, at the points listed in the sign-off configuration's power
-sources, and reads a static drop of 0.0819% on VDD and 0.0661% on VSS at
-full load in run r006, against the specification's 3% per rail. A sparser
-top grid raises the block's share: the drop along a TopMetal1 strap grows
-with the distance between its feed points.
+sources, and reads a static drop of 0.110% on VDD and 0.084% on VSS in run
+r006 (0.110% and 0.085% in run r007), against the specification's 3% per
+rail. Sign-off loads the grid with each cell's average power over the whole
+workload run (55.39 mW with the SRAMs in run r006). Full load draws
+69.38 mW, about a quarter more, and its drop was not computed. A sparser
+top grid raises the block's share, because the drop along a TopMetal1 strap
+grows with the distance between its feed points.
 
 The block's share of the chip's static drop budget is its own 3% per rail,
 measured from the crossings. The top's drop from its pads to the crossings
@@ -326,25 +373,31 @@ adds no shape that the top must space from.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 22 22 16
 
-   * - Figure (base, run r005)
-     - Value
+   * - Figure (typical corner)
+     - Base, run r006
+     - ECO, run r007
      - Source
-   * - Standard-cell power at full load, typical corner
-     - 36.77 mW
+   * - Standard-cell power at full load
+     - 36.428 mW
+     - 36.434 mW
      - own idle-power check
    * - Standard-cell power at idle (clock running, no coefficients)
-     - 4.86 mW (13.2% of full load)
+     - 5.139 mW (14.1% of full load)
+     - 5.140 mW (14.1% of full load)
      - own idle-power check
-   * - Full load with the SRAMs, typical corner
-     - 69.72 mW (32.95 mW in the SRAMs)
+   * - Full load with the SRAMs
+     - 69.376 mW (32.949 mW in the SRAMs)
+     - 69.383 mW (32.949 mW in the SRAMs)
      - own idle-power check
-   * - Idle with the SRAMs, typical corner
-     - 5.20 mW (0.34 mW in the SRAMs)
+   * - Idle with the SRAMs
+     - 5.483 mW (0.344 mW in the SRAMs)
+     - 5.485 mW (0.344 mW in the SRAMs)
      - own idle-power check
-   * - Whole workload run, SRAMs included, typical corner
-     - 55.6 mW (26.0 mW in the SRAMs)
+   * - Whole workload run, SRAMs included
+     - 55.39 mW (26.04 mW in the SRAMs)
+     - 55.40 mW (26.04 mW in the SRAMs)
      - sign-off power
 
 Full load and idle are windows of the testbench's workload run, while
@@ -370,27 +423,40 @@ configuration holds the pins and the pin order of the base, the stream's
 pins excepted, and the pin-order files of the two revisions differ only in
 the stream's rows.
 
-The figures below come from the ECO's sign-off run r007, which left out the
-function checks, DRC and LVS. The ECO is built on a base layout rebuilt after
-run r005 with a changed west strip, so its clock arrivals are not those of
-the r005 base above. The whole sign-off run of the ECO had not been made
-when these notes were written.
+The ECO of run r007 was made on the routed database of the r006 base in the
+same build. Its whole sign-off run passed with 30 checks, DRC, LVS and the
+check of what the ECO may change included, and the equivalence checker
+proved its netlist equal to the RTL with shift held off. The figures that
+differ between the revisions are these:
 
 .. list-table::
    :header-rows: 1
+   :widths: 40 30 30
 
-   * - Figure (ECO, run r007)
-     - Value
-   * - Mean ``clk`` arrival, slow / typical / fast
-     - 2.28 / 1.44 / 0.96 ns
-   * - Mean ``pclk`` arrival, slow / typical / fast
-     - 0.90 / 0.57 / 0.38 ns
-   * - Setup slack (slow), hold slack (fast)
-     - +1.028 ns, +0.054 ns
+   * - Figure
+     - Base, run r006
+     - ECO, run r007
+   * - Placed standard cells, fill left out
+     - 37,242
+     - 37,333 (91 pin buffers added, none moved)
+   * - Utilization
+     - 53.24%
+     - 53.26%
+   * - Setup slack, functional mode, slow
+     - +0.958 ns (a ring SRAM's read data into the assembler)
+     - +0.887 ns (``m_axis_tready`` into the assembler)
+   * - ``m_axis_tdata[0]`` clock-to-output, slow / fast
+     - 3.35 / 1.34 ns
+     - 3.77 / 1.47 ns
+   * - Static IR drop, ``VDD`` / ``VSS``
+     - 0.110% / 0.084%
+     - 0.110% / 0.085%
    * - Whole workload run, SRAMs included, typical corner
-     - 55.0 mW (26.0 mW in the SRAMs)
-   * - Static IR drop per rail
-     - 0.08%
+     - 55.39 mW
+     - 55.40 mW
+
+Hold slack (+0.093 ns at the fast corner), the clock arrivals, skew and
+tree, the scan chains and the idle share (14.1%) are the same in both.
 
 What the views leave out
 ------------------------
@@ -403,6 +469,17 @@ What the views leave out
   which no port path passes.
 - The SDC views read the sign-off command's SDC helper for the mean clock
   arrival, so they load only where that command is installed.
+- The timing models are written with the kit's standard-cell Liberty
+  (revision 0.1.4), while sign-off times the block with the flow platform's
+  copy, an older revision (0.1.3). This is a known difference. Compared
+  table by table, the two files differ by at most 4.2 ps in a cell delay at
+  the slow corner and 1.4 ps at the fast corner, 15 ps in an output
+  transition, 2.8 ps in a setup or hold table and 5.4% in a pin capacitance
+  (``RESET_B`` of the scan flops). How far this moves the block's own arcs
+  in the views was not measured. The SRAM models that the two read are the
+  same.
+- The kit has no SRAM model at -40 C, so the fast timing model holds the
+  SRAMs' -55 C model, as sign-off's fast corner does.
 - The LEF obstructs Metal1 to TopMetal1 over the whole block, free tracks
   included.
 - The GDS holds filler cells but no metal density fill.
