@@ -100,10 +100,11 @@ at the slow corner its hold slack is +0.955 ns. The worst paths after the
 ECO are ``u_asm.out_entry[73]`` to ``m_axis_tuser[8]``, ``m_axis_tready`` to
 ``u_asm.out_keep[1]`` and ``coef_data[30]`` to ``u_dist.input_data[30]``.
 
-The script reads the kit's Liberty, as the flow does, while sign-off reads
-the flow platform's copy, an older revision. On ``m_axis_tready`` to
-``u_asm.out_keep[1]`` the script reads +0.745 ns where sign-off reads
-+0.897 ns; the difference was not traced further. Sign-off's own worst
+On ``m_axis_tready`` to ``u_asm.out_keep[1]`` the script reads +0.745 ns
+where sign-off reads +0.897 ns. The script reads the kit's Liberty, as the
+flow does, and sign-off the flow platform's older copy, but their cell
+delays differ by a few picoseconds (integration notes), so that is not the
+cause; the difference was not traced further. Sign-off's own worst
 paths of the ECO::
 
   setup/func/slow_1p08V_125C 0.88669 ns (at least 0), m_axis_tready to u_asm.out_entry[30]$_DFFE_PP0P_/D
