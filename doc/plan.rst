@@ -317,10 +317,13 @@ a band in the center strip and one for each strip's port registers. A tree
 rising from the south with taps at four heights would put about 0.5 ns
 between lane 3 and lane 0. Each lane's gate sits right below its tap. The
 port registers form one group within 0.1 ns of their mean arrival at every
-corner. SRAM clock pins arrive 0.3 to 0.4 ns before their capture and launch
+corner. SRAM clock pins arrive about 0.25 ns before their capture and launch
 registers, which adds margin to the read path and cuts the hold repair on
 the SRAM inputs. Insertion delay must stay within 3.0 ns and skew within 0.6
-ns over every sink, macros included.
+ns over every sink, macros included, so the SRAMs' lead counts against the
+skew. A lead of 0.35 ns put the skew at 0.648 ns at the slow corner with
+sign-off's extraction, so the lead was cut to 0.25 ns, at a cost of about
+0.26 ns of setup slack on the rings' read paths (run r006).
 
 Timing budgets
 --------------

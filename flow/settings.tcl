@@ -132,7 +132,7 @@ set trunk_layers Metal4-Metal5
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_fanout 8
 set tree_skew 0.05
-set sram_clock_lead 0.35
+set sram_clock_lead 0.25
 set port_register_window 0.1
 set insertion_limit 3.0
 set skew_limit 0.6

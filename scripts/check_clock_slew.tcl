@@ -105,7 +105,10 @@ if {[file isdirectory $parasitics_dir]} {
     if {[file mtime $spef] < [file mtime $check_def]} {
       error "parasitics: $spef is older than $check_def"
     }
-    read_spef -name $corner -corner $corner $spef
+    # A named read is kept apart from the corner's timing, so the corner gets its own unnamed read, and the
+    # named one serves the annotation report alone
+    read_spef -corner $corner $spef
+    read_spef -name $corner $spef
     with_output_to_variable annotation [list report_parasitic_annotation -name $corner -report_unannotated]
     if {![regexp {Found \d+ unannotated drivers} $annotation] ||
         ![regexp {Found \d+ partially unannotated drivers} $annotation]} {
