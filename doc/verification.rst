@@ -151,6 +151,16 @@ were run at commit c525fc8 on that commit's layout and sign-off parasitics:
 
     FAIL power sources: signoff/kalymnos_vlc.power.toml differs from the crossings of build/checks/selftest/moved_straps.def
 
+The clock-tree and clock-slew checks read each corner's parasitics under a
+name, and the timing of the corners never used a named read, so both
+checks timed the tree without wire resistance or capacitance. Their figures
+up to run r006's first build were about 25% low: the clock-tree check read
+an insertion delay of 2.18 ns and a skew of 0.419 ns at slow where the same
+layout has 2.914 ns and 0.648 ns. The gap showed against sign-off's mean
+clock arrival (2.602 ns against the check's 1.931 ns). The checks now read
+each corner's parasitics into its timing, and the skew that they then found
+led to a smaller SRAM clock lead (design plan, Clock tree).
+
 The idle-power check read 51% of full load on the base of commit cf9037c
 and 111% on its ECO, while the same scripts had read 13.8% on the layout
 before. The windows cut from the workload's dump carried the SRAM models'
