@@ -15,8 +15,17 @@ These notes give what the chip's top needs to place, connect, time and
 power the block. What the ports do is specified in the Kalymnos-VLC
 interface specification, and the floorplan and clocking are derived in the
 Kalymnos-VLC design plan. The figures come from one clean build and
-sign-off of both revisions, recorded as run r006 (base) and run r007 (ECO).
-Both revisions passed sign-off and every own check in that build.
+sign-off of both revisions at commit 94c10c1, recorded as run r006 (base)
+and run r007 (ECO).
+
+That build did not sign off. On both revisions the electrical check failed
+on a single pin, in both modes at the slow corner. The data input
+``A_DIN[29]`` of a lane 1 ring SRAM
+(``u_lane[1].u_lane.u_ring_ctrl.g_half[1].u_ring.u_macro``) sees a
+0.614 ns transition against a limit of 0.595 ns. Every other sign-off check
+passed (28 on the base, 29 on the ECO), as did every own check and the
+checks of both view folders. The block is not signed off until that input
+is repaired, and the figures below may move a little with the repair.
 
 Views
 -----
@@ -78,17 +87,17 @@ fast corner.
      - Base, run r006 (ns)
      - ECO, run r007 (ns)
    * - ``m_axis_tdata[0]``, slow
-     - 3.35
-     - 3.77
+     - 3.37
+     - 3.79
    * - ``m_axis_tdata[0]``, fast
      - 1.34
      - 1.47
    * - All 90 stream outputs, slow
-     - 3.35 to 4.09
-     - 3.67 to 4.47
+     - 3.32 to 4.11
+     - 3.66 to 4.45
    * - All 90 stream outputs, fast
      - 1.33 to 1.52
-     - 1.44 to 1.64
+     - 1.43 to 1.63
 
 The ECO's arcs are longer because it adds a long wire and a pin buffer
 between each stream register and its pin. Every other output has the same
@@ -254,39 +263,44 @@ given for comparison.
      - Typical (ns)
      - Fast (ns)
    * - ``clk``, sign-off mean arrival
-     - 2.602
-     - 1.637
-     - 1.092
+     - 2.597
+     - 1.631
+     - 1.087
    * - ``pclk``, sign-off mean arrival
-     - 0.900
-     - 0.570
-     - 0.385
+     - 0.898
+     - 0.569
+     - 0.384
    * - ``clk``, own clock-tree check, insertion delay over all 4,596 sinks
-     - 2.180
-     - 1.380
-     - 0.940
+     - 2.904
+     - 1.809
+     - 1.217
    * - ``clk``, own clock-tree check, mean over its 231 port registers
-     - 1.931
-     - 1.226
-     - 0.838
+     - 2.712
+     - 1.711
+     - 1.147
 
 The ECO's run r007 gives the same figures, rounded to the picosecond.
 
-Inside the block, sign-off measured a clock skew of 0.284 ns and a
-clock-pin slew of 52 ps at the typical corner, with the ``clk`` port
-registers within 0.131 ns of their mean arrival at the slow corner. The own
-clock-tree check reads a skew of 0.419 / 0.261 / 0.175 ns over all 4,596
-``clk`` sinks, SRAMs included, and its 231 functional port registers within
-0.076 / 0.053 / 0.032 ns of their mean (slow / typical / fast). Both
-revisions give these figures.
+Inside the block, sign-off reads a clock skew of 0.268 ns, a clock-pin
+slew of 52 ps at the typical corner, and the ``clk`` port registers within
+0.128 ns of their mean arrival at the slow corner. The own clock-tree check
+reads a skew of 0.507 / 0.306 / 0.211 ns over all 4,596 ``clk`` sinks,
+SRAMs included, and its 231 functional port registers within 0.089 /
+0.060 / 0.039 ns of their mean (slow / typical / fast). Both revisions give
+these figures.
 
-The own check's arrivals lie below sign-off's at every corner, by 0.671 ns
-at the slow corner for the port registers' mean, so the two measure
-differently. The cause is not found yet. The two read different revisions
-of the standard-cell Liberty (see What the views leave out), but their
-tables differ by a few picoseconds a cell, far too little to explain the
-gap. The top must balance to sign-off's figures, which are the ones that
-the budgets count from.
+The own check and sign-off now time the tree on the same extraction of
+each corner. In earlier builds the check read the parasitics under a name
+that the corners' timing never used, so it timed the tree without wire
+resistance or capacitance and read about 25% low. It now reads about 5%
+above sign-off at every corner, 2.712 against 2.597 ns at slow for the port
+registers' mean. The check takes each register's late arrival with the
+constraints' 5% derate, while sign-off takes the arrival midway between
+early and late, and that alone accounts for about 5%. The two also average
+over different registers (231 and 245) and read different revisions of the
+standard-cell Liberty (see What the views leave out). How far the register
+sets move the mean was not measured. The top must balance to sign-off's
+figures, which are the ones that the budgets count from.
 
 In ``shift`` the tester drives ``clk`` and ``pclk`` from one 25 MHz source,
 in phase, and the block times them as one synchronous pair.
@@ -353,8 +367,8 @@ The block expects TopMetal2 straps 10 um wide, VDD and VSS each at a pitch of
 200 um and 100 um apart, which cross every TopMetal1 strap of their net nine
 times (198 crossings a net). Sign-off feeds each supply only at those
 crossings, at the points listed in the sign-off configuration's power
-sources, and reads a static drop of 0.110% on VDD and 0.084% on VSS in run
-r006 (0.110% and 0.085% in run r007), against the specification's 3% per
+sources, and reads a static drop of 0.109% on VDD and 0.076% on VSS in run
+r006 (0.109% and 0.078% in run r007), against the specification's 3% per
 rail. Sign-off loads the grid with each cell's average power over the whole
 workload run (55.39 mW with the SRAMs in run r006). Full load draws
 69.38 mW, about a quarter more, and its drop was not computed. A sparser
@@ -380,24 +394,24 @@ adds no shape that the top must space from.
      - ECO, run r007
      - Source
    * - Standard-cell power at full load
-     - 36.428 mW
-     - 36.434 mW
+     - 36.431 mW
+     - 36.439 mW
      - own idle-power check
    * - Standard-cell power at idle (clock running, no coefficients)
-     - 5.139 mW (14.1% of full load)
-     - 5.140 mW (14.1% of full load)
+     - 5.111 mW (14.0% of full load)
+     - 5.114 mW (14.0% of full load)
      - own idle-power check
    * - Full load with the SRAMs
-     - 69.376 mW (32.949 mW in the SRAMs)
-     - 69.383 mW (32.949 mW in the SRAMs)
+     - 69.380 mW (32.949 mW in the SRAMs)
+     - 69.388 mW (32.949 mW in the SRAMs)
      - own idle-power check
    * - Idle with the SRAMs
-     - 5.483 mW (0.344 mW in the SRAMs)
-     - 5.485 mW (0.344 mW in the SRAMs)
+     - 5.456 mW (0.344 mW in the SRAMs)
+     - 5.458 mW (0.344 mW in the SRAMs)
      - own idle-power check
    * - Whole workload run, SRAMs included
      - 55.39 mW (26.04 mW in the SRAMs)
-     - 55.40 mW (26.04 mW in the SRAMs)
+     - 55.39 mW (26.04 mW in the SRAMs)
      - sign-off power
 
 Full load and idle are windows of the testbench's workload run, while
@@ -424,10 +438,11 @@ pins excepted, and the pin-order files of the two revisions differ only in
 the stream's rows.
 
 The ECO of run r007 was made on the routed database of the r006 base in the
-same build. Its whole sign-off run passed with 30 checks, DRC, LVS and the
-check of what the ECO may change included, and the equivalence checker
-proved its netlist equal to the RTL with shift held off. The figures that
-differ between the revisions are these:
+same build. Its whole sign-off run passed 29 checks, DRC, LVS and the check
+of what the ECO may change included, and failed the electrical check on the
+same SRAM input as the base. The equivalence checker proved its netlist
+equal to the RTL with shift held off. The figures that differ between the
+revisions are these:
 
 .. list-table::
    :header-rows: 1
@@ -437,26 +452,28 @@ differ between the revisions are these:
      - Base, run r006
      - ECO, run r007
    * - Placed standard cells, fill left out
-     - 37,242
-     - 37,333 (91 pin buffers added, none moved)
+     - 37,773
+     - 37,864 (91 pin buffers added, none moved)
    * - Utilization
-     - 53.24%
-     - 53.26%
-   * - Setup slack, functional mode, slow
-     - +0.958 ns (a ring SRAM's read data into the assembler)
-     - +0.887 ns (``m_axis_tready`` into the assembler)
+     - 53.34%
+     - 53.36%
+   * - Worst output setup slack, functional mode, slow
+     - +2.210 ns (``scan_out[4]``)
+     - +1.036 ns (``m_axis_tuser[11]``)
    * - ``m_axis_tdata[0]`` clock-to-output, slow / fast
-     - 3.35 / 1.34 ns
-     - 3.77 / 1.47 ns
+     - 3.37 / 1.34 ns
+     - 3.79 / 1.47 ns
    * - Static IR drop, ``VDD`` / ``VSS``
-     - 0.110% / 0.084%
-     - 0.110% / 0.085%
+     - 0.109% / 0.076%
+     - 0.109% / 0.078%
    * - Whole workload run, SRAMs included, typical corner
-     - 55.39 mW
-     - 55.40 mW
+     - 55.387 mW
+     - 55.394 mW
 
-Hold slack (+0.093 ns at the fast corner), the clock arrivals, skew and
-tree, the scan chains and the idle share (14.1%) are the same in both.
+Setup slack (+0.697 ns at the slow corner, a ring SRAM's read data into the
+assembler), hold slack (+0.054 ns at the fast corner, into a lane 3 bank
+SRAM's data input), the clock arrivals, skew and tree, the scan chains and
+the idle share (14.0%) are the same in both.
 
 What the views leave out
 ------------------------
