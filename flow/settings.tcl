@@ -121,9 +121,9 @@ set tap_buffer sg13g2_buf_8
 set group_buffer sg13g2_buf_4
 set sram_buffer sg13g2_buf_8
 set group_trim_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-# The west port registers came out 0.1 ns earlier than the east ones after routing and extraction, where the
-# global-route estimates of the tree stage had the two groups level (run r006), so the west group is held later
-set group_target_offsets {west 0.10}
+# A group's mean can be held later than the others' by an offset here. None is needed once the tree is judged
+# with its wire parasitics (run r006).
+set group_target_offsets {}
 set sram_trim_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set pad_buffer sg13g2_buf_1
 set pad_delay 0.11
@@ -141,6 +141,7 @@ set skew_limit 0.6
 set hold_margin 0.15
 
 # ROUTING
+set slew_margin 20
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 
