@@ -58,9 +58,9 @@ choice are recorded in ``runs/``.
 
 With ``LANES`` at four, its largest planned value, synthesis gives 26,022
 standard cells (23,788 without the buffers it adds), and the routed layout
-37,242 with the clock tree, scan lockup, hold and repair buffers, not
+37,538 with the clock tree, scan lockup, hold and repair buffers, not
 counting fill (run r006). The planned size is therefore about 26,000 cells
-at synthesis and 37,200 routed, near the estimate of 32,000 between the two.
+at synthesis and 37,500 routed, near the estimate of 32,000 between the two.
 The locked limits' cell count of 64,000 is a ceiling on the synthesized
 count, twice the estimate, because synthesis settings alone move the count
 by about half. It is not a planned size, and the design is neither padded

@@ -5,7 +5,7 @@ This run closes what run r005 left open on the base: the outline becomes a
 fixed input, shift mode times the scan hop between the clocks, the IR drop
 is fed as the chip will feed it, and the pending list is worked down. The
 RTL is unchanged (commit caef2cb). The figures come from one clean ``make signoff`` of
-commit 6f93faa, in a fresh checkout with an empty build folder, which built
+commit 8510ea8, in a fresh checkout with an empty build folder, which built
 and signed off both revisions (this record for the base, run r007 for the
 ECO). Its sign-off configuration recorded the figures in
 ``runs/signoff.csv`` with ``--record``.
@@ -28,7 +28,7 @@ Before and after
        goal ``die_area_um2`` 4,066,650 (at most 4,070,000) passes
    * - Utilization at routed area
      - 53.05%
-     - 53.24% (outline check), 53.01% at the floorplan
+     - 53.31% (outline check), 53.01% at the floorplan
    * - Clock crossings in shift mode
      - ``set_max_delay`` and hold false paths between ``clk`` and
        ``pclk``, the scan hop untimed for hold
@@ -39,22 +39,25 @@ Before and after
      - 198 crossings a net with TopMetal2 straps at a 200 um pitch
    * - IR drop, VDD and VSS
      - 0.08% each
-     - 0.110% and 0.084% (limit 3%)
+     - 0.104% and 0.077% (limit 3%)
    * - ``planned_cells`` row
      - pending
      - removed; the design plan states the counts
    * - Global-route overflow (before detailed routing)
      - 6 tracks on 5 edges
      - 3 tracks on 3 edges, still pending
+   * - Clock tree at slow, as the corrected own check reads it
+     - not measured with parasitics
+     - insertion 2.899 ns, skew 0.567 ns (limits 3.0 and 0.6)
    * - Setup, func, slow
      - +0.975 ns
-     - +0.958 ns
+     - +0.661 ns
    * - Hold, fast
      - +0.053 ns
-     - +0.093 ns
+     - +0.078 ns
    * - Routed standard cells
      - 36,642
-     - 37,242
+     - 37,538
 
 Outline
 -------
@@ -102,20 +105,20 @@ The hop itself is read by ``make check-scan-hop`` on sign-off's parasitics
      - Setup, fast
      - Hold, fast
    * - Last ``pclk`` flop of chain 0 into the lockup latch
-     - +19.199 ns
-     - +0.508 ns
-     - +19.541 ns
-     - +0.174 ns
+     - +19.198 ns
+     - +0.509 ns
+     - +19.540 ns
+     - +0.175 ns
    * - Lockup latch to the first ``clk`` flop
-     - +19.191 ns
-     - +19.601 ns
-     - +19.674 ns
-     - +19.672 ns
+     - +19.402 ns
+     - +19.464 ns
+     - +19.737 ns
+     - +19.634 ns
 
 ::
 
-  PASS scan hop fast_1p32V_m40C hold into: +0.174 ns, u_cdc.picture_count_copy[4]$_DFFE_PP0P_/Q to scan_lockup/D
-  PASS scan hop fast_1p32V_m40C hold out of: +19.672 ns, scan_lockup/Q to u_lane[3].u_lane.u_size_report.size_valid$_DFF_PP0_/SCD
+  PASS scan hop fast_1p32V_m40C hold into: +0.175 ns, u_cdc.picture_count_copy[4]$_DFFE_PP0P_/Q to scan_lockup/D
+  PASS scan hop fast_1p32V_m40C hold out of: +19.634 ns, scan_lockup/Q to u_lane[3].u_lane.u_size_report.size_valid$_DFF_PP0_/SCD
 
 The hold into the latch is an ordinary ``pclk`` path. Out of the latch,
 the data moves when ``pclk`` falls and is held until it rises again, so the
@@ -136,8 +139,8 @@ Sign-off's ir check::
 
   PASS  ir           2 of 2 items passed
         note: static, with ideal supplies: VDD at the 198 points of power.sources; VSS at the 198 points of power.sources
-  drop/VDD 0.11042 % (at most 3), 1.33 mV at clock_pad_group_band_211463 (1155.33, 680.232)
-  drop/VSS 0.084417 % (at most 3), 1.01 mV at clkbuf_leaf_22_clock_east_registers_net (2121.08, 1614.36)
+  drop/VDD 0.10367 % (at most 3), 1.24 mV at clock_branch_east_1 (1401.36, 1308.39)
+  drop/VSS 0.07675 % (at most 3), 0.921 mV at clkbuf_leaf_22_clock_east_registers_net (2121.08, 1614.36)
 
 Fed along the whole length of the straps, the same grid read 0.08% in run
 r005. The drop stays small because each TopMetal1 strap carries about 3 mA
@@ -187,10 +190,11 @@ global route before detailed routing, after repair):
      - adopted: the strap at x 135.9 um had dropped a via stack to every
        rail just inside the channel mouths
 
-The clock-tree changes below then moved the cells again, and the last
-global route ends 3 tracks over on 3 edges, one track each, at the halo
-corners of the back-to-back banks of lanes 1 and 2 (capacity 13 to 18
-tracks there, against about 22 elsewhere). No edge is short of real tracks
+The clock-tree and repair changes below then moved the cells again, and the
+last global route ends 3 tracks over on 3 edges, one track each, at the
+west strip's edge and the halo corners of the back-to-back banks of lanes 1
+and 2 (x 115 to 130 um, y 734 to 742 and 1015 to 1030 um, capacity 17 to 22
+tracks there). No edge is short of real tracks
 and detailed routing has no violation. The row stays in
 ``signoff/pending`` with that figure and cause.
 
@@ -199,11 +203,21 @@ Clock tree and margins
 
 The sparser strip moved the west tree, and the project's own clock-tree
 check then read the port registers 0.166 ns from their mean at slow, over
-the plan's 0.1 ns. Sign-off's extraction put the west group 0.1 ns earlier
-than the east group, while the tree stage's global-route estimates had them
-level. The tree stage now trims the group heads from five buffer sizes, and
-holds the west group 0.1 ns later than the others. The window is then
-0.076 ns at slow, 0.053 ns at typical and 0.032 ns at fast.
+the plan's 0.1 ns. That check, as found later in this run, timed the tree
+without wire parasitics (verification notes). On its reading the tree stage
+got a 0.1 ns offset for the west group and a choice of five buffer sizes
+for the group heads. With the parasitics read into each corner, the same
+check then found the skew over every sink at 0.648 ns at slow, over the
+0.6 ns limit, with the banks' clock pins earliest, and the west group late
+by the offset. So:
+
+- the SRAMs' clock lead on their registers, which counts in that skew, was
+  cut from 0.35 to 0.25 ns;
+- the west group's offset was removed again;
+- hold buffers that drive a long wire to an SRAM pin had left one data pin
+  at 0.614 ns against its 0.595 ns slew limit at sign-off, so routing now
+  repairs slew and capacitance once more after hold repair, with a 20%
+  margin.
 
 Hold into the SRAMs read 0.05 to 0.07 ns less after detailed routing than
 on the global routes that the repair judges, so the repair now aims at
@@ -214,22 +228,25 @@ crossing there.
 
 Worst paths by mode (sign-off ``timing/MODE/CORNER/``)::
 
-  setup/func/slow_1p08V_125C 0.95836 ns, u_lane[0].u_lane.u_ring_ctrl.g_half[1].u_ring.u_macro/B_DOUT[12] to u_asm.capture_data[44]$_DFF_PP0_/D
-  hold/func/fast_1p32V_m40C 0.092903 ns, scan_in[2] to u_lane[2].u_lane.u_encode.code[12]$_DFF_PP0_/SCD
-  setup/shift/slow_1p08V_125C 2.5408 ns, rst_n to u_lane[1].u_lane.u_clock_gate.u_cell/GATE
-  hold/shift/fast_1p32V_m40C 0.092903 ns, scan_in[2] to u_lane[2].u_lane.u_encode.code[12]$_DFF_PP0_/SCD
+  setup/func/slow_1p08V_125C 0.66052 ns, u_lane[0].u_lane.u_ring_ctrl.g_half[1].u_ring.u_macro/B_DOUT[20] to u_asm.capture_data[52]$_DFF_PP0_/D
+  hold/func/fast_1p32V_m40C 0.078341 ns, u_dist.g_lane_write[0].data_register[3]$_DFF_PP0_/Q to u_lane[0].u_lane.u_bank_ctrl.g_bank[1].u_bank.u_macro/A_DIN[3]
+  setup/shift/slow_1p08V_125C 2.6169 ns, rst_n to u_lane[1].u_lane.u_clock_gate.u_cell/GATE
+  hold/shift/fast_1p32V_m40C 0.078308 ns, u_dist.g_lane_write[0].data_register[3]$_DFF_PP0_/Q to u_lane[0].u_lane.u_bank_ctrl.g_bank[1].u_bank.u_macro/A_DIN[3]
 
   Startpoint: u_lane[0].u_lane.u_ring_ctrl.g_half[1].u_ring.u_macro
-  Endpoint: u_asm.capture_data[44]$_DFF_PP0_
-                                          8.1782   data arrival time
-                                          9.1366   data required time
-                                          0.9584   slack (MET)
+  Endpoint: u_asm.capture_data[52]$_DFF_PP0_
+     2.4335 ^ u_lane[0].u_lane.u_ring_ctrl.g_half[1].u_ring.u_macro/B_CLK
+     9.6699 ^ u_asm.capture_data[52]$_DFF_PP0_/CLK
+                                          8.3955   data arrival time
+                                          9.0560   data required time
+                                          0.6605   slack (MET)
 
-Setup at slow is 0.017 ns below run r005's +0.975 ns, on the same kind of
-path (a ring's read data into the assembler's capture registers, whose
-slack follows the tree's arrivals at the ring and the capture registers),
-and within what one placement to the next moves it. Hold at fast rose from
-+0.053 ns to +0.093 ns. The sign-off verdict::
+Setup at slow is 0.314 ns below run r005's +0.975 ns. The worst path is a
+ring's read into the assembler's capture registers, as in run r005, and the
+ring's clock now leads the tree by less: the SRAM lead was cut to keep the
+skew over every sink within 0.6 ns once the check read the parasitics. We
+gave that setup margin up to meet the skew target. Hold at fast rose from
++0.053 ns to +0.078 ns. The sign-off verdict::
 
   SIGNOFF PASS kalymnos_vlc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
@@ -244,11 +261,11 @@ Every own check passed in the same ``make signoff``:
    * - Check
      - Result
    * - Clock tree, slow
-     - insertion 2.180 ns, skew 0.419 ns over 4,596 sinks
+     - insertion 2.899 ns, skew 0.567 ns over 4,596 sinks
    * - Port registers
-     - within 0.076 ns of their mean (slow), 0.032 ns (fast)
+     - within 0.083 ns of their mean (slow), 0.033 ns (fast)
    * - Outline
-     - rectangle, 53.24%, core 1.2502:1, die 1.2457:1
+     - rectangle, 53.31%, core 1.2502:1, die 1.2457:1
    * - TM2.bR, clock slew
      - nothing on TopMetal2; no clock-path slew limit is set
    * - Feed points
@@ -258,7 +275,7 @@ Every own check passed in the same ``make signoff``:
    * - Scan shift, four-state
      - all eight chains (591 or 592 flops); no control output unknown
    * - Idle power
-     - 5.139 of 36.428 mW, 14.1% (limit 15%)
+     - 5.113 of 36.430 mW, 14.0% (limit 15%)
 
 Not run in this record: the self-tests of the checks, which ran separately
 (verification notes).

@@ -9,7 +9,7 @@ base's routed database, with its own constraints in ``constraints/eco/`` and
 its own sign-off configuration ``signoff/kalymnos_vlc_eco.toml``.
 
 The figures below come from the same clean ``make signoff`` of commit
-6f93faa as run r006, which built the base (37,242 standard cells) and then
+8510ea8 as run r006, which built the base (37,538 standard cells) and then
 this ECO on it, and signed off both. An earlier version of the script ran on
 run r005's layout and on an intermediate base before, with the same 91 cells
 added and none moved each time. The script finds the stream ports, the strip
@@ -46,17 +46,17 @@ buffering and routing alone:
 The stage's own summary (``build/kalymnos_vlc/eco/logs/6_final.log``), timed
 with the flow's extraction, judged first on the global routes::
 
-  global     stream outputs       setup   0.736 ns (slow), hold   0.249 ns (fast)
-  global     m_axis_tready        setup   0.611 ns (slow), hold   0.331 ns (fast)
-  global     coefficient inputs   setup   1.835 ns (slow), hold   0.148 ns (fast)
+  global     stream outputs       setup   0.881 ns (slow), hold   0.238 ns (fast)
+  global     m_axis_tready        setup   0.398 ns (slow), hold   0.291 ns (fast)
+  global     coefficient inputs   setup   1.707 ns (slow), hold   0.143 ns (fast)
   no congested gcell edge on the 182 nets of the ECO
-  after      stream outputs       setup   0.817 ns (slow), hold   0.244 ns (fast)
-  after      m_axis_tready        setup   0.969 ns (slow), hold   0.284 ns (fast)
+  after      stream outputs       setup   1.176 ns (slow), hold   0.138 ns (fast)
+  after      m_axis_tready        setup   0.494 ns (slow), hold   0.331 ns (fast)
   91 pins moved to the north edge, 182 nets routed again
-  37242 standard cells in the base, 91 added and 0 moved (0.24%)
+  37538 standard cells in the base, 91 added and 0 moved (0.24%)
   router violations 0, antenna violations 0
 
-The router cured 17 antenna violations with metal jumpers, and the strip's
+The router cured 30 antenna violations with metal jumpers, and the strip's
 free sites took 1,576 fill cells.
 
 Before and after
@@ -78,50 +78,50 @@ edge, after is the ECO's layout.
      - Hold, fast, after
    * - Stream outputs
      - 4.0 ns out
-     - +1.394 ns
-     - +1.023 ns
-     - +0.243 ns
-     - +0.330 ns
+     - +1.430 ns
+     - +1.166 ns
+     - +0.215 ns
+     - +0.289 ns
    * - ``m_axis_tready``
      - 2.9 ns in
-     - +0.959 ns
-     - +0.745 ns
-     - +0.213 ns
-     - +0.283 ns
+     - +0.712 ns
+     - +0.506 ns
+     - +0.202 ns
+     - +0.272 ns
    * - Coefficient inputs
      - 3.6 ns in
-     - +1.491 ns
-     - +1.491 ns
-     - +0.186 ns
-     - +0.186 ns
+     - +1.540 ns
+     - +1.540 ns
+     - +0.196 ns
+     - +0.196 ns
 
-At the fast corner the stream's setup slack is +2.351 ns after the ECO, and
-at the slow corner its hold slack is +0.955 ns. The worst paths after the
-ECO are ``u_asm.out_entry[73]`` to ``m_axis_tuser[8]``, ``m_axis_tready`` to
-``u_asm.out_keep[1]`` and ``coef_data[30]`` to ``u_dist.input_data[30]``.
+At the fast corner the stream's setup slack is +2.397 ns after the ECO, and
+at the slow corner its hold slack is +0.823 ns. The worst paths after the
+ECO are ``u_asm.out_entry[68]`` to ``m_axis_tuser[3]``, ``m_axis_tready`` to
+``u_asm.out_entry[5]`` and ``coef_data[29]`` to ``u_dist.input_data[29]``.
 
-On ``m_axis_tready`` to ``u_asm.out_keep[1]`` the script reads +0.745 ns
-where sign-off reads +0.897 ns. The script reads the kit's Liberty, as the
-flow does, and sign-off the flow platform's older copy, but their cell
-delays differ by a few picoseconds (integration notes), so that is not the
-cause; the difference was not traced further. Sign-off's own worst
-paths of the ECO::
+The script reads less slack on ``m_axis_tready`` than sign-off does: in the
+run of commit 6f93faa it read +0.745 ns on ``m_axis_tready`` to
+``u_asm.out_keep[1]`` where sign-off read +0.897 ns. The script reads the
+kit's Liberty, as the flow does, and sign-off the flow platform's older
+copy, but their cell delays differ by a few picoseconds (integration
+notes), so that is not the cause; the difference was not traced further.
+Sign-off's own worst paths of the ECO::
 
-  setup/func/slow_1p08V_125C 0.88669 ns (at least 0), m_axis_tready to u_asm.out_entry[30]$_DFFE_PP0P_/D
-  hold/func/fast_1p32V_m40C 0.092903 ns (at least 0), scan_in[2] to u_lane[2].u_lane.u_encode.code[12]$_DFF_PP0_/SCD
-  setup/shift/slow_1p08V_125C 2.5408 ns (at least 0), rst_n to u_lane[1].u_lane.u_clock_gate.u_cell/GATE
-  hold/shift/fast_1p32V_m40C 0.092903 ns (at least 0), scan_in[2] to u_lane[2].u_lane.u_encode.code[12]$_DFF_PP0_/SCD
+  setup/func/slow_1p08V_125C 0.66052 ns (at least 0), u_lane[0].u_lane.u_ring_ctrl.g_half[1].u_ring.u_macro/B_DOUT[20] to u_asm.capture_data[52]$_DFF_PP0_/D
+  setup/func/fast_1p32V_m40C 2.7398 ns (at least 0), coef_data[27] to u_dist.input_data[27]$_DFF_PP0_/D
+  hold/func/fast_1p32V_m40C 0.078341 ns (at least 0), u_dist.g_lane_write[0].data_register[3]$_DFF_PP0_/Q to u_lane[0].u_lane.u_bank_ctrl.g_bank[1].u_bank.u_macro/A_DIN[3]
+  setup/shift/slow_1p08V_125C 2.6169 ns (at least 0), rst_n to u_lane[1].u_lane.u_clock_gate.u_cell/GATE
+  hold/shift/fast_1p32V_m40C 0.078308 ns (at least 0), u_dist.g_lane_write[0].data_register[3]$_DFF_PP0_/Q to u_lane[0].u_lane.u_bank_ctrl.g_bank[1].u_bank.u_macro/A_DIN[3]
   SIGNOFF PASS kalymnos_vlc_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-Setup at slow falls from the base's +0.958 ns to +0.887 ns, on the
-``m_axis_tready`` input, whose wire now runs from the north edge to the
-output buffer's registers. Hold and shift mode are as in the base.
+The worst setup and hold paths are the base's, which the ECO leaves alone.
 
 Added and moved
 ---------------
 
 Instances are counted as sign-off counts placed cells: standard cells without
-fill, macros left out. The base has 37,242 and the ECO 37,333
+fill, macros left out. The base has 37,538 and the ECO 37,629
 (``placed_cells``). The goal in the ECO's configuration divides the cells
 added and moved by the base's count, the ECO's less the cells added plus the
 cells removed.
@@ -140,7 +140,7 @@ cells removed.
      - 0, 0, 0
    * - Share of the base
      - goal ``eco_changed_share`` 0.0024 (at most 0.05)
-     - 91 of 37,242, 0.24% (limit 5%)
+     - 91 of 37,538, 0.24% (limit 5%)
    * - Nets routed again
      - 182
      -
@@ -174,7 +174,7 @@ stream output 4.0 ns and every other port delay the base's value::
 Checks run
 ----------
 
-All of these ran in the clean ``make signoff`` of commit 6f93faa:
+All of these ran in the clean ``make signoff`` of commit 8510ea8:
 
 - The whole sign-off run of ``signoff/kalymnos_vlc_eco.toml`` with
   ``--record``: SIGNOFF PASS, 30 checks, DRC and LVS included, with the
@@ -185,19 +185,19 @@ All of these ran in the clean ``make signoff`` of commit 6f93faa:
 
     Verdict: EQUIVALENT (exit 0)
 
-- ``make eco-check``: 91 of 37,242 cells added or moved (0.24%), every moved
+- ``make eco-check``: 91 of 37,538 cells added or moved (0.24%), every moved
   pin on the east half of the north edge and every other pin as in the base.
   ``make eco-budgets``: 158 port delays at the ECO's budgets in each mode,
   492 others as in the base's.
-- The base's own checks on the ECO layout: insertion 2.180 ns and skew
-  0.419 ns at slow over all 4,596 sinks, port registers within 0.076 ns of
-  their mean (slow), outline (53.26%, core 1.2502:1), nothing on TopMetal2,
+- The base's own checks on the ECO layout: insertion 2.899 ns and skew
+  0.567 ns at slow over all 4,596 sinks, port registers within 0.083 ns of
+  their mean (slow), outline (53.33%, core 1.2502:1), nothing on TopMetal2,
   no clock-path slew limit set, the feed points, and the scan hop at slow
   and fast.
 - Scan shift through all eight chains and the four-state check on the ECO
   netlist (``XCHECK PASS: 1532 clk and 552 pclk samples without an unknown
   control output``).
-- Idle power: 5.140 of 36.434 mW, 14.1% (limit 15%).
+- Idle power: 5.113 of 36.435 mW, 14.0% (limit 15%).
 - ``make eco-checks-selftest`` was run before, on the intermediate base; it
   fails all five bad inputs with the expected line. It was not run on this
   layout.

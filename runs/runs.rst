@@ -70,22 +70,22 @@ cells without macros.
      - 36,642
      - 595,519
    * - r006
-     - 6f93faa
+     - 8510ea8
      - full sign-off (PASS), closure of the base
-     - +0.958
+     - +0.661
      - 0
-     - +0.093
+     - +0.078
      - 3 tracks
      - 0
-     - 37,242
-     - 603,159
+     - 37,538
+     - 606,046
    * - r007
-     - 6f93faa
+     - 8510ea8
      - full sign-off (PASS), ECO on r006
-     - +0.887
+     - +0.661
      - 0
-     - +0.093
+     - +0.078
      - none on the ECO's nets
      - 0
-     - 37,333
-     - 603,985
+     - 37,629
+     - 606,871
