@@ -15,17 +15,10 @@ These notes give what the chip's top needs to place, connect, time and
 power the block. What the ports do is specified in the Kalymnos-VLC
 interface specification, and the floorplan and clocking are derived in the
 Kalymnos-VLC design plan. The figures come from one clean build and
-sign-off of both revisions at commit 94c10c1, recorded as run r006 (base)
-and run r007 (ECO).
-
-That build did not sign off. On both revisions the electrical check failed
-on a single pin, in both modes at the slow corner. The data input
-``A_DIN[29]`` of a lane 1 ring SRAM
-(``u_lane[1].u_lane.u_ring_ctrl.g_half[1].u_ring.u_macro``) sees a
-0.614 ns transition against a limit of 0.595 ns. Every other sign-off check
-passed (28 on the base, 29 on the ECO), as did every own check and the
-checks of both view folders. The block is not signed off until that input
-is repaired, and the figures below may move a little with the repair.
+sign-off of both revisions at commit 8510ea8, recorded as run r006 (base)
+and run r007 (ECO). Both revisions passed sign-off in that build, with 29
+checks on the base and 30 on the ECO, and every own check and the checks of
+both view folders passed too.
 
 Views
 -----
@@ -87,17 +80,17 @@ fast corner.
      - Base, run r006 (ns)
      - ECO, run r007 (ns)
    * - ``m_axis_tdata[0]``, slow
-     - 3.37
-     - 3.79
+     - 3.33
+     - 3.73
    * - ``m_axis_tdata[0]``, fast
-     - 1.34
-     - 1.47
+     - 1.33
+     - 1.45
    * - All 90 stream outputs, slow
-     - 3.32 to 4.11
-     - 3.66 to 4.45
+     - 3.21 to 4.03
+     - 3.48 to 4.31
    * - All 90 stream outputs, fast
-     - 1.33 to 1.52
-     - 1.43 to 1.63
+     - 1.30 to 1.51
+     - 1.38 to 1.59
 
 The ECO's arcs are longer because it adds a long wire and a pin buffer
 between each stream register and its pin. Every other output has the same
@@ -249,9 +242,11 @@ Clocks
 ``clk`` and ``pclk`` each enter at one pin on the south edge and drive the
 block's own trees. The top must deliver its clocks so that its
 registers on the block's port paths see the edge when the block's registers
-do, which is sign-off's mean arrival below. Sign-off takes the mean over the
-registers on each clock's port paths (245 for ``clk``, 123 for ``pclk``),
-and it is the same in both modes. The rows of the own clock-tree check are
+do, which is sign-off's mean arrival below. Sign-off takes that mean over
+every register clock pin of the clock, 4,572 for ``clk`` (the SRAMs' clock
+pins left out) and 163 for ``pclk``, and it is the same in both modes. The
+registers on each clock's port paths (245 for ``clk``, 123 for ``pclk``) are
+then held within a window of it. The rows of the own clock-tree check are
 given for comparison.
 
 .. list-table::
@@ -263,44 +258,57 @@ given for comparison.
      - Typical (ns)
      - Fast (ns)
    * - ``clk``, sign-off mean arrival
-     - 2.597
-     - 1.631
-     - 1.087
+     - 2.578
+     - 1.620
+     - 1.081
    * - ``pclk``, sign-off mean arrival
      - 0.898
      - 0.569
      - 0.384
    * - ``clk``, own clock-tree check, insertion delay over all 4,596 sinks
-     - 2.904
-     - 1.809
-     - 1.217
+     - 2.899
+     - 1.808
+     - 1.222
    * - ``clk``, own clock-tree check, mean over its 231 port registers
-     - 2.712
-     - 1.711
-     - 1.147
+     - 2.608
+     - 1.651
+     - 1.110
 
 The ECO's run r007 gives the same figures, rounded to the picosecond.
 
-Inside the block, sign-off reads a clock skew of 0.268 ns, a clock-pin
-slew of 52 ps at the typical corner, and the ``clk`` port registers within
-0.128 ns of their mean arrival at the slow corner. The own clock-tree check
-reads a skew of 0.507 / 0.306 / 0.211 ns over all 4,596 ``clk`` sinks,
-SRAMs included, and its 231 functional port registers within 0.089 /
-0.060 / 0.039 ns of their mean (slow / typical / fast). Both revisions give
-these figures.
+Inside the block, sign-off reads a clock skew of 0.313 ns over the
+register clock pins and the ``clk`` port registers within 0.151 ns of the
+mean arrival, both at the slow corner, and a clock-pin slew of 52 ps at the
+typical corner. The own clock-tree check reads a skew of 0.567 / 0.340 /
+0.239 ns over all 4,596 ``clk`` sinks, the 24 SRAM clock pins included, and
+its 231 functional port registers within 0.083 / 0.055 / 0.033 ns of their
+own mean (slow / typical / fast). Both revisions give these figures. The
+check's skew is the larger because it counts the SRAM clock pins, which
+sign-off leaves out. The tree drives the SRAMs about 0.25 ns ahead of their
+registers (Kalymnos-VLC design plan, section Clock tree), and an SRAM clock
+pin is the check's earliest sink at every corner.
 
-The own check and sign-off now time the tree on the same extraction of
-each corner. In earlier builds the check read the parasitics under a name
-that the corners' timing never used, so it timed the tree without wire
-resistance or capacitance and read about 25% low. It now reads about 5%
-above sign-off at every corner, 2.712 against 2.597 ns at slow for the port
-registers' mean. The check takes each register's late arrival with the
-constraints' 5% derate, while sign-off takes the arrival midway between
-early and late, and that alone accounts for about 5%. The two also average
-over different registers (231 and 245) and read different revisions of the
-standard-cell Liberty (see What the views leave out). How far the register
-sets move the mean was not measured. The top must balance to sign-off's
-figures, which are the ones that the budgets count from.
+The own check and sign-off time the tree on the same extraction of each
+corner. In earlier builds the check read the parasitics under a name that
+the corners' timing never used, so it timed the tree without wire
+resistance or capacitance and read about 25% low. At the two registers
+that the check names at every corner (its latest sink and its worst port
+register), it now reads 6 to 7% later than sign-off's arrival tables of run
+r006, for example 2.899 against 2.731 ns at slow at
+``u_lane[2].u_lane.u_packer.staging[118]``. The check takes each register's
+late arrival with the constraints' 5% derate, while sign-off takes the
+arrival midway between early and late, and that accounts for 5%. The rest
+was not traced. The two read different revisions of the standard-cell
+Liberty (see What the views leave out), but how far that moves a clock path
+was not measured.
+
+The two means differ by less (2.608 against 2.578 ns at slow), because they
+are taken over different registers and the ``clk`` port registers see the
+edge earlier than the block's average register. Sign-off's arrival tables
+put the 245 port registers at a mean of 2.464 ns at slow, 0.114 ns before
+the mean over every register, in both run r006 and run r007. The top must
+balance to sign-off's mean arrival, which is the one that the budgets count
+from.
 
 In ``shift`` the tester drives ``clk`` and ``pclk`` from one 25 MHz source,
 in phase, and the block times them as one synchronous pair.
@@ -367,9 +375,9 @@ The block expects TopMetal2 straps 10 um wide, VDD and VSS each at a pitch of
 200 um and 100 um apart, which cross every TopMetal1 strap of their net nine
 times (198 crossings a net). Sign-off feeds each supply only at those
 crossings, at the points listed in the sign-off configuration's power
-sources, and reads a static drop of 0.109% on VDD and 0.076% on VSS in run
-r006 (0.109% and 0.078% in run r007), against the specification's 3% per
-rail. Sign-off loads the grid with each cell's average power over the whole
+sources, and reads a static drop of 0.104% on VDD and 0.077% on VSS in
+both run r006 and run r007, against the specification's 3% per rail.
+Sign-off loads the grid with each cell's average power over the whole
 workload run (55.39 mW with the SRAMs in run r006). Full load draws
 69.38 mW, about a quarter more, and its drop was not computed. A sparser
 top grid raises the block's share, because the drop along a TopMetal1 strap
@@ -394,20 +402,20 @@ adds no shape that the top must space from.
      - ECO, run r007
      - Source
    * - Standard-cell power at full load
-     - 36.431 mW
-     - 36.439 mW
+     - 36.430 mW
+     - 36.435 mW
      - own idle-power check
    * - Standard-cell power at idle (clock running, no coefficients)
-     - 5.111 mW (14.0% of full load)
-     - 5.114 mW (14.0% of full load)
+     - 5.113 mW (14.0% of full load)
+     - 5.113 mW (14.0% of full load)
      - own idle-power check
    * - Full load with the SRAMs
-     - 69.380 mW (32.949 mW in the SRAMs)
-     - 69.388 mW (32.949 mW in the SRAMs)
+     - 69.378 mW (32.949 mW in the SRAMs)
+     - 69.383 mW (32.949 mW in the SRAMs)
      - own idle-power check
    * - Idle with the SRAMs
-     - 5.456 mW (0.344 mW in the SRAMs)
-     - 5.458 mW (0.344 mW in the SRAMs)
+     - 5.457 mW (0.344 mW in the SRAMs)
+     - 5.457 mW (0.344 mW in the SRAMs)
      - own idle-power check
    * - Whole workload run, SRAMs included
      - 55.39 mW (26.04 mW in the SRAMs)
@@ -438,11 +446,10 @@ pins excepted, and the pin-order files of the two revisions differ only in
 the stream's rows.
 
 The ECO of run r007 was made on the routed database of the r006 base in the
-same build. Its whole sign-off run passed 29 checks, DRC, LVS and the check
-of what the ECO may change included, and failed the electrical check on the
-same SRAM input as the base. The equivalence checker proved its netlist
-equal to the RTL with shift held off. The figures that differ between the
-revisions are these:
+same build. Its whole sign-off run passed with 30 checks, DRC, LVS and the
+check of what the ECO may change included, and the equivalence checker
+proved its netlist equal to the RTL with shift held off. The figures that
+differ between the revisions are these:
 
 .. list-table::
    :header-rows: 1
@@ -452,28 +459,25 @@ revisions are these:
      - Base, run r006
      - ECO, run r007
    * - Placed standard cells, fill left out
-     - 37,773
-     - 37,864 (91 pin buffers added, none moved)
+     - 37,538
+     - 37,629 (91 pin buffers added, none moved)
    * - Utilization
-     - 53.34%
-     - 53.36%
+     - 53.31%
+     - 53.33%
    * - Worst output setup slack, functional mode, slow
-     - +2.210 ns (``scan_out[4]``)
-     - +1.036 ns (``m_axis_tuser[11]``)
+     - +2.225 ns (``scan_out[4]``)
+     - +1.160 ns (``m_axis_tuser[3]``)
    * - ``m_axis_tdata[0]`` clock-to-output, slow / fast
-     - 3.37 / 1.34 ns
-     - 3.79 / 1.47 ns
-   * - Static IR drop, ``VDD`` / ``VSS``
-     - 0.109% / 0.076%
-     - 0.109% / 0.078%
+     - 3.33 / 1.33 ns
+     - 3.73 / 1.45 ns
    * - Whole workload run, SRAMs included, typical corner
-     - 55.387 mW
-     - 55.394 mW
+     - 55.385 mW
+     - 55.390 mW
 
-Setup slack (+0.697 ns at the slow corner, a ring SRAM's read data into the
-assembler), hold slack (+0.054 ns at the fast corner, into a lane 3 bank
-SRAM's data input), the clock arrivals, skew and tree, the scan chains and
-the idle share (14.0%) are the same in both.
+Setup slack (+0.661 ns at the slow corner, a ring SRAM's read data into the
+assembler), hold slack (+0.078 ns at the fast corner, into a lane 0 bank
+SRAM's data input), the clock arrivals, skew and tree, the static IR drop,
+the scan chains and the idle share (14.0%) are the same in both.
 
 What the views leave out
 ------------------------
