@@ -36,6 +36,8 @@ module kvlc_asm
 
   logic internal_clock;
   logic internal_clock_enable;
+  logic output_clock;
+  logic output_clock_enable;
 
   function automatic logic [1:0] next_pointer(input logic [1:0] pointer);
     next_pointer = (pointer == 2'(FIFO_DEPTH - 1)) ? 2'd0 : pointer + 2'd1;
@@ -211,7 +213,7 @@ module kvlc_asm
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge output_clock or negedge rst_n) begin
     if (!rst_n) begin
       out_entry <= '0;
       out_keep <= '0;
@@ -224,7 +226,7 @@ module kvlc_asm
   // The second entry copies every word that leaves the FIFO and counts as
   // full only when the first entry did not take it, which keeps the stream
   // ready off its load enable.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge output_clock or negedge rst_n) begin
     if (!rst_n) begin
       skid_entry <= '0;
     end else if (fifo_pop) begin
@@ -276,6 +278,18 @@ module kvlc_asm
     .enable      (internal_clock_enable),
     .test_enable (test_mode),
     .gated_clk   (internal_clock)
+  );
+
+  // OUTPUT CLOCK GATE
+  // Both output entries load only from the FIFO or the second entry, so the gate follows those and never the
+  // stream ready, which keeps the port's input path off the gate
+  assign output_clock_enable = skid_valid || (fifo_count != 3'd0) || !rst_n;
+
+  kvlc_clock_gate u_output_clock_gate (
+    .clk         (clk),
+    .enable      (output_clock_enable),
+    .test_enable (test_mode),
+    .gated_clk   (output_clock)
   );
 
   assign busy = (occupancy != 3'd0) || out_valid || skid_valid || accepted_last;
