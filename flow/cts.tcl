@@ -5,6 +5,7 @@ read_db $layout_dir/4_place.odb
 apply_tool_settings
 read_constraints
 source $wire_rc_script
+scale_wire_capacitance
 
 # Nets of the trunk and branches reach no register, so they take the upper layers
 set_routing_layers -signal $signal_layers -clock $trunk_layers
@@ -176,7 +177,7 @@ foreach term [$clock_net getITerms] {
     set lane [gate_lane $name]
     if {$lane ne {}} {
       set tap band_$lane
-    } elseif {[string match $assembler_cells $name]} {
+    } elseif {[string match $assembler_gate $name]} {
       set tap assembler
     } else {
       set tap [register_tap $inst]
@@ -282,6 +283,7 @@ dict for {tap location} $taps {
         [list [list $center_x1 $y] [list [expr {$ring_x1 + $halo + $clearance}] $y] $location]]
     }
   }
+  set points [concat [list [list $clock_x $middle_y]] $points]
   set input [add_chain $branch_buffer clock_branch_$tap [lrange $points 0 end-1] $middle_net]
   dict set tap_nets $tap [add_buffer $tap_buffer clock_tap_$tap {*}[lindex $points end] $input]
   foreach term [$middle_net getITerms] {
@@ -310,10 +312,38 @@ dict for {tap net} $tap_nets {
     set y [expr {$y - $row_height}]
     $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
     set name [$inst getName]
-    dict set group_heads $name [$inst findITerm CLK]
-    dict set group_registers $name [gated_registers $inst]
-    lappend leaf_nets [[$inst findITerm GCLK] getNet]
     $term connect $net
+
+    # A gate whose registers hold port registers and others drives one head buffer for each part, so the
+    # port registers are balanced as a group of their own
+    set port_part {}
+    set other_part {}
+    foreach register [gated_registers $inst] {
+      if {[dict exists $port_register_names [get_full_name [sta::db_to_sta_inst [$register getInst]]]]} {
+        lappend port_part $register
+      } else {
+        lappend other_part $register
+      }
+    }
+    if {[llength $port_part] == 0 || [llength $other_part] == 0} {
+      dict set group_heads $name [$inst findITerm CLK]
+      dict set group_registers $name [gated_registers $inst]
+      lappend leaf_nets [[$inst findITerm GCLK] getNet]
+      continue
+    }
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set box [$inst getBBox]
+    foreach part {ports others} registers [list $port_part $other_part] {
+      set head_name clock_[string trim [regsub -all {[^A-Za-z0-9]+} [string map {.u_cell {}} $name] _] _]_$part
+      set head_net [add_buffer $group_buffer $head_name [$box xCenter] [$box yCenter] $gated_net]
+      foreach register $registers {
+        $register disconnect
+        $register connect $head_net
+      }
+      dict set group_heads "$name $part" [[$block findInst $head_name] findITerm A]
+      dict set group_registers "$name $part" $registers
+      lappend leaf_nets $head_net
+    }
   }
   if {[llength $free_registers] > 0} {
     lassign [dict get $taps $tap] x y
@@ -376,25 +406,145 @@ foreach gate $apb_gates {
 detailed_placement
 
 # LEAF TREES
+# Below each gate and group buffer the registers get a tree of our own. Sinks are split by position into
+# clusters of at most tree_fanout, each cluster gets a buffer at its centre, and the buffers are clustered
+# the same way until one remains. Every cut runs across the longer side of the cluster's box and keeps whole
+# clusters of tree_fanout on each side, so a level has the fewest buffers that the fanout limit allows.
+proc point_of {term} {
+  set box [[$term getInst] getBBox]
+  set lib_pin [lindex [get_lib_pins */[[[$term getInst] getMaster] getName]/[[$term getMTerm] getName]] 0]
+  list [$box xCenter] [$box yCenter] $term [get_property $lib_pin capacitance]
+}
+
+set buffer_input_load [dict create]
+foreach {master limit} [concat $tree_buffer_loads $free_tree_buffer_loads] {
+  dict set buffer_input_load $master [get_property [lindex [get_lib_pins */$master/A] 0] capacitance]
+}
+
+# A cluster's buffer is the smallest whose load limit covers its pins and the wires to them, taken as the
+# star from its centre at the wire capacitance of the clock layers
+proc cluster_buffer {cluster x y loads} {
+  global clock_wire_capacitance dbu
+  set load 0.0
+  foreach item $cluster {
+    lassign $item item_x item_y term capacitance
+    set length [expr {(abs($item_x - $x) + abs($item_y - $y)) / double($dbu)}]
+    set load [expr {$load + $capacitance + $length * $clock_wire_capacitance}]
+  }
+  foreach {master limit} $loads {
+    if {$load <= $limit} {
+      return $master
+    }
+  }
+  return $master
+}
+
+proc split_clusters {items count} {
+  global tree_fanout
+  if {$count == 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $items]
+  set lower_count [expr {$count / 2}]
+  set upper_count [expr {$count - $lower_count}]
+  set size [llength $items]
+  set lower_size [expr {round(double($size) * $lower_count / $count)}]
+  set lower_size [expr {max($lower_size, $size - $upper_count * $tree_fanout)}]
+  set lower_size [expr {min($lower_size, $lower_count * $tree_fanout)}]
+  concat [split_clusters [lrange $sorted 0 [expr {$lower_size - 1}]] $lower_count] \
+    [split_clusters [lrange $sorted $lower_size end] $upper_count]
+}
+
+# A buffer stands at the center of its loads' box, which makes its longest wire as short as it can be
+proc box_center {items} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+}
+
+# Buffers of the first level drive registers, the upper ones long wires to other buffers
+proc build_leaf_tree {net prefix loads} {
+  global tree_fanout tree_root_buffer clock_gate_master block
+  set items {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      lappend items [point_of $term]
+    }
+  }
+  set level 0
+  while {[llength $items] > $tree_fanout || ($level == 0 && [llength $items] > 1)} {
+    set count [expr {int(ceil(double([llength $items]) / $tree_fanout))}]
+    set next {}
+    set index 0
+    foreach cluster [split_clusters $items $count] {
+      lassign [box_center $cluster] x y
+      set master [cluster_buffer $cluster $x $y $loads]
+      set name ${prefix}_${level}_$index
+      set output [add_buffer $master $name $x $y $net]
+      foreach item $cluster {
+        set term [lindex $item 2]
+        $term disconnect
+        $term connect $output
+      }
+      set input [[$block findInst $name] findITerm A]
+      $input disconnect
+      lappend next [list $x $y $input [dict get $::buffer_input_load $master]]
+      incr index
+    }
+    set items $next
+    incr level
+  }
+
+  # A clock gate is too weak for long wires, so a root buffer stands right at its output
+  set driver {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  if {$driver ne {} && [[$driver getMaster] getName] eq $clock_gate_master && [llength $items] > 1} {
+    set box [$driver getBBox]
+    set output [add_buffer $tree_root_buffer ${prefix}_root [$box xCenter] [$box yCenter] $net]
+    dict set ::gate_roots [$driver getName] [$block findInst ${prefix}_root]
+    foreach item $items {
+      [lindex $item 2] connect $output
+    }
+    incr level
+  } else {
+    foreach item $items {
+      [lindex $item 2] connect $net
+    }
+  }
+  return $level
+}
+
+set leaf_levels [dict create]
+set gate_roots [dict create]
+foreach net $leaf_nets {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set head [string map {.u_cell {} _registers {}} [[$term getInst] getName]]
+    }
+  }
+  set prefix clock_leaf_[string trim [regsub -all {[^A-Za-z0-9]+} [regsub {^clock_} $head {}] _] _]
+  # Trees of free registers switch in every cycle, idle or not, so they take smaller buffers
+  set loads [expr {[string match clock_*_registers_net [$net getName]] ? $free_tree_buffer_loads : $tree_buffer_loads}]
+  dict set leaf_levels $head [build_leaf_tree $net $prefix $loads]
+}
+dict for {name levels} $leaf_levels {
+  puts [format "LEAF TREE %-56s %d levels" $name $levels]
+}
+
 # The APB gate's tree comes before its tap's, so that the tap's tree balances against its latency
 set apb_gated_nets [lmap gate $apb_gates {[$gate findITerm GCLK] getNet}]
-set gated_nets {}
-set free_nets {}
-foreach net $leaf_nets {
-  if {[string match clock_*_registers_net [$net getName]]} {
-    lappend free_nets [$net getName]
-  } else {
-    lappend gated_nets [$net getName]
-  }
-}
 clock_tree_synthesis -buf_list $tree_buffers -sink_clustering_size $tree_fanout -max_skew $tree_skew \
-  -clk_nets [concat $gated_nets [lmap net $apb_gated_nets {$net getName}]]
-
-# Trees of free registers switch in every cycle, idle or not, so they take the middle sizes only. The largest
-# buffer is more than eight registers need, and the smallest splits a group into many small leaves.
-set free_tree_buffers {sg13g2_buf_4 sg13g2_buf_8}
-clock_tree_synthesis -buf_list $free_tree_buffers -sink_clustering_size $tree_fanout -max_skew $tree_skew \
-  -clk_nets $free_nets
+  -clk_nets [lmap net $apb_gated_nets {$net getName}]
 clock_tree_synthesis -buf_list $tree_buffers -sink_clustering_size $tree_fanout -max_skew $tree_skew \
   -clk_nets [list [$apb_tap_net getName]]
 set_propagated_clock [all_clocks]
@@ -472,12 +622,16 @@ proc balance {items} {
   return $added
 }
 
-# A buffer at the head of an item is then sized for the smallest gap left, each size tried on every item at once
+# A buffer at the head of an item is then sized for the smallest gap left, each size tried on every item at once.
+# Behind a clock gate the root buffer of its tree is sized instead.
 proc trim {items masters} {
-  global setup_corner
+  global setup_corner gate_roots
   set heads [dict create]
   dict for {name item} $items {
     set inst [[lindex $item 0] getInst]
+    if {[dict exists $gate_roots [$inst getName]]} {
+      set inst [dict get $gate_roots [$inst getName]]
+    }
     if {[[$inst getMaster] getName] in $masters} {
       dict set heads $name [sta::db_to_sta_inst $inst]
     }
@@ -499,7 +653,9 @@ proc trim {items masters} {
   dict for {name inst} $heads {
     lassign [dict get $best $name] master gap
     replace_cell $inst [lindex [get_lib_cells */$master] 0]
-    puts [format "TRIM %-56s %-14s %.3f ns from its target" $name $master $gap]
+    if {![string match clock_leaf_* $name]} {
+      puts [format "TRIM %-56s %-14s %.3f ns from its target" $name $master $gap]
+    }
   }
 }
 
@@ -508,7 +664,38 @@ proc highest_mean {groups} {
   tcl::mathfunc::max {*}[lmap {name terms} $groups {mean_arrival $terms $setup_corner}]
 }
 
-estimate_routed_wires
+# TREE BUFFER SIZES
+# The load estimate misses detours around the macros, so a buffer of the own trees whose output slew is still
+# over tree_slew_limit at the slow corner on the global routes takes the next size
+proc size_tree_buffers {} {
+  global tree_sizes tree_slew_limit block
+  set masters $tree_sizes
+  set total 0
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_routed_wires
+    set resized 0
+    foreach inst [$block getInsts] {
+      if {![string match clock_leaf_* [$inst getName]]} {
+        continue
+      }
+      set position [lsearch -exact $masters [[$inst getMaster] getName]]
+      if {$position < 0 || $position == [llength $masters] - 1} {
+        continue
+      }
+      if {[get_property [sta::db_to_sta_pin [$inst findITerm X]] slew_max] > $tree_slew_limit} {
+        replace_cell [sta::db_to_sta_inst $inst] [lindex [get_lib_cells */[lindex $masters [expr {$position + 1}]]] 0]
+        incr resized
+      }
+    }
+    puts "TREE SIZES round $round: $resized buffers up one size"
+    incr total $resized
+    if {$resized == 0} {
+      break
+    }
+  }
+  return $total
+}
+set upsized_count [size_tree_buffers]
 
 # Taps first, so that every tap sees the clock at the same time
 set tap_pins [dict create]
@@ -529,10 +716,32 @@ proc group_offset {group} {
   expr {[dict exists $group_target_offsets $group] ? [dict get $group_target_offsets $group] : 0.0}
 }
 
+# Delay buffers standing in a chain right in front of a pin
+proc pads_in_front {term} {
+  set count 0
+  while 1 {
+    set driver {}
+    foreach other [[$term getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq {} || ![string match clock_pad_* [$driver getName]]} {
+      return $count
+    }
+    incr count
+    set term [$driver findITerm A]
+  }
+}
+
+# The target is the latest group's mean without the delay buffers in front of it. A group that took buffers
+# in an earlier round and has since become the latest then gives them back, instead of holding every other
+# group up to it.
 proc group_items {} {
-  global group_heads group_registers setup_corner
+  global group_heads group_registers setup_corner pad_delay
   set target [tcl::mathfunc::max {*}[lmap {group terms} $group_registers {
-    expr {[mean_arrival $terms $setup_corner] - [group_offset $group]}
+    expr {[mean_arrival $terms $setup_corner] - [group_offset $group] \
+      - $pad_delay * [pads_in_front [dict get $group_heads $group]]}
   }]]
   set items [dict create]
   dict for {group head} $group_heads {
@@ -552,6 +761,70 @@ proc sram_items {} {
   return $items
 }
 
+# Inside each tree, the buffers of one level are sized so that every branch's mean comes nearest the mean of
+# its group, the upper level first
+proc tree_buffers_below {inst} {
+  set found {}
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal] || [$term getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$term getNet] getITerms] {
+      set child [$load getInst]
+      if {[$load isInputSignal] && [string match clock_leaf_* [$child getName]]} {
+        lappend found $child
+        lappend found {*}[tree_buffers_below $child]
+      }
+    }
+  }
+  return $found
+}
+
+proc registers_below {inst} {
+  set found {}
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal] || [$term getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$term getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      if {[string match clock_leaf_* [[$load getInst] getName]]} {
+        lappend found {*}[registers_below [$load getInst]]
+      } else {
+        lappend found $load
+      }
+    }
+  }
+  return $found
+}
+
+proc branch_items {level} {
+  global group_heads group_registers setup_corner
+  set items [dict create]
+  dict for {group head} $group_heads {
+    set target [mean_arrival [dict get $group_registers $group] $setup_corner]
+    foreach inst [tree_buffers_below [$head getInst]] {
+      if {[regexp "_${level}_\\d+\$" [$inst getName]]} {
+        dict set items [$inst getName] [list [$inst findITerm A] [registers_below $inst] $target]
+      }
+    }
+  }
+  return $items
+}
+
+proc trim_branches {} {
+  global branch_trim_buffers
+  foreach level {1 0} {
+    set items [branch_items $level]
+    if {[dict size $items] > 0} {
+      trim $items $branch_trim_buffers
+    }
+  }
+}
+
+trim_branches
 set group_pads [balance [group_items]]
 set sram_pads [balance [sram_items]]
 
@@ -621,6 +894,7 @@ detailed_placement
 # The repairs move registers and so the clock wires to them. The groups and SRAM clocks are balanced again and
 # trimmed, and hold is repaired once more.
 keep_tree unset_dont_touch
+trim_branches
 dict for {name count} [balance [group_items]] {
   dict incr group_pads $name $count
 }

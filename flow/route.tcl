@@ -5,6 +5,7 @@ read_db $layout_dir/5_cts.odb
 apply_tool_settings
 read_constraints
 source $wire_rc_script
+scale_wire_capacitance
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

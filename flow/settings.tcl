@@ -115,9 +115,10 @@ set port_buffer sg13g2_buf_2
 set clock_gate_master sg13g2_slgcp_1
 set band_gate_patterns [list {u_lane\\?\[([0-9]+)\\?\]\.u_lane\.u_clock_gate} {u_dist\.g_lane_write\\?\[([0-9]+)\\?\]}]
 set assembler_cells {u_asm.*}
+set assembler_gate {u_asm.u_internal_clock_gate*}
 set trunk_buffer sg13g2_buf_16
 set branch_buffer sg13g2_buf_16
-set tap_buffer sg13g2_buf_8
+set tap_buffer sg13g2_buf_16
 set group_buffer sg13g2_buf_4
 set sram_buffer sg13g2_buf_8
 set group_trim_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -130,12 +131,20 @@ set pad_delay 0.11
 set trunk_step 900.0
 set trunk_layers Metal4-Metal5
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Own leaf trees. Each size drives up to its load in pF; the wire capacitance is the clock layers' in pF/um.
+set tree_buffer_loads {sg13g2_buf_4 0.03 sg13g2_buf_8 0.06 sg13g2_buf_16 1.0}
+set free_tree_buffer_loads {sg13g2_buf_2 0.02 sg13g2_buf_4 0.05 sg13g2_buf_8 1.0}
+set tree_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set branch_trim_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_root_buffer sg13g2_buf_16
+set clock_wire_capacitance 0.000145
+set tree_slew_limit 0.15
 set tree_fanout 8
 set tree_skew 0.05
-set sram_clock_lead 0.25
+set sram_clock_lead 0.2
 set port_register_window 0.1
-set insertion_limit 3.0
-set skew_limit 0.6
+set insertion_limit 2.5
+set skew_limit 0.5
 # Hold into the SRAMs' inputs read 0.05 to 0.07 ns less after detailed routing and extraction than on the
 # global routes that the repair judges (run r006), so the repair aims above the 0.1 ns that IHP's SRAMs need
 set hold_margin 0.15
@@ -167,6 +176,25 @@ proc read_libraries {} {
 
 # Stage scripts source the platform's wire values in place
 set wire_rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# Sign-off times the slow corner at the extraction's capacitance times 1.12 and the fast one at 0.88, so the
+# stages that judge global routes take the platform's layer values scaled the same way
+set corner_capacitance_scales {slow 1.12 fast 0.88}
+proc scale_wire_capacitance {} {
+  global wire_rc_script corner_capacitance_scales
+  set file [open $wire_rc_script]
+  set text [read $file]
+  close $file
+  set layers [regexp -all -inline -line {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $text]
+  if {[llength $layers] == 0} {
+    error "no layer values found in $wire_rc_script"
+  }
+  foreach {line layer resistance capacitance} $layers {
+    dict for {corner scale} $corner_capacitance_scales {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+  }
+}
 
 proc read_constraints {} {
   global sdc_file
