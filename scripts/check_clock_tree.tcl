@@ -1,8 +1,10 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 # TARGETS
-set insertion_target 3.0
-set skew_target 0.6
+# Release 1.1 holds insertion delay and skew below the specification's 3.0 and 0.6 ns, because chip
+# integration balances to the block's insertion delay
+set insertion_target 2.5
+set skew_target 0.5
 set port_window 0.1
 set clock_name clk
 
