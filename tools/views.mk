@@ -1,4 +1,4 @@
-.PHONY: idle-power idle-power-selftest views eco-views hand-off views-selftest
+.PHONY: idle-power idle-power-selftest clock-power views eco-views hand-off views-selftest
 
 # IDLE POWER
 POWER_DIR ?= build/power
@@ -36,6 +36,16 @@ idle-power: $(POWER_DIR)/load.vcd $(POWER_DIR)/idle.vcd $(LAYOUT)/6_final.def
 	$(call idle_power,$(POWER_DIR)/idle_power.log,$(POWER_DIR)/load.vcd,$(POWER_DIR)/idle.vcd,$(POWER_SPEF)) \
 	  || { grep -v 'ODB-0' $(POWER_DIR)/idle_power.log | tail -n 20; exit 1; }
 	@sed -n '/^IDLE POWER/,$$p' $(POWER_DIR)/idle_power.log
+
+# CLOCK POWER
+# A report, not a check: the standard-cell power of each part of the clock network in both windows, and the
+# registers that take clock edges in the idle window
+clock-power: $(POWER_DIR)/load.vcd $(POWER_DIR)/idle.vcd $(LAYOUT)/6_final.def
+	POWER_DEF=$(LAYOUT)/6_final.def POWER_SDC=constraints/func.sdc POWER_SPEF=$(POWER_SPEF) POWER_LOG=$(POWER_LOG) \
+	  LOAD_VCD=$(POWER_DIR)/load.vcd IDLE_VCD=$(POWER_DIR)/idle.vcd VCD_SCOPE=kvlc_tb/dut \
+	  CLOCK_POWER_REPORT=$(POWER_DIR)/clock_power.rpt $(POWER_OPENROAD) scripts/clock_power.tcl \
+	  > $(POWER_DIR)/clock_power.log 2>&1 || { grep -v 'ODB-0' $(POWER_DIR)/clock_power.log | tail -n 20; exit 1; }
+	@cat $(POWER_DIR)/clock_power.rpt
 
 # Each case must fail with its line: the load window given as the idle one (a ratio of 100%), parasitics
 # of a single net, and a dump read under a scope that matches no pin.
