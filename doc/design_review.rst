@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had not
 written it, working concrete cases through it. A second review of the plan
-added two cases (C1 and C2). Each row gives the failing case as found, its
+added two cases (C1 and C2). The clock plan of release 1.1 had a review of
+its own, by a reviewer who got only the requirements and the changed plan
+(K1 to K8). Each row gives the failing case as found, its
 severity, what the design does about it, and the test or run that shows it.
 Test names are the testbench runs (``+test=NAME``).
 
@@ -140,3 +142,65 @@ Test names are the testbench runs (``+test=NAME``).
        cycle, keeps the flag set, and a new copy is sent
      - ``config`` and ``resets`` (two writes 40 ns apart, and a write two
        ``pclk`` cycles after a core reset ends): pass
+   * - K1
+     - The output gate opens while the FIFO holds a word or the second entry
+       is full. If the valid flag of the entry on the pins were behind it,
+       the last beat before the FIFO runs dry would stay valid after its
+       handshake and be taken again
+     - high if the flags were gated
+     - Only the data, keep and tag bits are gated; both valid flags stay on
+       the free clock, which the plan now states
+     - The bench unchanged on the new RTL, every run checks each beat
+       against the model (``random`` with four seeds, ``hold``): pass
+   * - K2
+     - With the output group held 0.07 ns early, the second entries would
+       sit below the port window, and the entries on the pins had been late
+       by 0.118 ns at slow on sign-off's parasitics
+     - high
+     - The offset was dropped. A gate with port and other registers drives
+       one head buffer for each, so the port registers are balanced as a
+       group of their own, at sign-off's corner capacitance
+     - Own clock-tree check on run r009: within 0.074, 0.053 and 0.045 ns
+       at slow, typical and fast
+   * - K3
+     - The balance is done at the slow corner only, so the port window at
+       typical and fast is not held by construction
+     - medium
+     - Both port groups have the same structure below a head buffer; the
+       own check measures the window at all three corners and fails the
+       sign-off target above 0.1 ns
+     - Own clock-tree check at three corners (run r009 and the release run)
+   * - K4
+     - The skew budget rests on a register spread that no run had measured;
+       release 1.0's figures predict 0.515 to 0.527 ns at a 0.2 ns lead
+     - medium
+     - Measured: run r009 reads 0.483 ns at slow with the 0.2 ns lead, and
+       the check now fails above 0.5 ns
+     - Own clock-tree check (run r009 and the release run)
+   * - K5
+     - Cutting the SRAM lead to 0.2 ns takes hold margin from the SRAM
+       inputs at fast, and nothing in the plan protects it
+     - medium
+     - The hold repair keeps 0.15 ns at the SRAM inputs on global routes,
+       now at the fast corner's 0.88 capacitance as sign-off times it
+     - Sign-off hold at fast, run r009: +0.061 ns (target at least 0.05)
+   * - K6
+     - "The branches and groups are balanced again after the repairs" would
+       touch the frozen tree in the ECO
+     - low
+     - The plan now says that this is the base flow; the ECO's repairs move
+       no clock sink
+     - ECO sign-off's ``frozen`` check (clock_tree, placement)
+   * - K7
+     - The 2.5 ns insertion target has no stage budget
+     - low
+     - The latest path is given stage by stage in run r008 and the new one
+       in run r009
+     - Run records r008 and r009
+   * - K8
+     - 238 registers stay ungated but the plan named about 70, and the SRAM
+       drivers were not in the idle breakdown
+     - low
+     - The plan lists the ungated groups; the power report has a row for
+       the SRAM drivers
+     - ``make clock-power`` on the release run

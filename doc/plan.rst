@@ -10,8 +10,10 @@ ports and registers, including the coded format, is specified in the Kalymnos-VL
 specification; this note covers the units, the
 clocking, the floorplan and the budgets.
 
-The RTL is frozen at commit caef2cb. From there on, an RTL change needs a
+The RTL was frozen at commit caef2cb. From there on, an RTL change needs a
 reason from a report, a review or a failing test, and its commit states it.
+The one change since is the clock gate on the assembler's output entries
+(commit 8be8ed1), for idle power.
 
 Units
 -----
@@ -183,22 +185,22 @@ specification.
 ``shift``, ``scan_en`` is 1 and eight chains shift. The ``pclk`` flops stand
 at the head of one chain behind a lockup latch.
 
-Clock gates sit at the root of each lane, of the assembler's logic, of each
-lane's write registers in the distributor, of the distributor's skid buffer
+Clock gates sit at the root of each lane, of the assembler's logic and of
+its output entries, of each lane's write registers in the distributor, of the distributor's skid buffer
 and slice state, of the APB register file, and of each word that crosses
 between the clocks (the held and captured configuration, the counter
 snapshot and its copy). Each gate is also open while its domain is in reset.
 The counter snapshot is taken only when a counter has changed, so the
 crossing rests at idle. With no coefficients offered every lane, the
-assembler and the distributor stop, so only the trunk, the gates, the port
-registers and a few control flops toggle. Port registers and SRAM clock pins
-are on ungated branches, whose trees are built of small buffers because they
-run at idle too.
+assembler and the distributor stop, so only the trunk, the gates, the input
+port registers and a few control flops toggle. The coefficient input
+registers and SRAM clock pins are on ungated branches, whose trees are built
+of small buffers because they run at idle too.
 
 The first routed layout read 20.6% of full-load power at idle, with only the
 lane, assembler, write-path and APB gates (run r004). The added gates and the
-smaller always-on trees brought it to 13.2% (run r005). Most of what is left
-is the port registers, which must stay ungated, and their trees.
+smaller always-on trees brought it to 13.2% (run r005). The clock-tree
+section gives the step of release 1.1.
 
 Floorplan
 ---------
@@ -311,19 +313,95 @@ to the crossings adds to it, as the integration notes say.
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters at the south edge of the center strip and is carried to the
-middle of the die, where a balanced tree fans out to equal-latency taps, one
-a band in the center strip and one for each strip's port registers. A tree
-rising from the south with taps at four heights would put about 0.5 ns
-between lane 3 and lane 0. Each lane's gate sits right below its tap. The
-port registers form one group within 0.1 ns of their mean arrival at every
-corner. SRAM clock pins arrive about 0.25 ns before their capture and launch
-registers, which adds margin to the read path and cuts the hold repair on
-the SRAM inputs. Insertion delay must stay within 3.0 ns and skew within 0.6
-ns over every sink, macros included, so the SRAMs' lead counts against the
-skew. A lead of 0.35 ns put the skew at 0.648 ns at the slow corner with
-sign-off's extraction, so the lead was cut to 0.25 ns, at a cost of about
-0.26 ns of setup slack on the rings' read paths (run r006).
+``clk`` enters at the south edge of the center strip. Two large buffers carry
+it 890 um to the middle of the die, where every branch starts with a head
+buffer of its own, so the middle drives only short stubs. The branches run on
+Metal4 and Metal5 with a buffer at least every 900 um to seven taps: one a
+band in the center strip, level with its channels, one in each edge strip,
+and one for the assembler. The east branch crosses the ring column on Metal5
+in one step, since no cell can stand over the macros. A tree rising from the
+south with taps at four heights would put about 0.5 ns between lane 3 and
+lane 0.
+
+Each tap drives the clock gates right below it, one head buffer for its
+ungated registers, and the SRAM drivers of its band. A gate whose registers
+hold port registers and others drives one head buffer for each part, so
+the port registers are balanced as a group of their own. Below every gate
+and head buffer the registers get a tree of our own:
+
+- The registers are split by position into clusters of eight, the Liberty
+  fanout limit, by cuts across the longer side of each box that keep whole
+  clusters on each side. Each cluster gets a buffer at the center of its
+  box, which makes its longest wire as short as it can be, and the buffers
+  are clustered the same way until one remains.
+- A buffer is the smallest whose load limit covers its pins and the star of
+  wires from its center (0.145 fF/um). Ungated trees switch at idle, so they
+  take one size smaller.
+- A clock gate is too weak for long wires, so its tree's root buffer stands
+  at the gate's output.
+
+A lane's 765 registers take four levels below its gate (root, 2, 12 and 96
+buffers). The tree builder of release 1.0 built six, starting with a small
+buffer at the gate.
+
+The latencies are balanced on global routes, in this order:
+
+- The taps, by delay buffers in front of each branch, to the latest tap.
+- Inside each tree, the buffers of one level are sized so that each branch's
+  mean comes nearest the mean of its group, the upper level first.
+- The groups, by delay buffers in front of each gate or head and by the size
+  of its root or head. The target is the latest group's mean without the
+  delay buffers in front of it, so a group that took buffers in an earlier
+  round gives them back when it has become the latest.
+- Each SRAM driver, to lead the registers on its macros' pins by 0.2 ns.
+
+The repairs move registers, so the branches and groups are balanced again
+after them, within the base flow. The ECO's repairs run on the frozen tree
+and move no clock sink.
+
+Sign-off times the slow corner at the extraction's capacitance times 1.12
+and the fast corner at 0.88 (its note on the ``corners`` check). The clock
+and routing stages scale the platform's layer capacitance the same way, so
+the balance and the repairs judge the wires as sign-off will. Release 1.0
+balanced at nominal capacitance, and its insertion delay grew 1.134 times
+from the flow's final report to the own check on sign-off's parasitics.
+
+The targets hold at the slow corner on sign-off's parasitics, over every
+sink with the SRAM clock pins included. Insertion delay must stay within
+2.5 ns and skew within 0.5 ns, below the specification's 3.0 and 0.6 ns,
+because chip integration balances to the insertion delay. The port
+registers stay within 0.1 ns of their mean at every corner. The skew is
+budgeted as the SRAMs' lead of 0.2 ns plus the spread of the registers'
+arrivals, which run r009 measured at about 0.25 ns at sign-off. The lead
+adds margin to the rings' read paths and cuts the hold repair on the SRAM
+inputs. A lead of 0.35 ns put the skew at 0.648 ns in release 1.0, and one
+of 0.25 ns gave 0.567 ns at a setup cost of 0.26 ns (run r006). The new
+trees leave the read paths with more margin than release 1.0 had, so the
+lead was cut again, and the hold repair keeps its 0.15 ns margin at the
+SRAM inputs.
+
+Release 1.0 read 14.0% of full-load power at idle. Its own report by tree
+part (run r008) put 43% of the idle power in the clock pins of 410 ungated
+registers and 32% in their trees, 10% in delay buffers and 10% in the trunk,
+branches and taps. The assembler's 172 output entries were the largest
+ungated group, and their D and Q stay still at idle, so the data, keep and
+tag bits of both entries now have a gate of their own. It opens while the
+word FIFO holds a word or the second entry is full, which covers every load
+of those bits, and never reads the stream ready. The two valid flags stay on
+the free clock, so the entry on the pins is emptied when its beat is taken
+even with the FIFO empty. The gate stands at the east tap, beside its
+registers. The new trees need fewer delay buffers because the groups' own
+latencies are closer together.
+
+After the gate, 238 registers remain ungated (run r009): the coefficient
+input registers and the distributor's control, the lanes' size reports, the
+assembler's valid flags and slice-end state, the APB block, and the
+synchronizers and handshake state of the crossings. The SRAM drivers also
+run at idle, since the macros' clock pins are not gated.
+
+The ECO keeps the base's tree, gates and SRAM placement, and its frozen
+table holds this tree. In ``shift`` the same tree clocks every chain, and
+the ``pclk`` flops at the head of chain 0 hand over through the lockup latch.
 
 Timing budgets
 --------------

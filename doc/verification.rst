@@ -192,8 +192,10 @@ lock,design,bench,coverage,mutants -j 4``) with the bench of commit 3e6afcc
 passed with 27 of 30 mutants caught in the whole draw and 19 of 20 in
 control logic. Line coverage was 99.7% and branch coverage 99.5%. With the
 same bench, ``--only gatesim`` passed all 24 runs on the synthesized and
-final netlists of run r005. These survivors remain, each with the reason no
-port shows it:
+final netlists of run r005. After the output entries' clock gate (commit
+8be8ed1), the same checks on the unchanged bench passed with the same
+figures and the same four survivors. These survivors remain, each with the
+reason no port shows it:
 
 .. list-table::
    :header-rows: 1
@@ -217,6 +219,22 @@ port shows it:
        release; it shows only if ``clk`` stops through a reset in test mode,
        where the stream is not specified. In functional mode the reset
        synchronizer needs two ``clk`` edges to release, and they clear it
+
+The survivor that holds a lane's gate open was looked at again for release
+1.1, to give it a test in a bench file of its own that checks each lane's
+gated clock is quiet while the lane is idle. That test cannot be written:
+
+- Every register behind a lane's gate loads only under the lane's own
+  enable, so an open gate adds clock edges in cycles where no register
+  changes, and no port differs in any cycle.
+- A bench may not reach inside the design, so it cannot watch the gated
+  clock. With ``test_mode`` at 1 the mutant closes the gate where it should
+  be open, which again changes no register.
+- The only difference is power. The idle-power check, which sees it, runs on
+  the routed netlist and not on the mutant check's RTL.
+
+A check on the gated clock would have to be an assertion inside the lane's
+RTL, which the frozen RTL does not take for this reason.
 
 Known weaknesses
 ----------------
