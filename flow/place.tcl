@@ -142,7 +142,18 @@ foreach inst [$block getInsts] {
 if {[llength $head_insts] == 0} {
   error "scan: no $scan_head_clock flops for the head of chain 0"
 }
-set head_insts [serpentine $head_insts $scan_stripe_height]
+# No chain, and no head part before the lockup latch, may end on the first stage of a synchronizer
+proc end_off_first_stage {part} {
+  global synchronizer_first_stage
+  for {set i [expr {[llength $part] - 1}]} {$i >= 0} {incr i -1} {
+    if {![string match $synchronizer_first_stage [[lindex $part $i] getName]]} {
+      return [concat [lreplace $part $i $i] [list [lindex $part $i]]]
+    }
+  }
+  error "scan: a chain part holds only synchronizer first stages"
+}
+
+set head_insts [end_off_first_stage [serpentine $head_insts $scan_stripe_height]]
 set body_insts [serpentine $body_insts $scan_stripe_height]
 set flop_total [expr {[llength $head_insts] + [llength $body_insts]}]
 
@@ -157,18 +168,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set part [lrange $body_insts $next [expr {$next + $length - 1}]]
   incr next $length
 
-  # No chain may end on the first stage of a synchronizer
-  set last [expr {[llength $part] - 1}]
-  for {set i $last} {$i >= 0} {incr i -1} {
-    if {![string match $synchronizer_first_stage [[lindex $part $i] getName]]} {
-      break
-    }
-  }
-  if {$i < 0} {
-    error "scan: chain $chain holds only synchronizer first stages"
-  }
-  set part [concat [lreplace $part $i $i] [list [lindex $part $i]]]
-  lappend chains $part
+  lappend chains [end_off_first_stage $part]
 }
 
 set lockup [odb::dbInst_create $block [$db findMaster $scan_lockup_cell] scan_lockup]
