@@ -31,11 +31,13 @@ set routed_hold [worst_slack -min -corner $hold_corner]
 # REPAIR ON GLOBAL ROUTES
 set before [llength [$block getInsts]]
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 # Hold buffers come after the first repair and can drive a long wire to an SRAM pin, and sign-off reads
 # slews at the maximum RC, so slew and capacitance are repaired again with a margin
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+# That repair can resize the hold buffers' drivers, so hold is repaired once more
+repair_timing -hold -hold_margin $hold_margin
 set repair_count [expr {[llength [$block getInsts]] - $before}]
 detailed_placement
 check_placement

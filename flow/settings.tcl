@@ -122,9 +122,10 @@ set tap_buffer sg13g2_buf_16
 set group_buffer sg13g2_buf_4
 set sram_buffer sg13g2_buf_8
 set group_trim_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-# A group's mean can be held later than the others' by an offset here. None is needed once the tree is judged
-# with its wire parasitics (run r006).
-set group_target_offsets {}
+# A group's mean can be held later than the others' by an offset here. The output entries that drive the
+# stream pins read 0.06 ns later against the other port registers after routing than on the global routes
+# that the balance judges (run r009), so their group is held that much earlier.
+set group_target_offsets {{u_asm.u_output_clock_gate.u_cell ports} -0.06}
 set sram_trim_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set pad_buffer sg13g2_buf_1
 set pad_delay 0.11
@@ -146,10 +147,15 @@ set port_register_window 0.1
 set insertion_limit 2.5
 set skew_limit 0.5
 # Hold into the SRAMs' inputs read 0.05 to 0.07 ns less after detailed routing and extraction than on the
-# global routes that the repair judges (run r006), so the repair aims above the 0.1 ns that IHP's SRAMs need
-set hold_margin 0.15
+# global routes that the repair judges in run r006, and up to 0.1 ns less with the SRAM lead of 0.2 ns
+# (run r009), so the repair aims well above the 0.05 ns that sign-off must read
+set hold_margin 0.2
 
 # ROUTING
+# The stream ready's paths to the output entries read about 0.44 ns worse on the global routes, at the
+# slow corner's capacitance and the kit's pin capacitance ranges, than at sign-off (run r009), and they
+# bind there, so the repair on the global routes keeps a margin
+set setup_margin 0.3
 set slew_margin 20
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
