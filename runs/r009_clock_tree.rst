@@ -10,8 +10,9 @@ slow corner over every sink, the port registers within 0.1 ns of their mean
 at every corner, setup at slow no lower than release 1.0's +0.661 ns and
 hold at fast at least +0.05 ns. The outline, pins, macros and power grid
 were left as they were. Attempts 1 to 3 ran on release 1.0's placement,
-attempts 4 to 9 on the netlist with the output entries' gate (commit
-8be8ed1). The kept flow is commit 6beeea2.
+attempts 4 to 13 on the netlist with the output entries' gate (commit
+8be8ed1). The tree of attempt 9 is commit 6beeea2, and the release flow of
+attempt 13 is commit c108395.
 
 Attempts
 --------
@@ -85,6 +86,29 @@ and sign-off's slacks.
      - 2.352, 0.395, 0.059
      - 2.413, 0.483, 0.074; setup +0.746, hold +0.061; idle 10.1%
      - kept
+   * - 10
+     - Scan head no longer ends on a synchronizer's first stage (the first
+       clean run of commit 760f306 failed crossings on it), which moves the
+       placement slightly
+     - 2.347, 0.395, 0.071
+     - 2.426, 0.490, 0.118; setup +0.841, hold +0.060
+     - kept; window over at slow
+   * - 11
+     - The stream ports' group held 0.06 ns early, the shift that its
+       entries showed from the global routes to the routed layout
+     - not recorded
+     - 2.406, 0.468, 0.086; setup +0.781, hold +0.047
+     - kept; hold under 0.05 ns
+   * - 12
+     - Hold repair aimed at 0.2 ns and repeated after the slew repair
+     - not recorded
+     - 2.399, 0.461, 0.047; setup +0.642, hold +0.080
+     - kept; setup under release 1.0's
+   * - 13
+     - Setup repaired to a 0.3 ns margin on the global routes
+     - not recorded
+     - 2.432, 0.497, 0.054; setup +0.910, hold +0.068
+     - kept, the release flow
 
 What decided
 ------------
@@ -112,6 +136,19 @@ registers behind the output gate a head buffer of their own, and attempt 9
 made the balance judge the wires at the capacitance that sign-off uses.
 The window then read 0.059 ns at the clock-tree stage and 0.074 ns at
 sign-off.
+
+Attempts 10 to 13 closed what moved when the scan order changed the
+placement slightly. The window at slow went from 0.074 to 0.118 ns with no
+change to the tree, which shows how little margin the balance on global
+routes leaves for the output entries. Holding their group 0.06 ns early
+(the shift measured between the flow's clock-tree and final reports)
+brought it back, but clocking those entries earlier took setup from the
+stream ready's paths into them. Those paths read 0.44 ns worse on global
+routes than at sign-off, and the repair had stopped at zero there, so a
+0.3 ns margin on the global routes gave them room. Hold into the bank SRAMs
+read 0.1 ns below the repair's figure at sign-off, so the repair now aims at
+0.2 ns and runs again after the slew repair. The skew of the release flow,
+0.497 ns, has only 3 ps of margin.
 
 Attempt 6 shows why a gate's root stands at the gate: a gate that drives a
 single long wire to a root at its registers' center adds more than it
