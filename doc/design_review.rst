@@ -160,7 +160,7 @@ Test names are the testbench runs (``+test=NAME``).
      - The offset was dropped. A gate with port and other registers drives
        one head buffer for each, so the port registers are balanced as a
        group of their own, at sign-off's corner capacitance
-     - Own clock-tree check on run r009: within 0.074, 0.053 and 0.045 ns
+     - Own clock-tree check on run r010: within 0.054, 0.042 and 0.039 ns
        at slow, typical and fast
    * - K3
      - The balance is done at the slow corner only, so the port window at
@@ -169,21 +169,23 @@ Test names are the testbench runs (``+test=NAME``).
      - Both port groups have the same structure below a head buffer; the
        own check measures the window at all three corners and fails the
        sign-off target above 0.1 ns
-     - Own clock-tree check at three corners (run r009 and the release run)
+     - Own clock-tree check at three corners (run r010)
    * - K4
      - The skew budget rests on a register spread that no run had measured;
        release 1.0's figures predict 0.515 to 0.527 ns at a 0.2 ns lead
      - medium
-     - Measured: run r009 reads 0.483 ns at slow with the 0.2 ns lead, and
-       the check now fails above 0.5 ns
-     - Own clock-tree check (run r009 and the release run)
+     - Measured: run r010 reads 0.497 ns at slow with the 0.2 ns lead, and
+       the check now fails above 0.5 ns. The margin is 3 ps, which the README
+       lists as open
+     - Own clock-tree check (run r010)
    * - K5
      - Cutting the SRAM lead to 0.2 ns takes hold margin from the SRAM
        inputs at fast, and nothing in the plan protects it
      - medium
-     - The hold repair keeps 0.15 ns at the SRAM inputs on global routes,
-       now at the fast corner's 0.88 capacitance as sign-off times it
-     - Sign-off hold at fast, run r009: +0.061 ns (target at least 0.05)
+     - The hold repair aims at 0.2 ns on global routes, at the fast
+       corner's 0.88 capacitance as sign-off times it, and runs again after
+       the slew repair
+     - Sign-off hold at fast, run r010: +0.068 ns (target at least 0.05)
    * - K6
      - "The branches and groups are balanced again after the repairs" would
        touch the frozen tree in the ECO
@@ -203,4 +205,4 @@ Test names are the testbench runs (``+test=NAME``).
      - low
      - The plan lists the ungated groups; the power report has a row for
        the SRAM drivers
-     - ``make clock-power`` on the release run
+     - ``make clock-power`` (run r008)

@@ -15,10 +15,13 @@ These notes give what the chip's top needs to place, connect, time and
 power the block. What the ports do is specified in the Kalymnos-VLC
 interface specification, and the floorplan and clocking are derived in the
 Kalymnos-VLC design plan. The figures come from one clean build and
-sign-off of both revisions at commit 8510ea8, recorded as run r006 (base)
-and run r007 (ECO). Both revisions passed sign-off in that build, with 29
-checks on the base and 30 on the ECO, and every own check and the checks of
-both view folders passed too.
+sign-off of both revisions at commit c108395 (release 1.1), recorded as run
+r010 (base) and run r011 (ECO). Both revisions passed sign-off in that
+build, with 29 checks on the base and 30 on the ECO, and every own check and
+the checks of both view folders passed too. Release 1.1 has a new clock
+tree, with less insertion delay, and a clock gate on the assembler's output
+entries, which lowers the idle power. The top must balance to the new
+arrivals below.
 
 Views
 -----
@@ -77,20 +80,20 @@ fast corner.
    :widths: 40 30 30
 
    * - Output
-     - Base, run r006 (ns)
-     - ECO, run r007 (ns)
+     - Base, run r010 (ns)
+     - ECO, run r011 (ns)
    * - ``m_axis_tdata[0]``, slow
-     - 3.33
-     - 3.73
+     - 3.04
+     - 3.43
    * - ``m_axis_tdata[0]``, fast
-     - 1.33
-     - 1.45
+     - 1.23
+     - 1.35
    * - All 90 stream outputs, slow
-     - 3.21 to 4.03
-     - 3.48 to 4.31
+     - 2.98 to 3.70
+     - 3.20 to 3.91
    * - All 90 stream outputs, fast
-     - 1.30 to 1.51
-     - 1.38 to 1.59
+     - 1.20 to 1.37
+     - 1.27 to 1.45
 
 The ECO's arcs are longer because it adds a long wire and a pin buffer
 between each stream register and its pin. Every other output has the same
@@ -102,7 +105,8 @@ Pins
 Signal pins are 0.2 x 0.72 um rectangles on the die edge, on Metal3 on the
 west and east edges and on Metal4 on the south and north edges. Positions
 below are pin centers in um from the die's south-west corner, as the
-pin-order files of run r006 (base) and run r007 (ECO) give them. Within each
+pin-order files of run r010 (base) and run r011 (ECO) give them. They are the
+same as in release 1.0. Within each
 group on the base's edges, bus bits rise with the coordinate. On the ECO's
 north edge the stream runs from ``m_axis_tvalid`` at the west end to
 ``m_axis_tdata[0]`` at the east end, so its bits fall with the coordinate.
@@ -244,71 +248,61 @@ block's own trees. The top must deliver its clocks so that its
 registers on the block's port paths see the edge when the block's registers
 do, which is sign-off's mean arrival below. Sign-off takes that mean over
 every register clock pin of the clock, 4,572 for ``clk`` (the SRAMs' clock
-pins left out) and 163 for ``pclk``, and it is the same in both modes. The
-registers on each clock's port paths (245 for ``clk``, 123 for ``pclk``) are
-then held within a window of it. The rows of the own clock-tree check are
-given for comparison.
+pins left out) and 163 for ``pclk``, and it is the same in both modes and
+both revisions. The registers on each clock's port paths are then held
+within a window of it. The rows of the own clock-tree check are given for
+comparison, and release 1.0's arrival for the change.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - Figure (run r006)
+   * - Figure (run r010)
      - Slow (ns)
      - Typical (ns)
      - Fast (ns)
    * - ``clk``, sign-off mean arrival
+     - 2.089
+     - 1.336
+     - 0.907
+   * - ``clk``, sign-off mean arrival in release 1.0 (run r006)
      - 2.578
      - 1.620
      - 1.081
    * - ``pclk``, sign-off mean arrival
-     - 0.898
-     - 0.569
-     - 0.384
+     - 0.768
+     - 0.490
+     - 0.333
    * - ``clk``, own clock-tree check, insertion delay over all 4,596 sinks
-     - 2.899
-     - 1.808
-     - 1.222
+     - 2.432
+     - 1.618
+     - 1.143
    * - ``clk``, own clock-tree check, mean over its 231 port registers
-     - 2.608
-     - 1.651
-     - 1.110
+     - 2.206
+     - 1.406
+     - 0.957
 
-The ECO's run r007 gives the same figures, rounded to the picosecond.
+The ECO's run r011 gives the same figures within a picosecond.
 
-Inside the block, sign-off reads a clock skew of 0.313 ns over the
-register clock pins and the ``clk`` port registers within 0.151 ns of the
-mean arrival, both at the slow corner, and a clock-pin slew of 52 ps at the
-typical corner. The own clock-tree check reads a skew of 0.567 / 0.340 /
-0.239 ns over all 4,596 ``clk`` sinks, the 24 SRAM clock pins included, and
-its 231 functional port registers within 0.083 / 0.055 / 0.033 ns of their
-own mean (slow / typical / fast). Both revisions give these figures. The
-check's skew is the larger because it counts the SRAM clock pins, which
-sign-off leaves out. The tree drives the SRAMs about 0.25 ns ahead of their
-registers (Kalymnos-VLC design plan, section Clock tree), and an SRAM clock
-pin is the check's earliest sink at every corner.
+Inside the block, sign-off reads a clock skew of 0.283 ns over the
+register clock pins and the ``clk`` port registers within 0.063 ns of the
+mean arrival, both at the slow corner, and a clock-pin slew of 136 ps at the
+typical corner, against its limit of 150 ps. The own clock-tree check reads
+a skew of 0.497 / 0.380 / 0.302 ns over all 4,596 ``clk`` sinks, the 24 SRAM
+clock pins included, and its 231 functional port registers within 0.054 /
+0.042 / 0.039 ns of their own mean (slow / typical / fast). The check's skew
+is the larger because it counts the SRAM clock pins, which sign-off leaves
+out. The tree drives the SRAMs about 0.2 ns ahead of their registers
+(Kalymnos-VLC design plan, section Clock tree), and an SRAM clock pin is the
+check's earliest sink at every corner.
 
-The own check and sign-off time the tree on the same extraction of each
-corner. In earlier builds the check read the parasitics under a name that
-the corners' timing never used, so it timed the tree without wire
-resistance or capacitance and read about 25% low. At the two registers
-that the check names at every corner (its latest sink and its worst port
-register), it now reads 6 to 7% later than sign-off's arrival tables of run
-r006, for example 2.899 against 2.731 ns at slow at
-``u_lane[2].u_lane.u_packer.staging[118]``. The check takes each register's
-late arrival with the constraints' 5% derate, while sign-off takes the
-arrival midway between early and late, and that accounts for 5%. The rest
-was not traced. The two read different revisions of the standard-cell
-Liberty (see What the views leave out), but how far that moves a clock path
-was not measured.
-
-The two means differ by less (2.608 against 2.578 ns at slow), because they
-are taken over different registers and the ``clk`` port registers see the
-edge earlier than the block's average register. Sign-off's arrival tables
-put the 245 port registers at a mean of 2.464 ns at slow, 0.114 ns before
-the mean over every register, in both run r006 and run r007. The top must
-balance to sign-off's mean arrival, which is the one that the budgets count
-from.
+The own check reads each register about 6% later than sign-off's arrival.
+It takes the late arrival with the constraints' 5% derate, and it reads the
+kit's standard-cell Liberty, whose input pins have capacitance ranges, while
+sign-off reads the flow platform's older copy, which has none. The ranges
+add another 1% (run r008). The top must balance to sign-off's mean arrival,
+which is the one that the budgets count from, and should allow for the
+check's later figures as margin.
 
 In ``shift`` the tester drives ``clk`` and ``pclk`` from one 25 MHz source,
 in phase, and the block times them as one synchronous pair.
@@ -342,7 +336,7 @@ test, ``test_mode`` at 1 takes both resets straight from their pins and
 opens every clock gate, and ``scan_en`` at 1 shifts eight chains, chain *i*
 from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 starts with the ``pclk``
 flops, followed by a lockup latch and then ``clk`` flops, which is why its
-input counts from ``pclk``. In both revisions (runs r006 and r007), chains
+input counts from ``pclk``. In both revisions (runs r010 and r011), chains
 0 to 5 hold 592 flops and chains 6 and 7 hold 591, and chain 0 also holds
 the lockup latch.
 
@@ -375,11 +369,11 @@ The block expects TopMetal2 straps 10 um wide, VDD and VSS each at a pitch of
 200 um and 100 um apart, which cross every TopMetal1 strap of their net nine
 times (198 crossings a net). Sign-off feeds each supply only at those
 crossings, at the points listed in the sign-off configuration's power
-sources, and reads a static drop of 0.104% on VDD and 0.077% on VSS in
-both run r006 and run r007, against the specification's 3% per rail.
+sources, and reads a static drop of 0.099% on VDD and 0.055% on VSS in
+both run r010 and run r011, against the specification's 3% per rail.
 Sign-off loads the grid with each cell's average power over the whole
-workload run (55.39 mW with the SRAMs in run r006). Full load draws
-69.38 mW, about a quarter more, and its drop was not computed. A sparser
+workload run (53.82 mW with the SRAMs in run r010). Full load draws
+67.75 mW, about a quarter more, and its drop was not computed. A sparser
 top grid raises the block's share, because the drop along a TopMetal1 strap
 grows with the distance between its feed points.
 
@@ -398,34 +392,36 @@ adds no shape that the top must space from.
    :widths: 40 22 22 16
 
    * - Figure (typical corner)
-     - Base, run r006
-     - ECO, run r007
+     - Base, run r010
+     - ECO, run r011
      - Source
    * - Standard-cell power at full load
-     - 36.430 mW
-     - 36.435 mW
+     - 34.797 mW
+     - 34.803 mW
      - own idle-power check
    * - Standard-cell power at idle (clock running, no coefficients)
-     - 5.113 mW (14.0% of full load)
-     - 5.113 mW (14.0% of full load)
+     - 3.509 mW (10.1% of full load)
+     - 3.509 mW (10.1% of full load)
      - own idle-power check
    * - Full load with the SRAMs
-     - 69.378 mW (32.949 mW in the SRAMs)
-     - 69.383 mW (32.949 mW in the SRAMs)
+     - 67.746 mW (32.949 mW in the SRAMs)
+     - 67.752 mW (32.949 mW in the SRAMs)
      - own idle-power check
    * - Idle with the SRAMs
-     - 5.457 mW (0.344 mW in the SRAMs)
-     - 5.457 mW (0.344 mW in the SRAMs)
+     - 3.853 mW (0.344 mW in the SRAMs)
+     - 3.854 mW (0.344 mW in the SRAMs)
      - own idle-power check
    * - Whole workload run, SRAMs included
-     - 55.39 mW (26.04 mW in the SRAMs)
-     - 55.39 mW (26.04 mW in the SRAMs)
+     - 53.82 mW (26.04 mW in the SRAMs)
+     - 53.82 mW (26.04 mW in the SRAMs)
      - sign-off power
 
 Full load and idle are windows of the testbench's workload run, while
 sign-off averages the whole run. The idle share moves by a few tenths of a
 percent between builds of the same scripts, as the run r005 record
-explains.
+explains. Release 1.0 read 5.113 mW at idle (14.0%). The new gate on the
+assembler's output entries and the smaller ungated trees account for the
+difference (runs r008 and r009).
 
 The ECO revision
 ----------------
@@ -445,7 +441,7 @@ configuration holds the pins and the pin order of the base, the stream's
 pins excepted, and the pin-order files of the two revisions differ only in
 the stream's rows.
 
-The ECO of run r007 was made on the routed database of the r006 base in the
+The ECO of run r011 was made on the routed database of the r010 base in the
 same build. Its whole sign-off run passed with 30 checks, DRC, LVS and the
 check of what the ECO may change included, and the equivalence checker
 proved its netlist equal to the RTL with shift held off. The figures that
@@ -456,28 +452,30 @@ differ between the revisions are these:
    :widths: 40 30 30
 
    * - Figure
-     - Base, run r006
-     - ECO, run r007
+     - Base, run r010
+     - ECO, run r011
    * - Placed standard cells, fill left out
-     - 37,538
-     - 37,629 (91 pin buffers added, none moved)
+     - 39,526
+     - 39,617 (91 pin buffers added, none moved)
    * - Utilization
-     - 53.31%
-     - 53.33%
+     - 53.73%
+     - 53.75%
    * - Worst output setup slack, functional mode, slow
-     - +2.225 ns (``scan_out[4]``)
-     - +1.160 ns (``m_axis_tuser[3]``)
+     - +2.239 ns (``scan_out[4]``)
+     - +1.069 ns (``m_axis_tuser[12]``)
    * - ``m_axis_tdata[0]`` clock-to-output, slow / fast
-     - 3.33 / 1.33 ns
-     - 3.73 / 1.45 ns
+     - 3.04 / 1.23 ns
+     - 3.43 / 1.35 ns
    * - Whole workload run, SRAMs included, typical corner
-     - 55.385 mW
-     - 55.390 mW
+     - 53.817 mW
+     - 53.821 mW
 
-Setup slack (+0.661 ns at the slow corner, a ring SRAM's read data into the
-assembler), hold slack (+0.078 ns at the fast corner, into a lane 0 bank
+Setup slack (+0.910 ns at the slow corner, a ring SRAM's read data into the
+assembler), hold slack (+0.068 ns at the fast corner, into a lane 3 bank
 SRAM's data input), the clock arrivals, skew and tree, the static IR drop,
-the scan chains and the idle share (14.0%) are the same in both.
+the scan chains and the idle share (10.1%) are the same in both. The output
+slacks were read in OpenSTA with the kit's Liberty on sign-off's
+parasitics, with each revision's functional constraints.
 
 What the views leave out
 ------------------------
@@ -496,8 +494,11 @@ What the views leave out
   table by table, the two files differ by at most 4.2 ps in a cell delay at
   the slow corner and 1.4 ps at the fast corner, 15 ps in an output
   transition, 2.8 ps in a setup or hold table and 5.4% in a pin capacitance
-  (``RESET_B`` of the scan flops). How far this moves the block's own arcs
-  in the views was not measured. The SRAM models that the two read are the
+  (``RESET_B`` of the scan flops). The kit's copy also gives each input pin
+  a capacitance range, which OpenSTA reads at its top on late paths, so the
+  views' input-port arcs are up to 0.16 ns more pessimistic than sign-off's
+  timing (run r008). How far this moves each arc in the views was not
+  measured. The SRAM models that the two read are the
   same.
 - The kit has no SRAM model at -40 C, so the fast timing model holds the
   SRAMs' -55 C model, as sign-off's fast corner does.

@@ -58,11 +58,11 @@ about 32,000 cells, three quarters of them in the lanes, and accept three if
 the first synthesis comes out nearer 32,000 with three. The count and the
 choice are recorded in ``runs/``.
 
-With ``LANES`` at four, its largest planned value, synthesis gives 26,022
-standard cells (23,788 without the buffers it adds), and the routed layout
-37,538 with the clock tree, scan lockup, hold and repair buffers, not
-counting fill (run r006). The planned size is therefore about 26,000 cells
-at synthesis and 37,500 routed, near the estimate of 32,000 between the two.
+With ``LANES`` at four, its largest planned value, synthesis gives 26,037
+standard cells (23,681 without the buffers it adds), and the routed layout
+39,526 with the clock tree, scan lockup, hold and repair buffers, not
+counting fill (run r010). The planned size is therefore about 26,000 cells
+at synthesis and 39,500 routed, near the estimate of 32,000 between the two.
 The locked limits' cell count of 64,000 is a ceiling on the synthesized
 count, twice the estimate, because synthesis settings alone move the count
 by about half. It is not a planned size, and the design is neither padded
@@ -352,7 +352,9 @@ The latencies are balanced on global routes, in this order:
 - The groups, by delay buffers in front of each gate or head and by the size
   of its root or head. The target is the latest group's mean without the
   delay buffers in front of it, so a group that took buffers in an earlier
-  round gives them back when it has become the latest.
+  round gives them back when it has become the latest. The output entries
+  that drive the stream pins are held 0.06 ns early, the shift that they
+  showed from the global routes to the routed layout (run r009).
 - Each SRAM driver, to lead the registers on its macros' pins by 0.2 ns.
 
 The repairs move registers, so the branches and groups are balanced again
@@ -372,13 +374,14 @@ sink with the SRAM clock pins included. Insertion delay must stay within
 because chip integration balances to the insertion delay. The port
 registers stay within 0.1 ns of their mean at every corner. The skew is
 budgeted as the SRAMs' lead of 0.2 ns plus the spread of the registers'
-arrivals, which run r009 measured at about 0.25 ns at sign-off. The lead
+arrivals. The release run reads a skew of 0.497 ns at slow (run r010), so
+the spread is about 0.29 ns and the budget has little margin. The lead
 adds margin to the rings' read paths and cuts the hold repair on the SRAM
 inputs. A lead of 0.35 ns put the skew at 0.648 ns in release 1.0, and one
 of 0.25 ns gave 0.567 ns at a setup cost of 0.26 ns (run r006). The new
 trees leave the read paths with more margin than release 1.0 had, so the
-lead was cut again, and the hold repair keeps its 0.15 ns margin at the
-SRAM inputs.
+lead was cut again. The hold repair aims at 0.2 ns on the global routes,
+because hold into the SRAM inputs reads up to 0.1 ns less at sign-off.
 
 Release 1.0 read 14.0% of full-load power at idle. Its own report by tree
 part (run r008) put 43% of the idle power in the clock pins of 410 ungated
@@ -393,7 +396,7 @@ even with the FIFO empty. The gate stands at the east tap, beside its
 registers. The new trees need fewer delay buffers because the groups' own
 latencies are closer together.
 
-After the gate, 238 registers remain ungated (run r009): the coefficient
+After the gate, 238 registers remain ungated (run r010): the coefficient
 input registers and the distributor's control, the lanes' size reports, the
 assembler's valid flags and slice-end state, the APB block, and the
 synchronizers and handshake state of the crossings. The SRAM drivers also

@@ -89,3 +89,43 @@ cells without macros.
      - 0
      - 37,629
      - 606,871
+   * - r008
+     - 8510ea8
+     - diagnosis of r006's clock tree (no build)
+     - +0.661
+     - 0
+     - +0.078
+     - 3 tracks
+     - 0
+     - 37,538
+     - 606,046
+   * - r009
+     - c108395
+     - clock-tree attempts 1 to 13, sign-off timing on the last
+     - +0.910
+     - 0
+     - +0.068
+     - 2 tracks
+     - not run
+     - 39,526
+     - 622,628
+   * - r010
+     - c108395
+     - full sign-off (PASS), release 1.1 base
+     - +0.910
+     - 0
+     - +0.068
+     - 2 tracks
+     - 0
+     - 39,526
+     - 622,628
+   * - r011
+     - c108395
+     - full sign-off (PASS), release 1.1 ECO on r010
+     - +0.910
+     - 0
+     - +0.068
+     - none on the ECO's nets
+     - 0
+     - 39,617
+     - 623,453
