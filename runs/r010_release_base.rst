@@ -214,5 +214,8 @@ What failed or went unchecked
   gives the same figures, but a change elsewhere can move them (run r009,
   attempt 10).
 - The global-route overflow above.
-- The own checks' self-tests were not part of this run. CI runs the
-  floorplan and case self-tests.
+- The own checks' self-tests are not part of ``make signoff``. After the
+  run, ``make checks-selftest``, ``eco-checks-selftest``,
+  ``views-selftest`` and ``idle-power-selftest`` ran on the same build, and
+  each check failed every bad input. CI runs the floorplan and case
+  self-tests.

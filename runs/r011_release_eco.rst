@@ -153,5 +153,6 @@ What failed or went unchecked
 -----------------------------
 
 Nothing failed in this run. As in run r007, the wire lengths of the moved
-ports were not measured on this base, and the self-tests of the ECO's own
-checks (``make eco-checks-selftest``) were not part of this run.
+ports were not measured on this base. The self-tests of the ECO's own checks
+(``make eco-checks-selftest``) are not part of ``make signoff``; they ran on
+the same build afterwards and failed every bad input.
