@@ -15,6 +15,10 @@ if {![info exists coefficient_input_max]} {
 if {![info exists stream_output_max]} {
   set stream_output_max 2.9
 }
+# The layout's own constraints may ask the stream ready for more than its budget, never the sign-off modes
+if {![info exists stream_ready_input_max]} {
+  set stream_ready_input_max 2.9
+}
 
 # COEFFICIENT INPUT
 set coefficient_inputs [get_ports {coef_valid coef_data[*] coef_first coef_comp[*]}]
@@ -30,7 +34,7 @@ set_output_delay {*}$outside -min 0.0 $size_outputs
 
 # OUTPUT STREAM
 set stream_outputs [get_ports {m_axis_tvalid m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*]}]
-set_input_delay {*}$outside -max 2.9 [get_ports m_axis_tready]
+set_input_delay {*}$outside -max $stream_ready_input_max [get_ports m_axis_tready]
 set_input_delay {*}$outside -min 0.0 [get_ports m_axis_tready]
 set_output_delay {*}$outside -max $stream_output_max $stream_outputs
 set_output_delay {*}$outside -min 0.0 $stream_outputs
@@ -48,5 +52,5 @@ set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 # delay. Each is bounded to one core period from its pin instead, which also covers the path to every flop
 # that test_mode opens. Hold is not checked, because the synchronizers take a release near a clock edge
 # and a tester holds both resets still while it shifts.
-set_max_delay 7.2727 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -1,5 +1,12 @@
+# GRADE
+# The core clock's period is the grade's: 7.2727 ns (137.5 MHz) unless a grade's file under constraints/
+# has set core_period before it sources this one. Everything else here is the same at every grade.
+if {![info exists core_period]} {
+  set core_period 7.2727
+}
+
 # CORE CLOCK
-create_clock -name clk -period 7.2727 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -19,8 +26,8 @@ source constraints/common.tcl
 # CLOCK DOMAIN CROSSINGS
 # Every signal between clk and pclk is a held word under a handshake or enters a two-flop synchronizer, so
 # only its delay needs a bound. It is one core period each way, with no hold check between the clocks.
-set_max_delay 7.2727 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 7.2727 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 

@@ -1,3 +1,11 @@
+# GRADE
+# The core clock's functional period bounds the reset releases in common.tcl. It is the grade's: 7.2727 ns
+# (137.5 MHz) unless a grade's file under constraints/ has set core_period before it sources this one. The
+# shift clocks are the same at every grade.
+if {![info exists core_period]} {
+  set core_period 7.2727
+}
+
 # SHIFT CLOCKS
 # The tester drives both clock ports from one 25 MHz source, in phase, so the two clocks are timed as one
 # synchronous pair with their propagated latency. The scan hop from the pclk flops through the lockup latch
