@@ -2,13 +2,13 @@
 # The stream moves to the north edge by a script on the base's routed database. Its outputs stand in their
 # own folder, and the base's are only read.
 ECO ?= $(BUILD)/eco
-ECO_SDC = constraints/eco/flow.sdc
+ECO_SDC = constraints/eco/160/flow.sdc
 ECO_INPUTS = $(LAYOUT)/6_final.def $(LAYOUT)/6_final.spef flow/eco.tcl flow/settings.tcl $(ECO_SDC) \
   constraints/kalymnos_vlc.sdc constraints/common.tcl
 ECO_PARASITICS ?= build/signoff/$(DESIGN)_eco/parasitics
 ECO_SIGNOFF_JOBS ?= 8
 
-.PHONY: eco eco-equivalence eco-checks eco-check eco-budgets eco-checks-selftest eco-signoff
+.PHONY: port-slack eco eco-equivalence eco-checks eco-check eco-budgets eco-checks-selftest eco-signoff
 
 eco: $(ECO)/6_final.gds $(ECO)/6_final.png $(ECO)/6_final_corner.png
 
@@ -62,7 +62,7 @@ eco-equivalence: $(ECO)/6_final.v $(SYNTH_DIR)/kalymnos_vlc.v
 # OWN CHECKS
 # The base's checks run on the ECO layout, its netlist and the parasitics of its sign-off run. The clock
 # tree and clock slew checks read the base's mode constraints, whose clocks the ECO's share.
-ECO_CHECKS = $(ECO)/checks
+ECO_CHECKS = $(ECO)/checks$(GRADE_SUFFIX)
 ECO_MOVED_PINS = m_axis_*
 ECO_CHECK_OPTIONS = --moved-pins '$(ECO_MOVED_PINS)' --fill 'sg13g2_fill_*' --macros 'RM_IHPSG13_*'
 
@@ -78,13 +78,13 @@ ECO_BUDGETS = THREADS=$(CHECK_THREADS) timeout $(CHECK_TIMEOUT) $(OPENROAD) -exi
 eco-budgets:
 	@mkdir -p $(ECO_CHECKS)
 	for mode in $(ECO_MODES); do \
-	  CHECK_DEF=$(ECO)/6_final.def CHECK_BASE_SDC=constraints/$$mode.sdc CHECK_ECO_SDC=constraints/eco/$$mode.sdc \
+	  CHECK_DEF=$(ECO)/6_final.def CHECK_BASE_SDC=$(MODE_SDC_DIR)/$$mode.sdc CHECK_ECO_SDC=$(ECO_MODE_SDC_DIR)/$$mode.sdc \
 	    $(ECO_BUDGETS) 2>&1 | tee $(ECO_CHECKS)/budgets_$$mode.log | $(CHECK_QUIET) || exit 1; \
 	done
 
 # The power rules read the netlist and DEF of a layout folder, so the ECO's are linked into one of their own,
 # whose database the base flow is told to leave alone
-ECO_POWER_LAYOUT = $(ECO)/power/layout
+ECO_POWER_LAYOUT = $(ECO)/power$(GRADE_SUFFIX)/layout
 
 eco-checks: $(ECO)/6_final.gds
 	status=0; \
@@ -97,9 +97,22 @@ eco-checks: $(ECO)/6_final.gds
 	$(MAKE) four-state-netlist XCHECK_NETLIST=$(ECO)/6_final.v TEST_DIR=$(ECO)/scan || status=1; \
 	mkdir -p $(ECO_POWER_LAYOUT); \
 	ln -sf ../../6_final.v ../../6_final.def $(ECO_POWER_LAYOUT)/; \
-	$(MAKE) idle-power LAYOUT=$(ECO_POWER_LAYOUT) POWER_DIR=$(ECO)/power POWER_SPEF=$(ECO)/6_final.spef \
+	$(MAKE) idle-power LAYOUT=$(ECO_POWER_LAYOUT) POWER_DIR=$(ECO)/power$(GRADE_SUFFIX) POWER_SPEF=$(ECO)/6_final.spef \
 	  -o $(ECO_POWER_LAYOUT)/6_final.odb || status=1; \
+	$(MAKE) port-slack || status=1; \
 	exit $$status
+
+# PORT SLACK
+# A report, not a check: the worst setup and hold path of the stream outputs, m_axis_tready and the
+# coefficient inputs of the ECO at the slow and fast corners, timed on the parasitics of its sign-off run
+# against the grade's ECO constraints. Sign-off's slack check is what judges them.
+port-slack:
+	@mkdir -p $(ECO_CHECKS)
+	set -o pipefail; for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  CHECK_DEF=$(ECO)/6_final.def CHECK_SDC=$(ECO_MODE_SDC_DIR)/func.sdc CHECK_PARASITICS=$(ECO_PARASITICS) \
+	    CHECK_CORNER=$$corner THREADS=$(CHECK_THREADS) timeout $(CHECK_TIMEOUT) $(OPENROAD) -exit -no_splash \
+	    -threads $(CHECK_THREADS) scripts/port_slack.tcl 2>&1 | grep -v '^\[\|^  sg13g2_\|^  RM_' || exit 1; \
+	done | tee $(ECO_CHECKS)/port_slack.log
 
 # SELF-TEST
 # Three bad layouts for the pin and instance check (a stream pin on the north edge's west half, a coefficient

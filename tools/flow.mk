@@ -13,7 +13,8 @@ PNR_FLAGS = -exit -no_splash -threads $(THREADS)
 # FILES
 LAYOUT ?= $(BUILD)/layout
 NETLIST ?= $(BUILD)/synth/$(DESIGN).v
-SDC ?= constraints/$(DESIGN).sdc
+# The layout is built against the 160 MHz grade's constraints and signs off at both grades
+SDC ?= constraints/160/$(DESIGN).sdc
 PICTURE_WIDTH ?= 1200
 
 export DESIGN NETLIST SDC THREADS PDK_ROOT FLOW_HOME
@@ -39,13 +40,14 @@ define run_stage
 	exit $$status
 endef
 
-.PHONY: floorplan pdn place cts route final picture check-floorplan check-floorplan-selftest ci-flow FORCE
+.PHONY: floorplan pdn place cts route repair final picture check-floorplan check-floorplan-selftest ci-flow FORCE
 
 floorplan: $(LAYOUT)/1_floorplan.odb
 pdn: $(LAYOUT)/2_pdn.odb
 place: $(LAYOUT)/4_place.odb
 cts: $(LAYOUT)/5_cts.odb
 route: $(LAYOUT)/6_route.odb
+repair: $(LAYOUT)/6_repair.odb
 final: $(LAYOUT)/6_final.odb
 picture: $(LAYOUT)/4_place.png
 
@@ -87,9 +89,16 @@ $(LAYOUT)/6_route.sum: $(LAYOUT)/5_cts.odb FORCE
 $(LAYOUT)/6_route.odb: $(LAYOUT)/6_route.sum
 	$(call run_stage,route,6_route)
 
+# REPAIR ON EXTRACTED PARASITICS
+$(LAYOUT)/6_repair.sum: $(LAYOUT)/6_route.odb FORCE
+	$(call content_sum,$(LAYOUT)/6_route.def $(SDC) flow/settings.tcl flow/repair.tcl flow/endpoint_classes.tcl)
+
+$(LAYOUT)/6_repair.odb: $(LAYOUT)/6_repair.sum
+	$(call run_stage,repair,6_repair)
+
 # FINISHING
-$(LAYOUT)/6_final.sum: $(LAYOUT)/6_route.odb FORCE
-	$(call content_sum,$(LAYOUT)/6_route.def $(SDC) flow/settings.tcl flow/finish.tcl)
+$(LAYOUT)/6_final.sum: $(LAYOUT)/6_repair.odb FORCE
+	$(call content_sum,$(LAYOUT)/6_repair.def $(SDC) flow/settings.tcl flow/finish.tcl)
 
 $(LAYOUT)/6_final.odb: $(LAYOUT)/6_final.sum
 	$(call run_stage,finish,6_final)

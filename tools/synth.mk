@@ -15,7 +15,7 @@ SYNTH_LIBS = $(SYNTH_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/kalymnos_vlc.v
 
-$(SYNTH_DIR)/kalymnos_vlc.v: tools/synth.tcl constraints/kalymnos_vlc.sdc constraints/common.tcl $(SYNTH_RTL)
+$(SYNTH_DIR)/kalymnos_vlc.v: tools/synth.tcl constraints/160/kalymnos_vlc.sdc constraints/kalymnos_vlc.sdc constraints/common.tcl $(SYNTH_RTL)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_PIN) gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }

@@ -36,7 +36,7 @@ set_keep_registers
 
 # DESIGN
 read_rtl -top kalymnos_vlc {*}[lrange $argv 2 end]
-read_sdc -read_dir /opt/signoff constraints/kalymnos_vlc.sdc
+read_sdc -read_dir /opt/signoff constraints/160/kalymnos_vlc.sdc
 
 # SYNTHESIS
 file delete -force $out_dir/stages

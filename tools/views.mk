@@ -1,7 +1,7 @@
 .PHONY: idle-power idle-power-selftest clock-power views eco-views hand-off views-selftest
 
 # IDLE POWER
-POWER_DIR ?= build/power
+POWER_DIR ?= build/power$(GRADE_SUFFIX)
 POWER_SPEF ?= $(LAYOUT)/6_final.spef
 POWER_THREADS ?= 3
 POWER_OPENROAD = THREADS=$(POWER_THREADS) timeout 1800 $(OPENROAD) -exit -no_splash -threads $(POWER_THREADS)
@@ -20,7 +20,7 @@ $(POWER_DIR)/load.vcd $(POWER_DIR)/idle.vcd &: $(LAYOUT)/6_final.v rtl/kvlc_pkg.
 	@mkdir -p $(POWER_DIR)
 	poppy sim -DFUNCTIONAL $(POWER_MODELS) rtl/kvlc_pkg.sv $(LAYOUT)/6_final.v $(POWER_BENCH) \
 	  --top kvlc_tb -nospecify --timescale 1ns/1ps --threads $(POWER_THREADS) --build-threads $(POWER_THREADS) \
-	  -vcd $(POWER_DIR)/workload.vcd +test=workload > $(POWER_LOG) 2>&1 || { tail -n 20 $(POWER_LOG); exit 1; }
+	  -vcd $(POWER_DIR)/workload.vcd +test=workload +period_ns=$(GRADE_PERIOD) > $(POWER_LOG) 2>&1 || { tail -n 20 $(POWER_LOG); exit 1; }
 	@tail -n 1 $(POWER_LOG) | grep -qx 'BENCH PASS' || { tail -n 20 $(POWER_LOG); exit 1; }
 	grep '^FIGURE' $(POWER_LOG)
 	awk -f scripts/vcd_window.awk -v windows="load idle" -v out=$(POWER_DIR) $(POWER_LOG) $(POWER_DIR)/workload.vcd
@@ -28,7 +28,7 @@ $(POWER_DIR)/load.vcd $(POWER_DIR)/idle.vcd &: $(LAYOUT)/6_final.v rtl/kvlc_pkg.
 
 # $(1) log, $(2) load window, $(3) idle window, $(4) parasitics, $(5) scope of the design in the dump
 define idle_power
-	POWER_DEF=$(LAYOUT)/6_final.def POWER_SDC=constraints/func.sdc POWER_SPEF=$(4) POWER_LOG=$(POWER_LOG) \
+	POWER_DEF=$(LAYOUT)/6_final.def POWER_SDC=$(MODE_SDC_DIR)/func.sdc POWER_SPEF=$(4) POWER_LOG=$(POWER_LOG) \
 	  LOAD_VCD=$(2) IDLE_VCD=$(3) VCD_SCOPE=$(or $(5),kvlc_tb/dut) $(POWER_OPENROAD) scripts/idle_power.tcl > $(1) 2>&1
 endef
 
@@ -41,7 +41,7 @@ idle-power: $(POWER_DIR)/load.vcd $(POWER_DIR)/idle.vcd $(LAYOUT)/6_final.def
 # A report, not a check: the standard-cell power of each part of the clock network in both windows, and the
 # registers that take clock edges in the idle window
 clock-power: $(POWER_DIR)/load.vcd $(POWER_DIR)/idle.vcd $(LAYOUT)/6_final.def
-	POWER_DEF=$(LAYOUT)/6_final.def POWER_SDC=constraints/func.sdc POWER_SPEF=$(POWER_SPEF) POWER_LOG=$(POWER_LOG) \
+	POWER_DEF=$(LAYOUT)/6_final.def POWER_SDC=$(MODE_SDC_DIR)/func.sdc POWER_SPEF=$(POWER_SPEF) POWER_LOG=$(POWER_LOG) \
 	  LOAD_VCD=$(POWER_DIR)/load.vcd IDLE_VCD=$(POWER_DIR)/idle.vcd VCD_SCOPE=kvlc_tb/dut \
 	  CLOCK_POWER_REPORT=$(POWER_DIR)/clock_power.rpt $(POWER_OPENROAD) scripts/clock_power.tcl \
 	  > $(POWER_DIR)/clock_power.log 2>&1 || { grep -v 'ODB-0' $(POWER_DIR)/clock_power.log | tail -n 20; exit 1; }
@@ -88,10 +88,11 @@ VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES = func shift
 VIEW_PNR = THREADS=$(VIEWS_THREADS) $(PNR) -exit -no_splash -threads $(VIEWS_THREADS) flow/views.tcl
 VIEW_FILES = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_pin_order.txt $(VIEW_CORNERS:%=$(DESIGN)_%.lib) \
-  $(VIEW_CORNERS:%=$(DESIGN)_%.spef) $(VIEW_MODES:%=$(DESIGN)_%.sdc)
+  $(VIEW_CORNERS:%=$(DESIGN)_%.spef) $(VIEW_MODES:%=$(DESIGN)_%.sdc) $(VIEW_MODES:%=$(DESIGN)_%_160.sdc)
 VIEW_CHECK = VIEW_DESIGN=$(DESIGN) VIEW_FILES="$(VIEW_FILES)" tclsh scripts/check_views.tcl
 PIN_CHECK = VIEW_DESIGN=$(DESIGN) tclsh scripts/check_pins.tcl
-VIEW_SOURCED = $(wildcard constraints/*.sdc constraints/*.tcl) scripts/expand_sdc.tcl
+VIEW_SOURCED = $(wildcard constraints/*.sdc constraints/*.tcl constraints/160/*.sdc constraints/eco/*.sdc constraints/eco/160/*.sdc) \
+  scripts/expand_sdc.tcl
 
 # The ECO's constraint files set its budgets and source the base's, which source constraints/common.tcl.
 # Every such source line is written out in the SDC views, and the Liberty views are timed without
@@ -112,6 +113,12 @@ $(3)/$(DESIGN)_%.spef: $(5)/%.spef $(2)/6_final.def
 	cp $$< $$@
 
 $(3)/$(DESIGN)_%.sdc: $(4)/%.sdc $(VIEW_SOURCED)
+	@mkdir -p $$(@D)
+	tclsh scripts/expand_sdc.tcl $$< > $$@
+	@! grep -q '^ *source constraints/' $$@
+
+# The 160 MHz grade's mode constraints stand in a folder below each revision's
+$(3)/$(DESIGN)_%_160.sdc: $(4)/160/%.sdc $(VIEW_SOURCED)
 	@mkdir -p $$(@D)
 	tclsh scripts/expand_sdc.tcl $$< > $$@
 	@! grep -q '^ *source constraints/' $$@
