@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 read_libraries
-read_db $layout_dir/6_route.odb
+read_db $layout_dir/6_repair.odb
 apply_tool_settings
 read_constraints
 source $wire_rc_script
@@ -38,11 +38,10 @@ write_def $layout_dir/6_final.def
 write_verilog $layout_dir/6_final.v
 
 # EXTRACTED TIMING
+# Read at each corner with the capacitance scaled as sign-off scales its own extraction
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $layout_dir/6_final.spef
-foreach corner [dict keys $corner_libs] {
-  read_spef -corner $corner $layout_dir/6_final.spef
-}
+read_corner_parasitics $layout_dir/6_final.spef
 
 tee -quiet -file $report_dir/6_final_setup.rpt \
   {report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 3}

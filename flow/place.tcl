@@ -42,6 +42,57 @@ foreach port [get_ports $edge_register_ports] {
 }
 puts "PORT REGISTERS: $moved moved to their pins"
 
+# SRAM READ REGISTERS
+# The SRAMs' read data leaves little more than a register's setup at 160 MHz, so a register whose data input
+# an SRAM's output pin drives alone, straight or through buffers or inverters that drive nothing else, is moved with
+# those buffers right outside the macro's halo at that pin, into the channel that the pins face, and
+# legalization seats them later
+proc single_load {term} {
+  set net [$term getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+    return {}
+  }
+  lindex [lmap other [$net getITerms] {expr {$other eq $term ? [continue] : $other}}] 0
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set macro_box [$inst getBBox]
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal]} {
+      continue
+    }
+    set chain {}
+    set load [single_load $term]
+    while {$load ne {} && [regexp {^sg13g2_(buf|inv)_} [[[$load getInst] getMaster] getName]]} {
+      lappend chain [$load getInst]
+      set output [lsearch -inline -all -not -exact [lmap other [[$load getInst] getITerms] \
+        {expr {[$other isOutputSignal] ? $other : {}}}] {}]
+      set load [single_load [lindex $output 0]]
+    }
+    if {$load eq {} || [[$load getMTerm] getName] ne "D" ||
+        [llength [get_pins -quiet -of_objects [sta::db_to_sta_inst [$load getInst]] -filter "is_clock == 1"]] != 1} {
+      continue
+    }
+    set register [$load getInst]
+    set pin_box [$term getBBox]
+    set height [[$register getMaster] getHeight]
+    set clearance [expr {round(($macro_halo + 1.0) * $dbu)}]
+    if {[$pin_box yCenter] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yCenter]} {
+      set y [expr {[$macro_box yMin] - $clearance - $height}]
+    } else {
+      set y [expr {[$macro_box yMax] + $clearance}]
+    }
+    foreach cell [concat $chain [list $register]] {
+      $cell setLocation [$pin_box xCenter] $y
+    }
+    incr moved
+  }
+}
+puts "SRAM READ REGISTERS: $moved moved to their pins"
+
 # SCAN CHAINS
 proc center {inst} {
   set box [$inst getBBox]

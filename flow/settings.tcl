@@ -146,17 +146,25 @@ set sram_clock_lead 0.2
 set port_register_window 0.1
 set insertion_limit 2.5
 set skew_limit 0.5
-# Hold into the SRAMs' inputs read 0.05 to 0.07 ns less after detailed routing and extraction than on the
-# global routes that the repair judges in run r006, and up to 0.1 ns less with the SRAM lead of 0.2 ns
-# (run r009), so the repair aims well above the 0.05 ns that sign-off must read
-set hold_margin 0.2
+# Hold at the SRAM inputs reads up to 0.10 ns better on global routes than at sign-off, at the other classes
+# within 0.07 ns (run r012), so the repairs on estimated wires aim that far above zero. What is left is
+# repaired on the extraction after routing.
+set hold_margin 0.1
 
 # ROUTING
-# The stream ready's paths to the output entries read about 0.44 ns worse on the global routes, at the
-# slow corner's capacitance and the kit's pin capacitance ranges, than at sign-off (run r009), and they
-# bind there, so the repair on the global routes keeps a margin
-set setup_margin 0.3
+# Every endpoint class reads 0.18 to 1.04 ns worse in setup on global routes than at sign-off (run r012), so
+# the repair on global routes keeps no margin of its own
+set setup_margin 0.0
 set slew_margin 20
+
+# REPAIR ON EXTRACTED PARASITICS
+# The flow's extraction, read at each corner as sign-off reads its own and through the kit's Liberty with its
+# capacitance ranges, reads setup 0.05 to 0.35 ns and hold 0.03 to 0.05 ns worse than sign-off (run r012),
+# so the margins here are small. The release holds hold at +0.05 ns or more at the fast corner.
+set routed_setup_margin 0.05
+set routed_hold_margin 0.06
+# Endpoint classes below this slack are listed before and after the repair
+set routed_class_limit 0.5
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 
@@ -199,6 +207,28 @@ proc scale_wire_capacitance {} {
     dict for {corner scale} $corner_capacitance_scales {
       set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
     }
+  }
+}
+
+# The extraction is read at each corner as sign-off reads its own: one extraction, with its capacitance
+# unit scaled by the corner's factor in a copy of the SPEF for the corner, beside it or under a given prefix
+proc read_corner_parasitics {spef {copies {}}} {
+  global corner_capacitance_scales
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  if {![regexp -line {^\*C_UNIT 1 PF$} $text]} {
+    error "parasitics: $spef does not give its capacitance in units of 1 PF"
+  }
+  dict for {corner scale} $corner_capacitance_scales {
+    if {$copies eq {}} {
+      set copies [file rootname $spef]
+    }
+    set copy ${copies}_$corner.spef
+    set file [open $copy w]
+    puts -nonewline $file [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+    close $file
+    read_spef -corner $corner $copy
   }
 }
 

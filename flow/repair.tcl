@@ -1,0 +1,192 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] endpoint_classes.tcl]
+
+# REPAIR ON EXTRACTED PARASITICS
+# After detailed routing, the layout is extracted and read at each corner as sign-off reads it. Setup and
+# hold are repaired on that extraction, with the nets that the repair changes estimated from their global
+# routes, and only the changed nets are routed again.
+
+read_libraries
+read_db $layout_dir/6_route.odb
+apply_tool_settings
+read_constraints
+source $wire_rc_script
+scale_wire_capacitance
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report_dir $layout_dir/reports
+file mkdir $report_dir
+
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+proc extract_and_read {spef} {
+  global extraction_rules
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $spef
+  read_corner_parasitics $spef
+}
+
+proc timing_line {label} {
+  global setup_corner hold_corner
+  format "  %-16s setup WNS %.3f ns  TNS %.3f ns (slow), hold WNS %.3f ns  TNS %.3f ns (fast)" $label \
+    [worst_slack -max -corner $setup_corner] [total_negative_slack -max -corner $setup_corner] \
+    [worst_slack -min -corner $hold_corner] [total_negative_slack -min -corner $hold_corner]
+}
+
+# Cells by kind, for the stage's count of what each repair added
+proc cell_kinds {} {
+  global fill_cells
+  set kinds [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || $master in $fill_cells} {
+      continue
+    }
+    dict incr kinds $master
+  }
+  return $kinds
+}
+
+# BEFORE
+extract_and_read $layout_dir/6_repair_before.spef
+report_endpoint_classes $report_dir/6_repair_before_setup.rpt max $setup_corner $routed_class_limit
+report_endpoint_classes $report_dir/6_repair_before_hold.rpt min $hold_corner $routed_class_limit
+set before_line [timing_line "extracted"]
+puts $before_line
+
+# STATE OF THE ROUTED LAYOUT
+# Each instance's master and place, and each net's pins, so that what the repair changes can be found
+set before_cells [cell_kinds]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst getLocation]]
+}
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+set net_signatures [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set net_signatures [$net getName] [net_pins $net]
+  }
+}
+
+# REPAIR
+# Changed nets are estimated from their global routes; the others keep the extraction, read after the estimate
+global_route -start_incremental
+estimate_parasitics -global_routing
+read_corner_parasitics $layout_dir/6_repair_before.spef
+set before_count [llength [$block getInsts]]
+repair_timing -setup -setup_margin $routed_setup_margin
+set setup_cells [cell_kinds]
+repair_timing -hold -hold_margin $routed_hold_margin
+set hold_cells [cell_kinds]
+
+# PLACEMENT OF THE NEW CELLS
+# Every cell that was there before keeps its site, so only new and resized cells move
+foreach inst [$block getInsts] {
+  if {[dict exists $masters [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name]} {
+    $inst setPlacementStatus [lindex [dict get $masters $name] 1]
+  }
+}
+check_placement
+connect_supplies
+
+# WIRES TO ROUTE AGAIN
+# A net is routed again if its pins changed, or if it reaches a new or resized cell, whose pins lie elsewhere
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [lindex [dict get $masters $name] 0] eq [[$inst getMaster] getName] &&
+      [lindex [dict get $masters $name] 2] eq [$inst getLocation]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $net_signatures $name] || [dict get $net_signatures $name] ne [net_pins $net]} {
+    dict set changed_nets $name $net
+  }
+}
+set destroyed 0
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "REPAIR: [expr {[llength [$block getInsts]] - $before_count}] cells more, [dict size $changed_nets] nets changed, $destroyed wires taken out"
+global_route -end_incremental -congestion_report_file $report_dir/6_repair_congestion.rpt
+
+# DETAILED ROUTE OF THE CHANGED NETS
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $report_dir/6_repair_drc.rpt -bottom_routing_layer $bottom_layer \
+  -top_routing_layer $top_layer -verbose 1
+set antenna_count [check_antennas -report_file $report_dir/6_repair_antenna.rpt]
+set violation_count 0
+if {[file exists $report_dir/6_repair_drc.rpt]} {
+  set report [open $report_dir/6_repair_drc.rpt]
+  set violation_count [regexp -all -line {^violation type} [read $report]]
+  close $report
+}
+
+# AFTER
+extract_and_read $layout_dir/6_repair_after.spef
+report_endpoint_classes $report_dir/6_repair_after_setup.rpt max $setup_corner $routed_class_limit
+report_endpoint_classes $report_dir/6_repair_after_hold.rpt min $hold_corner $routed_class_limit
+set after_line [timing_line "after repair"]
+
+# CELLS ADDED, BY KIND AND BY REPAIR
+proc kind_changes {from to} {
+  set lines {}
+  foreach master [lsort -unique [concat [dict keys $from] [dict keys $to]]] {
+    set a [expr {[dict exists $from $master] ? [dict get $from $master] : 0}]
+    set b [expr {[dict exists $to $master] ? [dict get $to $master] : 0}]
+    if {$a != $b} {
+      lappend lines [format "    %-24s %+5d" $master [expr {$b - $a}]]
+    }
+  }
+  return $lines
+}
+set report [open $report_dir/6_repair_cells.rpt w]
+puts $report "setup repair, cells by kind"
+puts $report [join [kind_changes $before_cells $setup_cells] "\n"]
+puts $report "hold repair, cells by kind"
+puts $report [join [kind_changes $setup_cells $hold_cells] "\n"]
+close $report
+
+puts "REPAIR SUMMARY"
+puts $before_line
+puts $after_line
+puts "  setup repair: [join [kind_changes $before_cells $setup_cells] {, }]"
+puts "  hold repair: [join [kind_changes $setup_cells $hold_cells] {, }]"
+puts "  router violations $violation_count, antenna violations $antenna_count"
+
+# CHECKPOINT
+write_db $layout_dir/6_repair.odb
+write_def $layout_dir/6_repair.def
+write_verilog $layout_dir/6_repair.v
