@@ -7,6 +7,15 @@ FLOW_HOME ?= /opt/orfs/flow
 .PHONY: all
 all: signoff
 
+# GRADES
+# 137 is the specification's 137.5 MHz; 160 is the 160 MHz grade. A grade's mode constraints stand in a
+# folder of its own, and its own checks and power reports in folders of their own.
+GRADE ?= 137
+GRADE_SUFFIX = $(if $(filter 160,$(GRADE)),_160)
+MODE_SDC_DIR = constraints$(if $(filter 160,$(GRADE)),/160)
+ECO_MODE_SDC_DIR = constraints/eco$(if $(filter 160,$(GRADE)),/160)
+GRADE_PERIOD = $(if $(filter 160,$(GRADE)),6.25,7.2727)
+
 include tools/flow.mk
 include tools/sim.mk
 include tools/views.mk
@@ -59,6 +68,7 @@ tools-present:
 ci-function:
 	signoff run signoff/kalymnos_vlc.toml --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/ci-function -j $(SIGNOFF_JOBS)
+	signoff run signoff/kalymnos_vlc_160.toml --only lock --out build/signoff/ci-lock-160 -j $(SIGNOFF_JOBS)
 
 ci-early: $(LAYOUT)/4_place.odb
 	signoff run signoff/kalymnos_vlc.toml --early $(LAYOUT)/4_place.def \
@@ -72,32 +82,48 @@ ci: tools-present $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # SIGN-OFF
-# Both revisions from their layouts: the sign-off command on each configuration, side by side, with the
-# figures recorded in runs/signoff.csv, then the equivalence of the ECO's netlist with the RTL, the project's
-# own checks of what the command does not measure on each, and the hand-off views of both. Every part runs, and any failure fails the target. The second run
-# starts two minutes later, so that the two do not rewrite runs/signoff.csv at the same moment.
-SIGNOFF_OUT = build/signoff/$(DESIGN)
-ECO_SIGNOFF_OUT = build/signoff/$(DESIGN)_eco
-SIGNOFF_THREADS ?= 7
+# Both revisions at both grades from their layouts: the sign-off command on each of the four configurations,
+# side by side, each pinned to its own cores, with the figures recorded in runs/signoff.csv; then the
+# equivalence of the ECO's netlist with the RTL, the project's own checks of what the command does not measure
+# on each revision at each grade, and the hand-off views of both. Every part runs, and any failure fails the
+# target. The runs start two minutes apart, so that no two rewrite runs/signoff.csv at the same moment.
+SIGNOFF_CONFIGS = $(DESIGN) $(DESIGN)_eco $(DESIGN)_160 $(DESIGN)_eco_160
+SIGNOFF_THREADS ?= 3
+SIGNOFF_CORE_SETS ?= 0-2 3-5 6-8 9-11
 SIGNOFF_RECORD ?= --record
-OWN_CHECKS = check-own scan-shift four-state idle-power
+OWN_CHECKS = check-own idle-power
+GRADES = 137 160
 
-.PHONY: signoff
+.PHONY: signoff signoff-runs grade-checks
 
 signoff: layout eco
-	@mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/kalymnos_vlc.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) \
-	  > $(SIGNOFF_OUT).log 2>&1 & base=$$!; \
-	sleep 120; \
-	signoff run signoff/kalymnos_vlc_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(ECO_SIGNOFF_OUT) \
-	  > $(ECO_SIGNOFF_OUT).log 2>&1 & eco=$$!; \
-	wait $$base || status=1; \
-	wait $$eco || status=1; \
-	grep -h '^SIGNOFF' $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log; \
-	for check in $(OWN_CHECKS); do $(MAKE) $$check CHECK_PARASITICS=$(SIGNOFF_OUT)/parasitics || status=1; done; \
+	$(MAKE) signoff-runs || status=1; \
+	for check in scan-shift four-state; do $(MAKE) $$check || status=1; done; \
 	$(MAKE) eco-equivalence || status=1; \
-	$(MAKE) eco-checks ECO_PARASITICS=$(ECO_SIGNOFF_OUT)/parasitics || status=1; \
-	$(MAKE) hand-off VIEWS_PARASITICS=$(SIGNOFF_OUT)/parasitics ECO_VIEWS_PARASITICS=$(ECO_SIGNOFF_OUT)/parasitics \
-	  || status=1; \
+	for grade in $(GRADES); do $(MAKE) grade-checks GRADE=$$grade || status=1; done; \
+	$(MAKE) hand-off VIEWS_PARASITICS=build/signoff/$(DESIGN)/parasitics \
+	  ECO_VIEWS_PARASITICS=build/signoff/$(DESIGN)_eco/parasitics || status=1; \
+	exit $$status
+
+signoff-runs:
+	@mkdir -p build/signoff
+	status=0; pids=; \
+	set -- $(SIGNOFF_CORE_SETS); \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  taskset -c $$1 signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/$$config \
+	    > build/signoff/$$config.log 2>&1 & pids="$$pids $$!"; shift; \
+	  [ $$config = $(lastword $(SIGNOFF_CONFIGS)) ] || sleep 120; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h '^SIGNOFF' $(SIGNOFF_CONFIGS:%=build/signoff/%.log); \
+	exit $$status
+
+# The own checks of both revisions at one grade, against the grade's constraints and the parasitics of its
+# sign-off runs
+grade-checks:
+	status=0; \
+	$(MAKE) -k $(OWN_CHECKS) CHECK_PARASITICS=build/signoff/$(DESIGN)$(GRADE_SUFFIX)/parasitics \
+	  CHECKS_BUILD=build/checks$(GRADE_SUFFIX) || status=1; \
+	$(MAKE) eco-checks ECO_PARASITICS=build/signoff/$(DESIGN)_eco$(GRADE_SUFFIX)/parasitics || status=1; \
 	exit $$status

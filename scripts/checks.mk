@@ -1,4 +1,6 @@
 LAYOUT ?= $(BUILD)/layout
+# The grade's mode constraints; the top-level Makefile sets the folder by GRADE
+MODE_SDC_DIR ?= constraints
 CHECKS_BUILD ?= build/checks
 CHECK_DEF ?= $(LAYOUT)/6_final.def
 CHECK_GDS ?= $(LAYOUT)/6_final.gds
@@ -20,7 +22,7 @@ check-own: check-clock-tree check-outline check-tm2 check-clock-slew check-power
 # CLOCK TREE
 check-clock-tree:
 	@mkdir -p $(CHECKS_BUILD)
-	set -o pipefail; CHECK_DEF=$(CHECK_DEF) CHECK_SDC=constraints/func.sdc CHECK_PARASITICS=$(CHECK_PARASITICS) \
+	set -o pipefail; CHECK_DEF=$(CHECK_DEF) CHECK_SDC=$(MODE_SDC_DIR)/func.sdc CHECK_PARASITICS=$(CHECK_PARASITICS) \
 	  $(CHECK_OPENROAD) scripts/check_clock_tree.tcl 2>&1 | tee $(CHECKS_BUILD)/clock_tree.log | $(CHECK_QUIET)
 
 # OUTLINE
@@ -42,7 +44,7 @@ check-tm2:
 check-clock-slew:
 	@mkdir -p $(CHECKS_BUILD)
 	set -o pipefail; for mode in $(CLOCK_SLEW_MODES); do \
-	  CHECK_DEF=$(CHECK_DEF) CHECK_SDC=constraints/$$mode.sdc CHECK_MODE=$$mode CHECK_PARASITICS=$(CHECK_PARASITICS) \
+	  CHECK_DEF=$(CHECK_DEF) CHECK_SDC=$(MODE_SDC_DIR)/$$mode.sdc CHECK_MODE=$$mode CHECK_PARASITICS=$(CHECK_PARASITICS) \
 	    $(CHECK_OPENROAD) scripts/check_clock_slew.tcl 2>&1 | tee $(CHECKS_BUILD)/clock_slew_$$mode.log | $(CHECK_QUIET) || exit 1; \
 	done
 
@@ -52,7 +54,7 @@ check-clock-slew:
 check-scan-hop:
 	@mkdir -p $(CHECKS_BUILD)
 	set -o pipefail; for corner in slow_1p08V_125C fast_1p32V_m40C; do \
-	  CHECK_DEF=$(CHECK_DEF) CHECK_SDC=constraints/shift.sdc CHECK_CORNER=$$corner CHECK_PARASITICS=$(CHECK_PARASITICS) \
+	  CHECK_DEF=$(CHECK_DEF) CHECK_SDC=$(MODE_SDC_DIR)/shift.sdc CHECK_CORNER=$$corner CHECK_PARASITICS=$(CHECK_PARASITICS) \
 	    CHECK_REPORT=$(CHECKS_BUILD)/scan_hop_$$corner.rpt $(CHECK_OPENROAD) scripts/scan_hop.tcl 2>&1 \
 	    | tee $(CHECKS_BUILD)/scan_hop_$$corner.log | $(CHECK_QUIET) | grep -v '^\[' || exit 1; \
 	done
