@@ -83,13 +83,12 @@ ci: tools-present $(CI_STEPS)
 
 # SIGN-OFF
 # Both revisions at both grades from their layouts: the sign-off command on each of the four configurations,
-# side by side, each pinned to its own cores, with the figures recorded in runs/signoff.csv; then the
+# side by side, each pinned to its own cores with as many threads, with the figures recorded in runs/signoff.csv; then the
 # equivalence of the ECO's netlist with the RTL, the project's own checks of what the command does not measure
 # on each revision at each grade, and the hand-off views of both. Every part runs, and any failure fails the
 # target. The runs start two minutes apart, so that no two rewrite runs/signoff.csv at the same moment.
 SIGNOFF_CONFIGS = $(DESIGN) $(DESIGN)_eco $(DESIGN)_160 $(DESIGN)_eco_160
-SIGNOFF_THREADS ?= 3
-SIGNOFF_CORE_SETS ?= 0-2 3-5 6-8 9-11
+SIGNOFF_CORE_SETS ?= 0-3 4-7 8-11 12-14
 SIGNOFF_RECORD ?= --record
 OWN_CHECKS = check-own idle-power
 GRADES = 137 160
@@ -111,7 +110,8 @@ signoff-runs:
 	status=0; pids=; \
 	set -- $(SIGNOFF_CORE_SETS); \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  taskset -c $$1 signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/$$config \
+	  threads=$$(( $${1#*-} - $${1%-*} + 1 )); \
+	  taskset -c $$1 signoff run signoff/$$config.toml -j $$threads $(SIGNOFF_RECORD) --out build/signoff/$$config \
 	    > build/signoff/$$config.log 2>&1 & pids="$$pids $$!"; shift; \
 	  [ $$config = $(lastword $(SIGNOFF_CONFIGS)) ] || sleep 120; \
 	done; \
