@@ -5,7 +5,10 @@ The plan was reviewed before any design work by reviewers who had not
 written it, working concrete cases through it. A second review of the plan
 added two cases (C1 and C2). The clock plan of release 1.1 had a review of
 its own, by a reviewer who got only the requirements and the changed plan
-(K1 to K8). Each row gives the failing case as found, its
+(K1 to K8). The 160 MHz grade of release 1.2 had two: one of the job's plan
+before any work (G1 and G2), and one of the changed plan by a reviewer who
+had no part in it (V1 to V12). The faults that the grade's diagnosis showed
+on release 1.1's layout are D1 to D5. Each row gives the failing case as found, its
 severity, what the design does about it, and the test or run that shows it.
 Test names are the testbench runs (``+test=NAME``).
 
@@ -206,3 +209,136 @@ Test names are the testbench runs (``+test=NAME``).
      - The plan lists the ungated groups; the power report has a row for
        the SRAM drivers
      - ``make clock-power`` (run r008)
+   * - G1
+     - ``m_axis_tready`` at the ECO's north-east pins: the ECO adds its pin
+       buffer and wire to a path that keeps +0.128 ns in the base at 160 MHz,
+       and it may not change the cells behind the port buffer
+     - high
+     - The base's layout constraints ask ``m_axis_tready`` for 3.2 ns, 0.3 ns
+       over its budget, so the base builds the fan-out for the ECO
+     - Sign-off at 160 MHz, ECO: ``out_entry`` from ``m_axis_tready``
+       +0.210 ns (run r014); r012 read -0.088 ns on release 1.1
+   * - G2
+     - The grade's power workload: power, IR drop and the idle share would
+       be judged at 137.5 MHz if the grade's configurations read the
+       specification's design file
+     - medium
+     - The grade's configurations read ``design_160.json``, whose ``clk`` is
+       6.25 ns, so the bench, the power workload and IR drop run at the
+       grade's clock; the own idle and clock power reports run the workload
+       with ``+period_ns=6.25`` and the grade's SDC
+     - Sign-off ``power`` and ``ir`` of the 160 MHz configurations, own idle
+       power at 160 MHz (runs r013, r014)
+   * - D1
+     - Ring read data into ``u_asm.capture_data`` misses by 0.113 ns at
+       160 MHz: the register stood 370 um from its SRAM's pins behind a
+       buffer
+     - high
+     - Registers that an SRAM read pin drives alone are moved to the pin
+       after global placement
+     - Sign-off at 160 MHz: +0.122 ns (run r013)
+   * - D2
+     - Bank read data into ``e1_data`` keeps only +0.095 ns at 160 MHz, for
+       the same reason
+     - medium
+     - The same move
+     - Sign-off at 160 MHz: +0.334 ns (run r013)
+   * - D3
+     - The ECO's stream outputs keep +0.042 ns: the output entries and port
+       buffers were sized for the base's short wires, and the ECO cannot
+       resize them
+     - high
+     - The base's layout constraints hold the stream outputs to 4.3 ns with
+       the ECO wire's 0.1 pF as their load
+     - Sign-off at 160 MHz, ECO: +0.468 ns on ``m_axis_tuser`` (run r014)
+   * - D4
+     - The repairs on global routes read setup 0.18 to 1.04 ns worse than
+       sign-off, so the 0.3 ns setup margin bought cells; hold margin 0.2 ns
+       added most of release 1.1's 1,988 extra cells
+     - medium
+     - Repair after routing on the extraction; global-route margins cut to
+       0 (setup) and 0.1 ns (hold)
+     - Run r012 (correlation), r013 (cells by kind: hold cells 4,164 to
+       2,522, base 37,688 cells)
+   * - D5
+     - The flow's final report read the tree 0.35 ns earlier than the own
+       check on sign-off's parasitics
+     - low
+     - Found: the router's timer reads clock arrivals 8% early, its
+       extraction gives the tree 0.12 ns less, and the final report left out
+       the 1.12 factor. The factor is now applied; the release's clock
+       figures stay those of the own check in OpenROAD
+     - Run r012
+   * - V1
+     - Moving the capture registers into the ring channels spreads the
+       assembler gate's group over all bands, which could raise insertion
+       delay and skew and add delay buffers
+     - high
+     - The group's tree is built by location like the others; the own check
+       judges the result
+     - Own clock-tree check: insertion 2.396 ns, skew 0.460 ns at slow
+       (run r013; release 1.1 2.432 and 0.497 ns)
+   * - V2
+     - The SRAM read budget left out the late derate on the capture clock
+     - medium
+     - The plan now counts it in the slack that sign-off reports
+     - Sign-off at 160 MHz (run r013)
+   * - V3
+     - Hold at the read pins after the move, and what happens to the
+       bypassed buffers and to the scan chains, were not stated
+     - medium
+     - Hold is set by the SRAM's clock to output of about 1.9 ns at fast;
+       the buffers move with their register; chains are stitched after the
+       move
+     - Sign-off hold at fast, every class +0.113 ns or more (run r013)
+   * - V4
+     - The clock section aimed the hold repair at 0.2 ns and the grade's
+       section at 0.1 ns
+     - low
+     - The clock section now gives 0.1 ns on estimated wires and 0.06 ns on
+       the extraction, with run r012's reasons
+     - Plan, clock tree
+   * - V5
+     - The stream outputs had no reserve for the ECO's pin buffer
+     - high
+     - As D3
+     - Run r014
+   * - V6
+     - The repair after routing had no stated limits on the clock tree
+     - medium
+     - The tree's cells and nets are held from the clock stage on, only new
+       and resized cells are placed, and the own check runs after it
+     - Own clock-tree check (run r013); ECO sign-off's ``frozen`` check
+   * - V7
+     - Three lanes cannot meet the grade's 600 coefficients a microsecond
+     - low
+     - ``LANES`` stays four; the plan says so
+     - Sign-off ``goals`` at 160 MHz: 640 (run r013)
+   * - V8
+     - No estimate of the routed area at 160 MHz
+     - low
+     - The plan gives the limit (release 1.1's 39,526 cells) and why the
+       lower margins leave room
+     - Run r013: 37,688 cells, utilization 53.28%
+   * - V9
+     - No power or IR estimate at 6.25 ns
+     - low
+     - The plan gives 34.8 mW at 137.5 MHz, about 40.5 mW expected, and IR
+       drop scaled from 0.10%
+     - Sign-off ``power`` and ``ir`` at 160 MHz (run r013)
+   * - V10
+     - The ECO section did not cover the grade
+     - low
+     - It now gives four configurations, the frozen base of the same build
+       and the instance budget
+     - Run r014
+   * - V11
+     - The throughput was assumed, not measured
+     - low
+     - The plan cites the locked bench's 4.0 coefficients a cycle
+     - Sign-off ``bench`` at 160 MHz
+   * - V12
+     - Material of both grades stood inside the grade's section
+     - low
+     - Moved back to the timing budget section
+     - Plan

@@ -3,25 +3,25 @@ Kalymnos-VLC integration notes
 
 Kalymnos-VLC is delivered as one hard block, ``kalymnos_vlc``, laid out flat
 in IHP SG13G2 on a die of 2,250.72 x 1,806.84 um. It runs its core on
-``clk`` at 137.5 MHz and its APB3 slave on ``pclk`` at 50 MHz, asynchronous
-to each other, from one supply pair, ``VDD`` and ``VSS``. There are two
-revisions. The base has the output stream on the east edge. The ECO revision
-moves the stream to the east half of the north edge and changes two port
-budgets. Everything else is the same in both. The ECO serves the top's
-floorplan with the DMA writer moved, and the base the floorplan without
-that move.
+``clk`` and its APB3 slave on ``pclk`` at 50 MHz, asynchronous to each
+other, from one supply pair, ``VDD`` and ``VSS``. The same layout is signed
+off at two grades of ``clk``: 137.5 MHz, the specification's, and 160 MHz.
+There are two revisions. The base has the output stream on the east edge.
+The ECO revision moves the stream to the east half of the north edge and
+changes two port budgets. Everything else is the same in both. The ECO
+serves the top's floorplan with the DMA writer moved, and the base the
+floorplan without that move.
 
 These notes give what the chip's top needs to place, connect, time and
 power the block. What the ports do is specified in the Kalymnos-VLC
 interface specification, and the floorplan and clocking are derived in the
 Kalymnos-VLC design plan. The figures come from one clean build and
-sign-off of both revisions at commit c108395 (release 1.1), recorded as run
-r010 (base) and run r011 (ECO). Both revisions passed sign-off in that
-build, with 29 checks on the base and 30 on the ECO, and every own check and
-the checks of both view folders passed too. Release 1.1 has a new clock
-tree, with less insertion delay, and a clock gate on the assembler's output
-entries, which lowers the idle power. The top must balance to the new
-arrivals below.
+sign-off of both revisions at both grades at commit 1519f96 (release 1.2),
+recorded as run r013 (base) and run r014 (ECO). All four configurations
+passed sign-off in that build, with 29 checks on the base and 30 on the ECO
+at each grade, and every own check and the checks of both view folders
+passed too. Release 1.2 moved registers and added cells against release
+1.1, so the top must balance to the arrivals below.
 
 Views
 -----
@@ -51,8 +51,11 @@ routed layout, its constraints and its sign-off extraction.
    * - ``kalymnos_vlc_CORNER.spef``
      - Parasitics of the block at each corner, from the sign-off extraction
    * - ``kalymnos_vlc_func.sdc``, ``kalymnos_vlc_shift.sdc``
-     - The block's constraints by mode, with every file they source written
-       out in place
+     - The block's constraints by mode at 137.5 MHz, with every file they
+       source written out in place
+   * - ``kalymnos_vlc_func_160.sdc``, ``kalymnos_vlc_shift_160.sdc``
+     - The same at the 160 MHz grade, whose only differences are the core
+       period of 6.25 ns and the bound on crossings and reset releases
 
 ``make views`` writes the base's views into ``build/kalymnos_vlc/views``,
 ``make eco-views`` the ECO's into ``build/kalymnos_vlc/eco/views``, and
@@ -80,24 +83,28 @@ fast corner.
    :widths: 40 30 30
 
    * - Output
-     - Base, run r010 (ns)
-     - ECO, run r011 (ns)
+     - Base, run r013 (ns)
+     - ECO, run r014 (ns)
    * - ``m_axis_tdata[0]``, slow
-     - 3.04
-     - 3.43
+     - 2.70
+     - 3.12
    * - ``m_axis_tdata[0]``, fast
-     - 1.23
-     - 1.35
+     - 1.12
+     - 1.25
    * - All 90 stream outputs, slow
-     - 2.98 to 3.70
-     - 3.20 to 3.91
+     - 2.61 to 2.99
+     - 2.89 to 3.51
    * - All 90 stream outputs, fast
-     - 1.20 to 1.37
-     - 1.27 to 1.45
+     - 1.07 to 1.25
+     - 1.16 to 1.40
 
 The ECO's arcs are longer because it adds a long wire and a pin buffer
 between each stream register and its pin. Every other output has the same
-tables in both revisions.
+tables in both revisions. The arcs are 0.3 to 0.7 ns shorter than release
+1.1's, because the base now sizes the stream's registers and port buffers
+for the ECO's wire (Kalymnos-VLC design plan, section 160 MHz grade). The
+timing models do not depend on the grade; the grade's SDC views set the
+period.
 
 Pins
 ----
@@ -105,7 +112,7 @@ Pins
 Signal pins are 0.2 x 0.72 um rectangles on the die edge, on Metal3 on the
 west and east edges and on Metal4 on the south and north edges. Positions
 below are pin centers in um from the die's south-west corner, as the
-pin-order files of run r010 (base) and run r011 (ECO) give them. They are the
+pin-order files of run r013 (base) and run r014 (ECO) give them. They are the
 same as in release 1.0. Within each
 group on the base's edges, bus bits rise with the coordinate. On the ECO's
 north edge the stream runs from ``m_axis_tvalid`` at the west end to
@@ -237,8 +244,8 @@ directly. It is the only input that does not go straight into a register,
 and no input reaches an output without passing a register.
 
 ``rst_n`` and ``presetn`` have no port delay. Each is bounded to one core
-period (7.2727 ns) from its pin to every flop it reaches, with no hold
-check. ``test_mode`` and ``scan_en`` are static in both modes.
+period (7.2727 ns, 6.25 ns at the 160 MHz grade) from its pin to every flop
+it reaches, with no hold check. ``test_mode`` and ``scan_en`` are static in both modes.
 
 Clocks
 ------
@@ -257,44 +264,48 @@ comparison, and release 1.0's arrival for the change.
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - Figure (run r010)
+   * - Figure (run r013)
      - Slow (ns)
      - Typical (ns)
      - Fast (ns)
    * - ``clk``, sign-off mean arrival
+     - 2.075
+     - 1.329
+     - 0.903
+   * - ``clk``, sign-off mean arrival in release 1.1 (run r010)
      - 2.089
      - 1.336
      - 0.907
-   * - ``clk``, sign-off mean arrival in release 1.0 (run r006)
-     - 2.578
-     - 1.620
-     - 1.081
    * - ``pclk``, sign-off mean arrival
-     - 0.768
-     - 0.490
-     - 0.333
+     - 0.748
+     - 0.477
+     - 0.323
    * - ``clk``, own clock-tree check, insertion delay over all 4,596 sinks
-     - 2.432
-     - 1.618
-     - 1.143
+     - 2.396
+     - 1.586
+     - 1.115
    * - ``clk``, own clock-tree check, mean over its 231 port registers
-     - 2.206
-     - 1.406
-     - 0.957
+     - 2.111
+     - 1.343
+     - 0.911
 
-The ECO's run r011 gives the same figures within a picosecond.
+The arrivals are the same at both grades, since the grades share the
+layout, and the ECO's run r014 gives the same figures within a picosecond.
 
-Inside the block, sign-off reads a clock skew of 0.283 ns over the
-register clock pins and the ``clk`` port registers within 0.063 ns of the
-mean arrival, both at the slow corner, and a clock-pin slew of 136 ps at the
+Inside the block, sign-off reads a clock skew of 0.313 ns over the register
+clock pins and the ``clk`` port registers within 0.132 ns of the mean
+arrival, both at the slow corner, and a clock-pin slew of 126 ps at the
 typical corner, against its limit of 150 ps. The own clock-tree check reads
-a skew of 0.497 / 0.380 / 0.302 ns over all 4,596 ``clk`` sinks, the 24 SRAM
-clock pins included, and its 231 functional port registers within 0.054 /
-0.042 / 0.039 ns of their own mean (slow / typical / fast). The check's skew
+a skew of 0.460 / 0.355 / 0.279 ns over all 4,596 ``clk`` sinks, the 24 SRAM
+clock pins included, and its 231 functional port registers within 0.051 /
+0.034 / 0.030 ns of their own mean (slow / typical / fast). The check's skew
 is the larger because it counts the SRAM clock pins, which sign-off leaves
 out. The tree drives the SRAMs about 0.2 ns ahead of their registers
 (Kalymnos-VLC design plan, section Clock tree), and an SRAM clock pin is the
-check's earliest sink at every corner.
+check's earliest sink at every corner. Sign-off's port window counts every
+register on a port path, and the own check the 231 registers of the
+coefficient, size and stream ports; sign-off's figure rose from 0.063 ns in
+release 1.1, and this run did not break it down by register.
 
 The own check reads each register about 6% later than sign-off's arrival.
 It takes the late arrival with the constraints' 5% derate, and it reads the
@@ -336,7 +347,7 @@ test, ``test_mode`` at 1 takes both resets straight from their pins and
 opens every clock gate, and ``scan_en`` at 1 shifts eight chains, chain *i*
 from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 starts with the ``pclk``
 flops, followed by a lockup latch and then ``clk`` flops, which is why its
-input counts from ``pclk``. In both revisions (runs r010 and r011), chains
+input counts from ``pclk``. In both revisions (runs r013 and r014), chains
 0 to 5 hold 592 flops and chains 6 and 7 hold 591, and chain 0 also holds
 the lockup latch.
 
@@ -369,13 +380,14 @@ The block expects TopMetal2 straps 10 um wide, VDD and VSS each at a pitch of
 200 um and 100 um apart, which cross every TopMetal1 strap of their net nine
 times (198 crossings a net). Sign-off feeds each supply only at those
 crossings, at the points listed in the sign-off configuration's power
-sources, and reads a static drop of 0.099% on VDD and 0.055% on VSS in
-both run r010 and run r011, against the specification's 3% per rail.
-Sign-off loads the grid with each cell's average power over the whole
-workload run (53.82 mW with the SRAMs in run r010). Full load draws
-67.75 mW, about a quarter more, and its drop was not computed. A sparser
-top grid raises the block's share, because the drop along a TopMetal1 strap
-grows with the distance between its feed points.
+sources, and reads a static drop of 0.100% on VDD and 0.055% on VSS at
+137.5 MHz and 0.117% and 0.064% at 160 MHz, in both run r013 and run r014,
+against the specification's 3% per rail. Sign-off loads the grid with each
+cell's average power over the whole workload run at the grade's clock
+(54.12 mW with the SRAMs at 137.5 MHz, 62.84 mW at 160 MHz). Full load draws
+about a quarter more, and its drop was not computed. A sparser top grid
+raises the block's share, because the drop along a TopMetal1 strap grows
+with the distance between its feed points.
 
 The block's share of the chip's static drop budget is its own 3% per rail,
 measured from the crossings. The top's drop from its pads to the crossings
@@ -392,36 +404,36 @@ adds no shape that the top must space from.
    :widths: 40 22 22 16
 
    * - Figure (typical corner)
-     - Base, run r010
-     - ECO, run r011
+     - Base, run r013, 137.5 / 160 MHz
+     - ECO, run r014, 137.5 / 160 MHz
      - Source
    * - Standard-cell power at full load
-     - 34.797 mW
-     - 34.803 mW
+     - 35.223 / 40.934 mW
+     - 35.229 / 40.941 mW
      - own idle-power check
    * - Standard-cell power at idle (clock running, no coefficients)
-     - 3.509 mW (10.1% of full load)
-     - 3.509 mW (10.1% of full load)
+     - 3.493 mW (9.9%) / 4.015 mW (9.8%)
+     - 3.493 mW (9.9%) / 4.015 mW (9.8%)
      - own idle-power check
    * - Full load with the SRAMs
-     - 67.746 mW (32.949 mW in the SRAMs)
-     - 67.752 mW (32.949 mW in the SRAMs)
+     - 68.171 / 79.273 mW (32.949 / 38.340 mW in the SRAMs)
+     - 68.178 / 79.281 mW
      - own idle-power check
    * - Idle with the SRAMs
-     - 3.853 mW (0.344 mW in the SRAMs)
-     - 3.854 mW (0.344 mW in the SRAMs)
+     - 3.837 / 4.415 mW (0.344 / 0.400 mW in the SRAMs)
+     - 3.837 / 4.415 mW
      - own idle-power check
    * - Whole workload run, SRAMs included
-     - 53.82 mW (26.04 mW in the SRAMs)
-     - 53.82 mW (26.04 mW in the SRAMs)
+     - 54.12 / 62.84 mW (26.03 / 30.24 mW in the SRAMs)
+     - 54.13 / 62.85 mW
      - sign-off power
 
 Full load and idle are windows of the testbench's workload run, while
 sign-off averages the whole run. The idle share moves by a few tenths of a
 percent between builds of the same scripts, as the run r005 record
-explains. Release 1.0 read 5.113 mW at idle (14.0%). The new gate on the
-assembler's output entries and the smaller ungated trees account for the
-difference (runs r008 and r009).
+explains. Release 1.1 read 3.509 mW at idle (10.1%) and release 1.0 5.113 mW
+(14.0%). Full-load power at 160 MHz is 1.16 times that at 137.5 MHz, as the
+clock ratio gives, and the idle share stays the same within a few tenths.
 
 The ECO revision
 ----------------
@@ -441,41 +453,46 @@ configuration holds the pins and the pin order of the base, the stream's
 pins excepted, and the pin-order files of the two revisions differ only in
 the stream's rows.
 
-The ECO of run r011 was made on the routed database of the r010 base in the
-same build. Its whole sign-off run passed with 30 checks, DRC, LVS and the
-check of what the ECO may change included, and the equivalence checker
-proved its netlist equal to the RTL with shift held off. The figures that
-differ between the revisions are these:
+The ECO of run r014 was made on the routed database of the r013 base in the
+same build. Its whole sign-off runs passed with 30 checks at each grade,
+DRC, LVS and the check of what the ECO may change included, and the
+equivalence checker proved its netlist equal to the RTL with shift held off.
+The figures that differ between the revisions are these:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - Base, run r010
-     - ECO, run r011
+     - Base, run r013
+     - ECO, run r014
    * - Placed standard cells, fill left out
-     - 39,526
-     - 39,617 (91 pin buffers added, none moved)
+     - 37,688
+     - 37,779 (91 pin buffers added, none moved)
    * - Utilization
-     - 53.73%
-     - 53.75%
-   * - Worst output setup slack, functional mode, slow
-     - +2.239 ns (``scan_out[4]``)
-     - +1.069 ns (``m_axis_tuser[12]``)
+     - 53.28%
+     - 53.30%
+   * - Worst stream output setup slack, functional mode, slow, 137.5 / 160 MHz
+     - met with the base's 2.9 ns budget
+     - +1.483 / +0.460 ns (``m_axis_tuser[12]``, 4.0 ns budget)
+   * - ``m_axis_tready`` setup slack, slow, 137.5 / 160 MHz
+     - met
+     - +1.100 / +0.078 ns
    * - ``m_axis_tdata[0]`` clock-to-output, slow / fast
-     - 3.04 / 1.23 ns
-     - 3.43 / 1.35 ns
-   * - Whole workload run, SRAMs included, typical corner
-     - 53.817 mW
-     - 53.821 mW
+     - 2.70 / 1.12 ns
+     - 3.12 / 1.25 ns
+   * - Whole workload run, SRAMs included, typical corner, 137.5 / 160 MHz
+     - 54.12 / 62.84 mW
+     - 54.13 / 62.85 mW
 
-Setup slack (+0.910 ns at the slow corner, a ring SRAM's read data into the
-assembler), hold slack (+0.068 ns at the fast corner, into a lane 3 bank
-SRAM's data input), the clock arrivals, skew and tree, the static IR drop,
-the scan chains and the idle share (10.1%) are the same in both. The output
-slacks were read in OpenSTA with the kit's Liberty on sign-off's
-parasitics, with each revision's functional constraints.
+Setup slack (+1.145 ns at 137.5 MHz and +0.122 ns at 160 MHz at the slow
+corner, a ring SRAM's read data into the assembler), hold slack (+0.113 ns at
+the fast corner), the clock arrivals, skew and tree, the static IR drop, the
+scan chains and the idle share are the same in both. The ECO's port slacks
+were read in OpenSTA with the kit's Liberty on sign-off's parasitics, with
+each grade's ECO constraints; the kit's Liberty reads input ports 0.04 to
+0.16 ns lower than sign-off does (sign-off reads ``m_axis_tready`` at
++0.210 ns at 160 MHz).
 
 What the views leave out
 ------------------------

@@ -169,9 +169,20 @@ Clocks, resets and modes
    * - ``pclk``
      - 20 ns (50 MHz), asynchronous to ``clk``
      - ``func``
+   * - ``clk``, 160 MHz grade
+     - 6.25 ns (160 MHz)
+     - ``func``
    * - ``clk`` and ``pclk``
      - 40 ns (25 MHz), in phase, from the tester
      - ``shift``
+
+The 160 MHz grade is the same layout signed off with the core clock at
+6.25 ns. Its locked limits differ from the specification's only in that
+period, in the bound on crossings and reset releases (one core period) and in
+a throughput goal of at least 600 coefficients a microsecond. ``pclk``, scan
+shift, uncertainty, derates, corners and every port budget in ns stay as
+they are. The grade's mode constraints (``constraints/160``) set the period
+and source the shared files.
 
 Resets are asserted asynchronously and released through two-flop
 synchronizers in each domain. Each reset also clears the other domain's side
@@ -380,8 +391,10 @@ adds margin to the rings' read paths and cuts the hold repair on the SRAM
 inputs. A lead of 0.35 ns put the skew at 0.648 ns in release 1.0, and one
 of 0.25 ns gave 0.567 ns at a setup cost of 0.26 ns (run r006). The new
 trees leave the read paths with more margin than release 1.0 had, so the
-lead was cut again. The hold repair aims at 0.2 ns on the global routes,
-because hold into the SRAM inputs reads up to 0.1 ns less at sign-off.
+lead was cut again. The hold repair aims at 0.1 ns on placement and global
+routes, because hold into the SRAM inputs reads up to 0.10 ns less at
+sign-off there (run r012), and the repair after routing aims at 0.06 ns on
+the extraction, which reads hold 0.03 to 0.05 ns worse than sign-off.
 
 Release 1.0 read 14.0% of full-load power at idle. Its own report by tree
 part (run r008) put 43% of the idle power in the clock pins of 410 ungated
@@ -413,23 +426,37 @@ Timing budgets
    :header-rows: 1
 
    * - Path
-     - Budget at the slow corner
+     - Budget at the slow corner, 137.5 MHz
+     - 160 MHz grade
    * - SRAM read to capture
      - 7.27 - 5.66 (clock to data with 5% derate) - 0.22 = about 1.4 ns for
        wire and setup, so capture registers sit at the pins
+     - 6.25 - 5.66 - 0.22 = 0.37 ns plus the SRAM's lead on the register,
+       about as much as a scan register's setup (0.33 to 0.37 ns): the
+       register must stand at the pin with no buffer in between
    * - Coefficient input
      - 7.27 - 2.9 - 0.22 = 4.15 ns; 3.45 ns after the ECO's 3.6 ns
+     - 3.13 ns; 2.43 ns after the ECO's
    * - Stream output
      - 4.15 ns; 3.05 ns after the ECO's 4.0 ns at the north edge
+     - 3.13 ns; 2.03 ns after the ECO's, of which the ECO's pin buffer and
+       wire take about 0.3 ns
+   * - ``m_axis_tready`` to the output entries
+     - 4.15 ns
+     - 3.13 ns; the ECO's pin buffer and wire take about 0.22 ns of it
    * - Size output
      - 7.27 - 3.3 - 0.22 = 3.75 ns
+     - 2.73 ns
    * - APB
      - 20 - 8 - 0.22 = 11.78 ns each way
+     - the same
    * - Crossings (``func``)
      - ``set_max_delay`` of one ``clk`` period with hold false paths
+     - 6.25 ns
    * - Crossings (``shift``)
      - Both clocks at 40 ns from one source, timed as synchronous with
        their propagated latency
+     - the same
 
 In ``shift`` every flop loads its scan input, so the scan hop from the
 ``pclk`` flops through the lockup latch to the ``clk`` flops is the one path
@@ -448,6 +475,78 @@ later input delay needs no change there. The stream's output registers sit in
 the north-east, within about 500 um of both pin sites, with whitespace along
 the east half of the north edge for the ECO's buffers.
 
+160 MHz grade
+~~~~~~~~~~~~~
+
+Release 1.1 timed at 6.25 ns misses only on the ring SRAMs' read data into
+the assembler's capture registers (-0.113 ns), and keeps +0.095 ns on the
+banks' read data and +0.128 ns on ``m_axis_tready``. In the ECO,
+``m_axis_tready`` from the north-east pins misses by 0.088 ns and the stream
+outputs keep +0.042 ns (run r012). Every other path keeps +0.49 ns or more.
+The floorplan, the pins, the power grid, the macro placement and the
+structure of the clock tree stay as they are. ``LANES`` stays at four, since
+three lanes would give at most 480 coefficients a microsecond at 160 MHz,
+below the grade's goal of 600. The grade changes the layout in four ways.
+
+One layout serves both grades, and it is built against the 160 MHz
+constraints, which synthesis reads too.
+
+Every register whose data input an SRAM's read data pin drives alone,
+straight or through buffers or inverters that drive nothing else, is moved
+after global placement to that pin, right outside the macro's halo in the
+channel that the pins face, with those buffers. Legalization seats them, and
+the scan chains are stitched by location after the move. These are the 256
+capture registers of the rings and the 512 ``e1_data`` registers of the
+banks. The ring capture registers had been pulled up to 370 um away towards
+the FIFO that they feed. Regions that held them in their channels were tried
+first and dropped, because the router's placer then kept the rest of the
+assembler out of the channels and the east strip overflowed (3,457 tracks at
+placement). The capture registers stay in the group of the assembler's
+internal gate at the east tap, whose tree is built by location like every
+other, so their latency is balanced with the rest of the group. The hold of
+these paths is set by the SRAMs' clock to output at the fast corner, about
+1.9 ns, and needs no buffer.
+
+The ECO may not move or resize the stream's registers, their fan-out or
+their clock, so the base is built for what the ECO needs of them. The
+layout's own constraints hold the stream outputs to the ECO's 4.0 ns plus the
+0.3 ns of its pin buffer, with the 0.1 pF of its wire to the north-east pins
+as their load, and ask ``m_axis_tready`` for 3.2 ns, 0.3 ns more than its
+budget, which the ECO's pin buffer and wire take. The sign-off modes keep the
+specification's budgets.
+
+A repair stage after detailed routing extracts the layout, reads the
+extraction at each corner as sign-off does, repairs setup and hold on it and
+routes the nets that changed. The clock tree's cells and nets are held from
+the clock stage on, so this repair touches no clock sink or tree cell, and
+only new and resized cells are placed. The own clock-tree check judges the
+tree after it. The repairs on estimated wires then keep only the margins
+that run r012 justifies: no setup margin on global routes, which already
+read 0.18 ns or more worse than sign-off, and a hold margin of 0.1 ns, which
+covers their hold optimism at the SRAM inputs.
+
+The read path of the rings is then about 1.95 ns of SRAM clock, 5.57 ns of
+clock to data with the 5% derate, a short wire and the register's setup of
+about 0.35 ns, against 6.25 ns less 0.22 ns of uncertainty plus a capture
+clock near 2.0 ns. The late derate on the capture register's clock path
+beyond the common trunk is part of the slack that sign-off reports, and the
+SRAM's lead of 0.2 ns is kept. It counts in the skew target, which release
+1.1 met with 3 ps to spare, so a larger lead for the read paths is not open.
+
+The routed base is to stay at or below release 1.1's 39,526 standard cells.
+The repairs of release 1.1 added about 5,000 cells on top of synthesis, most
+of them hold buffers from its 0.2 ns margin, so the lower margins leave room
+for the grade's repairs.
+
+The locked bench measures 4.0 coefficients a cycle with four lanes, 640 a
+microsecond at 160 MHz, over the grade's goal of 600. The grade's power, IR
+drop and idle share are judged on the workload run at 6.25 ns (G2 in the
+design review). Release 1.1 drew 34.8 mW of standard-cell power at full load
+at 137.5 MHz, so about 40.5 mW is expected at 160 MHz, 1.16 times as much,
+and its IR drop of 0.10% of the supply would grow in about that ratio, far
+inside the 3% limit. Idle power as a share of full load changes little with
+the period, since both scale with the clock.
+
 ECO
 ---
 
@@ -455,4 +554,8 @@ The ECO moves the output stream to the east half of the north edge with a
 4.0 ns output delay and raises the coefficient input delay to 3.6 ns. It is a
 script on the base's routed database with its own sign-off configuration. The
 clock tree, its gates and the SRAM placement stay fixed, and at most 5% of
-instances are added or moved.
+instances are added or moved. Each grade has its own ECO configuration, so
+four configurations are signed off, two revisions at two grades, from one
+layout per revision. The ECO's frozen table names the base that the same
+build made, so it follows each rebuild of the base. The ECO adds one buffer
+a moved pin, 91 cells, against about 1,900 that the 5% would allow.

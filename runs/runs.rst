@@ -129,3 +129,34 @@ cells without macros.
      - 0
      - 39,617
      - 623,453
+   * - r012
+     - c108395
+     - release 1.1 timed at 160 MHz (sign-off timing only), correlation of
+       the flow's repairs with sign-off
+     - -0.113 at 160 MHz
+     - -3.453 at 160 MHz
+     - +0.068
+     - 2 tracks
+     - not run
+     - 39,526
+     - 622,628
+   * - r013
+     - 1519f96
+     - full sign-off (PASS) at 137.5 and 160 MHz, release 1.2 base
+     - +1.145 / +0.122
+     - 0
+     - +0.113
+     - 1 track
+     - 0
+     - 37,688
+     - 604,652
+   * - r014
+     - 1519f96
+     - full sign-off (PASS) at 137.5 and 160 MHz, release 1.2 ECO on r013
+     - +1.145 / +0.122
+     - 0
+     - +0.113
+     - none on the ECO's nets
+     - 0
+     - 37,779
+     - 605,478
