@@ -96,11 +96,16 @@ Ring SRAM into ``u_asm.capture_data[217]`` (base and ECO, -0.113 ns)
      - 0.007
      - 0.072
      - 5.567
+   * - wire from the pin to ``rebuffer1069``: 24 um (Metal2 18, Metal3 7)
+     - 0.007
+     -
+     -
    * - ``rebuffer1069`` (``sg13g2_buf_4``), driving the wire to the register
      - 0.091
      - 0.168
      - 0.241
-   * - wire to ``D`` of ``sg13g2_sdfrbpq_1``
+   * - wire to ``D`` of ``sg13g2_sdfrbpq_1``: 628 um (Metal2 266, Metal3 7,
+       Metal4 119, Metal5 236)
      -
      - 0.175
      - 0.027
@@ -119,27 +124,30 @@ Bank SRAM into ``u_lane[1].u_lane.u_bank_ctrl.e1_data[0][14]`` (+0.095 ns):
 SRAM clock 1.959 ns, clock to ``A_DOUT[14]`` 5.467 ns, ``rebuffer1107``
 (``sg13g2_buf_1``, 0.028 pF) 0.230 ns, setup 0.370 ns against a capture clock
 of 1.991 ns. The same cause: a buffer and wire between the pin and the
-register.
+register (82 um from the pin to the buffer, mostly Metal5, and 177 um from
+the buffer to the register, 163 um of it on Metal5).
 
 ``m_axis_tready`` into ``u_asm.out_entry[35]`` (base, +0.128 ns): input
 delay 2.900 ns at the mean arrival 2.193 ns; port buffer ``input10858``
 (``sg13g2_buf_1``) 0.161 ns; hold buffer ``hold13057`` 0.152 ns; the ready
 logic (``nand2b``, a ``buf_16``, an ``inv_8``, ``inv_2``, two ``buf_1`` of
-fan-out) 1.08 ns; ``sg13g2_o21ai_1`` into the register's ``D`` with a load of
-0.044 pF and a slew of 0.559 ns, 0.433 ns, which raises the register's setup
-time to 0.509 ns.
+fan-out) 1.08 ns; ``sg13g2_o21ai_1`` into the register's ``D`` over 266 um of wire (Metal5 202,
+Metal4 63) with a load of 0.044 pF and a slew of 0.559 ns, 0.433 ns, which
+raises the register's setup time to 0.509 ns.
 
 In the ECO (``out_entry[12]``, -0.088 ns) the same path starts at the
 north-east pin: ``eco_pin_buffer16824`` (``sg13g2_buf_2``) drives 0.052 pF
-to the base's port buffer, 0.218 ns, and the base's buffer then drives 0.014
-pF, 0.223 ns. The ECO adds about 0.22 ns to this path, and it may change none
+over 345 um (Metal4 178, Metal5 167) to the base's port buffer, 0.218 ns, and
+the base's buffer then drives 0.014 pF, 0.223 ns. The last gate drives 192 um
+of Metal5 to the register. The ECO adds about 0.22 ns to this path, and it may change none
 of the cells behind the port buffer.
 
 ``u_asm.out_entry[77]`` to ``m_axis_tuser[12]`` (ECO, +0.042 ns): the
-register (``sg13g2_sdfrbpq_1``) drives 0.158 pF at a slew of 1.0 ns, 1.014
-ns from clock to ``Q``; the base's port buffer ``output10982``
-(``sg13g2_buf_1``) drives 0.069 pF of wire to the ECO's pin buffer, 0.671 ns;
-the pin buffer 0.313 ns. Against the base's 2.9 ns budget these cells kept
+register (``sg13g2_sdfrbpq_1``) drives 0.158 pF over 811 um (Metal2 510,
+Metal3 36, Metal4 166, Metal5 99) at a slew of 1.0 ns, 1.014 ns from clock to
+``Q``; the base's port buffer ``output10982`` (``sg13g2_buf_1``) drives
+0.069 pF over 617 um (Metal5 421) to the ECO's pin buffer, 0.671 ns; the pin
+buffer 0.313 ns. Against the base's 2.9 ns budget these cells kept
 +1.3 ns, so no repair of the base ever sized them; against the ECO's 4.0 ns
 they keep almost nothing.
 

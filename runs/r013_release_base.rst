@@ -212,6 +212,13 @@ the 137.5 MHz one less 1.023 ns wherever the path is a full core cycle.
      - +0.113
      - ``u_dist.input_data[9]`` into ``u_dist.skid_tail[33]``
 
+The worst ``func`` path at 160 MHz, stage by stage: the SRAM's clock
+arrives at 1.952 ns, ``B_DOUT[1]`` comes 5.562 ns later and drives the
+capture register's ``D`` straight over 19 um (Metal2 16, Metal3 2), 0.005 pF
+at a slew of 0.069 ns, and the register (``sg13g2_sdfrbpq_1``) takes 0.324
+ns of setup against its clock at 1.899 ns. Release 1.1's path had a buffer
+and 628 um of wire in between (run r012).
+
 Endpoint classes at 160 MHz, ``func``, slow, by ``scripts/endpoint_report.tcl``
 on sign-off's parasitics (release 1.1 in run r012): ring read data
 ``capture_data`` +0.122 ns (-0.113), bank read data ``e1_data`` +0.334 ns
