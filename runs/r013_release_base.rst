@@ -225,6 +225,31 @@ on sign-off's parasitics (release 1.1 in run r012): ring read data
 (+0.095), ``m_axis_tready`` into ``out_entry`` +0.429 ns (+0.128), into
 ``out_keep`` +0.658 ns (+0.204). Every other class keeps +0.65 ns or more.
 
+Checks run
+----------
+
+All of these ran in the clean ``make signoff`` of commit 1519f96:
+
+- The whole sign-off runs of ``signoff/kalymnos_vlc.toml`` and
+  ``signoff/kalymnos_vlc_160.toml`` with ``--record``: SIGNOFF PASS, 29
+  checks each, DRC and LVS included. From the same build, ``signoff run
+  --release`` passed on both (30 checks each).
+- The own checks at each grade, against the grade's constraints and the
+  parasitics of its sign-off run: insertion 2.396 ns and skew 0.460 ns at
+  slow, port registers within 0.051 / 0.034 / 0.030 ns of their mean,
+  outline (53.28%, aspect 1.2502), nothing on TopMetal2, clock slew, the
+  feed points, and the scan hop (hold +0.135 ns into the lockup latch at
+  fast).
+- Scan shift through all eight chains (591 or 592 flops each) and the
+  four-state check on the routed netlist.
+- Idle power at each grade: 9.9% at 137.5 MHz and 9.8% at 160 MHz.
+- ``make hand-off``: both revisions' views, now with the SDC of both grades,
+  and their checks.
+- Afterwards, on that build: ``make checks-selftest eco-checks-selftest
+  views-selftest idle-power-selftest``, in which every own check failed its
+  bad input, and ``.ci/run`` in a fresh clone of the final head with an
+  empty home (4 min 15 s, five steps passed).
+
 What failed or went unchecked
 -----------------------------
 
