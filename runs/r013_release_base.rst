@@ -247,7 +247,7 @@ All of these ran in the clean ``make signoff`` of commit 1519f96:
   and their checks.
 - Afterwards, on that build: ``make checks-selftest eco-checks-selftest
   views-selftest idle-power-selftest``, in which every own check failed its
-  bad input, and ``.ci/run`` in a fresh clone of the final head with an
+  bad input, and ``.ci/run`` in a fresh clone of commit 83d3f39 with an
   empty home (4 min 15 s, five steps passed).
 
 What failed or went unchecked
