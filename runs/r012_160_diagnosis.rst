@@ -316,8 +316,16 @@ What changed in the flow:
   factor, written as a per-corner copy of the SPEF with its capacitance unit
   scaled (``read_corner_parasitics`` in ``flow/settings.tcl``).
 - The clock-tree figures that the release is held to are those of the own
-  check on sign-off's parasitics, as before; the flow's clock report stays a
-  guide and is labelled so.
+  check on sign-off's parasitics, as before. ``make final-report`` now gives
+  the flow's own final report as sign-off times it: it extracts the routed
+  DEF with OpenRCX, the kit's rules and the technology LEF's cut
+  resistances, writes one SPEF a corner with sign-off's factors, and runs the
+  clock-tree check and the endpoint classes of both grades in OpenROAD on
+  them. On release 1.2's build its SPEF files equal sign-off's line for line
+  (the date aside), so its figures are sign-off's: insertion 2.396 ns and
+  skew 0.460 ns at slow, ring read data +0.122 ns at 160 MHz, hold +0.113 ns
+  (run r013). The router's own report in the finishing stage stays as a
+  guide.
 
 What was not done
 -----------------

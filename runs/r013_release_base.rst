@@ -269,4 +269,8 @@ What failed or went unchecked
   generous; a smaller one was not tried.
 - The flow's own clock report, in the place and route tool, still reads the
   tree earlier than OpenROAD does (run r012); the figures above are the own
-  check's.
+  check's. ``make final-report`` (commit after the release) was run on this
+  build afterwards: its OpenRCX extraction equals sign-off's SPEF line for
+  line, and it read insertion 2.396 ns, skew 0.460 ns, ring read data
+  +0.122 ns at 160 MHz and hold +0.113 ns, as sign-off and the own check
+  did.

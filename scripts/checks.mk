@@ -59,6 +59,33 @@ check-scan-hop:
 	    | tee $(CHECKS_BUILD)/scan_hop_$$corner.log | $(CHECK_QUIET) | grep -v '^\[' || exit 1; \
 	done
 
+# FINAL REPORT
+# A report, not a check: the routed layout extracted with OpenRCX as sign-off extracts it, the clock tree as
+# the own check reads it, and the endpoint classes of the functional mode at each grade, setup at slow and
+# hold at fast, with sign-off's Liberty. The router's own final report reads the tree early (run r012).
+FINAL_REPORT = $(LAYOUT)/final_report
+FINAL_REPORT_GRADES = constraints constraints/160
+
+.PHONY: final-report
+
+final-report: $(LAYOUT)/6_final.def
+	@mkdir -p $(FINAL_REPORT)
+	EXTRACT_DEF=$(LAYOUT)/6_final.def EXTRACT_DIR=$(FINAL_REPORT)/parasitics $(CHECK_OPENROAD) scripts/extract.tcl \
+	  > $(FINAL_REPORT)/extract.log 2>&1 || { tail -n 20 $(FINAL_REPORT)/extract.log; exit 1; }
+	set -o pipefail; CHECK_DEF=$(LAYOUT)/6_final.def CHECK_SDC=constraints/func.sdc \
+	  CHECK_PARASITICS=$(FINAL_REPORT)/parasitics $(CHECK_OPENROAD) scripts/check_clock_tree.tcl 2>&1 \
+	  | tee $(FINAL_REPORT)/clock_tree.log | grep -E '^(PASS|FAIL)'
+	set -o pipefail; for constraints in $(FINAL_REPORT_GRADES); do \
+	  grade=$$(basename $$constraints); \
+	  for run in "slow_1p08V_125C max 1.2 setup" "fast_1p32V_m40C min 0.2 hold"; do \
+	    set -- $$run; \
+	    REPORT_DEF=$(LAYOUT)/6_final.def REPORT_SDC=$$constraints/func.sdc REPORT_PARASITICS=$(FINAL_REPORT)/parasitics \
+	      REPORT_CORNER=$$1 REPORT_DELAY=$$2 REPORT_LIMIT=$$3 REPORT_FILE=$(FINAL_REPORT)/$${grade}_$$4.rpt \
+	      $(CHECK_OPENROAD) scripts/endpoint_report.tcl > $(FINAL_REPORT)/$${grade}_$$4.log 2>&1 || exit 1; \
+	    echo "$$constraints/func.sdc, $$4 at $$1:"; sed -n '3,5p' $(FINAL_REPORT)/$${grade}_$$4.rpt; \
+	  done; \
+	done
+
 # SUPPLY FEED POINTS
 # The top joins the TopMetal1 straps from TopMetal2 straps 10 um wide, VDD and VSS each at a 200 um pitch and
 # 100 um apart. Sign-off feeds the supplies at those crossings, which signoff/kalymnos_vlc.power.toml lists.
