@@ -72,6 +72,14 @@ specification's APB registers section.
 Twelve runs is the most the sign-off command takes, so the ``cases`` run took
 the place of a fourth ``random`` seed.
 
+The sign-off command runs the bench at the design file's first clock
+period. The 160 MHz grade's configuration reads a design file whose ``clk``
+is 6.25 ns, so the same twelve runs, the coverage and the mutant check run at
+that period there, and
+all passed in release 1.2's sign-off runs (run r013) with the same figures
+as at 137.5 MHz: 4.0 coefficients a cycle, 99.7% of lines and 99.5% of
+branches, 27 of 30 mutants caught.
+
 Known-answer cases
 ------------------
 
