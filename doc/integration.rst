@@ -182,7 +182,9 @@ A port's budget is the delay outside the block, counted from the mean
 arrival of the port's clock at the block's registers (the next section gives
 that arrival). The sign-off port model is an ``sg13g2_buf_4`` driving every
 input and 15 fF on every output. Every minimum delay is 0 ns, so hold at the
-block's pins is checked against a zero delay outside.
+block's pins is checked against a zero delay outside. The budgets are the
+same in ns at both grades, so at 160 MHz the block's side of each ``clk``
+port path is 1.023 ns shorter and the top's is unchanged.
 
 .. list-table::
    :header-rows: 1
