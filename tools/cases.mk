@@ -5,10 +5,11 @@ CASES_DIR ?= $(BUILD)/cases
 CASES_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CASES_SRAM_MODELS = $(addprefix $(CASES_KIT)/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v)
+CASES_CELL_MODELS = tb/sg13g2_slgcp_1.sv tb/sg13g2_tiehi.sv tb/sg13g2_tielo.sv
 CASES_RTL := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 CASES_BENCH := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
 CASES_SIM = timeout 300 poppy sim --seed 1 --threads 2 --build-threads 2 --timescale 1ns/1ps -nospecify \
-  $(CASES_SRAM_MODELS) tb/sg13g2_slgcp_1.sv $(CASES_RTL) $(CASES_BENCH) --top kvlc_tb +test=cases +period_ns=7.2727
+  $(CASES_SRAM_MODELS) $(CASES_CELL_MODELS) $(CASES_RTL) $(CASES_BENCH) --top kvlc_tb +test=cases +period_ns=7.2727
 
 # Byte 9 of dc_steps is 0x7E, the second byte of the second line
 CASES_FLIPPED = $(CASES_DIR)/flipped

@@ -10,7 +10,7 @@ SYNTH_LIBS = $(SYNTH_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib 
              $(SYNTH_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
              $(SYNTH_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: synth eqcheck eqcheck-place
+.PHONY: synth synth-metal eqcheck eqcheck-place
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/kalymnos_vlc.v
@@ -20,6 +20,19 @@ $(SYNTH_DIR)/kalymnos_vlc.v: tools/synth.tcl constraints/160/kalymnos_vlc.sdc co
 	$(SYNTH_PIN) gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^(Note: \[FLOW-04[06]\]|cells [0-9]+, area|without buffers|standard cells)' $(SYNTH_DIR)/synth.log
+
+# METAL REVISION 1
+# The same sources with the macros of the metal revision's design file
+SYNTH_METAL_DIR = $(BUILD)/synth_metal
+SYNTH_METAL_DEFINES := $(shell python3 -c 'import json; print(*("+define+" + d for d in json.load(open("design_metal.json"))["defines"]))')
+
+synth-metal: $(SYNTH_METAL_DIR)/kalymnos_vlc.v
+
+$(SYNTH_METAL_DIR)/kalymnos_vlc.v: tools/synth.tcl design_metal.json constraints/160/kalymnos_vlc.sdc constraints/kalymnos_vlc.sdc constraints/common.tcl $(SYNTH_RTL)
+	mkdir -p $(SYNTH_METAL_DIR)
+	$(SYNTH_PIN) gatesyn tools/synth.tcl $(SYNTH_METAL_DIR) $(SYNTH_THREADS) $(SYNTH_METAL_DEFINES) $(SYNTH_RTL) \
+	  > $(SYNTH_METAL_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_METAL_DIR)/synth.log; exit 1; }
+	grep -E '^(Note: \[FLOW-04[06]\]|cells [0-9]+, area|without buffers|standard cells)' $(SYNTH_METAL_DIR)/synth.log
 
 # EQUIVALENCE
 # eqcheck refuses a path through a symbolic link and inputs in its working folder, so each job runs in the

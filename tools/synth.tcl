@@ -35,8 +35,24 @@ set_reset_inputs {rst_n presetn}
 set_keep_registers
 
 # DESIGN
-read_rtl -top kalymnos_vlc {*}[lrange $argv 2 end]
+# Words of the form +define+NAME=VALUE are macros, the rest are sources.
+set defines {}
+set sources {}
+foreach word [lrange $argv 2 end] {
+  if {[regexp {^\+define\+(.+)$} $word -> define]} {
+    lappend defines -define $define
+  } else {
+    lappend sources $word
+  }
+}
+read_rtl -top kalymnos_vlc {*}$defines {*}$sources
 read_sdc -read_dir /opt/signoff constraints/160/kalymnos_vlc.sdc
+
+# METAL REVISION
+# Both tie cells of every revision bit stay, and each bit reaches the read logic as a net from its cell
+# rather than as a constant, so that a metal-only revision can move the net to the other cell.
+set_dont_touch [get_cells {u_revision_bit[*].u_bit.u_tie_high u_revision_bit[*].u_bit.u_tie_low}]
+set_dont_touch [get_nets {revision_metal[*]}]
 
 # SYNTHESIS
 file delete -force $out_dir/stages
