@@ -19,6 +19,7 @@
     "rtl/kvlc_counter.sv",
     "rtl/kvlc_dist.sv",
     "rtl/kvlc_asm.sv",
+    "rtl/kvlc_revision_bit.sv",
     "rtl/kvlc_apb.sv",
     "rtl/kvlc_cdc.sv",
     "rtl/kalymnos_vlc.sv"

@@ -1,7 +1,13 @@
 // Kalymnos-VLC entropy coder top level.
+`ifndef KVLC_METAL_REVISION
+`define KVLC_METAL_REVISION 0
+`endif
+
 module kalymnos_vlc
   import kvlc_pkg::*;
-(
+#(
+  parameter logic [3:0] METAL_REVISION = `KVLC_METAL_REVISION
+) (
   input  logic                  clk,
   input  logic                  rst_n,
 
@@ -166,6 +172,17 @@ module kalymnos_vlc
     .busy              (asm_busy)
   );
 
+  // METAL REVISION
+  logic [3:0] revision_metal;
+
+  for (genvar i = 0; i < 4; i++) begin : u_revision_bit
+    kvlc_revision_bit #(
+      .LEVEL (METAL_REVISION[i])
+    ) u_bit (
+      .value (revision_metal[i])
+    );
+  end
+
   // REGISTERS
   kvlc_apb u_apb (
     .pclk               (pclk),
@@ -190,7 +207,8 @@ module kalymnos_vlc
     .status_busy        (status_busy),
     .status_errors      (status_errors),
     .slice_count        (slice_count_copy),
-    .picture_count      (picture_count_copy)
+    .picture_count      (picture_count_copy),
+    .revision_metal     (revision_metal)
   );
 
   // CROSSINGS

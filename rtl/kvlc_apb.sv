@@ -27,7 +27,8 @@ module kvlc_apb
   input  logic        status_busy,
   input  logic [2:0]  status_errors,
   input  logic [31:0] slice_count,
-  input  logic [31:0] picture_count
+  input  logic [31:0] picture_count,
+  input  logic [3:0]  revision_metal    // from tie cells, constant
 );
 
   // ADDRESS MAP
@@ -38,6 +39,7 @@ module kvlc_apb
   localparam logic [2:0] INDEX_SLICE_COUNT = 3'd4;
   localparam logic [2:0] INDEX_PICTURE_COUNT = 3'd5;
   localparam logic [2:0] INDEX_LANE_COUNT = 3'd6;
+  localparam logic [2:0] INDEX_REVISION = 3'd7;
 
   logic       access;
   logic       mapped;
@@ -56,7 +58,7 @@ module kvlc_apb
   // answered one cycle late.
   assign access = psel && !(penable && pready);
   assign index = paddr[4:2];
-  assign mapped = (paddr[11:5] == 7'd0) && (index != 3'd7);
+  assign mapped = (paddr[11:5] == 7'd0);
   assign write_access = access && pwrite && mapped;
 
   assign ctrl_write = write_access && (index == INDEX_CTRL);
@@ -123,7 +125,7 @@ module kvlc_apb
       INDEX_SLICE_COUNT:   read_value = slice_count;
       INDEX_PICTURE_COUNT: read_value = picture_count;
       INDEX_LANE_COUNT:    read_value[3:0] = 4'(LANES);
-      default:             read_value = '0;
+      INDEX_REVISION:      read_value[3:0] = revision_metal;
     endcase
   end
 
