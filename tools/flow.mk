@@ -67,7 +67,7 @@ $(LAYOUT)/2_pdn.odb: $(LAYOUT)/2_pdn.sum
 
 # PLACEMENT
 $(LAYOUT)/4_place.sum: $(LAYOUT)/2_pdn.odb FORCE
-	$(call content_sum,$(LAYOUT)/2_pdn.def $(SDC) flow/settings.tcl flow/place.tcl)
+	$(call content_sum,$(LAYOUT)/2_pdn.def $(SDC) flow/settings.tcl flow/place.tcl flow/spares.tcl)
 
 $(LAYOUT)/4_place.odb: $(LAYOUT)/4_place.sum
 	$(call run_stage,place,4_place)
