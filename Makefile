@@ -23,6 +23,8 @@ include tools/test.mk
 include tools/cases.mk
 -include scripts/checks.mk
 -include tools/eco.mk
+-include scripts/spares.mk
+-include tools/metal.mk
 
 .PHONY: gds layout picture-final
 

@@ -321,6 +321,9 @@ while {[dict size $loads] > $scan_enable_fanout} {
   incr tree_level
 }
 
+# SPARES AND TIES
+source [file join [file dirname [info script]] spares.tcl]
+
 # REPAIR AND LEGALIZATION
 # The legalizer takes the partial channel blockages for hard ones, so they go once global placement has used them
 foreach blockage [$block getBlockages] {
@@ -331,6 +334,9 @@ foreach blockage [$block getBlockages] {
 estimate_parasitics -placement
 repair_design -buffer_gain 4
 detailed_placement
+foreach inst $spare_cells {
+  $inst setPlacementStatus FIRM
+}
 
 # PATHS OF THE RTL
 # Reported ahead of setup repair, which hides logic depth behind sizing

@@ -151,6 +151,39 @@ set skew_limit 0.5
 # repaired on the extraction after routing.
 set hold_margin 0.1
 
+# SPARE CELLS AND TIES
+# A group holds what a small metal-only fix needs. Its flops are clocked from the branches that the group serves
+# and take part in the tree; its gates are kept out of every repair.
+set spare_contents {
+  flop {sg13g2_sdfrbpq_1 2}
+  inv {sg13g2_inv_1 2}
+  nand {sg13g2_nand2_1 4}
+  nor {sg13g2_nor2_1 4}
+  mux {sg13g2_mux2_1 2}
+  xor {sg13g2_xor2_1 2}
+  aoi {sg13g2_a21oi_1 2}
+  oai {sg13g2_o21ai_1 2}
+  buf {sg13g2_buf_4 1}
+  delay {sg13g2_dlygate4sd3_1 2}
+}
+set spare_row_width 30.0
+set spare_reach 200.0
+# Legalization moves a group's cells by a few um, so a register is covered with this much in hand
+set spare_reach_margin 10.0
+# The east strip's groups keep this far below the whitespace along the north edge that the ECO's buffers take
+set spare_eco_clearance 40.0
+set lane_gate_format {u_lane\[%d\].u_lane.u_clock_gate.u_cell}
+set write_gate_format {u_dist.g_lane_write\[%d\].u_write_clock_gate.u_cell}
+set assembler_gate_cell u_asm.u_internal_clock_gate.u_cell
+set assembler_output_gate_cell u_asm.u_output_clock_gate.u_cell
+set apb_cells {u_apb.*}
+set revision_tie_cells {*revision*}
+set metal_revision_bits 4
+# Liberty's default fanout limit, which sign-off applies to every net. Tied SRAM pins share a tie within
+# tie_span um along their edge (see the plan, section Spare cells).
+set tie_fanout 8
+set tie_span 100.0
+
 # ROUTING
 # Every endpoint class reads 0.18 to 1.04 ns worse in setup on global routes than at sign-off (run r012), so
 # the repair on global routes keeps no margin of its own

@@ -329,8 +329,14 @@ pass "routing layers: signals up to $top_signal_layer, supplies up to $top_suppl
 begin_section
 set scan_masters [dict values $scan_cells]
 set scan_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $scan_masters} {
+  if {[[$inst getMaster] getName] ni $scan_masters} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_flops [$inst getName]
+  } else {
     lappend scan_flops [$inst getName]
   }
 }
@@ -472,11 +478,14 @@ if {[llength $lengths] > 0} {
     if {$count > 1} {
       miss "scan: $name is on $count chains"
     }
+    if {$name in $spare_flops} {
+      miss "scan: the spare flop $name is on a chain"
+    }
   }
   if {$lockups != 1} {
     miss "scan: $lockups lockup latches, one is planned"
   }
-  pass "scan: chains of $lengths flops"
+  pass "scan: chains of $lengths flops, [llength $spare_flops] spare flops on none"
 } elseif {$check_stage eq "placed"} {
   miss "scan: no chain is stitched"
 }
