@@ -16,6 +16,13 @@ module kvlc_tb;
   localparam logic [11:0] SLICE_COUNT = 12'h010;
   localparam logic [11:0] PICTURE_COUNT = 12'h014;
   localparam logic [11:0] LANE_COUNT = 12'h018;
+  localparam logic [11:0] REVISION = 12'h01C;
+
+`ifndef KVLC_METAL_REVISION
+  localparam logic [3:0] METAL = 4'd0;
+`else
+  localparam logic [3:0] METAL = 4'(`KVLC_METAL_REVISION);
+`endif
 
   localparam int ENABLED = 0;
   localparam int BUSY = 1;
@@ -118,6 +125,8 @@ module kvlc_tb;
   int aligned_slices = 8;
   int longest_positions = 5;
   int unmapped_total = 6;
+  int outside_total = 9;
+  int revision_phase_sweep = 4;
   int release_orders = 2;
   int core_reset_sweep = 28;
   int apb_reset_sweep = 9;
@@ -1541,7 +1550,7 @@ module kvlc_tb;
     logic [31:0] data;
     logic error;
     logic [11:0] unmapped [6];
-    unmapped = '{12'h01C, 12'h020, 12'h040, 12'h100, 12'h818, 12'hFFC};
+    unmapped = '{12'h03C, 12'h020, 12'h040, 12'h100, 12'h818, 12'hFFC};
 
     // reset values
     expect_register(CTRL, 0, 32'hFFFF_FFFF, "CTRL reset");
@@ -1685,6 +1694,57 @@ module kvlc_tb;
     $display("known-answer cases: %0d slices from %s", total, case_folder);
   endtask
 
+  // REVISION
+
+  task automatic expect_revision(input logic [11:0] address, input string label);
+    logic [31:0] data;
+    logic error;
+    apb_access(1'b0, address, 32'h0, data, error);
+    if (data !== {28'd0, METAL} || error !== 1'b0)
+      fail($sformatf("%s: REVISION at 0x%03x reads %08x pslverr %b, expected %08x pslverr 0", label, address, data, error, {28'd0, METAL}));
+  endtask
+
+  // Each address bit above bit 4 is also set alone on top of REVISION's
+  // offset, so a decode that drops one of them answers inside the map.
+  task automatic check_revision_map();
+    logic [31:0] data;
+    logic error;
+    logic [11:0] outside [9];
+    outside = '{12'h020, 12'h03C, 12'h05C, 12'h09C, 12'h11C, 12'h21C, 12'h41C, 12'h81C, 12'hFFC};
+
+    // value
+    expect_revision(REVISION, "REVISION out of reset");
+    expect_revision(REVISION | 12'h2, "REVISION read through 0x01E");
+    apb_access(1'b0, LANE_COUNT, 32'h0, data, error);
+    if (data !== 32'(LANES) || error !== 1'b0)
+      fail($sformatf("LANE_COUNT beside REVISION reads %08x pslverr %b", data, error));
+
+    // writes ignored
+    apb_access(1'b1, REVISION, 32'hFFFF_FFFF, data, error);
+    if (error !== 1'b0)
+      fail($sformatf("write of ffffffff to REVISION answered pslverr %b", error));
+    expect_revision(REVISION, "REVISION after a write of ffffffff");
+    apb_access(1'b1, REVISION | 12'h3, {28'd0, ~METAL}, data, error);
+    if (error !== 1'b0)
+      fail($sformatf("write of %08x to REVISION through 0x01F answered pslverr %b", {28'd0, ~METAL}, error));
+    expect_revision(REVISION, "REVISION after a write of its inverse");
+    expect_register(CTRL, 0, 32'hFFFF_FFFF, "CTRL after writes to REVISION");
+    expect_register(GEOMETRY, 1, 32'hFFFF, "GEOMETRY after writes to REVISION");
+
+    // beyond the map
+    for (int i = 0; i < outside_total; i++) begin
+      apb_access(1'b0, outside[i], 32'h0, data, error);
+      if (error !== 1'b1 || data !== 32'h0)
+        fail($sformatf("read of 0x%03x beyond the map: data %08x pslverr %b", outside[i], data, error));
+      apb_access(1'b1, outside[i], 32'hFFFF_FFFF, data, error);
+      if (error !== 1'b1)
+        fail($sformatf("write to 0x%03x beyond the map: pslverr %b", outside[i], error));
+    end
+    expect_revision(REVISION, "REVISION after writes beyond the map");
+    expect_register(CTRL, 0, 32'hFFFF_FFFF, "CTRL after writes beyond the map");
+    expect_register(GEOMETRY, 1, 32'hFFFF, "GEOMETRY after writes beyond the map");
+  endtask
+
   // RESET SEQUENCES
 
   int sweep_geometry = 2;
@@ -1712,6 +1772,7 @@ module kvlc_tb;
     logic error;
     initial_reset(1'b1);
     expect_register(LANE_COUNT, LANES, 32'hFFFF_FFFF, "LANE_COUNT after minimum resets");
+    expect_revision(REVISION, "REVISION after minimum resets");
     expect_register(GEOMETRY, 1, 32'hFFFF, "GEOMETRY after minimum resets");
     sweep_geometry = 2;
     configure(sweep_geometry);
@@ -1741,6 +1802,7 @@ module kvlc_tb;
     expect_register(STATUS, 32'h1 << CORE_RESET, 32'hF, "STATUS in core reset");
     expect_register(SLICE_COUNT, 0, 32'hFFFF_FFFF, "SLICE_COUNT in core reset");
     expect_register(ERRORS, 0, 32'hFFFF_FFFF, "ERRORS in core reset");
+    expect_revision(REVISION, "REVISION in core reset");
     rst_n = 1'b1;
     prove_geometry("after long core reset");
 
@@ -1762,6 +1824,17 @@ module kvlc_tb;
     send_video(2);
     wait_drain(20000);
     check_counters("after APB reset");
+
+    // REVISION read right after presetn
+    // The release moves through both phases of pclk, and each read is held
+    // until the slave leaves reset.
+    for (int phase = 0; phase < revision_phase_sweep; phase++) begin
+      @(posedge pclk);
+      #(1.7 + 4.3 * phase);
+      apb_reset(4.0 * pclk_period);
+      expect_revision(REVISION, $sformatf("read in the first cycle after presetn, release %0.1f ns after a pclk rise", 1.7 + 4.3 * phase));
+    end
+    configure(sweep_geometry);
 
     // write right after presetn
     @(posedge pclk);
@@ -1833,6 +1906,7 @@ module kvlc_tb;
     presetn = 1'b1;
     wait_pclk(4);
     expect_register(STATUS, 32'h1 << CORE_RESET, 32'hFFFF_FFFF, "STATUS with rst_n low in test mode");
+    expect_revision(REVISION, "REVISION with rst_n low in test mode");
 
     // release straight from the pin
     @(negedge pclk);
@@ -1885,6 +1959,7 @@ module kvlc_tb;
 
   task automatic run_config();
     initial_reset(1'b0);
+    check_revision_map();
     sweep_geometry = 2;
     configure(sweep_geometry);
 
