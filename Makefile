@@ -61,7 +61,7 @@ $(LAYOUT)/6_final.png: $(LAYOUT)/6_final.def flow/picture.tcl
 # self tests. Any failure stops the run.
 SIGNOFF_JOBS ?= 4
 
-.PHONY: ci ci-function ci-early ci-selftests tools-present
+.PHONY: ci ci-function ci-early ci-selftests ci-spares tools-present
 
 tools-present:
 	@for tool in signoff verilator openroad tclsh python3; do \
@@ -76,7 +76,12 @@ ci-early: $(LAYOUT)/4_place.odb
 	signoff run signoff/kalymnos_vlc.toml --early $(LAYOUT)/4_place.def \
 	  --out build/signoff/ci-early -j $(SIGNOFF_JOBS)
 
-ci-selftests: check-floorplan-selftest packer-test packer-test-selftest cases-selftest
+ci-selftests: check-floorplan-selftest packer-test packer-test-selftest cases-selftest ci-spares
+
+# The spare report on the placed layout, and its self-test
+ci-spares: $(LAYOUT)/4_place.odb
+	$(MAKE) --no-print-directory check-spares check-spares-selftest SPARES_DEF=$(LAYOUT)/4_place.def \
+	  SPARES_BUILD=$(LAYOUT)/spares_placed SPARES_REPORT=$(LAYOUT)/spares_placed/spares.rpt
 
 CI_STEPS = ci-function ci-flow equivalence-place ci-early ci-selftests
 
@@ -84,41 +89,68 @@ ci: tools-present $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # SIGN-OFF
-# Both revisions at both grades from their layouts: the sign-off command on each of the four configurations,
-# side by side, each pinned to its own cores with as many threads, with the figures recorded in runs/signoff.csv; then the
-# equivalence of the ECO's netlist with the RTL, the project's own checks of what the command does not measure
-# on each revision at each grade, and the hand-off views of both. Every part runs, and any failure fails the
-# target. The runs start two minutes apart, so that no two rewrite runs/signoff.csv at the same moment.
-SIGNOFF_CONFIGS = $(DESIGN) $(DESIGN)_eco $(DESIGN)_160 $(DESIGN)_eco_160
-SIGNOFF_CORE_SETS ?= 0-3 4-7 8-11 12-14
+# Both revisions and the trial metal revision at both grades: the sign-off command on each of the six
+# configurations, with the figures recorded in runs/signoff.csv, the four of the two revisions side by side and
+# then the two of the metal revision, each run pinned to its own cores with as many threads; then the
+# equivalence of the ECO's netlist with the RTL, the project's own checks of what the command does not
+# measure on each layout at each grade, the spare report and base-layer digest of each layout, the final
+# report, and the hand-off views of both revisions. Every part runs, and any failure fails the target. Runs
+# of a batch start two minutes apart, so that no two rewrite runs/signoff.csv at the same moment.
+SIGNOFF_BATCHES ?= $(DESIGN):0-3,$(DESIGN)_eco:4-7,$(DESIGN)_160:8-11,$(DESIGN)_eco_160:12-14 \
+  $(DESIGN)_metal:0-7,$(DESIGN)_metal_160:8-14
+SIGNOFF_CONFIGS = $(foreach batch,$(SIGNOFF_BATCHES),$(foreach run,$(subst $(comma), ,$(batch)),$(firstword $(subst :, ,$(run)))))
 SIGNOFF_RECORD ?= --record
 OWN_CHECKS = check-own idle-power
 GRADES = 137 160
+METAL_DIR = $(BUILD)/metal
 
-.PHONY: signoff signoff-runs grade-checks
+.PHONY: signoff signoff-runs signoff-batch grade-checks layout-records
 
-signoff: layout eco
+signoff: layout eco metal synth-metal
 	status=0; \
 	$(MAKE) signoff-runs || status=1; \
 	for check in scan-shift four-state; do $(MAKE) $$check || status=1; done; \
 	$(MAKE) eco-equivalence || status=1; \
 	for grade in $(GRADES); do $(MAKE) grade-checks GRADE=$$grade || status=1; done; \
+	$(MAKE) layout-records || status=1; \
+	$(MAKE) final-report || status=1; \
 	$(MAKE) hand-off VIEWS_PARASITICS=build/signoff/$(DESIGN)/parasitics \
 	  ECO_VIEWS_PARASITICS=build/signoff/$(DESIGN)_eco/parasitics || status=1; \
 	exit $$status
 
 signoff-runs:
 	@mkdir -p build/signoff
+	status=0; \
+	for batch in $(SIGNOFF_BATCHES); do $(MAKE) --no-print-directory signoff-batch BATCH=$$batch || status=1; done; \
+	grep -h '^SIGNOFF' $(SIGNOFF_CONFIGS:%=build/signoff/%.log); \
+	exit $$status
+
+signoff-batch:
 	status=0; pids=; \
-	set -- $(SIGNOFF_CORE_SETS); \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  threads=$$(( $${1#*-} - $${1%-*} + 1 )); \
-	  taskset -c $$1 signoff run signoff/$$config.toml -j $$threads $(SIGNOFF_RECORD) --out build/signoff/$$config \
-	    > build/signoff/$$config.log 2>&1 & pids="$$pids $$!"; shift; \
-	  [ $$config = $(lastword $(SIGNOFF_CONFIGS)) ] || sleep 120; \
+	for run in $(subst $(comma), ,$(BATCH)); do \
+	  config=$${run%%:*}; cores=$${run#*:}; \
+	  threads=$$(( $${cores#*-} - $${cores%-*} + 1 )); \
+	  [ -z "$$pids" ] || sleep 120; \
+	  taskset -c $$cores signoff run signoff/$$config.toml -j $$threads $(SIGNOFF_RECORD) --out build/signoff/$$config \
+	    > build/signoff/$$config.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	grep -h '^SIGNOFF' $(SIGNOFF_CONFIGS:%=build/signoff/%.log); \
+	exit $$status
+
+# Spare report and base-layer digest of each layout. The digests of the base and the ECO must equal those
+# recorded with the release, and the metal revision's must equal the base's.
+BASE_DIGEST_RECORDS = $(LAYOUT):runs/base_layers.txt $(BUILD)/eco:runs/base_layers_eco.txt $(METAL_DIR):runs/base_layers.txt
+
+layout-records:
+	status=0; \
+	for layout in $(LAYOUT) $(BUILD)/eco $(METAL_DIR); do \
+	  $(MAKE) --no-print-directory check-spares SPARES_DEF=$$layout/6_final.def SPARES_BUILD=$$layout/spares \
+	    SPARES_REPORT=$$layout/spares/spares.rpt || status=1; \
+	done; \
+	for pair in $(BASE_DIGEST_RECORDS); do \
+	  $(MAKE) --no-print-directory base-digest-check BASE_GDS=$${pair%%:*}/6_final.gds BASE_DIGEST_RECORD=$${pair#*:} \
+	    || status=1; \
+	done; \
 	exit $$status
 
 # The own checks of both revisions at one grade, against the grade's constraints and the parasitics of its
@@ -128,4 +160,6 @@ grade-checks:
 	$(MAKE) -k $(OWN_CHECKS) CHECK_PARASITICS=build/signoff/$(DESIGN)$(GRADE_SUFFIX)/parasitics \
 	  CHECKS_BUILD=build/checks$(GRADE_SUFFIX) || status=1; \
 	$(MAKE) eco-checks ECO_PARASITICS=build/signoff/$(DESIGN)_eco$(GRADE_SUFFIX)/parasitics || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) LAYOUT=$(METAL_DIR) CHECK_PARASITICS=build/signoff/$(DESIGN)_metal$(GRADE_SUFFIX)/parasitics \
+	  CHECKS_BUILD=build/checks_metal$(GRADE_SUFFIX) POWER_DIR=build/power_metal$(GRADE_SUFFIX) || status=1; \
 	exit $$status

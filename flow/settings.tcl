@@ -167,11 +167,21 @@ set spare_contents {
   delay {sg13g2_dlygate4sd3_1 2}
 }
 set spare_row_width 30.0
+# The reach is measured along the wire. The registers at the macro pins stand at the channels' edges, about
+# 85 um from their middle, which leaves about 105 um along a channel on each side of a group.
+set bank_channel_groups 4
+set ring_channel_groups 3
+set east_groups 6
+# Groups at the west edge's pins stand in the column of the port registers, in their regions
+set west_group_offset 15.0
+set skid_gate_cell u_dist.u_skid_clock_gate.u_cell
 set spare_reach 200.0
 # Legalization moves a group's cells by a few um, so a register is covered with this much in hand
 set spare_reach_margin 10.0
+# A group added for a register out of reach stands up to this far from it in x and in y, towards the middle
+set spare_extra_shift 60.0
 # The east strip's groups keep this far below the whitespace along the north edge that the ECO's buffers take
-set spare_eco_clearance 40.0
+set spare_eco_clearance 10.0
 set lane_gate_format {u_lane\[%d\].u_lane.u_clock_gate.u_cell}
 set write_gate_format {u_dist.g_lane_write\[%d\].u_write_clock_gate.u_cell}
 set assembler_gate_cell u_asm.u_internal_clock_gate.u_cell

@@ -203,9 +203,10 @@ if {[dict size $revision_sites] != $metal_revision_bits} {
 puts "REVISION TIES: [llength $revision_ties] cells at the read logic"
 
 # SPARE GROUPS
-# Sites follow the macro columns: three groups along each bank channel, two along each ring channel, four in
-# each lane's band of the center strip, one at each lane's size pins, six along the east strip below the
-# whitespace kept for the ECO, and one at the APB slave. A register left beyond their reach gets a group of its own.
+# Sites follow the macro columns: groups evenly along each bank channel and each ring channel, five in each
+# lane's band of the center strip, two at each lane's size pins and two at the coefficient pins, a row along
+# the east strip below the whitespace kept for the ECO, and one at the APB slave. A register left beyond
+# their reach gets a group of its own.
 proc net_of_clock {name} {
   global block
   set inst [$block findInst $name]
@@ -263,39 +264,60 @@ dict for {lane span} $lane_spans {
   set write_clock [format $write_gate_format $lane]
   lassign [lane_channel $bank_box $y0 $y1] channel_y0 channel_y1
   set y [expr {($channel_y0 + $channel_y1) / 2.0 / $dbu}]
-  for {set k 0} {$k < 3} {incr k} {
-    set x [expr {($bank_x0 + ($bank_x1 - $bank_x0) * (2 * $k + 1) / 6.0) / $dbu}]
+  for {set k 0} {$k < $bank_channel_groups} {incr k} {
+    set x [expr {($bank_x0 + ($bank_x1 - $bank_x0) * (2 * $k + 1) / (2.0 * $bank_channel_groups)) / $dbu}]
     lappend groups [list lane${lane}_bank$k $x $y $lane_clock $write_clock]
   }
   lassign [lane_channel $ring_box $y0 $y1] channel_y0 channel_y1
   set y [expr {($channel_y0 + $channel_y1) / 2.0 / $dbu}]
-  for {set k 0} {$k < 2} {incr k} {
-    set x [expr {($ring_x0 + ($ring_x1 - $ring_x0) * (2 * $k + 1) / 4.0) / $dbu}]
+  for {set k 0} {$k < $ring_channel_groups} {incr k} {
+    set x [expr {($ring_x0 + ($ring_x1 - $ring_x0) * (2 * $k + 1) / (2.0 * $ring_channel_groups)) / $dbu}]
     lappend groups [list lane${lane}_ring$k $x $y $lane_clock $assembler_gate_cell]
   }
   set band_x0 [expr {$bank_x1 / double($dbu) + $halo_um}]
   set band_x1 [expr {$ring_x0 / double($dbu) - $halo_um}]
-  for {set k 0} {$k < 4} {incr k} {
-    set x [expr {$band_x0 + ($band_x1 - $band_x0) * (2 * ($k % 2) + 1) / 4.0}]
-    set y [expr {($y0 + ($y1 - $y0) * (2 * ($k / 2) + 1) / 4.0) / $dbu}]
+  set band_sites {{0.25 0.25} {0.75 0.25} {0.25 0.75} {0.75 0.75} {0.5 0.5}}
+  foreach site $band_sites k {0 1 2 3 4} {
+    lassign $site fraction_x fraction_y
+    set x [expr {$band_x0 + ($band_x1 - $band_x0) * $fraction_x}]
+    set y [expr {($y0 + ($y1 - $y0) * $fraction_y) / $dbu}]
     set second_clock [expr {$k % 2 ? {clk} : {}}]
     if {$second_clock eq {}} {
       set second_clock $lane_clock
     }
     lappend groups [list lane${lane}_band$k $x $y $lane_clock $second_clock]
   }
+
+  # Size registers stand at their pins along the west edge
   set pin_y {}
   foreach port [get_ports [list "size_valid\[$lane\]" "size_bytes\[[expr {16 * $lane}]\]" "size_bytes\[[expr {16 * $lane + 15}]\]"]] {
     set pin_box [[$block findBTerm [get_full_name $port]] getBBox]
     lappend pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
   }
-  set x [expr {($core_x0 + $bank_x0 / double($dbu) - $halo_um) / 2.0}]
-  set y [expr {([tcl::mathfunc::min {*}$pin_y] + [tcl::mathfunc::max {*}$pin_y]) / 2.0}]
-  lappend groups [list lane${lane}_size $x $y $lane_clock clk]
+  set low [tcl::mathfunc::min {*}$pin_y]
+  set high [tcl::mathfunc::max {*}$pin_y]
+  set x [expr {$core_x0 + $west_group_offset}]
+  for {set k 0} {$k < 2} {incr k} {
+    lappend groups [list lane${lane}_size$k $x [expr {$low + ($high - $low) * (2 * $k + 1) / 4.0}] $lane_clock clk]
+  }
+}
+
+# The coefficient registers stand at their pins along the west edge too
+set pin_y {}
+foreach port [get_ports coef_*] {
+  set pin_box [[$block findBTerm [get_full_name $port]] getBBox]
+  if {[$pin_box xMin] == [[$block getDieArea] xMin]} {
+    lappend pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  }
+}
+set low [tcl::mathfunc::min {*}$pin_y]
+set high [tcl::mathfunc::max {*}$pin_y]
+for {set k 0} {$k < 2} {incr k} {
+  lappend groups [list coefficient$k [expr {$core_x0 + $west_group_offset}] \
+    [expr {$low + ($high - $low) * (2 * $k + 1) / 4.0}] clk $skid_gate_cell]
 }
 
 # The east strip's groups keep clear of the whitespace along the north edge that the ECO's buffers take
-set east_groups 6
 set east_x [expr {($ring_x1 / double($dbu) + $halo_um + $core_x1) / 2.0}]
 set east_y1 [expr {$core_y1 - $eco_strip_height - $spare_eco_clearance}]
 for {set k 0} {$k < $east_groups} {incr k} {
@@ -323,7 +345,7 @@ set spare_flop_master [$db findMaster [lindex [dict get $spare_contents flop] 0]
 proc tied_inputs {master} {
   set inputs {}
   foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+    if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
       lappend inputs [$mterm getName]
     }
   }
@@ -380,6 +402,25 @@ proc add_group {name x y clocks} {
     set total_width [expr {$total_width + [[$inst getMaster] getWidth] / double($dbu)}]
   }
   set rows [expr {max(1, int(ceil($total_width / $spare_row_width)))}]
+  # A site inside a register region joins the region, which else keeps other cells out
+  set site_group {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      if {$x * $dbu >= [$box xMin] && $x * $dbu <= [$box xMax] && $y * $dbu >= [$box yMin] && $y * $dbu <= [$box yMax]} {
+        set site_group $group
+      }
+    }
+  }
+  if {$site_group ne {}} {
+    foreach inst $cells {
+      $site_group addInst $inst
+    }
+  }
+
   set cursor 0.0
   set row 0
   foreach inst $cells {
@@ -394,7 +435,8 @@ proc add_group {name x y clocks} {
   return $cells
 }
 
-# Registers of each clock, and how far each lies from the nearest group with a flop of that clock
+# Registers of each clock, and how far each lies along the wire (Manhattan) from the nearest group with a flop
+# of that clock
 proc root_clock {name} {
   if {$name in {clk pclk}} {
     return $name
@@ -431,7 +473,7 @@ proc nearest_group {clock x y} {
   set nearest 1e9
   foreach site [dict get $group_sites $clock] {
     lassign $site site_x site_y
-    set nearest [expr {min($nearest, hypot($x - $site_x, $y - $site_y))}]
+    set nearest [expr {min($nearest, abs($x - $site_x) + abs($y - $site_y))}]
   }
   return $nearest
 }
@@ -452,6 +494,9 @@ foreach clock {clk pclk} {
     set branch [[$inst findITerm $clock_pin] getNet]
     set driver [output_term_of_net $branch]
     set source [expr {$driver eq "NULL" ? $clock : [[$driver getInst] getName]}]
+    # The group stands a little towards the core's middle, away from the pins and edges at the register
+    set x [expr {$x + max(-$spare_extra_shift, min($spare_extra_shift, ($core_x0 + $core_x1) / 2.0 - $x))}]
+    set y [expr {$y + max(-$spare_extra_shift, min($spare_extra_shift, ($core_y0 + $core_y1) / 2.0 - $y))}]
     puts [format "  extra%d at %.0f %.0f for [$inst getName] on $source" $extra $x $y]
     lappend spare_cells {*}[add_group extra$extra $x $y [list $source $clock]]
     dict lappend group_sites $clock [list $x $y]
