@@ -88,7 +88,8 @@ VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES = func shift
 VIEW_PNR = THREADS=$(VIEWS_THREADS) $(PNR) -exit -no_splash -threads $(VIEWS_THREADS) flow/views.tcl
 VIEW_FILES = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_pin_order.txt $(VIEW_CORNERS:%=$(DESIGN)_%.lib) \
-  $(VIEW_CORNERS:%=$(DESIGN)_%.spef) $(VIEW_MODES:%=$(DESIGN)_%.sdc) $(VIEW_MODES:%=$(DESIGN)_%_160.sdc)
+  $(VIEW_CORNERS:%=$(DESIGN)_%.spef) $(VIEW_MODES:%=$(DESIGN)_%.sdc) $(VIEW_MODES:%=$(DESIGN)_%_160.sdc) \
+  $(DESIGN)_spares.rpt
 VIEW_CHECK = VIEW_DESIGN=$(DESIGN) VIEW_FILES="$(VIEW_FILES)" tclsh scripts/check_views.tcl
 PIN_CHECK = VIEW_DESIGN=$(DESIGN) tclsh scripts/check_pins.tcl
 VIEW_SOURCED = $(wildcard constraints/*.sdc constraints/*.tcl constraints/160/*.sdc constraints/eco/*.sdc constraints/eco/160/*.sdc) \
@@ -106,6 +107,13 @@ $(3)/$(DESIGN).gds: $(2)/6_final.gds
 $(3)/$(DESIGN).v: $(2)/6_final.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
+
+# The spare report of the layout, which make signoff writes beside it
+$(3)/$(DESIGN)_spares.rpt: $(2)/6_final.def
+	@mkdir -p $$(@D)
+	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(2)/6_final.def SPARES_BUILD=$(2)/spares \
+	  SPARES_REPORT=$(2)/spares/spares.rpt
+	cp $(2)/spares/spares.rpt $$@
 
 $(3)/$(DESIGN)_%.spef: $(5)/%.spef $(2)/6_final.def
 	@mkdir -p $$(@D)

@@ -1,0 +1,97 @@
+# METAL-ONLY REVISION
+# A change of wires alone on the base's routed, filled database. Its outputs stand in their own folder, and
+# the base's are only read. The stage stops before any change if the base layers differ from the release's
+# recorded digest.
+METAL ?= $(BUILD)/metal
+# The base is named by BUILD and not by LAYOUT, which the own checks point at this folder
+METAL_BASE ?= $(BUILD)/layout
+METAL_CHANGE ?= flow/metal_change.tcl
+METAL_BASE_DIGEST ?= runs/base_layers.txt
+METAL_STEPS = metal metal_route metal_finish
+METAL_INPUTS = $(METAL_BASE)/6_final.def $(METAL_BASE)/6_final.gds $(METAL_CHANGE) flow/settings.tcl \
+  $(METAL_STEPS:%=flow/%.tcl)
+METAL_COMPARE = tclsh flow/metal_compare.tcl
+
+.PHONY: metal metal-compare metal-compare-selftest
+
+metal: $(METAL)/6_final.gds metal-compare
+
+# STAGE
+# Three router sessions: the edit on the base's database, the route of the changed nets in a scratch copy
+# read from DEF with every other net held as special wiring, and the changed nets' wires put back on the
+# edited database
+$(METAL)/6_final.sum: $(METAL_BASE)/6_final.odb $(METAL_BASE)/6_final.gds FORCE
+	$(call content_sum,$(METAL_INPUTS))
+
+$(METAL)/6_final.odb: $(METAL)/6_final.sum
+	$(MAKE) --no-print-directory base-digest-check BASE_GDS=$(METAL_BASE)/6_final.gds \
+	  BASE_DIGEST_RECORD=$(METAL_BASE_DIGEST)
+	@mkdir -p $(METAL)/logs
+	@for step in $(METAL_STEPS); do \
+	  start=$$(date +%s); \
+	  LAYOUT_DIR=$(METAL) BASE_LAYOUT_DIR=$(METAL_BASE) METAL_CHANGE=$(METAL_CHANGE) \
+	    $(PNR) $(PNR_FLAGS) flow/$$step.tcl > $(METAL)/logs/$$step.log 2>&1; \
+	  status=$$?; \
+	  echo "$$step $$(( $$(date +%s) - start )) s exit $$status" | tee -a $(METAL)/logs/times.txt; \
+	  if [ $$status != 0 ]; then tail -n 5 $(METAL)/logs/$$step.log; exit $$status; fi; \
+	done
+	@sed -n '/^METAL EDIT/,$$p' $(METAL)/logs/metal.log
+	@grep -E '^held |GRT-0018|DRT-0199' $(METAL)/logs/metal_route.log | tail -n 3
+	@sed -n '/^METAL SUMMARY/,$$p' $(METAL)/logs/metal_finish.log
+
+$(METAL)/6_final.def $(METAL)/6_final.v: $(METAL)/6_final.odb
+	@test -f $@
+
+# GDS
+$(METAL)/6_final.gds: $(METAL)/6_final.def
+	strm2gds --lefdef-map $(LAYER_MAP) --lefdef-no-implicit-lef \
+	  --lefdef-lefs $(subst $(space),$(comma),$(LAYOUT_LEFS)) \
+	  --lefdef-macro-resolution-mode 2 --lefdef-lef-layouts $(subst $(space),$(comma),$(CELL_LAYOUTS)) \
+	  $< $@ > $(METAL)/logs/6_final_gds.log 2>&1
+
+# NET BY NET COMPARISON
+# Everything outside the NETS section and every net that the revision does not list must read exactly as in
+# the base, and the listed nets' old and new wiring must lie on the declared layers
+metal-compare: $(METAL)/6_final.def
+	$(METAL_COMPARE) $(METAL_BASE)/6_final.def $< $(METAL)/metal_nets.txt $(METAL_CHANGE) $(firstword $(LAYOUT_LEFS)) \
+	  | tee $(METAL)/reports/metal_compare.txt
+
+# SELF-TEST
+# Three bad revisions: a held net's Metal4 wire moved one track, a Metal4 stub on a changed net, and a
+# standard cell moved one site
+METAL_SELFTEST = $(METAL)/selftest
+METAL_COMPARE_CASE = $(METAL_COMPARE) $(METAL_BASE)/6_final.def $(METAL_SELFTEST)/$(1).def $(METAL)/metal_nets.txt \
+  $(METAL_CHANGE) $(firstword $(LAYOUT_LEFS))
+
+# $(1) case, $(2) expected line
+define metal_case
+	@if $(call METAL_COMPARE_CASE,$(1)) > $(METAL_SELFTEST)/$(1).log 2>&1; then \
+	  echo "selftest $(1): the comparison passed a bad revision"; exit 1; fi
+	@grep -q -e '$(2)' $(METAL_SELFTEST)/$(1).log || \
+	  { echo "selftest $(1): no '$(2)'"; tail -n 5 $(METAL_SELFTEST)/$(1).log; exit 1; }
+	@echo "selftest $(1): failed as expected"; grep -m 3 -e '$(2)' $(METAL_SELFTEST)/$(1).log
+endef
+
+metal-compare-selftest: $(METAL)/6_final.def
+	@mkdir -p $(METAL_SELFTEST)
+	awk 'NR == FNR { changed[$$1] = 1; next } /^NETS / { inside = 1 } /^END NETS/ { inside = 0 } \
+	  inside && /^    - / { net = $$2 } \
+	  inside && !done && !(net in changed) && match($$0, /(ROUTED|NEW) Metal4 \( [0-9]+/) { \
+	    head = substr($$0, 1, RSTART + RLENGTH - 1); sub(/[0-9]+$$/, "", head); \
+	    x = substr($$0, RSTART, RLENGTH); sub(/.* /, "", x); \
+	    $$0 = head (x + 480) substr($$0, RSTART + RLENGTH); done = 1 } { print }' \
+	  $(METAL)/metal_nets.txt $(METAL)/6_final.def > $(METAL_SELFTEST)/held_net_moved.def
+	$(call metal_case,held_net_moved,^FAIL held net .* differs)
+	awk 'NR == FNR { changed[$$1] = 1; next } /^NETS / { inside = 1 } /^END NETS/ { inside = 0 } \
+	  inside && /^    - / { net = $$2 } \
+	  inside && !done && (net in changed) && /^      \+ ROUTED / { \
+	    last = sub(/ ;$$/, ""); print; print "      NEW Metal4 ( " $$5 " " $$6 " ) ( * " ($$6 + 2000) " )" (last ? " ;" : ""); \
+	    done = 1; next } { print }' \
+	  $(METAL)/metal_nets.txt $(METAL)/6_final.def > $(METAL_SELFTEST)/metal4_stub.def
+	$(call metal_case,metal4_stub,^FAIL changed net .* Metal4)
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && !done && $$3 ~ /^sg13g2_/ && $$3 !~ /^sg13g2_fill_/ && match($$0, /PLACED \( [0-9]+/) { \
+	    x = substr($$0, RSTART + 9, RLENGTH - 9) + 480; $$0 = substr($$0, 1, RSTART - 1) "PLACED ( " x substr($$0, RSTART + RLENGTH); \
+	    done = 1 } { print }' $(METAL)/6_final.def > $(METAL_SELFTEST)/moved_cell.def
+	$(call metal_case,moved_cell,^FAIL outside NETS)
+	@echo "selftest: the comparison failed every bad revision"
