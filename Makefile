@@ -104,7 +104,7 @@ OWN_CHECKS = check-own idle-power
 GRADES = 137 160
 METAL_DIR = $(BUILD)/metal
 
-.PHONY: signoff signoff-runs signoff-batch grade-checks layout-records
+.PHONY: signoff signoff-runs signoff-batch grade-checks layout-records metal-checks
 
 signoff: layout eco metal synth-metal
 	status=0; \
@@ -160,6 +160,21 @@ grade-checks:
 	$(MAKE) -k $(OWN_CHECKS) CHECK_PARASITICS=build/signoff/$(DESIGN)$(GRADE_SUFFIX)/parasitics \
 	  CHECKS_BUILD=build/checks$(GRADE_SUFFIX) || status=1; \
 	$(MAKE) eco-checks ECO_PARASITICS=build/signoff/$(DESIGN)_eco$(GRADE_SUFFIX)/parasitics || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) LAYOUT=$(METAL_DIR) CHECK_PARASITICS=build/signoff/$(DESIGN)_metal$(GRADE_SUFFIX)/parasitics \
-	  CHECKS_BUILD=build/checks_metal$(GRADE_SUFFIX) POWER_DIR=build/power_metal$(GRADE_SUFFIX) || status=1; \
+	$(MAKE) metal-checks || status=1; \
+	exit $$status
+
+# The own checks of the metal revision, on its layout, netlist and the parasitics of its sign-off run. The power
+# rules read the netlist and DEF of a layout folder, so the revision's are linked into one of their own, whose
+# database the base flow is told to leave alone.
+METAL_PARASITICS = build/signoff/$(DESIGN)_metal$(GRADE_SUFFIX)/parasitics
+METAL_POWER_LAYOUT = $(METAL_DIR)/power$(GRADE_SUFFIX)/layout
+
+metal-checks: $(METAL_DIR)/6_final.gds
+	status=0; \
+	$(MAKE) -k check-own CHECK_DEF=$(METAL_DIR)/6_final.def CHECK_GDS=$(METAL_DIR)/6_final.gds \
+	  CHECK_PARASITICS=$(METAL_PARASITICS) CHECKS_BUILD=$(METAL_DIR)/checks$(GRADE_SUFFIX) || status=1; \
+	mkdir -p $(METAL_POWER_LAYOUT); \
+	ln -sf ../../6_final.v ../../6_final.def $(METAL_POWER_LAYOUT)/; \
+	$(MAKE) idle-power LAYOUT=$(METAL_POWER_LAYOUT) POWER_DIR=$(METAL_DIR)/power$(GRADE_SUFFIX) \
+	  POWER_SPEF=$(METAL_PARASITICS)/typ_1p20V_25C.spef -o $(METAL_POWER_LAYOUT)/6_final.odb || status=1; \
 	exit $$status

@@ -8,7 +8,10 @@ its own, by a reviewer who got only the requirements and the changed plan
 (K1 to K8). The 160 MHz grade of release 1.2 had two: one of the job's plan
 before any work (G1 and G2), and one of the changed plan by a reviewer who
 had no part in it (V1 to V12). The faults that the grade's diagnosis showed
-on release 1.1's layout are D1 to D5. Each row gives the failing case as found, its
+on release 1.1's layout are D1 to D5. The spare cells, revision register and
+trial metal revision of release 1.3 were reviewed by a reviewer who got the
+requirements and the whole plan (M1 to M8); the faults that their
+implementation showed in the plan are M9 to M12. Each row gives the failing case as found, its
 severity, what the design does about it, and the test or run that shows it.
 Test names are the testbench runs (``+test=NAME``).
 
@@ -342,3 +345,102 @@ Test names are the testbench runs (``+test=NAME``).
      - low
      - Moved back to the timing budget section
      - Plan
+   * - M1
+     - A spare flop with its clock pin tied low has a clock-to-output arc and
+       no clock, so the timer reports an unclocked register pin in every
+       configuration
+     - high
+     - Each spare flop's clock pin is connected to the branch its group
+       serves before the tree is built; data and scan inputs tied low,
+       reset tied high
+     - Sign-off ``clocks`` and ``constrained`` of all six configurations;
+       the own clock-tree and idle-power checks with the 140 spare sinks
+       (runs r015, r016)
+   * - M2
+     - The first real fix that uses a flop would connect its clock in metal,
+       adding a sink to the frozen tree
+     - high
+     - As M1, so no fix touches a clock net; the trial drives METAL bit 0
+       from a spare inverter of the APB group
+     - The trial's ``frozen`` check (clock tree and placement) and its
+       sign-off at both grades (run r016)
+   * - M3
+     - The design file offers no parameter override, so the metal
+       revision's RTL check would compare METAL 1 with RTL at 0
+     - medium
+     - ``METAL_REVISION`` defaults from the macro ``KVLC_METAL_REVISION``;
+       the metal configurations read design files that define it, and the
+       bench takes its expected value from the same macro
+     - The metal configurations' ``rtl``, ``equiv`` and ``gatesim``
+       (run r016); the bench built at METAL 1 expecting 0 fails in the
+       ``config`` and ``resets`` runs
+   * - M4
+     - Groups only in the strips leave much of each channel beyond 200 um
+       of a group
+     - medium
+     - Groups along each bank and ring channel, in the center bands and at
+       the west edge's pins, and a group of its own for any register still
+       out of reach
+     - The spare report: every register within 200 um along the wire of a
+       group of its clock (runs r015, r016; CI on the placed layout)
+   * - M5
+     - The keep list is met however many wires an incremental route moves on
+       layers that the change does not list
+     - medium
+     - The trial declares Metal1 to Metal3 and Via1, Via2, routes the changed
+       nets with every other net held, and its frozen table lists every
+       other metal and via layer
+     - The trial's ``frozen`` layers check; the metal stage's net-by-net
+       comparison with the base (run r016)
+   * - M6
+     - A metal stage run on a rebuilt base can pass sign-off while its masks
+       do not fit the released base layers
+     - medium
+     - Each release records the base-layer digest of each revision's GDS,
+       and the metal stage stops on a base whose digest differs
+     - ``make base-digest-selftest`` (a base with one cell moved by one site
+       fails); ``make signoff`` compares all three layouts with the records
+   * - M7
+     - A group without a delay cell leaves a new flop path open to a hold
+       miss at the fast corner
+     - low
+     - Two ``sg13g2_dlygate4sd3_1`` per group
+     - Group contents in the spare report
+   * - M8
+     - Groups in the whitespace kept for the ECO's buffers would take the
+       room that the ECO's ``m_axis_tready`` needs at 160 MHz
+     - low
+     - No group stands in the north-east whitespace of the ECO strip
+     - The ECO's port slack at both grades on the base with spares
+       (run r016)
+   * - M9
+     - One tie-low and one tie-high a group give 49 and 2 loads, against
+       Liberty's fanout limit of 8, which sign-off applies to every net
+     - medium
+     - Each group has as many ties of each level as the limit needs: seven
+       tie-low cells and one tie-high (31 cells, 403 um2 a group)
+     - Sign-off ``electrical``; tie loads in the spare report
+   * - M10
+     - Measured along the wire, three groups a bank channel and two a ring
+       channel leave the registers at the macro pins, at the channels'
+       edges, up to about 230 um from a group
+     - medium
+     - Four groups a bank channel, three a ring channel, five a center band;
+       groups added by query where a register is still out of reach
+     - The spare report (run r015)
+   * - M11
+     - The west edge's port registers stand in register regions, which
+       keep other cells out, so groups placed beside them were pushed 100 um
+       east and left the pins 250 um from a group
+     - medium
+     - Groups whose site lies in a register region join that region; two
+       groups at each lane's size pins and two at the coefficient pins
+     - The spare report (run r015)
+   * - M12
+     - East groups only south of the output entries leave the northern
+       output entries about 490 um from a group
+     - medium
+     - The east strip's groups run up to 10 um below the ECO's north-east
+       whitespace, and one more group stands near the north-east pins,
+       outside that whitespace
+     - The spare report; the ECO's port slack at both grades (run r016)

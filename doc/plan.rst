@@ -559,3 +559,128 @@ four configurations are signed off, two revisions at two grades, from one
 layout per revision. The ECO's frozen table names the base that the same
 build made, so it follows each rebuild of the base. The ECO adds one buffer
 a moved pin, 91 cells, against about 1,900 that the 5% would allow.
+
+Metal-only changes
+------------------
+
+The chip's base layers are frozen before its metal layers, so a change of
+function found after that point has to be made in metal alone. From release
+1.3 both revisions carry spare cells and a metal revision register, and one
+trial metal-only revision of the base shows the procedure end to end. The
+base layers are every layer below Metal1 in the kit's layer map (wells,
+active, poly, implants and contacts). A metal-only revision adds, removes,
+moves and resizes no instance: spare cells take every new gate and flop, and
+tie cells take every new constant.
+
+Spare cells
+~~~~~~~~~~~
+
+A spare group holds two flops of the kind the registers use
+(``sg13g2_sdfrbpq_1``), two inverters, four NAND2, four NOR2, two MUX2, two
+XOR2, two AOI21, two OAI21, one ``sg13g2_buf_4`` and two
+``sg13g2_dlygate4sd3_1`` for hold, with tie cells of its own: 23 gates and
+flops, 49 inputs tied low and 2 tied high. Liberty's fanout limit of 8,
+which sign-off applies to every net, gives each group seven tie-low cells
+and one tie-high, 31 cells and 403 um2 a group. Gate inputs are tied and
+outputs left open, and the gates are under dont_touch, which keeps them out
+of every repair and resizing.
+
+A spare flop's clock pin is connected before the tree is built, to the
+branch that its group serves: a lane's gated clock, the write path's, the
+assembler's, the skid buffer's, ``pclk`` or the free ``clk``. Its data and
+scan inputs are tied low and its reset high, and it stands in no scan chain.
+The tree takes it as a sink like any register, so insertion, skew, hold and
+idle power are measured with it, and a later fix that uses it touches no
+clock net.
+
+Groups are placed after global placement, when the registers stand where
+they will stay, and are fixed after the first legalization. A register's
+reach to a group is measured along the wire (Manhattan), from the register
+to the group's site, and must be 200 um or less to a group with a flop of the
+register's clock. The registers at the macro pins stand at the channels'
+edges, about 85 um from the channels' middle, which leaves about 105 um along
+a channel on each side of a group. The sites are
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Groups
+     - Flops
+   * - Each lane's bank channel
+     - 4, evenly along it
+     - the lane's clock, the lane's write path
+   * - Each lane's ring channel
+     - 3, evenly along it
+     - the lane's clock, the assembler's
+   * - Each lane's band of the center strip
+     - 5, at the quarters and the middle
+     - the lane's clock, the lane's or the free ``clk``
+   * - Each lane's size pins on the west edge
+     - 2, 30 um into the core
+     - the lane's clock, the free ``clk``
+   * - The coefficient pins on the west edge
+     - 2, 30 um into the core
+     - the free ``clk``, the skid buffer's
+   * - East strip
+     - 6, evenly from the south edge to 40 um below the north-east
+       whitespace
+     - the assembler's two
+   * - APB slave
+     - 1, at its registers' mean
+     - ``pclk``
+
+which is 65 groups. A register still beyond 190 um of a group of its clock
+after these gets a group of its own at its place, with one flop on the
+register's branch and one on the free clock; 10 um is kept in hand for
+legalization. The placement log lists these. The whitespace along the north
+edge that the ECO's buffers take holds no group.
+
+Shared ties
+~~~~~~~~~~~
+
+Release 1.2 has one tie cell per tied SRAM pin (3,680 pins: the bit masks
+tied high, the BIST and delay selects tied at their levels). The spares are
+paid for by sharing them. The tied pins of one macro side, of one level, in
+order along the edge, share a tie for up to 8 pins (the fanout limit) within
+100 um. The tie stands right outside the macro's halo in front of the pins,
+and its net is under dont_touch, so that no repair splits it. 100 um keeps
+each net in the channel in front of its own macro, and with its drops to the
+pins its wire comes to about 220 um, 0.04 pF at 0.17 fF/um, far inside the
+tie's load limit of 0.3 pF. The BIST pins stand about 4 um apart and the
+bit masks 11 um, so most ties take 8 pins. 3,680 pins then take 480 ties,
+3,200 cells and 23,200 um2 fewer, which is more than the spares take.
+
+Revision register
+~~~~~~~~~~~~~~~~~
+
+REVISION (0x1C) reads the metal revision in bits 3:0 (METAL), which is 0 in a
+layout built from the RTL. Each bit comes from a tie cell behind a wrapper,
+with a tie of the other level beside it. Synthesis keeps both cells and the
+bit's net (dont_touch), and placement puts the pair at the read logic that
+the bit enters and keeps them under dont_touch, so a metal-only change can
+flip a bit by moving one short connection. The RTL takes the bits from the
+top-level parameter ``METAL_REVISION``, whose default is the macro
+``KVLC_METAL_REVISION``, or 0. The design files of a metal revision define
+the macro, so the RTL, the bench and the equivalence checks all see that
+revision's value.
+
+Trial revision
+~~~~~~~~~~~~~~
+
+``make metal`` changes the base's routed, filled database (the base revision
+at both grades) to METAL = 1. Bit 0 is driven from a spare inverter of the
+APB group, whose input moves from its group's tie to the bit's own tie-low,
+freed from the bit's net. It declares Metal1 to Metal3 and Via1 and Via2,
+routes only the changed nets with every other net held, and keeps every cell,
+filler and base layer. The flow inserts no metal fill, so none is redone. It
+is signed off as ``kalymnos_vlc_metal`` (137.5 MHz) and
+``kalymnos_vlc_metal_160`` (the grade's limits), each with a frozen table
+that starts from the base's routed database and keeps the base layers,
+placement, clock tree, pins, pin order and outline, and lists every metal
+and via layer above those declared.
+
+A metal-only revision must fit the base layers that were released, not a
+rebuild of them. Each release records a digest of the base layers of each
+revision's final GDS, every layer that is not a metal or a via, and the metal
+stage stops on a base whose digest differs.
