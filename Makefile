@@ -141,12 +141,17 @@ signoff-batch:
 # recorded with the release, and the metal revision's must equal the base's.
 BASE_DIGEST_RECORDS = $(LAYOUT):runs/base_layers.txt $(BUILD)/eco:runs/base_layers_eco.txt $(METAL_DIR):runs/base_layers.txt
 
+# The trial's change names the spare gate that it takes
+METAL_USED_SPARES = $(shell sed -n 's/^set revision_spare //p' flow/metal_change.tcl)
+
 layout-records:
 	status=0; \
-	for layout in $(LAYOUT) $(BUILD)/eco $(METAL_DIR); do \
+	for layout in $(LAYOUT) $(BUILD)/eco; do \
 	  $(MAKE) --no-print-directory check-spares SPARES_DEF=$$layout/6_final.def SPARES_BUILD=$$layout/spares \
 	    SPARES_REPORT=$$layout/spares/spares.rpt || status=1; \
 	done; \
+	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(METAL_DIR)/6_final.def SPARES_BUILD=$(METAL_DIR)/spares \
+	  SPARES_REPORT=$(METAL_DIR)/spares/spares.rpt SPARES_USED='$(METAL_USED_SPARES)' || status=1; \
 	for pair in $(BASE_DIGEST_RECORDS); do \
 	  $(MAKE) --no-print-directory base-digest-check BASE_GDS=$${pair%%:*}/6_final.gds BASE_DIGEST_RECORD=$${pair#*:} \
 	    || status=1; \

@@ -22,6 +22,9 @@ set group_contents [dict create \
 
 set check_def $::env(CHECK_DEF)
 set report [open $::env(CHECK_REPORT) w]
+# Spares that a metal revision has taken into the logic: their connections are the revision's, the rest of
+# the check holds for them
+set used_spares [expr {[info exists ::env(CHECK_USED_SPARES)] ? $::env(CHECK_USED_SPARES) : {}}]
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -34,6 +37,7 @@ read_def $check_def
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set misses 0
+set used_found [dict create]
 
 proc say {line} {
   puts $line
@@ -290,6 +294,11 @@ foreach group [lsort -dictionary [dict keys $groups]] {
     }
 
     # Spare gates
+    if {$name in $used_spares} {
+      say "used $name by the metal revision"
+      dict set used_found $name 1
+      continue
+    }
     foreach term [$inst getITerms] {
       if {[$term getSigType] in {POWER GROUND}} {
         continue
@@ -306,6 +315,11 @@ foreach group [lsort -dictionary [dict keys $groups]] {
         miss "$name $pin is connected"
       }
     }
+  }
+}
+foreach name $used_spares {
+  if {![dict exists $used_found $name]} {
+    miss "$name is listed as used but is no spare gate of the layout"
   }
 }
 pass "groups: [dict size $groups] groups of $spare_count cells, contents, ties, clocks and placement"

@@ -2,6 +2,8 @@ CHECKS_BUILD ?= build/checks
 SPARES_DEF ?= $(LAYOUT)/6_final.def
 SPARES_BUILD ?= $(CHECKS_BUILD)/spares
 SPARES_REPORT ?= $(SPARES_BUILD)/spares.rpt
+# Spare gates that a metal revision has connected
+SPARES_USED ?=
 SPARES_OPENROAD = timeout 1800 openroad -exit -no_splash -threads 2
 SPARES_QUIET = sed -e '/^\[INFO ODB-0/d'
 SPARES_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -11,7 +13,8 @@ SPARES_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # SPARE CELLS
 check-spares:
 	@mkdir -p $(SPARES_BUILD) $(dir $(SPARES_REPORT))
-	set -o pipefail; CHECK_DEF=$(SPARES_DEF) CHECK_REPORT=$(SPARES_REPORT) $(SPARES_OPENROAD) scripts/check_spares.tcl 2>&1 \
+	set -o pipefail; CHECK_DEF=$(SPARES_DEF) CHECK_REPORT=$(SPARES_REPORT) CHECK_USED_SPARES='$(SPARES_USED)' \
+	  $(SPARES_OPENROAD) scripts/check_spares.tcl 2>&1 \
 	  | tee $(SPARES_BUILD)/spares.log | $(SPARES_QUIET)
 
 # The group is taken out by its instances alone and its pins are dropped from the nets, which remain. The bad
