@@ -496,6 +496,57 @@ each grade's ECO constraints; the kit's Liberty reads input ports 0.04 to
 0.16 ns lower than sign-off does (sign-off reads ``m_axis_tready`` at
 +0.210 ns at 160 MHz).
 
+Metal-only changes
+------------------
+
+Both revisions carry spare cells and a revision register, so that a change
+of function found after the base layers are frozen can be made in metal
+alone. The spare groups, their sites and contents, and the shared ties that
+pay for them are given in the Kalymnos-VLC design plan, section Metal-only
+changes. Each revision's views hold its spare report
+(``kalymnos_vlc_spares.rpt``): every group's site and cells, the distance
+from every register to the nearest group with a flop of its clock, and the
+count and area of the spares.
+
+REVISION (APB offset 0x1C, read-only) gives the metal revision in bits 3:0
+(METAL): 0 for a layout built from the RTL, 1 for the trial revision of
+release 1.3. It reads the same in every state of ``rst_n``, and from the
+first access that completes after ``presetn`` (Kalymnos-VLC interface
+specification, section APB registers). Software that must tell revisions
+apart reads it.
+
+A later metal-only change is made and signed off as the trial was:
+
+#. Write the change as a file like ``flow/metal_change.tcl``: the layers it
+   may use (at most Metal1 to Metal3 and their vias) and each pin move, from
+   a pin to a net or to another pin's net. New gates and flops come from the
+   spare groups nearest the logic, whose report gives the sites; a new
+   constant comes from a tie cell. No instance is added, moved or resized.
+   A spare flop is already on its branch of the clock tree, so no clock net
+   changes.
+#. Change the RTL and raise ``KVLC_METAL_REVISION`` in the metal revision's
+   design files, so that the RTL, the bench and the equivalence checks see
+   the new function and the new METAL value. Move the REVISION bits to the
+   new value in the change file: each bit's tie of the other level stands
+   beside its tie.
+#. Run ``make metal METAL_CHANGE=FILE``. It first compares the base-layer
+   digest of the base's GDS with the one recorded at the release
+   (``runs/base_layers.txt``) and stops on any difference, since the masks
+   must fit the released base layers. It then edits the base's routed
+   database, routes the changed nets on the declared layers with every other
+   net held, checks the result net by net against the base, and writes the
+   revision's database, netlist and GDS into ``build/kalymnos_vlc/metal``.
+#. Sign the revision off with ``kalymnos_vlc_metal`` and
+   ``kalymnos_vlc_metal_160``. Their frozen table starts from the base's
+   routed database and keeps the base layers, placement, clock tree, pins,
+   pin order and outline, and lists every metal and via layer above those
+   declared, so that sign-off fails any change outside them. List the layers
+   that the change declares there too.
+
+The trial revision of release 1.3 drives METAL bit 0 from the APB group's
+spare inverter: three nets change, on Metal1 to Metal3 with Via1 and Via2,
+and every other net, cell and layer is the base's.
+
 What the views leave out
 ------------------------
 

@@ -43,10 +43,14 @@ Bench runs
    * - ``resets`` (2 seeds)
      - Each reset alone and both, at minimum length, in mid-traffic, in each
        cycle of a configuration transfer, with an access in the first cycle
-       after release; STATUS in test mode with the core reset at its pin
+       after release; STATUS in test mode with the core reset at its pin;
+       REVISION in core reset and in the first cycle after ``presetn`` at
+       four release phases
    * - ``config``
      - GEOMETRY writes 40 ns apart and in the acknowledge's cycle; the core
-       ends with the last value written
+       ends with the last value written. REVISION: its value, writes ignored
+       without an error, and each address bit above bit 4 set alone on its
+       offset, outside the map
    * - ``cases``
      - The four hand-coded slices from ``tests/cases``, each twice through
        two different lanes; SLICE_COUNT read back to back while they leave
@@ -70,7 +74,22 @@ slice before the fourth ``pclk`` rise after its last beat, the bound in the
 specification's APB registers section.
 
 Twelve runs is the most the sign-off command takes, so the ``cases`` run took
-the place of a fourth ``random`` seed.
+the place of a fourth ``random`` seed, and the REVISION tests of release 1.3
+stand in the ``config`` and ``resets`` runs.
+
+The bench takes its expected METAL from the macro ``KVLC_METAL_REVISION``
+(0 when it is not defined), which the metal revision's design files define
+as 1. Release 1.3 added these tests and changed one existing line: the
+unmapped-address test listed 0x01C, which REVISION now occupies, and lists
+0x03C in its place. Built against the release 1.2 RTL, the ``config`` and
+``resets`` runs fail at the first REVISION read (``REVISION out of reset:
+REVISION at 0x01c reads 00000000 pslverr 1``); built at METAL 1 with the
+bench expecting 0 they fail the same read; and each of three broken decodes
+(address bit 5 or bit 8 left out, an error on a write to REVISION) failed
+the ``config`` run. With the new tests the function checks gave the same
+figures as release 1.2: 27 of 30 mutants, 19 of 20 in control logic, 788
+of 790 lines and 369 of 371 branches, and the same four survivors. No
+mutant of that draw falls in the REVISION logic.
 
 The sign-off command runs the bench at the design file's first clock
 period. The 160 MHz grade's configuration reads a design file whose ``clk``
