@@ -46,7 +46,9 @@ foreach word [lrange $argv 2 end] {
   }
 }
 read_rtl -top kalymnos_vlc {*}$defines {*}$sources
-read_sdc -read_dir /opt/signoff constraints/160/kalymnos_vlc.sdc
+# The grade's SDC sources the base SDC and constraints/common.tcl, which lie below the project's root; the
+# sign-off helper's folder holds the mean clock arrival that the budgets use
+read_sdc -read_dir /opt/signoff -read_dir [pwd] constraints/160/kalymnos_vlc.sdc
 
 # METAL REVISION
 # Both tie cells of every revision bit stay, and each bit reaches the read logic as a net from its cell
