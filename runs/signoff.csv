@@ -5,81 +5,122 @@ kalymnos_vlc,bench_idle_start_ns,99702.8
 kalymnos_vlc,bench_lanes,4
 kalymnos_vlc,bench_load_end_ns,89754.7
 kalymnos_vlc,bench_load_start_ns,9795.4
-kalymnos_vlc,cell_area_um2,604652
+kalymnos_vlc,cell_area_um2,613900
 kalymnos_vlc,coefficients_per_lane_cycle,1
 kalymnos_vlc,core_area_um2,3.97968e+06
 kalymnos_vlc,die_area_um2,4.06669e+06
 kalymnos_vlc,excepted_endpoints,9739
 kalymnos_vlc,exceptions,11
-kalymnos_vlc,hold_slack_ns,0.112607
+kalymnos_vlc,hold_slack_ns,0.106544
 kalymnos_vlc,max_delays_ns,7.2727
 kalymnos_vlc,period_ns,7.2727
-kalymnos_vlc,power_mw,54.1241
-kalymnos_vlc,setup_slack_ns,1.14472
-kalymnos_vlc,synth_cells,25864
+kalymnos_vlc,power_mw,54.2328
+kalymnos_vlc,setup_slack_ns,1.16647
+kalymnos_vlc,synth_cells,26088
 kalymnos_vlc,timed_endpoints,30864
-kalymnos_vlc,wire_length_um,2.56987e+06
+kalymnos_vlc,wire_length_um,2.59086e+06
 kalymnos_vlc_160,bench_coefficients_per_cycle,4
 kalymnos_vlc_160,bench_idle_end_ns,98340.6
 kalymnos_vlc_160,bench_idle_start_ns,85840.6
 kalymnos_vlc_160,bench_lanes,4
 kalymnos_vlc_160,bench_load_end_ns,77153.1
 kalymnos_vlc_160,bench_load_start_ns,8431.2
-kalymnos_vlc_160,cell_area_um2,604652
+kalymnos_vlc_160,cell_area_um2,613900
 kalymnos_vlc_160,coefficients_per_lane_cycle,1
 kalymnos_vlc_160,coefficients_per_us,640
 kalymnos_vlc_160,core_area_um2,3.97968e+06
 kalymnos_vlc_160,die_area_um2,4.06669e+06
 kalymnos_vlc_160,excepted_endpoints,9739
 kalymnos_vlc_160,exceptions,11
-kalymnos_vlc_160,hold_slack_ns,0.112607
+kalymnos_vlc_160,hold_slack_ns,0.106544
 kalymnos_vlc_160,max_delays_ns,6.25
 kalymnos_vlc_160,period_ns,6.25
-kalymnos_vlc_160,power_mw,62.8443
-kalymnos_vlc_160,setup_slack_ns,0.122017
-kalymnos_vlc_160,synth_cells,25864
+kalymnos_vlc_160,power_mw,62.9705
+kalymnos_vlc_160,setup_slack_ns,0.143765
+kalymnos_vlc_160,synth_cells,26088
 kalymnos_vlc_160,timed_endpoints,30864
-kalymnos_vlc_160,wire_length_um,2.56987e+06
+kalymnos_vlc_160,wire_length_um,2.59086e+06
 kalymnos_vlc_eco,bench_coefficients_per_cycle,4
 kalymnos_vlc_eco,bench_idle_end_ns,114247
 kalymnos_vlc_eco,bench_idle_start_ns,99702.8
 kalymnos_vlc_eco,bench_lanes,4
 kalymnos_vlc_eco,bench_load_end_ns,89754.7
 kalymnos_vlc_eco,bench_load_start_ns,9795.4
-kalymnos_vlc_eco,cell_area_um2,605478
+kalymnos_vlc_eco,cell_area_um2,614726
 kalymnos_vlc_eco,coefficients_per_lane_cycle,1
 kalymnos_vlc_eco,core_area_um2,3.97968e+06
 kalymnos_vlc_eco,die_area_um2,4.06669e+06
-kalymnos_vlc_eco,eco_changed_share,0.00241456
+kalymnos_vlc_eco,eco_changed_share,0.00245131
 kalymnos_vlc_eco,excepted_endpoints,9739
 kalymnos_vlc_eco,exceptions,11
-kalymnos_vlc_eco,hold_slack_ns,0.112607
+kalymnos_vlc_eco,hold_slack_ns,0.106544
 kalymnos_vlc_eco,max_delays_ns,7.2727
 kalymnos_vlc_eco,period_ns,7.2727
-kalymnos_vlc_eco,power_mw,54.1289
-kalymnos_vlc_eco,setup_slack_ns,1.14472
-kalymnos_vlc_eco,synth_cells,25864
+kalymnos_vlc_eco,power_mw,54.2378
+kalymnos_vlc_eco,setup_slack_ns,1.16647
+kalymnos_vlc_eco,synth_cells,26088
 kalymnos_vlc_eco,timed_endpoints,30864
-kalymnos_vlc_eco,wire_length_um,2.58593e+06
+kalymnos_vlc_eco,wire_length_um,2.60754e+06
 kalymnos_vlc_eco_160,bench_coefficients_per_cycle,4
 kalymnos_vlc_eco_160,bench_idle_end_ns,98340.6
 kalymnos_vlc_eco_160,bench_idle_start_ns,85840.6
 kalymnos_vlc_eco_160,bench_lanes,4
 kalymnos_vlc_eco_160,bench_load_end_ns,77153.1
 kalymnos_vlc_eco_160,bench_load_start_ns,8431.2
-kalymnos_vlc_eco_160,cell_area_um2,605478
+kalymnos_vlc_eco_160,cell_area_um2,614726
 kalymnos_vlc_eco_160,coefficients_per_lane_cycle,1
 kalymnos_vlc_eco_160,coefficients_per_us,640
 kalymnos_vlc_eco_160,core_area_um2,3.97968e+06
 kalymnos_vlc_eco_160,die_area_um2,4.06669e+06
-kalymnos_vlc_eco_160,eco_changed_share,0.00241456
+kalymnos_vlc_eco_160,eco_changed_share,0.00245131
 kalymnos_vlc_eco_160,excepted_endpoints,9739
 kalymnos_vlc_eco_160,exceptions,11
-kalymnos_vlc_eco_160,hold_slack_ns,0.112607
+kalymnos_vlc_eco_160,hold_slack_ns,0.106544
 kalymnos_vlc_eco_160,max_delays_ns,6.25
 kalymnos_vlc_eco_160,period_ns,6.25
-kalymnos_vlc_eco_160,power_mw,62.8499
-kalymnos_vlc_eco_160,setup_slack_ns,0.122017
-kalymnos_vlc_eco_160,synth_cells,25864
+kalymnos_vlc_eco_160,power_mw,62.9763
+kalymnos_vlc_eco_160,setup_slack_ns,0.143765
+kalymnos_vlc_eco_160,synth_cells,26088
 kalymnos_vlc_eco_160,timed_endpoints,30864
-kalymnos_vlc_eco_160,wire_length_um,2.58593e+06
+kalymnos_vlc_eco_160,wire_length_um,2.60754e+06
+kalymnos_vlc_metal,bench_coefficients_per_cycle,4
+kalymnos_vlc_metal,bench_idle_end_ns,114247
+kalymnos_vlc_metal,bench_idle_start_ns,99702.8
+kalymnos_vlc_metal,bench_lanes,4
+kalymnos_vlc_metal,bench_load_end_ns,89754.7
+kalymnos_vlc_metal,bench_load_start_ns,9795.4
+kalymnos_vlc_metal,cell_area_um2,613900
+kalymnos_vlc_metal,coefficients_per_lane_cycle,1
+kalymnos_vlc_metal,core_area_um2,3.97968e+06
+kalymnos_vlc_metal,die_area_um2,4.06669e+06
+kalymnos_vlc_metal,excepted_endpoints,9739
+kalymnos_vlc_metal,exceptions,11
+kalymnos_vlc_metal,hold_slack_ns,0.106544
+kalymnos_vlc_metal,max_delays_ns,7.2727
+kalymnos_vlc_metal,period_ns,7.2727
+kalymnos_vlc_metal,power_mw,54.2329
+kalymnos_vlc_metal,setup_slack_ns,1.16647
+kalymnos_vlc_metal,synth_cells,26120
+kalymnos_vlc_metal,timed_endpoints,30864
+kalymnos_vlc_metal,wire_length_um,2.59113e+06
+kalymnos_vlc_metal_160,bench_coefficients_per_cycle,4
+kalymnos_vlc_metal_160,bench_idle_end_ns,98340.6
+kalymnos_vlc_metal_160,bench_idle_start_ns,85840.6
+kalymnos_vlc_metal_160,bench_lanes,4
+kalymnos_vlc_metal_160,bench_load_end_ns,77153.1
+kalymnos_vlc_metal_160,bench_load_start_ns,8431.2
+kalymnos_vlc_metal_160,cell_area_um2,613900
+kalymnos_vlc_metal_160,coefficients_per_lane_cycle,1
+kalymnos_vlc_metal_160,coefficients_per_us,640
+kalymnos_vlc_metal_160,core_area_um2,3.97968e+06
+kalymnos_vlc_metal_160,die_area_um2,4.06669e+06
+kalymnos_vlc_metal_160,excepted_endpoints,9739
+kalymnos_vlc_metal_160,exceptions,11
+kalymnos_vlc_metal_160,hold_slack_ns,0.106544
+kalymnos_vlc_metal_160,max_delays_ns,6.25
+kalymnos_vlc_metal_160,period_ns,6.25
+kalymnos_vlc_metal_160,power_mw,62.9706
+kalymnos_vlc_metal_160,setup_slack_ns,0.143767
+kalymnos_vlc_metal_160,synth_cells,26120
+kalymnos_vlc_metal_160,timed_endpoints,30864
+kalymnos_vlc_metal_160,wire_length_um,2.59113e+06
