@@ -160,3 +160,25 @@ cells without macros.
      - 0
      - 37,779
      - 605,478
+   * - r015
+     - 326e205
+     - full sign-off (PASS) at 137.5 and 160 MHz, release 1.3 base with
+       spare cells and REVISION
+     - +1.166 / +0.144
+     - 0
+     - +0.107
+     - 6 tracks
+     - 0
+     - 37,123
+     - 613,900
+   * - r016
+     - 326e205
+     - full sign-off (PASS) at 137.5 and 160 MHz of the release 1.3 ECO and
+       of the trial metal revision, both on r015
+     - +1.166 / +0.144
+     - 0
+     - +0.107
+     - none on the changed nets
+     - 0
+     - 37,214 (ECO), 37,123 (trial)
+     - 614,726 (ECO), 613,900 (trial)
