@@ -354,7 +354,7 @@ Test names are the testbench runs (``+test=NAME``).
        serves before the tree is built; data and scan inputs tied low,
        reset tied high
      - Sign-off ``clocks`` and ``constrained`` of all six configurations;
-       the own clock-tree and idle-power checks with the 140 spare sinks
+       the own clock-tree and idle-power checks with the 142 spare flops
        (runs r015, r016)
    * - M2
      - The first real fix that uses a flop would connect its clock in metal,

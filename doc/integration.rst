@@ -16,12 +16,13 @@ These notes give what the chip's top needs to place, connect, time and
 power the block. What the ports do is specified in the Kalymnos-VLC
 interface specification, and the floorplan and clocking are derived in the
 Kalymnos-VLC design plan. The figures come from one clean build and
-sign-off of both revisions at both grades at commit 1519f96 (release 1.2),
-recorded as run r013 (base) and run r014 (ECO). All four configurations
-passed sign-off in that build, with 29 checks on the base and 30 on the ECO
-at each grade, and every own check and the checks of both view folders
-passed too. Release 1.2 moved registers and added cells against release
-1.1, so the top must balance to the arrivals below.
+sign-off of both revisions, and of the trial metal revision, at both grades
+at commit 326e205 (release 1.3), recorded as run r015 (base) and run r016
+(ECO and trial). All six configurations passed sign-off in that build, with
+29 checks on the base and 30 on the ECO and the trial at each grade, and
+every own check and the checks of both view folders passed too. Release 1.3
+added spare cells, shared ties and timed synthesis against release 1.2, so
+the top must balance to the arrivals below.
 
 Views
 -----
@@ -83,25 +84,25 @@ fast corner.
    :widths: 40 30 30
 
    * - Output
-     - Base, run r013 (ns)
-     - ECO, run r014 (ns)
+     - Base, run r015 (ns)
+     - ECO, run r016 (ns)
    * - ``m_axis_tdata[0]``, slow
-     - 2.70
-     - 3.12
+     - 2.79
+     - 3.16
    * - ``m_axis_tdata[0]``, fast
-     - 1.12
-     - 1.25
+     - 1.15
+     - 1.27
    * - All 90 stream outputs, slow
-     - 2.61 to 2.99
-     - 2.89 to 3.51
+     - 2.67 to 2.92
+     - 2.97 to 3.51
    * - All 90 stream outputs, fast
-     - 1.07 to 1.25
-     - 1.16 to 1.40
+     - 1.11 to 1.20
+     - 1.20 to 1.36
 
 The ECO's arcs are longer because it adds a long wire and a pin buffer
 between each stream register and its pin. Every other output has the same
-tables in both revisions. The arcs are 0.3 to 0.7 ns shorter than release
-1.1's, because the base now sizes the stream's registers and port buffers
+tables in both revisions. The arcs are within 0.1 ns of release 1.2's, and
+0.3 to 0.7 ns shorter than release 1.1's, because the base now sizes the stream's registers and port buffers
 for the ECO's wire (Kalymnos-VLC design plan, section 160 MHz grade). The
 timing models do not depend on the grade; the grade's SDC views set the
 period.
@@ -112,7 +113,7 @@ Pins
 Signal pins are 0.2 x 0.72 um rectangles on the die edge, on Metal3 on the
 west and east edges and on Metal4 on the south and north edges. Positions
 below are pin centers in um from the die's south-west corner, as the
-pin-order files of run r013 (base) and run r014 (ECO) give them. They are the
+pin-order files of run r015 (base) and run r016 (ECO) give them. They are the
 same as in release 1.0. Within each
 group on the base's edges, bus bits rise with the coordinate. On the ECO's
 north edge the stream runs from ``m_axis_tvalid`` at the west end to
@@ -256,9 +257,9 @@ Clocks
 block's own trees. The top must deliver its clocks so that its
 registers on the block's port paths see the edge when the block's registers
 do, which is sign-off's mean arrival below. Sign-off takes that mean over
-every register clock pin of the clock, 4,572 for ``clk`` (the SRAMs' clock
-pins left out) and 163 for ``pclk``, and it is the same in both modes and
-both revisions. The registers on each clock's port paths are then held
+every register clock pin of the clock, 4,708 for ``clk`` (the SRAMs' clock
+pins left out, the 136 spare flops on ``clk`` included) and 169 for ``pclk``
+(6 spare flops), and it is the same in both modes and all three layouts. The registers on each clock's port paths are then held
 within a window of it. The rows of the own clock-tree check are given for
 comparison, and release 1.0's arrival for the change.
 
@@ -266,41 +267,43 @@ comparison, and release 1.0's arrival for the change.
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - Figure (run r013)
+   * - Figure (run r015)
      - Slow (ns)
      - Typical (ns)
      - Fast (ns)
    * - ``clk``, sign-off mean arrival
+     - 2.110
+     - 1.352
+     - 0.920
+   * - ``clk``, sign-off mean arrival in release 1.2 (run r013)
      - 2.075
      - 1.329
      - 0.903
-   * - ``clk``, sign-off mean arrival in release 1.1 (run r010)
-     - 2.089
-     - 1.336
-     - 0.907
    * - ``pclk``, sign-off mean arrival
-     - 0.748
-     - 0.477
-     - 0.323
-   * - ``clk``, own clock-tree check, insertion delay over all 4,596 sinks
-     - 2.396
-     - 1.586
-     - 1.115
+     - 0.832
+     - 0.529
+     - 0.357
+   * - ``clk``, own clock-tree check, insertion delay over all 4,732 sinks
+     - 2.390
+     - 1.576
+     - 1.103
    * - ``clk``, own clock-tree check, mean over its 231 port registers
-     - 2.111
-     - 1.343
-     - 0.911
+     - 2.202
+     - 1.400
+     - 0.951
 
 The arrivals are the same at both grades, since the grades share the
-layout, and the ECO's run r014 gives the same figures within a picosecond.
+layout, and the ECO and the trial give the same figures within a
+picosecond.
 
-Inside the block, sign-off reads a clock skew of 0.313 ns over the register
-clock pins and the ``clk`` port registers within 0.132 ns of the mean
-arrival, both at the slow corner, and a clock-pin slew of 126 ps at the
-typical corner, against its limit of 150 ps. The own clock-tree check reads
-a skew of 0.460 / 0.355 / 0.279 ns over all 4,596 ``clk`` sinks, the 24 SRAM
-clock pins included, and its 231 functional port registers within 0.051 /
-0.034 / 0.030 ns of their own mean (slow / typical / fast). The check's skew
+Inside the block, the register clock pins of ``clk`` arrive within 0.234
+ns of each other at sign-off (2.009 to 2.243 ns), the ``clk`` port
+registers within 0.072 ns of their mean arrival, both at the slow corner,
+and the clock-pin slew is 109 ps at the typical corner, against its limit of
+150 ps. The own clock-tree check reads a skew of 0.425 / 0.325 / 0.250 ns
+over all 4,732 ``clk`` sinks, the 24 SRAM clock pins included, and its 231
+functional port registers within 0.040 / 0.034 / 0.043 ns of their own mean
+(slow / typical / fast). The check's skew
 is the larger because it counts the SRAM clock pins, which sign-off leaves
 out. The tree drives the SRAMs about 0.2 ns ahead of their registers
 (Kalymnos-VLC design plan, section Clock tree), and an SRAM clock pin is the
@@ -349,7 +352,7 @@ test, ``test_mode`` at 1 takes both resets straight from their pins and
 opens every clock gate, and ``scan_en`` at 1 shifts eight chains, chain *i*
 from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 starts with the ``pclk``
 flops, followed by a lockup latch and then ``clk`` flops, which is why its
-input counts from ``pclk``. In both revisions (runs r013 and r014), chains
+input counts from ``pclk``. In both revisions (runs r015 and r016), chains
 0 to 5 hold 592 flops and chains 6 and 7 hold 591, and chain 0 also holds
 the lockup latch.
 
@@ -382,11 +385,11 @@ The block expects TopMetal2 straps 10 um wide, VDD and VSS each at a pitch of
 200 um and 100 um apart, which cross every TopMetal1 strap of their net nine
 times (198 crossings a net). Sign-off feeds each supply only at those
 crossings, at the points listed in the sign-off configuration's power
-sources, and reads a static drop of 0.100% on VDD and 0.055% on VSS at
-137.5 MHz and 0.117% and 0.064% at 160 MHz, in both run r013 and run r014,
+sources, and reads a static drop of 0.103% on VDD and 0.084% on VSS at
+137.5 MHz and 0.120% and 0.098% at 160 MHz, in runs r015 and r016 alike,
 against the specification's 3% per rail. Sign-off loads the grid with each
 cell's average power over the whole workload run at the grade's clock
-(54.12 mW with the SRAMs at 137.5 MHz, 62.84 mW at 160 MHz). Full load draws
+(54.23 mW with the SRAMs at 137.5 MHz, 62.97 mW at 160 MHz). Full load draws
 about a quarter more, and its drop was not computed. A sparser top grid
 raises the block's share, because the drop along a TopMetal1 strap grows
 with the distance between its feed points.
@@ -406,35 +409,37 @@ adds no shape that the top must space from.
    :widths: 40 22 22 16
 
    * - Figure (typical corner)
-     - Base, run r013, 137.5 / 160 MHz
-     - ECO, run r014, 137.5 / 160 MHz
+     - Base, run r015, 137.5 / 160 MHz
+     - ECO, run r016, 137.5 / 160 MHz
      - Source
    * - Standard-cell power at full load
-     - 35.223 / 40.934 mW
-     - 35.229 / 40.941 mW
+     - 35.302 / 41.025 mW
+     - 35.308 / 41.032 mW
      - own idle-power check
    * - Standard-cell power at idle (clock running, no coefficients)
-     - 3.493 mW (9.9%) / 4.015 mW (9.8%)
-     - 3.493 mW (9.9%) / 4.015 mW (9.8%)
+     - 3.716 mW (10.5%) / 4.274 mW (10.4%)
+     - 3.716 mW (10.5%) / 4.274 mW (10.4%)
      - own idle-power check
    * - Full load with the SRAMs
-     - 68.171 / 79.273 mW (32.949 / 38.340 mW in the SRAMs)
-     - 68.178 / 79.281 mW
+     - 68.250 / 79.364 mW (32.949 / 38.340 mW in the SRAMs)
+     - 68.257 / 79.372 mW
      - own idle-power check
    * - Idle with the SRAMs
-     - 3.837 / 4.415 mW (0.344 / 0.400 mW in the SRAMs)
-     - 3.837 / 4.415 mW
+     - 4.060 / 4.674 mW (0.344 / 0.400 mW in the SRAMs)
+     - 4.060 / 4.675 mW
      - own idle-power check
    * - Whole workload run, SRAMs included
-     - 54.12 / 62.84 mW (26.03 / 30.24 mW in the SRAMs)
-     - 54.13 / 62.85 mW
+     - 54.23 / 62.97 mW
+     - 54.24 / 62.98 mW
      - sign-off power
 
 Full load and idle are windows of the testbench's workload run, while
 sign-off averages the whole run. The idle share moves by a few tenths of a
 percent between builds of the same scripts, as the run r005 record
-explains. Release 1.1 read 3.509 mW at idle (10.1%) and release 1.0 5.113 mW
-(14.0%). Full-load power at 160 MHz is 1.16 times that at 137.5 MHz, as the
+explains. Release 1.2 read 3.493 mW at idle (9.9%), release 1.1 3.509 mW
+(10.1%) and release 1.0 5.113 mW (14.0%). Release 1.3's rise comes with the
+spare flops, some of which are clocked from free branches that run at idle,
+and with the timed netlist; how much each gives was not measured. Full-load power at 160 MHz is 1.16 times that at 137.5 MHz, as the
 clock ratio gives, and the idle share stays the same within a few tenths.
 
 The ECO revision
@@ -455,7 +460,7 @@ configuration holds the pins and the pin order of the base, the stream's
 pins excepted, and the pin-order files of the two revisions differ only in
 the stream's rows.
 
-The ECO of run r014 was made on the routed database of the r013 base in the
+The ECO of run r016 was made on the routed database of the r015 base in the
 same build. Its whole sign-off runs passed with 30 checks at each grade,
 DRC, LVS and the check of what the ECO may change included, and the
 equivalence checker proved its netlist equal to the RTL with shift held off.
@@ -466,35 +471,34 @@ The figures that differ between the revisions are these:
    :widths: 40 30 30
 
    * - Figure
-     - Base, run r013
-     - ECO, run r014
+     - Base, run r015
+     - ECO, run r016
    * - Placed standard cells, fill left out
-     - 37,688
-     - 37,779 (91 pin buffers added, none moved)
+     - 37,123
+     - 37,214 (91 pin buffers added, none moved)
    * - Utilization
-     - 53.28%
-     - 53.30%
+     - 53.51%
+     - 53.53%
    * - Worst stream output setup slack, functional mode, slow, 137.5 / 160 MHz
      - met with the base's 2.9 ns budget
-     - +1.483 / +0.460 ns (``m_axis_tuser[12]``, 4.0 ns budget)
+     - +1.517 / +0.494 ns (``m_axis_tuser[12]``, 4.0 ns budget)
    * - ``m_axis_tready`` setup slack, slow, 137.5 / 160 MHz
      - met
-     - +1.100 / +0.078 ns
+     - +1.284 / +0.262 ns
    * - ``m_axis_tdata[0]`` clock-to-output, slow / fast
-     - 2.70 / 1.12 ns
-     - 3.12 / 1.25 ns
+     - 2.79 / 1.15 ns
+     - 3.16 / 1.27 ns
    * - Whole workload run, SRAMs included, typical corner, 137.5 / 160 MHz
-     - 54.12 / 62.84 mW
-     - 54.13 / 62.85 mW
+     - 54.23 / 62.97 mW
+     - 54.24 / 62.98 mW
 
-Setup slack (+1.145 ns at 137.5 MHz and +0.122 ns at 160 MHz at the slow
-corner, a ring SRAM's read data into the assembler), hold slack (+0.113 ns at
+Setup slack (+1.166 ns at 137.5 MHz and +0.144 ns at 160 MHz at the slow
+corner, a ring SRAM's read data into the assembler), hold slack (+0.107 ns at
 the fast corner), the clock arrivals, skew and tree, the static IR drop, the
 scan chains and the idle share are the same in both. The ECO's port slacks
 were read in OpenSTA with the kit's Liberty on sign-off's parasitics, with
 each grade's ECO constraints; the kit's Liberty reads input ports 0.04 to
-0.16 ns lower than sign-off does (sign-off reads ``m_axis_tready`` at
-+0.210 ns at 160 MHz).
+0.16 ns lower than sign-off does (run r014).
 
 Metal-only changes
 ------------------

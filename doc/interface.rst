@@ -700,15 +700,15 @@ back to back, in either order, come from one snapshot. While the core is in
 reset they read their reset values, and STATUS reads exactly 0x8.
 
 REVISION is a constant of the layout and has no flip-flop. METAL is 0 in a
-layout built from the RTL and is raised by each metal-only revision of it (see
-the integration notes, Metal-only changes). The RTL takes it from the top-level
-parameter ``METAL_REVISION``, whose default is the macro
-``KVLC_METAL_REVISION``, or 0 where the macro is not defined. While ``rst_n`` holds
-the core in reset, REVISION reads METAL. While ``presetn`` holds the slave in
-reset no access completes (see Clocks and resets), and the first access that
-completes after it reads METAL. A write to it is
-ignored without an error. The map ends at 0x1C: 0x20 and every higher offset,
-and every offset with a bit set above bit 4, are outside it.
+layout built from the RTL and is raised by each metal-only revision of it
+(Kalymnos-VLC integration notes, section Metal-only changes). The RTL takes it
+from the top-level parameter ``METAL_REVISION``, whose default is the macro
+``KVLC_METAL_REVISION``, or 0 where the macro is not defined. While ``rst_n``
+holds the core in reset, REVISION reads METAL. While ``presetn`` holds the
+slave in reset no access completes (see Clocks and resets), and the first
+access that completes after it reads METAL. A write to it is ignored without
+an error. The map ends at 0x1C: 0x20 and every higher offset, and every offset
+with a bit set above bit 4, are outside it.
 
 A read returns the value registered at the ``pclk`` edge that starts its
 access phase. A slice is therefore counted in SLICE_COUNT and PICTURE_COUNT
