@@ -1,20 +1,25 @@
 # METAL-ONLY REVISION
-# A change of wires alone on the base's routed, filled database. Its outputs stand in their own folder, and
-# the base's are only read. The stage stops before any change if the base layers differ from the release's
-# recorded digest.
+# A change of wires alone on a revision's routed, filled database: metal revision 2 on the base (make metal) and
+# on the ECO revision (make eco-metal). Its outputs stand in their own folder, and the start's are only read.
+# The stage stops before any change unless every layer of the start's GDS equals the release's record, and the
+# revision's GDS may differ from that record only on the layers that the change file declares.
 METAL ?= $(BUILD)/metal
-# The base is named by BUILD and not by LAYOUT, which the own checks point at this folder
+# The start is named by BUILD and not by LAYOUT, which the own checks point at this folder
 METAL_BASE ?= $(BUILD)/layout
-METAL_CHANGE ?= flow/metal_change.tcl
-METAL_BASE_DIGEST ?= runs/base_layers.txt
+METAL_CHANGE ?= flow/metal_revision2.tcl
+METAL_RECORD ?= runs/layers_base.txt
+METAL_DECLARED = $(subst $(space),$(comma),$(shell sed -n 's/^set metal_layers {\(.*\)}$$/\1/p' $(METAL_CHANGE)))
 METAL_STEPS = metal metal_route metal_finish
 METAL_INPUTS = $(METAL_BASE)/6_final.def $(METAL_BASE)/6_final.gds $(METAL_CHANGE) flow/settings.tcl \
   $(METAL_STEPS:%=flow/%.tcl)
 METAL_COMPARE = tclsh flow/metal_compare.tcl
 
-.PHONY: metal metal-compare metal-compare-selftest
+.PHONY: metal eco-metal metal-compare metal-layers metal-compare-selftest
 
-metal: $(METAL)/6_final.gds metal-compare
+metal: $(METAL)/6_final.gds metal-compare metal-layers
+
+eco-metal:
+	$(MAKE) --no-print-directory metal METAL=$(BUILD)/eco_metal METAL_BASE=$(BUILD)/eco METAL_RECORD=runs/layers_eco.txt
 
 # STAGE
 # Three router sessions: the edit on the base's database, the route of the changed nets in a scratch copy
@@ -24,8 +29,7 @@ $(METAL)/6_final.sum: $(METAL_BASE)/6_final.odb $(METAL_BASE)/6_final.gds FORCE
 	$(call content_sum,$(METAL_INPUTS))
 
 $(METAL)/6_final.odb: $(METAL)/6_final.sum
-	$(MAKE) --no-print-directory base-digest-check BASE_GDS=$(METAL_BASE)/6_final.gds \
-	  BASE_DIGEST_RECORD=$(METAL_BASE_DIGEST)
+	$(MAKE) --no-print-directory layer-digest-check LAYER_GDS=$(METAL_BASE)/6_final.gds LAYER_RECORD=$(METAL_RECORD)
 	@mkdir -p $(METAL)/logs
 	@for step in $(METAL_STEPS); do \
 	  start=$$(date +%s); \
@@ -48,6 +52,12 @@ $(METAL)/6_final.gds: $(METAL)/6_final.def
 	  --lefdef-lefs $(subst $(space),$(comma),$(LAYOUT_LEFS)) \
 	  --lefdef-macro-resolution-mode 2 --lefdef-lef-layouts $(subst $(space),$(comma),$(CELL_LAYOUTS)) \
 	  $< $@ > $(METAL)/logs/6_final_gds.log 2>&1
+
+# LAYERS OF THE REVISION
+# Every layer of the revision's GDS against the start's record, where only the declared layers may differ
+metal-layers: $(METAL)/6_final.gds
+	$(MAKE) --no-print-directory layer-digest-check LAYER_GDS=$< LAYER_RECORD=$(METAL_RECORD) \
+	  LAYER_DECLARED=$(METAL_DECLARED) | tee $(METAL)/reports/metal_layers.txt
 
 # NET BY NET COMPARISON
 # Everything outside the NETS section and every net that the revision does not list must read exactly as in

@@ -21,16 +21,20 @@ $(SYNTH_DIR)/kalymnos_vlc.v: tools/synth.tcl constraints/160/kalymnos_vlc.sdc co
 	  || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^(Note: \[FLOW-04[06]\]|cells [0-9]+, area|without buffers|standard cells)' $(SYNTH_DIR)/synth.log
 
-# METAL REVISION 1
-# The same sources with the macros of the metal revision's design file
+# METAL REVISION 2
+# Revision 2's patched copy of the sources with the macros of the metal revisions' design file. The copy is
+# written first, so that the netlist's prerequisites exist when it is judged.
 SYNTH_METAL_DIR = $(BUILD)/synth_metal
+SYNTH_METAL_RTL := $(shell python3 -c 'import json; print(*json.load(open("design_metal.json"))["files"])')
 SYNTH_METAL_DEFINES := $(shell python3 -c 'import json; print(*("+define+" + d for d in json.load(open("design_metal.json"))["defines"]))')
 
-synth-metal: $(SYNTH_METAL_DIR)/kalymnos_vlc.v
+synth-metal:
+	$(MAKE) --no-print-directory revision2-sources
+	$(MAKE) --no-print-directory $(SYNTH_METAL_DIR)/kalymnos_vlc.v
 
-$(SYNTH_METAL_DIR)/kalymnos_vlc.v: tools/synth.tcl design_metal.json constraints/160/kalymnos_vlc.sdc constraints/kalymnos_vlc.sdc constraints/common.tcl $(SYNTH_RTL)
+$(SYNTH_METAL_DIR)/kalymnos_vlc.v: tools/synth.tcl design_metal.json constraints/160/kalymnos_vlc.sdc constraints/kalymnos_vlc.sdc constraints/common.tcl $(SYNTH_METAL_RTL)
 	mkdir -p $(SYNTH_METAL_DIR)
-	$(SYNTH_PIN) gatesyn tools/synth.tcl $(SYNTH_METAL_DIR) $(SYNTH_THREADS) $(SYNTH_METAL_DEFINES) $(SYNTH_RTL) \
+	$(SYNTH_PIN) gatesyn tools/synth.tcl $(SYNTH_METAL_DIR) $(SYNTH_THREADS) $(SYNTH_METAL_DEFINES) $(SYNTH_METAL_RTL) \
 	  > $(SYNTH_METAL_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_METAL_DIR)/synth.log; exit 1; }
 	grep -E '^(Note: \[FLOW-04[06]\]|cells [0-9]+, area|without buffers|standard cells)' $(SYNTH_METAL_DIR)/synth.log
 
