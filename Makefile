@@ -25,6 +25,8 @@ include tools/cases.mk
 -include tools/eco.mk
 -include scripts/spares.mk
 -include tools/metal.mk
+-include eco/revision2.mk
+-include tools/revision2.mk
 
 .PHONY: gds layout picture-final
 
@@ -61,10 +63,10 @@ $(LAYOUT)/6_final.png: $(LAYOUT)/6_final.def flow/picture.tcl
 # self tests. Any failure stops the run.
 SIGNOFF_JOBS ?= 4
 
-.PHONY: ci ci-function ci-early ci-selftests ci-spares tools-present
+.PHONY: ci ci-function ci-early ci-selftests ci-spares ci-revision2 tools-present
 
 tools-present:
-	@for tool in signoff verilator openroad tclsh python3; do \
+	@for tool in signoff verilator openroad tclsh python3 patch; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
 ci-function:
@@ -76,12 +78,17 @@ ci-early: $(LAYOUT)/4_place.odb
 	signoff run signoff/kalymnos_vlc.toml --early $(LAYOUT)/4_place.def \
 	  --out build/signoff/ci-early -j $(SIGNOFF_JOBS)
 
-ci-selftests: check-floorplan-selftest packer-test packer-test-selftest cases-selftest ci-spares
+ci-selftests: check-floorplan-selftest packer-test packer-test-selftest cases-selftest ci-spares ci-revision2
 
 # The spare report on the placed layout, and its self-test
 ci-spares: $(LAYOUT)/4_place.odb
 	$(MAKE) --no-print-directory check-spares check-spares-selftest SPARES_DEF=$(LAYOUT)/4_place.def \
 	  SPARES_BUILD=$(LAYOUT)/spares_placed SPARES_REPORT=$(LAYOUT)/spares_placed/spares.rpt
+
+# Revision 2's sources, cases and mutant of the new row, and the frozen layer lists of the metal configurations
+ci-revision2:
+	$(MAKE) --no-print-directory revision2-sources revision2-sources-selftest revision2-cases revision2-mutant \
+	  metal-layers-list metal-layers-list-selftest
 
 CI_STEPS = ci-function ci-flow equivalence-place ci-early ci-selftests
 
@@ -89,24 +96,25 @@ ci: tools-present $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # SIGN-OFF
-# Both revisions and the trial metal revision at both grades: the sign-off command on each of the six
+# Both revisions and the metal revision 2 of each, at both grades: the sign-off command on each of the eight
 # configurations, with the figures recorded in runs/signoff.csv, the four of the two revisions side by side and
-# then the two of the metal revision, each run pinned to its own cores with as many threads; then the
+# then the four of the metal revisions, each run pinned to its own cores with as many threads; then the
 # equivalence of the ECO's netlist with the RTL, the project's own checks of what the command does not
-# measure on each layout at each grade, the spare report and base-layer digest of each layout, the final
-# report, and the hand-off views of both revisions. Every part runs, and any failure fails the target. Runs
-# of a batch start two minutes apart, so that no two rewrite runs/signoff.csv at the same moment.
+# measure on each layout at each grade, the spare report and layer digests of each layout, the final report,
+# and the hand-off views of all four layouts. Every part runs, and any failure fails the target. Runs of a
+# batch start two minutes apart, so that no two rewrite runs/signoff.csv at the same moment.
 SIGNOFF_BATCHES ?= $(DESIGN):0-3,$(DESIGN)_eco:4-7,$(DESIGN)_160:8-11,$(DESIGN)_eco_160:12-14 \
-  $(DESIGN)_metal:0-7,$(DESIGN)_metal_160:8-14
+  $(DESIGN)_metal:0-3,$(DESIGN)_eco_metal:4-7,$(DESIGN)_metal_160:8-11,$(DESIGN)_eco_metal_160:12-14
 SIGNOFF_CONFIGS = $(foreach batch,$(SIGNOFF_BATCHES),$(foreach run,$(subst $(comma), ,$(batch)),$(firstword $(subst :, ,$(run)))))
 SIGNOFF_RECORD ?= --record
 OWN_CHECKS = check-own idle-power
 GRADES = 137 160
 METAL_DIR = $(BUILD)/metal
+ECO_METAL_DIR = $(BUILD)/eco_metal
 
-.PHONY: signoff signoff-runs signoff-batch grade-checks layout-records metal-checks
+.PHONY: signoff signoff-runs signoff-batch grade-checks layout-records metal-checks metal-revision-checks
 
-signoff: layout eco metal synth-metal
+signoff: layout eco metal eco-metal synth-metal
 	status=0; \
 	$(MAKE) signoff-runs || status=1; \
 	for check in scan-shift four-state; do $(MAKE) $$check || status=1; done; \
@@ -137,12 +145,16 @@ signoff-batch:
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	exit $$status
 
-# Spare report and base-layer digest of each layout. The digests of the base and the ECO must equal those
-# recorded with the release, and the metal revision's must equal the base's.
-BASE_DIGEST_RECORDS = $(LAYOUT):runs/base_layers.txt $(BUILD)/eco:runs/base_layers_eco.txt $(METAL_DIR):runs/base_layers.txt
+# Spare report and digests of each layout. The base layers of the base and the ECO revision must equal those
+# recorded with release 1.3, and every layer of each must equal its per-layer record. Each metal revision may
+# differ from its start's record only on the layers that the change file declares.
+BASE_DIGEST_RECORDS = $(LAYOUT):runs/base_layers.txt $(BUILD)/eco:runs/base_layers_eco.txt
+LAYER_RECORDS = $(LAYOUT):runs/layers_base.txt $(BUILD)/eco:runs/layers_eco.txt
+METAL_LAYER_RECORDS = $(METAL_DIR):runs/layers_base.txt $(ECO_METAL_DIR):runs/layers_eco.txt
 
-# The trial's change names the spare gate that it takes
-METAL_USED_SPARES = $(shell sed -n 's/^set revision_spare //p' flow/metal_change.tcl)
+# The change file names the spares that it takes, by lane
+METAL_USED_SPARES = $(shell echo 'source $(METAL_CHANGE); dict for {use names} $$metal_used_spares \
+  {foreach name $$names {puts -nonewline "$$use:$$name "}}' | tclsh)
 
 layout-records:
 	status=0; \
@@ -150,12 +162,23 @@ layout-records:
 	  $(MAKE) --no-print-directory check-spares SPARES_DEF=$$layout/6_final.def SPARES_BUILD=$$layout/spares \
 	    SPARES_REPORT=$$layout/spares/spares.rpt || status=1; \
 	done; \
-	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(METAL_DIR)/6_final.def SPARES_BUILD=$(METAL_DIR)/spares \
-	  SPARES_REPORT=$(METAL_DIR)/spares/spares.rpt SPARES_USED='$(METAL_USED_SPARES)' || status=1; \
+	for layout in $(METAL_DIR) $(ECO_METAL_DIR); do \
+	  $(MAKE) --no-print-directory check-spares SPARES_DEF=$$layout/6_final.def SPARES_BUILD=$$layout/spares \
+	    SPARES_REPORT=$$layout/spares/spares.rpt SPARES_USED='$(METAL_USED_SPARES)' || status=1; \
+	done; \
 	for pair in $(BASE_DIGEST_RECORDS); do \
 	  $(MAKE) --no-print-directory base-digest-check BASE_GDS=$${pair%%:*}/6_final.gds BASE_DIGEST_RECORD=$${pair#*:} \
 	    || status=1; \
 	done; \
+	for pair in $(LAYER_RECORDS); do \
+	  $(MAKE) --no-print-directory layer-digest-check LAYER_GDS=$${pair%%:*}/6_final.gds LAYER_RECORD=$${pair#*:} \
+	    || status=1; \
+	done; \
+	for pair in $(METAL_LAYER_RECORDS); do \
+	  $(MAKE) --no-print-directory layer-digest-check LAYER_GDS=$${pair%%:*}/6_final.gds LAYER_RECORD=$${pair#*:} \
+	    LAYER_DECLARED=$(METAL_DECLARED) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory metal-layers-list || status=1; \
 	exit $$status
 
 # The own checks of both revisions at one grade, against the grade's constraints and the parasitics of its
@@ -168,18 +191,40 @@ grade-checks:
 	$(MAKE) metal-checks || status=1; \
 	exit $$status
 
-# The own checks of the metal revision, on its layout, netlist and the parasitics of its sign-off run. The power
-# rules read the netlist and DEF of a layout folder, so the revision's are linked into one of their own, whose
-# database the base flow is told to leave alone.
-METAL_PARASITICS = build/signoff/$(DESIGN)_metal$(GRADE_SUFFIX)/parasitics
-METAL_POWER_LAYOUT = $(METAL_DIR)/power$(GRADE_SUFFIX)/layout
+# The own checks of each metal revision, on its layout, netlist and the parasitics of its sign-off run: the
+# clock tree, port registers, outline, TopMetal2, clock slew, power sources and scan hops, the changed paths of
+# each lane, scan shift through every chain, the four-state run of the netlist and idle power, and for the ECO
+# revision's metal revision its
+# port slack against the ECO's constraints. The power rules read the netlist and DEF of a layout folder, so
+# the revision's are linked into one of their own, whose database the base flow is told to leave alone.
+# Each entry is a layout folder, its configuration and its grade's constraints.
+METAL_REVISIONS = $(METAL_DIR):$(DESIGN)_metal:$(MODE_SDC_DIR) $(ECO_METAL_DIR):$(DESIGN)_eco_metal:$(ECO_MODE_SDC_DIR)
 
-metal-checks: $(METAL_DIR)/6_final.gds
+metal-checks: $(METAL_DIR)/6_final.gds $(ECO_METAL_DIR)/6_final.gds
 	status=0; \
-	$(MAKE) -k check-own CHECK_DEF=$(METAL_DIR)/6_final.def CHECK_GDS=$(METAL_DIR)/6_final.gds \
-	  CHECK_PARASITICS=$(METAL_PARASITICS) CHECKS_BUILD=$(METAL_DIR)/checks$(GRADE_SUFFIX) || status=1; \
+	for revision in $(METAL_REVISIONS); do \
+	  set -- $$(echo $$revision | tr : ' '); \
+	  $(MAKE) --no-print-directory metal-revision-checks METAL_CHECKED=$$1 \
+	    METAL_PARASITICS=build/signoff/$$2$(GRADE_SUFFIX)/parasitics METAL_SDC_DIR=$$3 || status=1; \
+	done; \
+	$(MAKE) --no-print-directory port-slack ECO=$(ECO_METAL_DIR) ECO_CHECKS=$(ECO_METAL_DIR)/checks$(GRADE_SUFFIX) \
+	  ECO_PARASITICS=build/signoff/$(DESIGN)_eco_metal$(GRADE_SUFFIX)/parasitics || status=1; \
+	exit $$status
+
+METAL_POWER_LAYOUT = $(METAL_CHECKED)/power$(GRADE_SUFFIX)/layout
+
+metal-revision-checks:
+	status=0; \
+	$(MAKE) -k check-own CHECK_DEF=$(METAL_CHECKED)/6_final.def CHECK_GDS=$(METAL_CHECKED)/6_final.gds \
+	  CHECK_PARASITICS=$(METAL_PARASITICS) CHECKS_BUILD=$(METAL_CHECKED)/checks$(GRADE_SUFFIX) || status=1; \
+	$(MAKE) metal-paths METAL_PATHS_DEF=$(METAL_CHECKED)/6_final.def METAL_PATHS_SDC=$(METAL_SDC_DIR)/func.sdc \
+	  METAL_PATHS_PARASITICS=$(METAL_PARASITICS) || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(METAL_CHECKED)/6_final.v SCAN_CHAINS=$(LAYOUT)/scan_chains.txt \
+	  TEST_DIR=$(METAL_CHECKED)/scan$(GRADE_SUFFIX) || status=1; \
+	$(MAKE) four-state-netlist XCHECK_NETLIST=$(METAL_CHECKED)/6_final.v TEST_DIR=$(METAL_CHECKED)/scan$(GRADE_SUFFIX) \
+	  || status=1; \
 	mkdir -p $(METAL_POWER_LAYOUT); \
 	ln -sf ../../6_final.v ../../6_final.def $(METAL_POWER_LAYOUT)/; \
-	$(MAKE) idle-power LAYOUT=$(METAL_POWER_LAYOUT) POWER_DIR=$(METAL_DIR)/power$(GRADE_SUFFIX) \
+	$(MAKE) idle-power LAYOUT=$(METAL_POWER_LAYOUT) POWER_DIR=$(METAL_CHECKED)/power$(GRADE_SUFFIX) \
 	  POWER_SPEF=$(METAL_PARASITICS)/typ_1p20V_25C.spef -o $(METAL_POWER_LAYOUT)/6_final.odb || status=1; \
 	exit $$status

@@ -256,7 +256,13 @@ magnitude as 1.
      - 3
      - 2
 
-.. list-table:: Level codebook
+The level codebook depends on the metal revision of the layout. Layouts with
+METAL 0 or 1 use five rows. Metal revision 2 adds a sixth row for magnitudes
+of 32 and above, and later revisions keep it. A decoder reads METAL from
+REVISION (see APB registers) to choose the codebook. Nothing else in the coded
+format differs between the two.
+
+.. list-table:: Level codebook, METAL 0 and 1
    :header-rows: 1
 
    * - Previous magnitude
@@ -276,6 +282,31 @@ magnitude as 1.
      - 2
    * - 16 and above
      - 4
+     - 2
+
+.. list-table:: Level codebook, METAL 2 and later
+   :header-rows: 1
+
+   * - Previous magnitude
+     - *k*
+     - *L*
+   * - 1
+     - 0
+     - 2
+   * - 2 to 3
+     - 1
+     - 2
+   * - 4 to 7
+     - 2
+     - 2
+   * - 8 to 15
+     - 3
+     - 2
+   * - 16 to 31
+     - 4
+     - 2
+   * - 32 and above
+     - 5
      - 2
 
 Scan table
@@ -314,10 +345,16 @@ The longest code a coefficient can produce is therefore ``18 + 30 + 1 = 49``
 bits, within the packer's 64-bit input, and the first code of a slice, a DC
 code, is at most 35 bits, shorter than one 64-bit word.
 
+Both level codebooks use ``k = 0`` after a magnitude of 1, so these lengths
+and the largest slice (6,272 bytes, see Output stream) are the same at every
+METAL. With ``k = 5`` a level code is at most 25 bits (``x = 32767`` in 15
+bits after 10 zeros).
+
 Worked examples
 ~~~~~~~~~~~~~~~
 
-The four slices below are coded by hand from the rules above. Coefficients
+The five slices below are coded by hand from the rules above. The first four
+code to the same bytes with both level codebooks. Coefficients
 that are not listed are 0. A coefficient is named by its component, block and
 natural index *p* (Y3 *p* = 1 is coefficient 1 of block Y3), and an AC
 coefficient also by its AC index *a*. The bits of each code are given in
@@ -600,6 +637,97 @@ exactly 128 bits, so it has no padding and its last beat has ``m_axis_tkeep``
      - ``1 00000``, ``1``, ``1``, ``00000000 11111100``
 
 Bytes: ``83 FC 00 07 FF F8 07 E0 40 83 00 FC 20 83 00 FC``.
+
+**Sixth level row.** The Y AC coefficients are +31, +32, -16, +33 and +1 at
+*a* = 0 to 4 (Y0 to Y4 *p* = 1), and every other coefficient is 0. The -16
+follows a magnitude of 32 and the +1 a magnitude of 33, so these two levels
+take ``k = 5`` at METAL 2. The +32 follows a magnitude of 31 and the +33 one
+of 16, so they take ``k = 4`` in both codebooks. The slice is 124 bits at
+METAL 0 and 1 and 126 bits at METAL 2, 16 bytes in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 16 23 23
+
+   * - Code
+     - Value
+     - Codebook
+     - Bits, METAL 0 and 1
+     - Bits, METAL 2
+   * - Y DC
+     - as the all-zero slice
+     -
+     - ``100000 1111111``
+     - ``100000 1111111``
+   * - Y pair 1 run
+     - 0, *q* = 0
+     - *k* = 0, *L* = 2
+     - ``1``
+     - ``1``
+   * - level, sign
+     - 30, *m* = 28, *x* = 30
+     - *k* = 0, *L* = 2
+     - ``00000 11110 0``
+     - ``00000 11110 0``
+   * - Y pair 2 run
+     - 0, *q* = 0
+     - *k* = 0, *L* = 1
+     - ``1``
+     - ``1``
+   * - level, sign
+     - 31, *q* = 1
+     - *k* = 4, *L* = 2
+     - ``01 1111 0``
+     - ``01 1111 0``
+   * - Y pair 3 run
+     - 0, *q* = 0
+     - *k* = 0, *L* = 1
+     - ``1``
+     - ``1``
+   * - level, sign
+     - 15, *q* = 0
+     - *k* = 4 or 5, *L* = 2
+     - ``1 1111 1``
+     - ``1 01111 1``
+   * - Y pair 4 run
+     - 0, *q* = 0
+     - *k* = 0, *L* = 1
+     - ``1``
+     - ``1``
+   * - level, sign
+     - 32, *m* = 0, *x* = 32
+     - *k* = 4, *L* = 2
+     - ``00 100000 0``
+     - ``00 100000 0``
+   * - Y pair 5 run
+     - 0, *q* = 0
+     - *k* = 0, *L* = 1
+     - ``1``
+     - ``1``
+   * - level, sign
+     - 0, *q* = 0
+     - *k* = 4 or 5, *L* = 2
+     - ``1 0000 0``
+     - ``1 00000 0``
+   * - Y end run
+     - 499, *m* = 498, *x* = 500
+     - *k* = 0, *L* = 1
+     - ``00000000 111110100``
+     - ``00000000 111110100``
+   * - Cb, Cr DC and end run
+     - as the all-zero slice
+     -
+     - ``100000 111 00000000 11111100`` each
+     - ``100000 111 00000000 11111100`` each
+   * - Padding
+     -
+     -
+     - ``0000``
+     - ``00``
+
+Bytes at METAL 0 and 1: ``83 FC 1E 5F 7F 90 30 00 7D 20 E0 1F 90 70 0F C0``.
+
+Bytes at METAL 2: ``83 FC 1E 5F 6F C8 18 00 1F 48 38 07 E4 1C 03 F0``.
 
 Output stream
 -------------

@@ -46,6 +46,7 @@ proc wire_layers {net} {
 # Every target is taken from the base's connections before any pin moves
 set moves {}
 set changed [dict create]
+set made [dict create]
 set count_before [llength [$block getInsts]]
 foreach {inst_name pin_name target} $metal_moves {
   set iterm [find_pin $inst_name $pin_name]
@@ -60,12 +61,21 @@ foreach {inst_name pin_name target} $metal_moves {
     net {
       set net [$block findNet $name]
       if {$net eq "NULL"} {
+        error "metal: the base has no net $name"
+      }
+    }
+    new {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
         set net [odb::dbNet_create $block $name]
         $net setSigType SIGNAL
+        dict set made $name 1
+      } elseif {![dict exists $made $name]} {
+        error "metal: net $name is new to the revision, but the base has it"
       }
     }
     default {
-      error "metal: target $target is neither a pin nor a net"
+      error "metal: target $target is neither a pin, a net nor a new net"
     }
   }
   lappend moves $iterm $net

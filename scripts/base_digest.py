@@ -58,7 +58,7 @@ def instance_text(layout, instance):
     return text
 
 
-def digest(path, tech_dir):
+def digest(path, tech_dir, every_layer=False):
     stack, names = kit_layers(tech_dir)
     layout = db.Layout()
     layout.read(path)
@@ -73,7 +73,7 @@ def digest(path, tech_dir):
         info = layout.get_info(index)
         pair = (info.layer, info.datatype)
         name = names.get(pair, "unnamed")
-        if info.layer in stack:
+        if info.layer in stack and not every_layer:
             left_out.append((pair, name))
         else:
             taken[index] = (pair, name)

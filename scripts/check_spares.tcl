@@ -23,8 +23,14 @@ set group_contents [dict create \
 set check_def $::env(CHECK_DEF)
 set report [open $::env(CHECK_REPORT) w]
 # Spares that a metal revision has taken into the logic: their connections are the revision's, the rest of
-# the check holds for them
-set used_spares [expr {[info exists ::env(CHECK_USED_SPARES)] ? $::env(CHECK_USED_SPARES) : {}}]
+# the check holds for them. Each is given as a name or as use:name (lane0:spare_lane0_band2_nand0).
+set used_spares {}
+set spare_use [dict create]
+foreach item [expr {[info exists ::env(CHECK_USED_SPARES)] ? $::env(CHECK_USED_SPARES) : {}}] {
+  set fields [split $item :]
+  lappend used_spares [lindex $fields end]
+  dict set spare_use [lindex $fields end] [expr {[llength $fields] > 1 ? [lindex $fields 0] : {}}]
+}
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -295,7 +301,8 @@ foreach group [lsort -dictionary [dict keys $groups]] {
 
     # Spare gates
     if {$name in $used_spares} {
-      say "used $name by the metal revision"
+      set use [dict get $spare_use $name]
+      say "used $name by the metal revision[expr {$use eq {} ? {} : " for $use"}]"
       dict set used_found $name 1
       continue
     }

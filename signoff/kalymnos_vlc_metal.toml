@@ -31,12 +31,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted in the layout; the RTL declares the ports and ties scan_out low"
 
-# FROZEN BASE
+# FROZEN START
+# The layers list is every metal and via layer that the change file does not declare (make metal-layers-list
+# compares the two).
 [frozen]
 start = "build/kalymnos_vlc/layout/6_final.def"
 keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "the metal revision drives METAL bit 0 from a spare inverter of the APB group and declares only Metal1 to Metal3 with Via1 and Via2, so every cell, base layer and higher layer stays as released"
+reason = "metal revision 2 takes spare gates near each lane's codebook registers for the sixth level class and moves REVISION bit 1 to its tie-high, and its change file declares only Metal1 to Metal3 with Via1 and Via2, so every cell, base layer and higher layer stays as released"
 
 # PORTS OUTSIDE THE FUNCTIONAL BUDGETS
 # Clocks, resets, test pins and every port in shift mode, which the locked
