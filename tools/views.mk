@@ -11,14 +11,17 @@ POWER_MODELS = $(POWER_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(POWER_KIT)/sg1
   $(POWER_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(POWER_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
   $(POWER_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
-POWER_BENCH = tb/kvlc_model.sv tb/kvlc_stimulus.sv tb/kvlc_tb.sv
+# A metal revision that changes function runs its own patched copy of the package and bench, with its macro
+POWER_SOURCE ?= .
+POWER_DEFINES ?=
+POWER_BENCH = $(addprefix $(POWER_SOURCE)/,tb/kvlc_model.sv tb/kvlc_stimulus.sv tb/kvlc_tb.sv)
 POWER_LOG = $(POWER_DIR)/workload.log
 
 # The workload runs on the routed netlist in poppy, with the kit's cell and SRAM models and no timing, and
 # dumps every net. The dump is about 0.8 GB, so it is removed once the two windows are cut from it.
-$(POWER_DIR)/load.vcd $(POWER_DIR)/idle.vcd &: $(LAYOUT)/6_final.v rtl/kvlc_pkg.sv $(POWER_BENCH) scripts/vcd_window.awk
+$(POWER_DIR)/load.vcd $(POWER_DIR)/idle.vcd &: $(LAYOUT)/6_final.v $(POWER_SOURCE)/rtl/kvlc_pkg.sv $(POWER_BENCH) scripts/vcd_window.awk
 	@mkdir -p $(POWER_DIR)
-	poppy sim -DFUNCTIONAL $(POWER_MODELS) rtl/kvlc_pkg.sv $(LAYOUT)/6_final.v $(POWER_BENCH) \
+	poppy sim -DFUNCTIONAL $(POWER_DEFINES) $(POWER_MODELS) $(POWER_SOURCE)/rtl/kvlc_pkg.sv $(LAYOUT)/6_final.v $(POWER_BENCH) \
 	  --top kvlc_tb -nospecify --timescale 1ns/1ps --threads $(POWER_THREADS) --build-threads $(POWER_THREADS) \
 	  -vcd $(POWER_DIR)/workload.vcd +test=workload +period_ns=$(GRADE_PERIOD) > $(POWER_LOG) 2>&1 || { tail -n 20 $(POWER_LOG); exit 1; }
 	@tail -n 1 $(POWER_LOG) | grep -qx 'BENCH PASS' || { tail -n 20 $(POWER_LOG); exit 1; }
@@ -83,6 +86,8 @@ ECO_VIEWS_LAYOUT ?= $(BUILD)/eco
 ECO_VIEWS ?= $(BUILD)/eco/views
 ECO_VIEWS_CONSTRAINTS ?= constraints/eco
 ECO_VIEWS_PARASITICS ?= build/signoff/$(DESIGN)_eco/parasitics
+METAL_VIEWS_PARASITICS ?= build/signoff/$(DESIGN)_metal/parasitics
+ECO_METAL_VIEWS_PARASITICS ?= build/signoff/$(DESIGN)_eco_metal/parasitics
 VIEWS_THREADS ?= 3
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES = func shift
@@ -98,7 +103,8 @@ VIEW_SOURCED = $(wildcard constraints/*.sdc constraints/*.tcl constraints/160/*.
 # The ECO's constraint files set its budgets and source the base's, which source constraints/common.tcl.
 # Every such source line is written out in the SDC views, and the Liberty views are timed without
 # set_driving_cell, which the model would otherwise add to every arc.
-# $(1) revision, $(2) layout folder, $(3) views folder, $(4) constraint folder, $(5) parasitics folder
+# $(1) revision, $(2) layout folder, $(3) views folder, $(4) constraint folder, $(5) parasitics folder, $(6) spares
+# that a metal revision takes
 define revision_views
 $(3)/$(DESIGN).gds: $(2)/6_final.gds
 	@mkdir -p $$(@D)
@@ -112,7 +118,7 @@ $(3)/$(DESIGN).v: $(2)/6_final.v
 $(3)/$(DESIGN)_spares.rpt: $(2)/6_final.def
 	@mkdir -p $$(@D)
 	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(2)/6_final.def SPARES_BUILD=$(2)/spares \
-	  SPARES_REPORT=$(2)/spares/spares.rpt
+	  SPARES_REPORT=$(2)/spares/spares.rpt SPARES_USED='$(6)'
 	cp $(2)/spares/spares.rpt $$@
 
 $(3)/$(DESIGN)_%.spef: $(5)/%.spef $(2)/6_final.def
@@ -156,12 +162,14 @@ endef
 
 $(eval $(call revision_views,base,$(LAYOUT),$(VIEWS),constraints,$(VIEWS_PARASITICS)))
 $(eval $(call revision_views,eco,$(ECO_VIEWS_LAYOUT),$(ECO_VIEWS),$(ECO_VIEWS_CONSTRAINTS),$(ECO_VIEWS_PARASITICS)))
+$(eval $(call revision_views,metal,$(BUILD)/metal,$(BUILD)/metal/views,constraints,$(METAL_VIEWS_PARASITICS),$$(METAL_USED_SPARES)))
+$(eval $(call revision_views,eco-metal,$(BUILD)/eco_metal,$(BUILD)/eco_metal/views,$(ECO_VIEWS_CONSTRAINTS),$(ECO_METAL_VIEWS_PARASITICS),$$(METAL_USED_SPARES)))
 
 .PHONY: base-views
 
 views: base-views
 
-hand-off: base-views eco-views
+hand-off: base-views eco-views metal-views eco-metal-views
 
 # A view folder with the GDS missing, an empty SPEF, and one port taken out of the LEF and of the slow timing
 # model must fail the view check, which must name all four faults. A pin-order file with two coefficient pins
