@@ -226,5 +226,6 @@ metal-revision-checks:
 	mkdir -p $(METAL_POWER_LAYOUT); \
 	ln -sf ../../6_final.v ../../6_final.def $(METAL_POWER_LAYOUT)/; \
 	$(MAKE) idle-power LAYOUT=$(METAL_POWER_LAYOUT) POWER_DIR=$(METAL_CHECKED)/power$(GRADE_SUFFIX) \
-	  POWER_SPEF=$(METAL_PARASITICS)/typ_1p20V_25C.spef -o $(METAL_POWER_LAYOUT)/6_final.odb || status=1; \
+	  POWER_SPEF=$(METAL_PARASITICS)/typ_1p20V_25C.spef POWER_SOURCE=$(BUILD)/revision2 \
+	  POWER_DEFINES=+define+KVLC_METAL_REVISION=2 -o $(METAL_POWER_LAYOUT)/6_final.odb || status=1; \
 	exit $$status

@@ -13,7 +13,10 @@ trial metal revision of release 1.3 were reviewed by a reviewer who got the
 requirements and the whole plan (M1 to M8); the faults that their
 implementation showed in the plan are M9 to M12. Each row gives the failing case as found, its
 severity, what the design does about it, and the test or run that shows it.
-Test names are the testbench runs (``+test=NAME``).
+Test names are the testbench runs (``+test=NAME``). Metal revision 2 of
+release 1.4, the first change of function made in metal, had a review of its
+plan by a reviewer who got the requirements and the whole plan, and its rows
+stand in a section of their own below.
 
 .. list-table::
    :header-rows: 1
@@ -444,3 +447,149 @@ Test names are the testbench runs (``+test=NAME``).
        whitespace, and one more group stands near the north-east pins,
        outside that whitespace
      - The spare report; the ECO's port slack at both grades (run r016)
+
+Metal revision 2
+----------------
+
+Metal revision 2 adds a sixth row to the level codebook in metal alone, on
+both revisions. V1 to V6 are the ids of its review and are numbered apart
+from the 160 MHz grade's V rows above. V7 to V9 are faults in the released
+layouts that came to light while the change was made. The revision-2 cases
+are the known-answer cases of the patched copy's bench, and run r017 is the
+clean build and sign-off of release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - V1
+     - A level of magnitude 20 (class 4), then zeros, then a level of 3.
+       With the term ``class_value >= 31`` ORed at the D pin of
+       ``level_k[0]``, behind the hold and start multiplexers, every zero
+       and every DC would OR in a term computed from its own value, since
+       ``class_value`` then carries it. The class turns to 5 and the 3 is
+       coded one bit longer, and a component that starts after a DC
+       difference of 32 or more starts at class 1. Nearly every slice
+       differs and equivalence fails
+     - high
+     - The term joins the next class only where a pair loads it
+       (``class_valid & !class_dc & class_pair``). Lanes 0, 2 and 3 AND it
+       with the netlist's load net before it reaches D, and lane 1 takes it
+       into the hold input of the gate that drives D
+     - ``rev2_hold`` (levels of 20, 5 and 40, each followed by zeros and a
+       small level) and ``rev2_component_start`` in the metal
+       configurations' ``cases`` run; sign-off ``rtl`` and ``equiv`` of
+       every metal configuration against the patched copy (run r017)
+   * - V2
+     - The layers that the change does not declare (Via3 and above) reuse
+       release 1.3's masks, but the frozen table compares them with a
+       rebuild at the head, and the base-layer digest covers only the layers
+       below Metal1. A rebuild whose router moves a few Via3 cuts or Metal4
+       wires passes sign-off, and on silicon the new Metal3 mask meets the
+       released Via3 mask with opens or shorts
+     - high
+     - Every layer of each delivered revision's final GDS is recorded layer
+       by layer from release 1.3's build, 34 layers for the base and 34 for
+       the ECO revision. ``make metal`` and ``make eco-metal`` stop unless
+       the start equals its record on every layer, and the revision's GDS
+       may differ from that record only on the declared layers
+     - ``make layer-digest-selftest`` (a Metal4 wire moved by one track
+       fails where Metal4 is undeclared, a moved Metal2 wire passes only
+       where Metal2 is declared); the layer comparison of both metal
+       revisions and the per-layer check of the base and ECO revision in
+       ``make signoff`` (run r017)
+   * - V3
+     - Editing the released RTL, model and bench under
+       ``METAL_REVISION >= 2`` breaks the rule that the frozen design's
+       sources stay as they are, and at METAL 0 the row is dead code. A
+       mutant of ``>= 31`` to ``>= 32`` can never be caught in the base's
+       configurations, and the row is never covered
+     - high
+     - ``rtl/`` and ``tb/`` stay as released. The row, the model's row and
+       the new cases in the bench's list are a patch in ``eco/`` that make
+       applies to a copy, and a hunk that does not apply exactly stops it.
+       Only the four metal configurations read the copy, with
+       ``KVLC_METAL_REVISION`` at 2, so their coverage and mutants include
+       the row
+     - ``make revision2-mutant`` (the threshold at 32 fails
+       ``rev2_boundary`` at byte 4) and ``make revision2-sources-selftest``,
+       both in CI; sign-off ``bench``, ``coverage`` and ``mutants`` of the
+       metal configurations (run r017); the per-layer records of the base
+       and ECO revision
+   * - V4
+     - At up to 18 gates a lane the change might not fit one group, and the
+       spare report bounds only the distance from a register to a group,
+       not the nets between groups. A long new net driven by a small spare
+       gate risks antenna and slew faults
+     - low
+     - Each lane's term fits the group nearest its codebook registers (4 to
+       6 gates), because it reuses nets of the released compare. The metal
+       stage reports every changed net's length and layers and runs the
+       antenna check and the router's DRC. A new net over 200 um would take
+       the group's ``buf_4``. The longest new net, lane 0's D net, is
+       182.5 um on the base and 199.7 um on the ECO revision, so none does
+     - The metal stage's net report on both revisions (router and antenna
+       violations 0); sign-off ``antenna`` and ``electrical`` of the metal
+       configurations (run r017)
+   * - V5
+     - A fallback to Metal4 needs Via3 as well, and a ``layers`` list fixed
+       before the run would then fail sign-off
+     - low
+     - The change file declares its layers before the run (Metal1 to Metal3
+       with Via1 and Via2 here, Metal4 and Via3 only with a written reason),
+       and each metal configuration's frozen ``layers`` must be exactly the
+       metal and via layers that it does not declare
+     - ``make metal-layers-list`` and its self-test (a list without Via3
+       fails), in CI and ``make signoff``; sign-off ``frozen`` of the four
+       metal configurations (run r017)
+   * - V6
+     - Class 5 never occurs at METAL 0, so the released encoder's *k* = 5
+       path (five suffix bits, the exponential Golomb switch at 64, order 6,
+       codes up to 25 bits) has never run, and the planned cases reach only
+       the Rice part of *k* = 5
+     - low
+     - Levels of magnitude 64, 65 and 32768 after a magnitude of 32 or more
+       (``rev2_escape``). The proof of each metal revision against the
+       patched copy covers the encoder at *k* = 5, and the copy's bench
+       runs on the revision's netlists
+     - ``rev2_escape`` in the metal configurations' ``cases`` run and in
+       their ``gatesim``; sign-off ``rtl`` (run r017)
+   * - V7
+     - The tie nets of some spare groups run on Metal4: the NOR2 and MUX2
+       tie nets of ``lane0_band2`` and the tie-high of ``lane3_band4``. A
+       gate on such a net cannot be freed without editing Metal4, which
+       costs two more masks, and the spare report counts it as free
+     - medium, because the nearest group's gates are fewer than the report
+       shows
+     - The change takes gates whose ties lie on Metal1 to Metal3: NAND2,
+       OAI21 and an inverter in lane 0, and in lane 3 an AOI21 and an
+       inverter in place of a MUX2 with the tie-high. The metal stage
+       refuses a changed net with wire on an undeclared layer before it
+       edits anything
+     - The metal stage on both revisions; its net-by-net comparison with
+       the start (only the 64 changed nets differ, on the declared layers)
+   * - V8
+     - A reused net routed on Metal4 cannot take a new load: lane 1's load
+       and ``level_k[0]`` D nets and several ``class_value`` nets
+     - medium, because lane 1 had no load net on Metal1 to Metal3 to AND
+       the term with
+     - The change reuses buffered copies of the ``class_value`` bits where
+       the bit's own net is on Metal4. In lane 1 the term enters at the hold
+       input (B1) of the O21AI that drives D, whose A2 input,
+       ``~(load & class_value != 0)``, stands for the load, since
+       ``class_value >= 31`` implies ``class_value != 0``
+     - The metal stage's layer check of every changed net; sign-off ``rtl``
+       of the metal configurations, and the changed-path check of lane 1
+       (run r017)
+   * - V9
+     - The output of ``lane0_band2``'s ``inv0`` has no access point with
+       its neighbours' wiring held, so the scratch route cannot reach it
+     - low, because the group holds a second inverter
+     - ``inv1`` of the same group is used
+     - The metal stage's route on both revisions, router violations 0
+       (run r017)

@@ -24,6 +24,13 @@ every own check and the checks of both view folders passed too. Release 1.3
 added spare cells, shared ties and timed synthesis against release 1.2, so
 the top must balance to the arrivals below.
 
+Release 1.4 keeps both layouts as release 1.3 released them, and ``make
+signoff`` fails a rebuild that differs from release 1.3's record on any
+layer. It adds metal revision 2 of each revision, which changes the level
+codebook by wires on Metal1 to Metal3 alone (section Metal-only changes).
+Run r017, the clean build and sign-off of release 1.4, gives the figures of
+the metal revisions.
+
 Views
 -----
 
@@ -59,8 +66,11 @@ routed layout, its constraints and its sign-off extraction.
        period of 6.25 ns and the bound on crossings and reset releases
 
 ``make views`` writes the base's views into ``build/kalymnos_vlc/views``,
-``make eco-views`` the ECO's into ``build/kalymnos_vlc/eco/views``, and
-``make hand-off`` both. Each target then checks its folder:
+``make eco-views`` the ECO's into ``build/kalymnos_vlc/eco/views``, ``make
+metal-views`` and ``make eco-metal-views`` those of the two metal revisions
+into ``build/kalymnos_vlc/metal/views`` and
+``build/kalymnos_vlc/eco_metal/views``, and ``make hand-off`` all four. Each
+target then checks its folder:
 
 - Every file is present and not empty, and every port of the netlist is a
   pin of the LEF and of each timing model.
@@ -510,46 +520,166 @@ pay for them are given in the Kalymnos-VLC design plan, section Metal-only
 changes. Each revision's views hold its spare report
 (``kalymnos_vlc_spares.rpt``): every group's site and cells, the distance
 from every register to the nearest group with a flop of its clock, and the
-count and area of the spares.
+count and area of the spares. A metal revision's report also lists the
+spares that it takes, by lane.
 
 REVISION (APB offset 0x1C, read-only) gives the metal revision in bits 3:0
-(METAL): 0 for a layout built from the RTL, 1 for the trial revision of
-release 1.3. It reads the same in every state of ``rst_n``, and from the
-first access that completes after ``presetn`` (Kalymnos-VLC interface
-specification, section APB registers). Software that must tell revisions
-apart reads it.
+(METAL). It reads the same in every state of ``rst_n``, and from the first
+access that completes after ``presetn`` (Kalymnos-VLC interface
+specification, section APB registers). A decoder of the coded stream must
+read it, because the level codebook depends on it (Kalymnos-VLC interface
+specification, section Coded format).
 
-A later metal-only change is made and signed off as the trial was:
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
 
-#. Write the change as a file like ``flow/metal_change.tcl``: the layers it
-   may use (at most Metal1 to Metal3 and their vias) and each pin move, from
-   a pin to a net or to another pin's net. New gates and flops come from the
-   spare groups nearest the logic, whose report gives the sites; a new
-   constant comes from a tie cell. No instance is added, moved or resized.
-   A spare flop is already on its branch of the clock tree, so no clock net
-   changes.
-#. Change the RTL and raise ``KVLC_METAL_REVISION`` in the metal revision's
-   design files, so that the RTL, the bench and the equivalence checks see
-   the new function and the new METAL value. Move the REVISION bits to the
-   new value in the change file: each bit's tie of the other level stands
-   beside its tie.
-#. Run ``make metal METAL_CHANGE=FILE``. It first compares the base-layer
-   digest of the base's GDS with the one recorded at the release
-   (``runs/base_layers.txt``) and stops on any difference, since the masks
-   must fit the released base layers. It then edits the base's routed
-   database, routes the changed nets on the declared layers with every other
-   net held, checks the result net by net against the base, and writes the
-   revision's database, netlist and GDS into ``build/kalymnos_vlc/metal``.
-#. Sign the revision off with ``kalymnos_vlc_metal`` and
-   ``kalymnos_vlc_metal_160``. Their frozen table starts from the base's
-   routed database and keeps the base layers, placement, clock tree, pins,
-   pin order and outline, and lists every metal and via layer above those
-   declared, so that sign-off fails any change outside them. List the layers
-   that the change declares there too.
+   * - METAL
+     - Layouts
+     - Decoder
+   * - 0
+     - The base and the ECO revision, as built from the RTL
+     - Five-row level codebook
+   * - 1
+     - The trial metal revision of release 1.3, never handed off
+     - Never seen in a delivered part. Treat it as unknown
+   * - 2
+     - Metal revision 2 of the base and of the ECO revision, from release 1.4
+     - Six-row level codebook
 
-The trial revision of release 1.3 drives METAL bit 0 from the APB group's
-spare inverter: three nets change, on Metal1 to Metal3 with Via1 and Via2,
-and every other net, cell and layer is the base's.
+No other value has been delivered. The interface specification has later
+metal revisions keep the sixth row.
+
+Making a change
+~~~~~~~~~~~~~~~
+
+A metal-only change is made on each delivered revision, starting from its
+released layout. Metal revision 2 serves as the model:
+
+#. Write the change of function as a patch in ``eco/`` against the
+   released ``rtl/`` and ``tb/`` (the RTL, the model and the bench's list of
+   cases), with its known-answer cases in ``tests/cases``.
+   ``make revision2-sources`` (``eco/revision2.mk``) applies it to a copy in
+   ``build/kalymnos_vlc/revision2`` and stops on a hunk that does not apply
+   exactly. The metal design files (``design_metal.json``,
+   ``design_metal_160.json``) read the copy and define
+   ``KVLC_METAL_REVISION`` as the new METAL value, so the bench, the RTL
+   check and the proofs of the metal configurations see the new function and
+   the new REVISION value. The released sources stay as they are, so make
+   still rebuilds the released layouts from them.
+#. Write the change file as ``flow/metal_revision2.tcl`` is written. It
+   declares its layers before the run (Metal1 to Metal3 with Via1 and Via2,
+   and Metal4 with Via3 only with the reason written there, because each
+   declared layer is a new mask), names the routing layers and gives each
+   pin move as an instance, a pin and a target. A target is the net on
+   another pin, a net of the released layout by name, which must exist, or
+   a new net, which must not. New gates come from the spare group nearest
+   the logic and a new constant from a tie cell. No instance is added, moved
+   or resized, and no clock net changes. A REVISION bit is moved by
+   exchanging the nets of its tie-high and tie-low. The file also lists the
+   spares that it takes by lane, for the spare report and the changed-path
+   check.
+#. Choose only nets that already lie on the declared layers. A spare whose
+   tie net runs on Metal4, or a released net routed on Metal4, cannot take
+   part without a Metal4 edit (Kalymnos-VLC design review, rows V7 and V8).
+#. Run ``make metal`` for the base (``build/kalymnos_vlc/layout`` into
+   ``build/kalymnos_vlc/metal``, against ``runs/layers_base.txt``) and
+   ``make eco-metal`` for the ECO revision (``build/kalymnos_vlc/eco`` into
+   ``build/kalymnos_vlc/eco_metal``, against ``runs/layers_eco.txt``). Each
+   runs these steps in order, and stops at the first that fails:
+
+   - The per-layer check of the start's GDS against the record, because
+     the new masks must fit the released ones.
+   - The edit, which refuses a changed net with wire on an undeclared layer
+     and checks that every changed net keeps one driver.
+   - The route of the changed nets in a scratch copy in which every other
+     net is held as special wiring.
+   - The finish, which puts the new wires back, reports each changed net's
+     length and layers, and runs the antenna check and the router's DRC.
+   - The net-by-net comparison with the start (``metal-compare``).
+   - The comparison of the revision's GDS with the record, in which only
+     the declared layers may differ (``metal-layers``).
+
+#. Run ``make synth-metal``, which synthesizes the copy into
+   ``build/kalymnos_vlc/synth_metal``. The metal configurations compare the
+   revision's netlist with it.
+#. Sign each metal revision off at both grades. ``kalymnos_vlc_metal`` and
+   ``kalymnos_vlc_metal_160`` start from the base,
+   ``kalymnos_vlc_eco_metal`` and ``kalymnos_vlc_eco_metal_160`` from the
+   ECO revision with the ECO's constraints. Each frozen table starts from
+   the routed database that the change started from, keeps the base layers,
+   placement, clock tree, pins, pin order and outline, and lists every metal
+   and via layer that the change file does not declare.
+   ``make metal-layers-list`` checks those lists against the change file.
+
+``make signoff`` builds all four layouts and the copy's netlist, signs off
+the eight configurations in two batches of four, and runs the own checks of
+both metal revisions at each grade (``metal-checks``: the layout checks, the
+changed paths, scan shift, the four-state run, idle power, and the port
+slack of the ECO revision's metal revision). It then writes the spare
+reports, checks every layer record and the frozen layer lists, and writes
+the final report and the views of all four layouts.
+
+A later change that starts from a metal revision's layout needs that layout
+recorded layer by layer first. Release 1.4 records only the two METAL 0
+layouts.
+
+Metal revision 2
+~~~~~~~~~~~~~~~~
+
+Metal revision 2 (METAL 2) adds a sixth row to the level codebook. After a
+previous magnitude of 32 or more, a level is coded with *k* = 5 (Kalymnos-VLC
+interface specification, section Coded format). One change file makes it on
+both revisions, since the ECO revision has the base's cells in the base's
+places. The trial revision of release 1.3 (METAL 1) is superseded, and it is
+built only from release 1.3's commit.
+
+Each lane's ``level_k[0]`` must load 1 when a pair loads the class and
+``class_value``, the magnitude less one, is 31 or more. Each lane takes its
+gates from the spare group nearest its codebook registers, and reuses nets
+of the released compare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 26 44
+
+   * - Lane
+     - Spare group, distance from the register
+     - Gates
+     - Where the term enters
+   * - 0
+     - ``lane0_band2``, 166 um
+     - 4 NAND2, OAI21, inverter
+     - ANDed with the load net, then ORed with the released D value through
+       its inverse. The released inverter's output is left with no load
+   * - 1
+     - ``lane1_band2``, 112 um
+     - 2 NAND2, NOR2, OAI21, inverter
+     - At the hold input of the O21AI that drives D, because lane 1's D net
+       runs on Metal4 and the lane has no load net on Metal1 to Metal3
+   * - 2
+     - ``lane2_band0``, 71 um
+     - NAND2, NOR2, OAI21, MUX2
+     - The MUX2 selects the group's tie-high in place of the released D
+       value
+   * - 3
+     - ``lane3_band4``, 98 um
+     - 2 NAND2, NOR2, AOI21, inverter
+     - An AOI21 of the load, the compare and the released D value, then the
+       inverter
+
+REVISION bit 1's tie-high and tie-low exchange nets, so bit 1 reads 1. Bit
+0 stays at its tie-low.
+
+The change takes 20 spare gates and changes 64 nets: the new nets, the
+released nets that gain a load, and the group tie nets that lose pins. Only
+Metal1, Via1, Metal2, Via2 and Metal3 differ from the released layout, and
+every cell, the clock tree and the pins are as released. The longest new
+net, lane 0's D net, is 182.5 um on the base and 199.7 um on the ECO
+revision, where the held wiring differs. The longest reused net is 197.5 um
+on both. No port path passes the changed logic, so the pins and budgets
+above hold for both metal revisions. Run r017 gives their sign-off figures
+and the slack of the changed paths at both grades.
 
 What the views leave out
 ------------------------

@@ -566,11 +566,12 @@ Metal-only changes
 The chip's base layers are frozen before its metal layers, so a change of
 function found after that point has to be made in metal alone. From release
 1.3 both revisions carry spare cells and a metal revision register, and one
-trial metal-only revision of the base shows the procedure end to end. The
-base layers are every layer below Metal1 in the kit's layer map (wells,
-active, poly, implants and contacts). A metal-only revision adds, removes,
-moves and resizes no instance: spare cells take every new gate and flop, and
-tie cells take every new constant.
+trial metal-only revision of the base showed the procedure end to end.
+Release 1.4 makes the first change of function in metal, metal revision 2,
+on both revisions. The base layers are every layer below Metal1 in the kit's
+layer map (wells, active, poly, implants and contacts). A metal-only
+revision adds, removes, moves and resizes no instance: spare cells take
+every new gate and flop, and tie cells take every new constant.
 
 Spare cells
 ~~~~~~~~~~~
@@ -668,19 +669,167 @@ revision's value.
 Trial revision
 ~~~~~~~~~~~~~~
 
-``make metal`` changes the base's routed, filled database (the base revision
-at both grades) to METAL = 1. Bit 0 is driven from a spare inverter of the
-APB group, whose input moves from its group's tie to the bit's own tie-low,
-freed from the bit's net. It declares Metal1 to Metal3 and Via1 and Via2,
-routes only the changed nets with every other net held, and keeps every cell,
-filler and base layer. The flow inserts no metal fill, so none is redone. It
-is signed off as ``kalymnos_vlc_metal`` (137.5 MHz) and
-``kalymnos_vlc_metal_160`` (the grade's limits), each with a frozen table
-that starts from the base's routed database and keeps the base layers,
-placement, clock tree, pins, pin order and outline, and lists every metal
-and via layer above those declared.
+Release 1.3 tried the procedure on the base with a change of no function.
+METAL went to 1, with bit 0 driven from a spare inverter of the APB group
+whose input moved from its group's tie to the bit's own tie-low. The trial
+declared Metal1 to Metal3 and Via1 and Via2, routed only the changed nets
+with every other net held, and kept every cell, filler and base layer. It
+was signed off at both grades with a frozen table that started from the
+base's routed database and kept the base layers, placement, clock tree,
+pins, pin order and outline, and listed every metal and via layer above
+those declared. Metal revision 2 supersedes it, and it is built only from
+release 1.3's commit.
 
-A metal-only revision must fit the base layers that were released, not a
-rebuild of them. Each release records a digest of the base layers of each
-revision's final GDS, every layer that is not a metal or a via, and the metal
-stage stops on a base whose digest differs.
+A metal-only revision must fit the masks that were released, not a rebuild
+of them. Release 1.3 recorded a digest of the base layers of each revision's
+final GDS, every layer that is not a metal or a via, and the metal stage
+stopped on a base whose digest differed. Metal revision 2 extends the record
+to every layer.
+
+Metal revision 2
+~~~~~~~~~~~~~~~~
+
+Low quantizer scales at 10 bits give runs of large levels, which the level
+codebook codes with *k* = 4 after any magnitude of 16 or more. Metal revision
+2 adds a sixth row. After a magnitude of 32 or more, *k* = 5 codes a level of
+magnitude 33 and above one bit shorter than *k* = 4, 17 to 32 in as many
+bits, and 16 and below one bit longer. The classes are taken from
+``class_value``, the previous magnitude less one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Previous magnitude
+     - ``class_value``
+     - Class
+     - *k*
+     - *L*
+   * - 1
+     - 0
+     - 0
+     - 0
+     - 2
+   * - 2 to 3
+     - 1 to 2
+     - 1
+     - 1
+     - 2
+   * - 4 to 7
+     - 3 to 6
+     - 2
+     - 2
+     - 2
+   * - 8 to 15
+     - 7 to 14
+     - 3
+     - 3
+     - 2
+   * - 16 to 31 (16 and above at METAL 0 and 1)
+     - 15 to 30
+     - 4
+     - 4
+     - 2
+   * - 32 and above, METAL 2
+     - 31 and above
+     - 5
+     - 5
+     - 2
+
+The run and DC codebooks, the rest of the coded format, the longest code (49
+bits, which comes from *k* = 0) and the largest slice (6,272 bytes) stay as
+they are. A level code at *k* = 5 is at most 25 bits. A decoder chooses the
+table by REVISION, which reads METAL = 2 in this revision.
+
+The released RTL, model and bench stay as they are, so that make rebuilds the
+released layouts from them. The row, the model's row and the bench's new
+cases are a patch in ``eco/`` that make applies to a copy in the build
+folder, and only the metal configurations read the copy, with
+``KVLC_METAL_REVISION`` at 2. The new cases are coded by hand and cover
+previous magnitudes of 31, 32 and 33 and 16 after 32, the class held
+through zeros after levels of 20, 5 and 40, a component that starts after a
+DC difference of 32 or more, and the exponential Golomb part of *k* = 5
+(magnitudes 64, 65 and 32768 after 32 or more).
+
+Netlist change
+^^^^^^^^^^^^^^
+
+The codebook register's next class is 4 (binary 100) for every
+``class_value`` from 15 up, so class 5 (101) differs in ``level_k[0]``
+alone. The new term is ``class_value >= 31``, which is the OR of bits 16 to
+5 ORed with the AND of bits 4 to 0. It must join the next class only where a
+pair loads it (``class_valid & !class_dc & class_pair``). In the cycles that
+hold the class (a zero) or restart it (a DC), ``class_value`` carries the
+zero's or the DC's value, so a term ORed at the D pin would change the class
+there (V1 in the design review). Each lane therefore ANDs the term with the
+netlist's load net, or brings it in ahead of the hold where the load net is
+out of reach. It reuses the OR of the high bits that the released compare
+(``class_value < 15``) already holds. The gates, 4 to 6 a lane, come from the
+group nearest the lane's codebook registers. REVISION bit 1 moves from its
+tie-low to its tie-high. The integration notes give the change lane by
+lane.
+
+The released encoder shifts a level by any 3-bit ``level_k``, so the
+netlist has a *k* = 5 path, but no level at METAL 0 reaches it. The proof of
+each metal revision against the patched copy shows that the netlist codes
+it as the copy's RTL does, and the copy's bench runs on each revision's
+netlist.
+
+Timing
+^^^^^^
+
+The changed path is one stage, from the classify registers to the codebook
+register. Release 1.3 keeps at least 0.7 ns of setup slack there at 160 MHz.
+The new gates and wires were budgeted at up to 0.5 ns at the slow corner,
+which leaves about +0.18 ns with 5% OCV. The new nets run in the lane's band
+of the center strip on Metal2 and Metal3. A new net over 200 um is to be
+driven by the group's ``buf_4``, and a short new path takes the group's
+delay cells where hold at the fast corner needs them.
+
+``make metal-paths`` reports the worst setup path at the slow corner and
+the worst hold path at the fast corner through each lane's new gates, on
+the sign-off parasitics, and fails a setup slack below 0 or a hold slack
+below +0.05 ns. On a development build whose layouts equal release 1.3's
+records, the changed paths of the base kept +2.116 to +2.559 ns of setup at
+160 MHz and +0.406 to +0.441 ns of hold, so no buffer or delay cell was
+needed. Run r017 gives the release figures of both metal revisions.
+
+Procedure
+^^^^^^^^^
+
+``make metal`` (base) and ``make eco-metal`` (ECO revision) read the change
+file, ``flow/metal_revision2.tcl``, which declares Metal1 to Metal3 with
+Via1 and Via2 before the run. Metal4 with Via3 would be declared only where
+a net cannot be routed in three layers, with the reason written, since it
+costs two more masks. The frozen ``layers`` list of each metal configuration
+follows from the declaration.
+
+Every layer that the change does not declare reuses the released mask. Each
+release therefore records a digest of every layer of each delivered
+revision's final GDS, layer by layer, with the base and the ECO revision
+apart. The metal stage stops unless its start matches its record on every
+layer, and the revision's GDS is compared with the same record and may
+differ only on the declared layers. Only the changed nets are routed, with
+every other net held. The flow inserts no metal fill, so none is redone.
+The ECO revision has the base's cells in the base's places (the ECO added 91
+buffers and moved none), so the same change file applies to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Start of the frozen table
+     - Limits
+   * - ``kalymnos_vlc_metal``, ``kalymnos_vlc_metal_160``
+     - the base's routed database
+     - the specification's, the grade's
+   * - ``kalymnos_vlc_eco_metal``, ``kalymnos_vlc_eco_metal_160``
+     - the ECO revision's routed database
+     - the specification's, the grade's, with the ECO's constraints
+
+Each keeps the base layers, placement, clock tree, pins, pin order and
+outline, and lists in ``layers`` every metal and via layer that the change
+does not declare (Via3 to TopMetal2). Each reads a design file that takes
+the patched copy with the macro at 2, and is proved equal to that copy. The
+own checks run on both metal revisions at both grades, and the spare report
+lists the used spares by lane. ``make signoff`` signs off the eight
+configurations in two batches of four.

@@ -77,19 +77,19 @@ Twelve runs is the most the sign-off command takes, so the ``cases`` run took
 the place of a fourth ``random`` seed, and the REVISION tests of release 1.3
 stand in the ``config`` and ``resets`` runs.
 
-The bench takes its expected METAL from the macro ``KVLC_METAL_REVISION``
-(0 when it is not defined), which the metal revision's design files define
-as 1. Release 1.3 added these tests and changed one existing line: the
-unmapped-address test listed 0x01C, which REVISION now occupies, and lists
-0x03C in its place. Built against the release 1.2 RTL, the ``config`` and
-``resets`` runs fail at the first REVISION read (``REVISION out of reset:
-REVISION at 0x01c reads 00000000 pslverr 1``); built at METAL 1 with the
-bench expecting 0 they fail the same read; and each of three broken decodes
-(address bit 5 or bit 8 left out, an error on a write to REVISION) failed
-the ``config`` run. With the new tests the function checks gave the same
-figures as release 1.2: 27 of 30 mutants, 19 of 20 in control logic, 788
-of 790 lines and 369 of 371 branches, and the same four survivors. No
-mutant of that draw falls in the REVISION logic.
+The bench takes its expected METAL from the macro ``KVLC_METAL_REVISION`` (0
+when it is not defined), which the metal revisions' design files define as 2
+(as 1 for the trial of release 1.3). Release 1.3 added these tests and
+changed one existing line: the unmapped-address test listed 0x01C, which
+REVISION now occupies, and lists 0x03C in its place. Built against the
+release 1.2 RTL, the ``config`` and ``resets`` runs fail at the first
+REVISION read (``REVISION out of reset: REVISION at 0x01c reads 00000000
+pslverr 1``); built at METAL 1 with the bench expecting 0 they fail the same
+read; and each of three broken decodes (address bit 5 or bit 8 left out, an
+error on a write to REVISION) failed the ``config`` run. With the new tests
+the function checks gave the same figures as release 1.2: 27 of 30 mutants,
+19 of 20 in control logic, 788 of 790 lines and 369 of 371 branches, and the
+same four survivors. No mutant of that draw falls in the REVISION logic.
 
 The sign-off command runs the bench at the design file's first clock
 period. The 160 MHz grade's configuration reads a design file whose ``clk``
@@ -263,6 +263,153 @@ gated clock is quiet while the lane is idle. That test cannot be written:
 A check on the gated clock would have to be an assertion inside the lane's
 RTL, which the frozen RTL does not take for this reason.
 
+Metal revision 2
+----------------
+
+Metal revision 2 is verified on the patched copy of the sources. The patch
+adds the sixth row to the RTL and to the model and four cases to the bench's
+list, so the copy's bench makes the same twelve runs at METAL 2, and its
+``cases`` run sends eight cases, each through two lanes. The model is held
+to the new cases' bytes as it is to the old ones. The released ``rtl/`` and
+``tb/`` are unchanged against release 1.3, and the base's configurations
+run the released bench as before.
+
+The new cases were coded by hand from the interface specification's rules
+with the six-row codebook.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 66
+
+   * - Case
+     - Bytes
+     - Covers
+   * - ``rev2_boundary``
+     - 16
+     - The interface specification's worked example of the sixth level row:
+       levels after magnitudes of 31, 32, 16 and 33, on both sides of the
+       new threshold. At METAL 0 the slice codes to other bytes from byte 4
+       on
+   * - ``rev2_hold``
+     - 19
+     - Levels of 20 and 5 in Y and of 40 in Cb, each followed by zeros and
+       a small level, which must take the class of the last level and not
+       of the zeros
+   * - ``rev2_component_start``
+     - 19
+     - Components whose DC differences reach 32 or more, so that the first
+       level of each must take the class's start value
+   * - ``rev2_escape``
+     - 19
+     - Levels of magnitude 64, 65 and 32768 after a magnitude of 32 or more,
+       the exponential Golomb part of *k* = 5
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Check
+     - Runs in
+     - What it shows
+   * - ``make revision2-cases``
+     - CI
+     - The copy's ``cases`` run in the simulator at METAL 2 (16 slices)
+   * - ``make revision2-mutant``
+     - CI
+     - A further copy whose new row starts at ``class_value`` 32 in place of
+       31 fails the ``cases`` run and names a revision-2 case
+   * - ``make revision2-sources-selftest``
+     - CI
+     - A patch whose context no longer matches the released codebook stops
+       the copy
+   * - Sign-off ``bench``, ``coverage`` and ``mutants`` of the metal
+       configurations
+     - ``make signoff``
+     - The copy's twelve runs on its RTL at each grade, with coverage and
+       mutants drawn over the copy
+   * - Sign-off ``gatesim``
+     - ``make signoff``
+     - The copy's bench on the netlist synthesized from the copy and on the
+       revision's final netlist
+   * - Sign-off ``rtl`` and ``equiv``
+     - ``make signoff``
+     - The revision's final netlist proved equal to the copy's RTL and to
+       the copy's synthesized netlist
+   * - Sign-off ``frozen``
+     - ``make signoff``
+     - Base layers, placement, clock tree, pins, pin order, outline and the
+       layers Via3 to TopMetal2 as in the start
+   * - Per-layer check of the start, ``metal-compare``, ``metal-layers``
+     - ``make metal``, ``make eco-metal``
+     - The start equals its record on all 34 layers, only the changed nets
+       differ from the start, and the GDS differs from the record only on
+       Metal1, Via1, Metal2, Via2 and Metal3
+   * - ``make metal-layers-list``
+     - CI, ``make signoff``
+     - Each metal configuration's frozen ``layers`` are exactly the metal
+       and via layers that the change file does not declare
+   * - ``make metal-paths``
+     - ``make signoff``, each grade
+     - The worst setup path at the slow corner and hold path at the fast
+       corner through each lane's new gates, on the sign-off parasitics:
+       setup at least 0, hold at least +0.05 ns
+   * - Own checks of each metal revision
+     - ``make signoff``, each grade
+     - The layout checks, scan shift through every chain, the four-state
+       run of the netlist, idle power, and the port slack of the ECO
+       revision's metal revision against the ECO's budgets
+
+Sign-off's own mutant draw over the copy took no mutant in the new row, so
+``make revision2-mutant`` is the row's mutant. Only ``rev2_boundary`` holds
+a level after a magnitude of exactly 32, and it fails at its first byte that
+the row decides::
+
+  CHECK FAILED 15420.276 ns cycle 2121: case rev2_boundary byte 4: expected 6f, stream has 7f (lane 0, beat 0)
+  CHECK FAILED 17274.636 ns cycle 2376: case rev2_boundary byte 8: expected 1f, stream has 3e (lane 0, beat 1)
+  CHECK FAILED 28451.700 ns cycle 3913: case rev2_boundary byte 4: expected 6f, stream has 7f (lane 3, beat 0)
+  CHECK FAILED 30306.060 ns cycle 4168: case rev2_boundary byte 8: expected 1f, stream has 3e (lane 3, beat 1)
+  BENCH FAIL case rev2_boundary byte 4: expected 6f, stream has 7f (lane 0, beat 0)
+
+The other new checks failed their bad inputs as follows, on a development
+build whose base and ECO layouts equal release 1.3's records:
+
+- ``make revision2-sources-selftest`` moves the compare's threshold in the
+  patch's context from 15 to 16: ``Hunk #2 FAILED at 56``, and the copy is
+  not written.
+- ``make layer-digest-selftest`` moves one wire by 0.48 um:
+  ``FAIL layer 50/0 Metal4.drawing differs, undeclared`` with Metal1 to
+  Metal3 declared, ``PASS layer 10/0 Metal2.drawing differs, declared`` with
+  Metal2 declared, and ``FAIL`` for the same Metal2 wire with nothing
+  declared.
+- ``make metal-compare-selftest`` on the base's metal revision fails a held
+  net's Metal4 wire moved (``FAIL held net _00003_ differs``), a Metal4
+  stub on a changed net and a cell moved by one site.
+- ``make metal-paths-selftest`` adds 5 ns of setup uncertainty to ``clk``,
+  and every lane fails (lane 0 at -2.664 ns at 160 MHz).
+- ``make metal-layers-list-selftest`` drops Via3 from a copy of one
+  configuration: ``[frozen] layers lack ['Via3']``.
+
+These self-tests, other than those that CI runs, are run by hand and not by
+``make signoff``.
+
+What was not done:
+
+- The new cases run at gate level only in sign-off's ``gatesim`` of the
+  metal configurations, which runs the copy's bench on the revision's
+  netlists. ``make revision2-cases`` and ``make revision2-mutant`` run on the
+  RTL.
+- The released netlist was not simulated with the class forced to 5. The
+  proof of each metal revision against the copy, and ``rev2_escape`` in
+  ``gatesim``, stand for it.
+- Each lane's ``level_k[0]`` D function was compared once, released netlist
+  against revision, in a scratch run that is not kept. It differed only
+  where a pair loads a ``class_value`` of 31 or more. The sign-off proof is
+  what the release rests on.
+- ``make revision2-mutant`` changes the RTL only. No mutant of the model's
+  row was run, although the ``cases`` run compares the model with the case
+  files as well.
+- The trial revision (METAL 1) is not verified again.
+
 Known weaknesses
 ----------------
 
@@ -279,7 +426,8 @@ Known weaknesses
   that shows only there is not caught by the prediction.
 - Only the lower bound of the counter copies' lag is checked. The upper
   bound is left as "a few ``pclk`` cycles" in the specification.
-- The hand-coded cases are four slices. Codes longer than 32 bits, and a
+- The hand-coded cases are four slices in the released bench and eight in
+  the revision-2 copy's. Codes longer than 32 bits, and a
   slice that ends in the last bits of a word before the next slice's first
   code, are covered only by the model (``extremes``).
 - Gate-level simulation uses cell models without delays, so hold during
