@@ -16,7 +16,7 @@ METAL_COMPARE = tclsh flow/metal_compare.tcl
 
 .PHONY: metal eco-metal metal-compare metal-layers metal-compare-selftest
 
-metal: $(METAL)/6_final.gds metal-compare metal-layers
+metal: $(METAL)/6_final.gds metal-compare metal-layers $(METAL)/6_final.png $(METAL)/6_final_lane0.png
 
 eco-metal:
 	$(MAKE) --no-print-directory metal METAL=$(BUILD)/eco_metal METAL_BASE=$(BUILD)/eco METAL_RECORD=runs/layers_eco.txt
@@ -52,6 +52,19 @@ $(METAL)/6_final.gds: $(METAL)/6_final.def
 	  --lefdef-lefs $(subst $(space),$(comma),$(LAYOUT_LEFS)) \
 	  --lefdef-macro-resolution-mode 2 --lefdef-lef-layouts $(subst $(space),$(comma),$(CELL_LAYOUTS)) \
 	  $< $@ > $(METAL)/logs/6_final_gds.log 2>&1
+
+# PICTURES
+# The whole die and lane 0's change, with only the changed nets' wires and a frame around each net's cells
+METAL_PICTURE_AREA ?= 900 1480 1140 1700
+METAL_PICTURE = PICTURE_DEF=$(METAL)/6_final.def PICTURE_NETS=$(METAL)/metal_nets.txt QT_QPA_PLATFORM=offscreen
+
+$(METAL)/6_final.png: $(METAL)/6_final.def flow/metal_picture.tcl
+	$(METAL_PICTURE) PICTURE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  $(OPENROAD) -exit -no_splash flow/metal_picture.tcl > $(METAL)/logs/picture_final.log 2>&1
+
+$(METAL)/6_final_lane0.png: $(METAL)/6_final.def flow/metal_picture.tcl
+	$(METAL_PICTURE) PICTURE=$@ PICTURE_WIDTH=1000 PICTURE_AREA='$(METAL_PICTURE_AREA)' \
+	  $(OPENROAD) -exit -no_splash flow/metal_picture.tcl > $(METAL)/logs/picture_lane0.log 2>&1
 
 # LAYERS OF THE REVISION
 # Every layer of the revision's GDS against the start's record, where only the declared layers may differ
