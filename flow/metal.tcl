@@ -145,6 +145,9 @@ dict for {name net} $changed {
 set file [open $layout_dir/metal_nets.txt w]
 puts $file [join [lsort [dict keys $changed]] "\n"]
 close $file
+set file [open $layout_dir/metal_new_nets.txt w]
+puts $file [join [lsort [dict keys $made]] "\n"]
+close $file
 write_db $layout_dir/metal_edit.odb
 write_def $layout_dir/metal_edit.def
 

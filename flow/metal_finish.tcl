@@ -149,6 +149,69 @@ if {$undeclared > 0} {
   error "metal: $undeclared wires of changed nets lie on undeclared layers"
 }
 
+# LONG NEW NETS
+# A new net over 200 um must be driven by a group's buf_4, since a spare gate's weak output on a long wire is
+# slow and an antenna risk
+set file [open $layout_dir/metal_new_nets.txt]
+set new_nets [split [string trim [read $file]] "\n"]
+close $file
+set long_nets 0
+foreach name $new_nets {
+  set net [$block findNet $name]
+  set length [expr {[$net getWire] eq "NULL" ? 0.0 : double([[$net getWire] getLength]) / $dbu}]
+  if {$length <= 200.0} {
+    continue
+  }
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  if {$driver ne "sg13g2_buf_4"} {
+    puts "metal: new net $name is [format %.1f $length] um long and driven by $driver, not a buf_4"
+    incr long_nets
+  }
+}
+if {$long_nets > 0} {
+  error "metal: $long_nets new nets over 200 um are not driven by a buf_4"
+}
+
+# ANTENNA RATIOS OF THE CHANGED NETS
+# Each net's worst cumulative area ratio against its limit, from the antenna check's detailed report
+file mkdir $report_dir/antenna
+set ratio_report [open $report_dir/metal_antenna_ratios.rpt w]
+puts $ratio_report [format "%-40s %10s %10s  %s" net ratio limit layer]
+foreach name $changed {
+  set net_report $report_dir/antenna/[regsub -all {[^A-Za-z0-9_]} $name _].rpt
+  check_antennas -verbose -net $name -report_file $net_report
+  set file [open $net_report]
+  set worst {0.0 1.0 none}
+  set layer none
+  set ratio {}
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {Layer: (\S+)} $line -> layer]} {
+      continue
+    }
+    if {[regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> ratio]} {
+      continue
+    }
+    if {$ratio ne {} && [regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> limit] && $limit > 0} {
+      if {$ratio / $limit > [lindex $worst 0] / [lindex $worst 1]} {
+        set worst [list $ratio $limit $layer]
+      }
+    }
+    set ratio {}
+  }
+  close $file
+  if {[lindex $worst 2] eq "none"} {
+    puts $ratio_report [format "%-40s %10s %10s  %s" $name - - "no wire"]
+  } else {
+    puts $ratio_report [format "%-40s %10.2f %10.2f  %s" $name {*}$worst]
+  }
+}
+close $ratio_report
+
 # FINAL CHECKS
 check_placement
 set antenna_count [check_antennas -report_file $report_dir/metal_antenna.rpt]
@@ -165,9 +228,11 @@ write_db $layout_dir/6_final.odb
 write_verilog $layout_dir/6_final.v
 
 puts "METAL SUMMARY"
-set file [open $report_dir/metal_nets.rpt]
-puts [string trimright [read $file]]
-close $file
+foreach report {metal_nets.rpt metal_antenna_ratios.rpt} {
+  set file [open $report_dir/$report]
+  puts [string trimright [read $file]]
+  close $file
+}
 set declared [join $metal_layers {, }]
 puts "  [llength $changed] nets routed on $metal_route_bottom to $metal_route_top, declared layers $declared"
 puts "  router violations $violation_count, antenna violations $antenna_count"
