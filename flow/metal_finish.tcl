@@ -155,11 +155,12 @@ if {$undeclared > 0} {
 set file [open $layout_dir/metal_new_nets.txt]
 set new_nets [split [string trim [read $file]] "\n"]
 close $file
+set long_net_limit [expr {[info exists ::env(METAL_LONG_NET_UM)] ? $::env(METAL_LONG_NET_UM) : 200.0}]
 set long_nets 0
 foreach name $new_nets {
   set net [$block findNet $name]
   set length [expr {[$net getWire] eq "NULL" ? 0.0 : double([[$net getWire] getLength]) / $dbu}]
-  if {$length <= 200.0} {
+  if {$length <= $long_net_limit} {
     continue
   }
   set driver {}
@@ -174,7 +175,7 @@ foreach name $new_nets {
   }
 }
 if {$long_nets > 0} {
-  error "metal: $long_nets new nets over 200 um are not driven by a buf_4"
+  error "metal: $long_nets new nets over $long_net_limit um are not driven by a buf_4"
 }
 
 # ANTENNA RATIOS OF THE CHANGED NETS
