@@ -14,7 +14,7 @@ METAL_INPUTS = $(METAL_BASE)/6_final.def $(METAL_BASE)/6_final.gds $(METAL_CHANG
   $(METAL_STEPS:%=flow/%.tcl)
 METAL_COMPARE = tclsh flow/metal_compare.tcl
 
-.PHONY: metal eco-metal metal-compare metal-layers metal-compare-selftest
+.PHONY: metal eco-metal metal-compare metal-layers metal-compare-selftest metal-long-net-selftest
 
 metal: $(METAL)/6_final.gds metal-compare metal-layers $(METAL)/6_final.png $(METAL)/6_final_lane0.png
 
@@ -118,3 +118,19 @@ metal-compare-selftest: $(METAL)/6_final.def
 	    done = 1 } { print }' $(METAL)/6_final.def > $(METAL_SELFTEST)/moved_cell.def
 	$(call metal_case,moved_cell,^FAIL outside NETS)
 	@echo "selftest: the comparison failed every bad revision"
+
+# The finishing step on a scratch copy of the revision's edit and route, with the length limit of a new net
+# without a buf_4 lowered from 200 to 100 um, must stop on lane 0's 182 um D net
+METAL_LONG_SELFTEST = $(METAL)/selftest_long_net
+
+metal-long-net-selftest: $(METAL)/6_final.def
+	@rm -rf $(METAL_LONG_SELFTEST) && mkdir -p $(METAL_LONG_SELFTEST)/reports
+	cp $(METAL)/metal_edit.odb $(METAL)/metal_route.def $(METAL)/metal_nets.txt $(METAL)/metal_new_nets.txt \
+	  $(METAL_LONG_SELFTEST)/
+	@if LAYOUT_DIR=$(METAL_LONG_SELFTEST) BASE_LAYOUT_DIR=$(METAL_BASE) METAL_CHANGE=$(METAL_CHANGE) METAL_LONG_NET_UM=100 \
+	    $(PNR) $(PNR_FLAGS) flow/metal_finish.tcl > $(METAL_LONG_SELFTEST)/finish.log 2>&1; then \
+	  echo "selftest: the finishing step passed a 100 um limit"; exit 1; fi
+	@grep -E '^metal: new net rev2_lane0_level_k0 is [0-9.]+ um long and driven by sg13g2_nand2_1, not a buf_4' \
+	  $(METAL_LONG_SELFTEST)/finish.log || { echo "selftest: no failure naming lane 0's D net"; \
+	  tail -n 5 $(METAL_LONG_SELFTEST)/finish.log; exit 1; }
+	@echo "selftest: the finishing step stopped on a new net over the lowered limit without a buf_4"
