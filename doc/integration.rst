@@ -595,7 +595,9 @@ released layout. Metal revision 2 serves as the model:
    - The route of the changed nets in a scratch copy in which every other
      net is held as special wiring.
    - The finish, which puts the new wires back, reports each changed net's
-     length and layers, and runs the antenna check and the router's DRC.
+     length, layers and worst antenna ratio against its limit, stops on a
+     new net over 200 um that a ``buf_4`` does not drive, and runs the
+     antenna check and the router's DRC.
    - The net-by-net comparison with the start (``metal-compare``).
    - The comparison of the revision's GDS with the record, in which only
      the declared layers may differ (``metal-layers``).

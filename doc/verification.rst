@@ -388,6 +388,10 @@ build whose base and ECO layouts equal release 1.3's records:
   and every lane fails (lane 0 at -2.664 ns at 160 MHz).
 - ``make metal-layers-list-selftest`` drops Via3 from a copy of one
   configuration: ``[frozen] layers lack ['Via3']``.
+- ``make metal-long-net-selftest`` runs the finishing step on a copy of the
+  base's metal revision with the length limit of a new net without a
+  ``buf_4`` lowered from 200 to 100 um, and it stops on
+  ``rev2_lane0_level_k0`` (182.5 um, driven by an ``sg13g2_nand2_1``).
 
 These self-tests, other than those that CI runs, are run by hand and not by
 ``make signoff``.
