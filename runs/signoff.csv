@@ -83,6 +83,47 @@ kalymnos_vlc_eco_160,setup_slack_ns,0.143765
 kalymnos_vlc_eco_160,synth_cells,26088
 kalymnos_vlc_eco_160,timed_endpoints,30864
 kalymnos_vlc_eco_160,wire_length_um,2.60754e+06
+kalymnos_vlc_eco_metal,bench_coefficients_per_cycle,4
+kalymnos_vlc_eco_metal,bench_idle_end_ns,114247
+kalymnos_vlc_eco_metal,bench_idle_start_ns,99702.8
+kalymnos_vlc_eco_metal,bench_lanes,4
+kalymnos_vlc_eco_metal,bench_load_end_ns,89754.7
+kalymnos_vlc_eco_metal,bench_load_start_ns,9795.4
+kalymnos_vlc_eco_metal,cell_area_um2,614726
+kalymnos_vlc_eco_metal,coefficients_per_lane_cycle,1
+kalymnos_vlc_eco_metal,core_area_um2,3.97968e+06
+kalymnos_vlc_eco_metal,die_area_um2,4.06669e+06
+kalymnos_vlc_eco_metal,excepted_endpoints,9739
+kalymnos_vlc_eco_metal,exceptions,11
+kalymnos_vlc_eco_metal,hold_slack_ns,0.106544
+kalymnos_vlc_eco_metal,max_delays_ns,7.2727
+kalymnos_vlc_eco_metal,period_ns,7.2727
+kalymnos_vlc_eco_metal,power_mw,54.2481
+kalymnos_vlc_eco_metal,setup_slack_ns,1.16647
+kalymnos_vlc_eco_metal,synth_cells,26157
+kalymnos_vlc_eco_metal,timed_endpoints,30864
+kalymnos_vlc_eco_metal,wire_length_um,2.61067e+06
+kalymnos_vlc_eco_metal_160,bench_coefficients_per_cycle,4
+kalymnos_vlc_eco_metal_160,bench_idle_end_ns,98340.6
+kalymnos_vlc_eco_metal_160,bench_idle_start_ns,85840.6
+kalymnos_vlc_eco_metal_160,bench_lanes,4
+kalymnos_vlc_eco_metal_160,bench_load_end_ns,77153.1
+kalymnos_vlc_eco_metal_160,bench_load_start_ns,8431.2
+kalymnos_vlc_eco_metal_160,cell_area_um2,614726
+kalymnos_vlc_eco_metal_160,coefficients_per_lane_cycle,1
+kalymnos_vlc_eco_metal_160,coefficients_per_us,640
+kalymnos_vlc_eco_metal_160,core_area_um2,3.97968e+06
+kalymnos_vlc_eco_metal_160,die_area_um2,4.06669e+06
+kalymnos_vlc_eco_metal_160,excepted_endpoints,9739
+kalymnos_vlc_eco_metal_160,exceptions,11
+kalymnos_vlc_eco_metal_160,hold_slack_ns,0.106544
+kalymnos_vlc_eco_metal_160,max_delays_ns,6.25
+kalymnos_vlc_eco_metal_160,period_ns,6.25
+kalymnos_vlc_eco_metal_160,power_mw,62.9883
+kalymnos_vlc_eco_metal_160,setup_slack_ns,0.143766
+kalymnos_vlc_eco_metal_160,synth_cells,26157
+kalymnos_vlc_eco_metal_160,timed_endpoints,30864
+kalymnos_vlc_eco_metal_160,wire_length_um,2.61067e+06
 kalymnos_vlc_metal,bench_coefficients_per_cycle,4
 kalymnos_vlc_metal,bench_idle_end_ns,114247
 kalymnos_vlc_metal,bench_idle_start_ns,99702.8
@@ -98,11 +139,11 @@ kalymnos_vlc_metal,exceptions,11
 kalymnos_vlc_metal,hold_slack_ns,0.106544
 kalymnos_vlc_metal,max_delays_ns,7.2727
 kalymnos_vlc_metal,period_ns,7.2727
-kalymnos_vlc_metal,power_mw,54.2329
+kalymnos_vlc_metal,power_mw,54.2429
 kalymnos_vlc_metal,setup_slack_ns,1.16647
-kalymnos_vlc_metal,synth_cells,26120
+kalymnos_vlc_metal,synth_cells,26157
 kalymnos_vlc_metal,timed_endpoints,30864
-kalymnos_vlc_metal,wire_length_um,2.59113e+06
+kalymnos_vlc_metal,wire_length_um,2.59397e+06
 kalymnos_vlc_metal_160,bench_coefficients_per_cycle,4
 kalymnos_vlc_metal_160,bench_idle_end_ns,98340.6
 kalymnos_vlc_metal_160,bench_idle_start_ns,85840.6
@@ -119,8 +160,8 @@ kalymnos_vlc_metal_160,exceptions,11
 kalymnos_vlc_metal_160,hold_slack_ns,0.106544
 kalymnos_vlc_metal_160,max_delays_ns,6.25
 kalymnos_vlc_metal_160,period_ns,6.25
-kalymnos_vlc_metal_160,power_mw,62.9706
-kalymnos_vlc_metal_160,setup_slack_ns,0.143767
-kalymnos_vlc_metal_160,synth_cells,26120
+kalymnos_vlc_metal_160,power_mw,62.9822
+kalymnos_vlc_metal_160,setup_slack_ns,0.143766
+kalymnos_vlc_metal_160,synth_cells,26157
 kalymnos_vlc_metal_160,timed_endpoints,30864
-kalymnos_vlc_metal_160,wire_length_um,2.59113e+06
+kalymnos_vlc_metal_160,wire_length_um,2.59397e+06
