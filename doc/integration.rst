@@ -680,8 +680,9 @@ every cell, the clock tree and the pins are as released. The longest new
 net, lane 0's D net, is 182.5 um on the base and 199.7 um on the ECO
 revision, where the held wiring differs. The longest reused net is 197.5 um
 on both. No port path passes the changed logic, so the pins and budgets
-above hold for both metal revisions. Run r017 gives their sign-off figures
-and the slack of the changed paths at both grades.
+above hold for both metal revisions. In run r017 the changed paths keep at
+least +2.023 ns of setup at 160 MHz and +0.406 ns of hold, and every other
+figure of the views' tables is the start's.
 
 What the views leave out
 ------------------------

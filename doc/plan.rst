@@ -788,10 +788,10 @@ delay cells where hold at the fast corner needs them.
 ``make metal-paths`` reports the worst setup path at the slow corner and
 the worst hold path at the fast corner through each lane's new gates, on
 the sign-off parasitics, and fails a setup slack below 0 or a hold slack
-below +0.05 ns. On a development build whose layouts equal release 1.3's
-records, the changed paths of the base kept +2.116 to +2.559 ns of setup at
-160 MHz and +0.406 to +0.441 ns of hold, so no buffer or delay cell was
-needed. Run r017 gives the release figures of both metal revisions.
+below +0.05 ns. In run r017 the released paths had +2.896 to +2.927 ns at
+160 MHz, well above the 0.7 ns assumed, and the changed paths kept +2.023 to
++2.559 ns of setup at 160 MHz and +0.406 to +0.453 ns of hold in both
+revisions, so no buffer or delay cell was needed.
 
 Procedure
 ^^^^^^^^^

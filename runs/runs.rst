@@ -182,3 +182,15 @@ cells without macros.
      - 0
      - 37,214 (ECO), 37,123 (trial)
      - 614,726 (ECO), 613,900 (trial)
+   * - r017
+     - 4cdfd49
+     - full sign-off (PASS) at 137.5 and 160 MHz of metal revision 2 on the
+       base and on the ECO revision of release 1.3, rebuilt equal to its
+       per-layer records
+     - +1.166 / +0.144
+     - 0
+     - +0.107
+     - none on the changed nets
+     - 0
+     - 37,123 (base's), 37,214 (ECO revision's)
+     - 613,900, 614,726
