@@ -529,13 +529,15 @@ clean build and sign-off of release 1.4.
      - low
      - Each lane's term fits the group nearest its codebook registers (4 to
        6 gates), because it reuses nets of the released compare. The metal
-       stage reports every changed net's length and layers and runs the
-       antenna check and the router's DRC. A new net over 200 um would take
-       the group's ``buf_4``. The longest new net, lane 0's D net, is
-       182.5 um on the base and 199.7 um on the ECO revision, so none does
-     - The metal stage's net report on both revisions (router and antenna
-       violations 0); sign-off ``antenna`` and ``electrical`` of the metal
-       configurations (run r017)
+       stage reports every changed net's length, layers and worst antenna
+       ratio, and stops on a new net over 200 um that the group's ``buf_4``
+       does not drive. The longest new net, lane 0's D net, is 182.5 um on
+       the base and 199.7 um on the ECO revision, so none needs it; the
+       worst antenna ratio of a changed net is 40.9 of 200
+     - The metal stage's net and antenna ratio reports on both revisions
+       (router and antenna violations 0); ``make metal-long-net-selftest``;
+       sign-off ``antenna`` and ``electrical`` of the metal configurations
+       (run r017)
    * - V5
      - A fallback to Metal4 needs Via3 as well, and a ``layers`` list fixed
        before the run would then fail sign-off

@@ -393,8 +393,10 @@ build whose base and ECO layouts equal release 1.3's records:
   ``buf_4`` lowered from 200 to 100 um, and it stops on
   ``rev2_lane0_level_k0`` (182.5 um, driven by an ``sg13g2_nand2_1``).
 
-These self-tests, other than those that CI runs, are run by hand and not by
-``make signoff``.
+These self-tests, other than those that CI runs, are not part of
+``make signoff``. After release 1.4's clean run (run r017) every own check's
+self-test, the ones above among them, was run on that build and failed its
+bad input.
 
 What was not done:
 
