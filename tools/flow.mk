@@ -24,6 +24,11 @@ export LAYOUT_DIR := $(LAYOUT)
 # crosstalk, which no limit of the design asks for.
 export LAYOUT_TOOL_SETTINGS := set_signoff_parts -noise_cures 0
 
+# Revision B reads its own settings over the common ones
+LAYOUT_SETTINGS ?=
+export LAYOUT_SETTINGS
+SETTINGS_FILES = flow/settings.tcl $(LAYOUT_SETTINGS)
+
 # A stage's sum changes only with the content of its inputs, so a stage reruns only then
 define content_sum
 	@mkdir -p $(@D)
@@ -53,21 +58,21 @@ picture: $(LAYOUT)/4_place.png
 
 # FLOORPLAN
 $(LAYOUT)/1_floorplan.sum: $(NETLIST) FORCE
-	$(call content_sum,$(NETLIST) $(SDC) flow/settings.tcl flow/floorplan.tcl)
+	$(call content_sum,$(NETLIST) $(SDC) $(SETTINGS_FILES) flow/floorplan.tcl)
 
 $(LAYOUT)/1_floorplan.odb: $(LAYOUT)/1_floorplan.sum
 	$(call run_stage,floorplan,1_floorplan)
 
 # POWER GRID
 $(LAYOUT)/2_pdn.sum: $(LAYOUT)/1_floorplan.odb FORCE
-	$(call content_sum,$(LAYOUT)/1_floorplan.def flow/settings.tcl flow/pdn.tcl)
+	$(call content_sum,$(LAYOUT)/1_floorplan.def $(SETTINGS_FILES) flow/pdn.tcl)
 
 $(LAYOUT)/2_pdn.odb: $(LAYOUT)/2_pdn.sum
 	$(call run_stage,pdn,2_pdn)
 
 # PLACEMENT
 $(LAYOUT)/4_place.sum: $(LAYOUT)/2_pdn.odb FORCE
-	$(call content_sum,$(LAYOUT)/2_pdn.def $(SDC) flow/settings.tcl flow/place.tcl flow/spares.tcl)
+	$(call content_sum,$(LAYOUT)/2_pdn.def $(SDC) $(SETTINGS_FILES) flow/place.tcl flow/spares.tcl)
 
 $(LAYOUT)/4_place.odb: $(LAYOUT)/4_place.sum
 	$(call run_stage,place,4_place)
@@ -77,28 +82,28 @@ $(LAYOUT)/4_place.odb: $(LAYOUT)/4_place.sum
 
 # CLOCK TREE
 $(LAYOUT)/5_cts.sum: $(LAYOUT)/4_place.odb FORCE
-	$(call content_sum,$(LAYOUT)/4_place.def $(SDC) flow/settings.tcl flow/cts.tcl)
+	$(call content_sum,$(LAYOUT)/4_place.def $(SDC) $(SETTINGS_FILES) flow/cts.tcl)
 
 $(LAYOUT)/5_cts.odb: $(LAYOUT)/5_cts.sum
 	$(call run_stage,cts,5_cts)
 
 # ROUTING
 $(LAYOUT)/6_route.sum: $(LAYOUT)/5_cts.odb FORCE
-	$(call content_sum,$(LAYOUT)/5_cts.def $(SDC) flow/settings.tcl flow/route.tcl)
+	$(call content_sum,$(LAYOUT)/5_cts.def $(SDC) $(SETTINGS_FILES) flow/route.tcl)
 
 $(LAYOUT)/6_route.odb: $(LAYOUT)/6_route.sum
 	$(call run_stage,route,6_route)
 
 # REPAIR ON EXTRACTED PARASITICS
 $(LAYOUT)/6_repair.sum: $(LAYOUT)/6_route.odb FORCE
-	$(call content_sum,$(LAYOUT)/6_route.def $(SDC) flow/settings.tcl flow/repair.tcl flow/endpoint_classes.tcl)
+	$(call content_sum,$(LAYOUT)/6_route.def $(SDC) $(SETTINGS_FILES) flow/repair.tcl flow/endpoint_classes.tcl)
 
 $(LAYOUT)/6_repair.odb: $(LAYOUT)/6_repair.sum
 	$(call run_stage,repair,6_repair)
 
 # FINISHING
 $(LAYOUT)/6_final.sum: $(LAYOUT)/6_repair.odb FORCE
-	$(call content_sum,$(LAYOUT)/6_repair.def $(SDC) flow/settings.tcl flow/finish.tcl)
+	$(call content_sum,$(LAYOUT)/6_repair.def $(SDC) $(SETTINGS_FILES) flow/finish.tcl)
 
 $(LAYOUT)/6_final.odb: $(LAYOUT)/6_final.sum
 	$(call run_stage,finish,6_final)

@@ -1,4 +1,4 @@
-SYNTH_DIR = $(BUILD)/synth
+SYNTH_DIR ?= $(BUILD)/synth
 EQCHECK_DIR = $(BUILD)/eqcheck
 SYNTH_THREADS ?= 4
 SYNTH_CPUS ?= 0-3
