@@ -1,4 +1,15 @@
 DESIGN := kalymnos_vlc
+
+# REVISIONS
+# Revision A is the released layout. Revision B lays out the same synthesized netlist again, in a build folder
+# of its own and with its own settings read over the common ones (make REV=b ...).
+REV ?= a
+ifeq ($(REV),b)
+BUILD ?= build/$(DESIGN)_b
+SYNTH_DIR = build/$(DESIGN)/synth
+NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+LAYOUT_SETTINGS = flow/revision_b.tcl
+endif
 BUILD ?= build/$(DESIGN)
 THREADS ?= 8
 PDK_ROOT ?= /opt/pdk

@@ -880,6 +880,10 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {$sram_hold_delay_cell ne ""} {
+  source [file join [file dirname [info script]] sram_hold.tcl]
+  estimate_parasitics -placement
+}
 
 repair_design
 set before [llength [$block getInsts]]

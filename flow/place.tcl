@@ -2,6 +2,9 @@ source [file join [file dirname [info script]] settings.tcl]
 
 read_libraries
 read_db $layout_dir/2_pdn.odb
+if {$placement_tool_settings} {
+  apply_tool_settings
+}
 read_constraints
 source $wire_rc_script
 
@@ -17,7 +20,16 @@ foreach {layer adjustment} $layer_adjustments {
 # GLOBAL PLACEMENT
 # Placement would buffer scan_en before its loads have settled, so its tree is built by location after stitching
 set_dont_touch [get_nets scan_en]
-global_placement -timing_driven -density $place_density
+if {$placement_remove_buffers} {
+  remove_buffers
+}
+if {!$placement_scan_enable_timed} {
+  set_false_path -from [get_ports scan_en]
+}
+global_placement -timing_driven -density $place_density {*}$placement_global_options
+if {!$placement_scan_enable_timed} {
+  unset_path_exceptions -from [get_ports scan_en]
+}
 
 # PORT REGISTERS
 # A register that serves one edge pin alone is moved next to it, and legalization seats it later
@@ -283,42 +295,46 @@ if {[regexp -nocase {unconstrained} $setup_check]} {
 # SCAN ENABLE TREE
 # Loads are grouped by location, a buffer a group, level by level up to the port
 unset_dont_touch [get_nets scan_en]
-set enable_net [[$block findBTerm scan_en] getNet]
-set loads [dict create]
-foreach term [$enable_net getITerms] {
-  if {[$term isInputSignal]} {
-    dict set loads [$term getInst] $term
-  }
-}
-set stripe $scan_stripe_height
-set tree_level 0
-while {[dict size $loads] > $scan_enable_fanout} {
-  set ordered [serpentine [dict keys $loads] $stripe]
-  set next_loads [dict create]
-  for {set first 0} {$first < [llength $ordered]} {incr first $scan_enable_fanout} {
-    set group [lrange $ordered $first [expr {$first + $scan_enable_fanout - 1}]]
-    set name scan_enable_${tree_level}_[expr {$first / $scan_enable_fanout}]
-    set buffer [odb::dbInst_create $block [$db findMaster $scan_enable_buffer] $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    set x 0
-    set y 0
-    foreach inst $group {
-      set term [dict get $loads $inst]
-      $term disconnect
-      $term connect $net
-      lassign [center $inst] inst_x inst_y
-      incr x $inst_x
-      incr y $inst_y
+if {$designed_control_trees} {
+  source [file join [file dirname [info script]] control_trees.tcl]
+} else {
+  set enable_net [[$block findBTerm scan_en] getNet]
+  set loads [dict create]
+  foreach term [$enable_net getITerms] {
+    if {[$term isInputSignal]} {
+      dict set loads [$term getInst] $term
     }
-    [$buffer findITerm X] connect $net
-    [$buffer findITerm A] connect $enable_net
-    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-    dict set next_loads $buffer [$buffer findITerm A]
   }
-  set loads $next_loads
-  set stripe [expr {$stripe * sqrt($scan_enable_fanout)}]
-  incr tree_level
+  set stripe $scan_stripe_height
+  set tree_level 0
+  while {[dict size $loads] > $scan_enable_fanout} {
+    set ordered [serpentine [dict keys $loads] $stripe]
+    set next_loads [dict create]
+    for {set first 0} {$first < [llength $ordered]} {incr first $scan_enable_fanout} {
+      set group [lrange $ordered $first [expr {$first + $scan_enable_fanout - 1}]]
+      set name scan_enable_${tree_level}_[expr {$first / $scan_enable_fanout}]
+      set buffer [odb::dbInst_create $block [$db findMaster $scan_enable_buffer] $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      set x 0
+      set y 0
+      foreach inst $group {
+        set term [dict get $loads $inst]
+        $term disconnect
+        $term connect $net
+        lassign [center $inst] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+      }
+      [$buffer findITerm X] connect $net
+      [$buffer findITerm A] connect $enable_net
+      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      dict set next_loads $buffer [$buffer findITerm A]
+    }
+    set loads $next_loads
+    set stripe [expr {$stripe * sqrt($scan_enable_fanout)}]
+    incr tree_level
+  }
 }
 
 # SPARES AND TIES
@@ -332,7 +348,7 @@ foreach blockage [$block getBlockages] {
   }
 }
 estimate_parasitics -placement
-repair_design -buffer_gain 4
+repair_design {*}$placement_repair_options
 detailed_placement
 foreach inst $spare_cells {
   $inst setPlacementStatus FIRM

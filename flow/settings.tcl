@@ -504,4 +504,19 @@ proc report_clock_tree {prefix} {
   return $lines
 }
 
+# REVISION B
+# Revision B is the same netlist laid out again with its own settings file, read over these. Each step that
+# only revision B takes stands behind one of these switches, which revision A leaves off.
+set placement_scan_enable_timed 1
+set placement_global_options {}
+set placement_repair_options {-buffer_gain 4}
+set placement_tool_settings 0
+set designed_control_trees 0
+set scan_order_by_leaf 0
+set placement_remove_buffers 0
+set sram_hold_delay_cell {}
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
+}
+
 set_thread_count $thread_count
