@@ -3,7 +3,7 @@
 # own folder, and the base's are only read.
 ECO ?= $(BUILD)/eco
 ECO_SDC = constraints/eco/160/flow.sdc
-ECO_INPUTS = $(LAYOUT)/6_final.def $(LAYOUT)/6_final.spef flow/eco.tcl flow/settings.tcl $(ECO_SDC) \
+ECO_INPUTS = $(LAYOUT)/6_final.def $(LAYOUT)/6_final.spef flow/eco.tcl $(SETTINGS_FILES) $(ECO_SDC) \
   constraints/kalymnos_vlc.sdc constraints/common.tcl
 ECO_PARASITICS ?= build/signoff/$(DESIGN)_eco/parasitics
 ECO_SIGNOFF_JOBS ?= 8

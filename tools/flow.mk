@@ -72,7 +72,7 @@ $(LAYOUT)/2_pdn.odb: $(LAYOUT)/2_pdn.sum
 
 # PLACEMENT
 $(LAYOUT)/4_place.sum: $(LAYOUT)/2_pdn.odb FORCE
-	$(call content_sum,$(LAYOUT)/2_pdn.def $(SDC) $(SETTINGS_FILES) flow/place.tcl flow/spares.tcl)
+	$(call content_sum,$(LAYOUT)/2_pdn.def $(SDC) $(SETTINGS_FILES) flow/place.tcl flow/spares.tcl flow/control_trees.tcl)
 
 $(LAYOUT)/4_place.odb: $(LAYOUT)/4_place.sum
 	$(call run_stage,place,4_place)
@@ -82,7 +82,7 @@ $(LAYOUT)/4_place.odb: $(LAYOUT)/4_place.sum
 
 # CLOCK TREE
 $(LAYOUT)/5_cts.sum: $(LAYOUT)/4_place.odb FORCE
-	$(call content_sum,$(LAYOUT)/4_place.def $(SDC) $(SETTINGS_FILES) flow/cts.tcl)
+	$(call content_sum,$(LAYOUT)/4_place.def $(SDC) $(SETTINGS_FILES) flow/cts.tcl flow/scan_order.tcl flow/sram_hold.tcl)
 
 $(LAYOUT)/5_cts.odb: $(LAYOUT)/5_cts.sum
 	$(call run_stage,cts,5_cts)
