@@ -11,6 +11,7 @@ NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 LAYOUT_SETTINGS = flow/revision_b.tcl
 endif
 BUILD ?= build/$(DESIGN)
+REV_SUFFIX = $(if $(filter b,$(REV)),_b)
 THREADS ?= 8
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
@@ -74,7 +75,7 @@ $(LAYOUT)/6_final.png: $(LAYOUT)/6_final.def flow/picture.tcl
 # self tests. Any failure stops the run.
 SIGNOFF_JOBS ?= 4
 
-.PHONY: ci ci-function ci-early ci-selftests ci-spares ci-revision2 tools-present
+.PHONY: ci ci-function ci-early ci-selftests ci-spares ci-revision2 ci-revision-b tools-present
 
 tools-present:
 	@for tool in signoff verilator openroad tclsh python3 patch; do \
@@ -86,8 +87,8 @@ ci-function:
 	signoff run signoff/kalymnos_vlc_160.toml --only lock --out build/signoff/ci-lock-160 -j $(SIGNOFF_JOBS)
 
 ci-early: $(LAYOUT)/4_place.odb
-	signoff run signoff/kalymnos_vlc.toml --early $(LAYOUT)/4_place.def \
-	  --out build/signoff/ci-early -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(DESIGN)$(REV_SUFFIX).toml --early $(LAYOUT)/4_place.def \
+	  --out build/signoff/ci-early$(REV_SUFFIX) -j $(SIGNOFF_JOBS)
 
 ci-selftests: check-floorplan-selftest packer-test packer-test-selftest cases-selftest ci-spares ci-revision2
 
@@ -101,7 +102,11 @@ ci-revision2:
 	$(MAKE) --no-print-directory revision2-sources revision2-sources-selftest revision2-cases revision2-mutant \
 	  metal-layers-list metal-layers-list-selftest
 
-CI_STEPS = ci-function ci-flow equivalence-place ci-early ci-selftests
+# Revision B through placement, with the floorplan check, equivalence and the early sign-off
+ci-revision-b:
+	$(MAKE) --no-print-directory REV=b ci-flow equivalence-place ci-early
+
+CI_STEPS = ci-function ci-flow equivalence-place ci-early ci-selftests ci-revision-b
 
 ci: tools-present $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

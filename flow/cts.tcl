@@ -872,6 +872,9 @@ proc keep_tree {command} {
 }
 
 keep_tree set_dont_touch
+if {$scan_order_by_leaf} {
+  source [file join [file dirname [info script]] scan_order.tcl]
+}
 
 # PROPAGATED TIMING
 # The constraints are read again now that the tree stands, so the port budgets count from the registers'
@@ -887,7 +890,7 @@ if {$sram_hold_delay_cell ne ""} {
 
 repair_design
 set before [llength [$block getInsts]]
-repair_timing -setup
+repair_timing -setup {*}$cts_setup_options
 set setup_count [expr {[llength [$block getInsts]] - $before}]
 set before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin

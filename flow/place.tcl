@@ -371,7 +371,7 @@ set unrepaired_tns [total_negative_slack -max -corner $setup_corner]
 # The reset, test_mode and m_axis_tready nets each fan out to hundreds of flops, which only this repair buffers for timing.
 # It buffers with buffers alone, because the floorplan check traces a chain through buffers and not through inverter pairs.
 set_dont_use {sg13g2_inv_*}
-repair_timing -setup
+repair_timing -setup {*}$placement_setup_options
 unset_dont_use {sg13g2_inv_*}
 detailed_placement
 optimize_mirroring

@@ -6,9 +6,9 @@ set placement_tool_settings 1
 # Buffers and sizes for slew and load are left to the repair after placement, which takes only what a limit needs
 set placement_global_options {-keep_resize_below_overflow 0}
 set placement_repair_options {-slew_margin 5 -cap_margin 5}
-
-# ROUTING
-set slew_margin 5
+# Placement reads setup up to 0.6 ns worse than the tree and global routes up to 1.04 ns worse than sign-off
+# (run r012), so setup repair stops short of zero on both and gives no slack away
+set placement_setup_options {-setup_margin -0.3 -skip_last_gasp}
 
 # CONTROL TREES
 # A buffer's load limit, in pF of pins and star wires, keeps its slew at the slow corner near 0.4 ns
@@ -20,7 +20,16 @@ set control_tree_pin_capacitance 0.0025
 set control_tree_buffer_loads {sg13g2_buf_1 0.06 sg13g2_buf_2 0.12 sg13g2_buf_4 0.25 sg13g2_buf_8 0.5 sg13g2_buf_16 1.0}
 
 # CLOCK TREE
-set sram_hold_delay_cell sg13g2_dlygate4sd3_1
-set sram_hold_cell_delay 0.30
-set sram_hold_least_miss 0.15
-set sram_hold_most_cells 3
+set scan_order_by_leaf 1
+set cts_setup_options {-setup_margin -0.2 -skip_last_gasp}
+
+# ROUTING
+# Slew and capacitance read up to 3.6% worse on the flow's extraction than at sign-off (run r012)
+set route_repair_first 0
+set setup_margin -0.15
+set route_setup_options {-skip_last_gasp}
+set slew_margin 5
+
+# REPAIR ON EXTRACTED PARASITICS
+# Hold reads 0.03 to 0.05 ns worse on the flow's extraction than at sign-off (run r012)
+set routed_hold_margin 0.03

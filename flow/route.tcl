@@ -30,8 +30,10 @@ set routed_hold [worst_slack -min -corner $hold_corner]
 
 # REPAIR ON GLOBAL ROUTES
 set before [llength [$block getInsts]]
-repair_design
-repair_timing -setup -setup_margin $setup_margin
+if {$route_repair_first} {
+  repair_design
+}
+repair_timing -setup -setup_margin $setup_margin {*}$route_setup_options
 repair_timing -hold -hold_margin $hold_margin
 # Hold buffers come after the first repair and can drive a long wire to an SRAM pin, and sign-off reads
 # slews at the maximum RC, so slew and capacitance are repaired again with a margin

@@ -515,6 +515,10 @@ set designed_control_trees 0
 set scan_order_by_leaf 0
 set placement_remove_buffers 0
 set sram_hold_delay_cell {}
+set route_repair_first 1
+set placement_setup_options {}
+set cts_setup_options {}
+set route_setup_options {}
 if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
   source $::env(LAYOUT_SETTINGS)
 }

@@ -1,0 +1,121 @@
+# The ECO revision made by its script on revision B's routed base, at the 160 MHz grade: revision B's locked
+# limits for the grade, a design file whose clk is 6.25 ns, the grade's constraints and a frozen table from
+# revision B's base.
+include = ["signoff/kalymnos_vlc_b_160.limits.toml", "signoff/kalymnos_vlc.power.toml"]
+design = "design_160.json"
+
+[files]
+synth = "build/kalymnos_vlc/synth/kalymnos_vlc.v"
+def = "build/kalymnos_vlc_b/eco/6_final.def"
+gds = "build/kalymnos_vlc_b/eco/6_final.gds"
+
+# The kit's own technology LEF carries the TopMetal1 via rule that the power
+# grid is built with; the flow platform's copy lacks it.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/eco/160/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eco/160/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted in the layout; the RTL declares the ports and ties scan_out low"
+
+# FROZEN BASE
+[frozen]
+start = "build/kalymnos_vlc_b/layout/6_final.def"
+keep = ["clock_tree", "ports", "outline", "logic", "placement", "pins", "pin_order"]
+except = ["m_axis_*"]
+reason = "the stream's pins move to the north edge, and each gets a buffer in the strip below it"
+
+# PORTS OUTSIDE THE FUNCTIONAL BUDGETS
+# Clocks, resets, test pins and every port in shift mode, which the locked
+# budgets leave out, get the coefficient budget, driver and load.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+# ECO BUDGETS
+# The locked coef_* and m_axis_* entries come first by the include, so they
+# bind these ports at 2.9 ns and the two entries below bind nothing. The own
+# check make eco-budgets holds the mode constraints to 3.6 and 4.0 ns.
+[[timing.port]]
+name = "coef_*"
+modes = ["func"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["func"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+# INSTANCES ADDED OR MOVED
+# Counted as placed_cells counts them (standard cells without fill). The base's
+# count is the ECO's less the cells it added, plus those it removed.
+[[goal]]
+figure = "eco_changed_share"
+value = "(cells_added + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 0.05
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "the lockup latch between the pclk flops at the head of scan chain 0 and its clk flops"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word aligned and no writable field lies above bit 15, as the APB register map states"
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.ctrl_enable", "u_cdc.config_request", "u_cdc.config_seen", "u_cdc.core_busy", "u_cdc.core_enable", "u_cdc.snapshot_request", "u_cdc.snapshot_seen", "u_dist.errors"]
+reason = "levels through two-flop synchronizers: the enable into clk, the request and acknowledge of the configuration and counter handshakes, and the status and sticky error bits into pclk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2", "u_cdc.u_crossing_reset_clk.stage1", "u_cdc.u_crossing_reset_clk.stage2", "u_cdc.u_crossing_reset_pclk.stage1", "u_cdc.u_crossing_reset_pclk.stage2"]
+reason = "presetn is asserted at once and released through a two-flop reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+reason = "rst_n is asserted at once and released through a two-flop reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.slice_count_snapshot", "u_cdc.picture_count_snapshot"]
+to = ["u_cdc.slice_count_copy", "u_cdc.picture_count_copy"]
+reason = "counter snapshot held in clk while its acknowledge crosses; pclk loads it when the synchronized acknowledge arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.held_slices_per_picture"]
+to = ["u_cdc.core_slices_per_picture"]
+reason = "configuration word held in pclk while the request is up; clk loads it when the synchronized request arrives"
