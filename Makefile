@@ -39,6 +39,7 @@ include tools/cases.mk
 -include tools/metal.mk
 -include eco/revision2.mk
 -include tools/revision2.mk
+-include scripts/diagnosis.mk
 
 .PHONY: gds layout picture-final
 

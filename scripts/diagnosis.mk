@@ -1,0 +1,76 @@
+# DIAGNOSIS OF ADDED CELLS
+# A report, and a check on its count of the cells added after synthesis. DIAG_BUILD holds layout/.
+DIAG_BUILD ?= $(BUILD)
+DIAG_OUT ?= $(DIAG_BUILD)/diagnosis
+DIAG_DEF = $(DIAG_BUILD)/layout/6_final.def
+# Revision B lays out revision A's netlist, which make names for its own build folder
+DIAG_SYNTH ?= $(if $(filter $(BUILD),$(DIAG_BUILD)),$(NETLIST),$(DIAG_BUILD)/synth/$(DESIGN).v)
+# The flow's extraction, or a folder of sign-off's with a SPEF a corner
+DIAG_SPEF ?= $(DIAG_BUILD)/layout/6_final.spef
+DIAG_VCD_DIR ?= $(POWER_DIR)
+DIAG_VCD_SCOPE ?= kvlc_tb/dut
+DIAG_SDC ?= $(SDC)
+DIAG_POWER_SDC ?= $(MODE_SDC_DIR)/func.sdc
+DIAG_CPUS ?= 0-3
+DIAG_THREADS ?= 2
+DIAG_TIMEOUT ?= 900
+DIAG_PYTHON ?= $(or $(PYTHON_EXE),python3)
+DIAG_OPENROAD = THREADS=$(DIAG_THREADS) timeout $(DIAG_TIMEOUT) taskset -c $(DIAG_CPUS) $(OPENROAD) -exit -no_splash \
+  -threads $(DIAG_THREADS)
+DIAG_QUIET = grep -v -e '^\[INFO ODB-0' -e '^  sg13g2_' -e '^  RM_IHPSG13_'
+
+# The check has no limit of its own: revision B's is half of release 1.3's count (run r018)
+DIAG_COUNT_LIMIT ?=
+DIAG_CHECK = $(DIAG_PYTHON) scripts/diagnosis.py check --report
+DIAG_SELFTEST_LIMIT ?= 1000
+DIAG_SELFTEST = $(DIAG_OUT)/selftest
+
+.PHONY: diagnosis diagnosis-check diagnosis-selftest
+
+# COUNT
+$(DIAG_OUT)/added_cells.rpt: scripts/diagnosis.py $(DIAG_DEF) $(DIAG_SYNTH)
+	@mkdir -p $(DIAG_OUT)
+	$(DIAG_PYTHON) scripts/diagnosis.py cells --build $(DIAG_BUILD) --synthesis $(DIAG_SYNTH) --lef $(LAYOUT_LEFS) \
+	  --clock-port clk pclk --reset-sync u_core_reset_sync --out $(DIAG_OUT) > $(DIAG_OUT)/cells.log 2>&1 \
+	  || { tail -n 5 $(DIAG_OUT)/cells.log; exit 1; }
+	@grep '^ADDED CELLS [0-9]' $@
+
+# REPORT
+# The timing and power parts run side by side, each on its own threads
+diagnosis: $(DIAG_OUT)/added_cells.rpt scripts/diagnosis.tcl
+	@rm -f $(DIAG_OUT)/timing.tsv $(DIAG_OUT)/power.tsv $(DIAG_OUT)/diagnosis.rpt
+	export SDC=$(DIAG_SDC) LAYOUT_DIR=$(DIAG_BUILD)/layout DIAG_DEF=$(DIAG_DEF) DIAG_SPEF=$(DIAG_SPEF) \
+	  DIAG_OUT=$(DIAG_OUT) DIAG_VCD_DIR=$(DIAG_VCD_DIR) DIAG_VCD_SCOPE=$(DIAG_VCD_SCOPE) \
+	  DIAG_POWER_SDC=$(DIAG_POWER_SDC); \
+	DIAG_PART=timing $(DIAG_OPENROAD) scripts/diagnosis.tcl > $(DIAG_OUT)/timing.log 2>&1 & timing=$$!; \
+	DIAG_PART=power $(DIAG_OPENROAD) scripts/diagnosis.tcl > $(DIAG_OUT)/power.log 2>&1 & power=$$!; \
+	status=0; \
+	wait $$timing || { echo "diagnosis: the timing part failed"; $(DIAG_QUIET) $(DIAG_OUT)/timing.log | tail -n 5; status=1; }; \
+	wait $$power || { echo "diagnosis: the power part failed"; $(DIAG_QUIET) $(DIAG_OUT)/power.log | tail -n 5; status=1; }; \
+	exit $$status
+	$(DIAG_PYTHON) scripts/diagnosis.py report --out $(DIAG_OUT) --def $(DIAG_DEF) --spef $(DIAG_SPEF) \
+	  --sdc $(DIAG_SDC) --power-sdc $(DIAG_POWER_SDC) --vcd-dir $(DIAG_VCD_DIR) > $(DIAG_OUT)/report.log 2>&1 \
+	  || { tail -n 5 $(DIAG_OUT)/report.log; exit 1; }
+	@echo "diagnosis: $(DIAG_OUT)/diagnosis.rpt"
+	@grep '^ADDED CELLS [0-9]' $(DIAG_OUT)/diagnosis.rpt
+
+# CHECK
+diagnosis-check: $(DIAG_OUT)/added_cells.rpt
+	$(DIAG_CHECK) $< --limit '$(DIAG_COUNT_LIMIT)'
+
+# The check must fail on the given build with a limit below its count, naming the count, and on a report
+# whose count line is taken out
+diagnosis-selftest: $(DIAG_OUT)/added_cells.rpt
+	@mkdir -p $(DIAG_SELFTEST)
+	@if $(DIAG_CHECK) $< --limit $(DIAG_SELFTEST_LIMIT) > $(DIAG_SELFTEST)/over_limit.log 2>&1; then \
+	  echo "selftest: the check passed $< at the limit $(DIAG_SELFTEST_LIMIT)"; exit 1; fi
+	@grep -q '^FAIL added cells [0-9]* exceed the limit $(DIAG_SELFTEST_LIMIT)$$' $(DIAG_SELFTEST)/over_limit.log || \
+	  { echo "selftest: the check failed without naming the count"; cat $(DIAG_SELFTEST)/over_limit.log; exit 1; }
+	@cat $(DIAG_SELFTEST)/over_limit.log
+	@grep -v '^ADDED CELLS' $< > $(DIAG_SELFTEST)/no_count.rpt
+	@if $(DIAG_CHECK) $(DIAG_SELFTEST)/no_count.rpt --limit 100000 > $(DIAG_SELFTEST)/no_count.log 2>&1; then \
+	  echo "selftest: the check passed a report without a count"; exit 1; fi
+	@grep -q 'holds 0 lines ADDED CELLS' $(DIAG_SELFTEST)/no_count.log || \
+	  { echo "selftest: the check failed a report without a count for another reason"; cat $(DIAG_SELFTEST)/no_count.log; exit 1; }
+	@cat $(DIAG_SELFTEST)/no_count.log
+	@echo "selftest: the check failed both bad inputs as it should"
