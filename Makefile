@@ -9,6 +9,7 @@ BUILD ?= build/$(DESIGN)_b
 SYNTH_DIR = build/$(DESIGN)/synth
 NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 LAYOUT_SETTINGS = flow/revision_b.tcl
+POWER_DIR = $(BUILD)/power$(GRADE_SUFFIX)
 endif
 BUILD ?= build/$(DESIGN)
 REV_SUFFIX = $(if $(filter b,$(REV)),_b)

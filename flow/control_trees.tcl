@@ -28,9 +28,16 @@ proc control_tree_split {items fanout} {
     [control_tree_split [lrange $sorted $first_count end] $fanout]
 }
 
-# The smallest buffer whose load limit covers the pins and a star of wires from the group's middle
+# The smallest buffer whose load limit covers the pins and a star of wires from the group's middle. Clock
+# gates move to their taps with the clock tree, so a group that holds one takes the root buffer.
 proc control_tree_buffer {group x y} {
   global control_tree_buffer_loads control_tree_pin_capacitance clock_wire_capacitance dbu
+  global control_tree_root_buffer clock_gate_master
+  foreach item $group {
+    if {[[[[lindex $item 2] getInst] getMaster] getName] eq $clock_gate_master} {
+      return $control_tree_root_buffer
+    }
+  }
   set wire 0
   foreach item $group {
     incr wire [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}]

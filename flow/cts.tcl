@@ -883,17 +883,19 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-if {$sram_hold_delay_cell ne ""} {
-  source [file join [file dirname [info script]] sram_hold.tcl]
-  estimate_parasitics -placement
-}
 
 repair_design
 set before [llength [$block getInsts]]
 repair_timing -setup {*}$cts_setup_options
 set setup_count [expr {[llength [$block getInsts]] - $before}]
 set before [llength [$block getInsts]]
+if {$hold_dont_use ne {}} {
+  set_dont_use $hold_dont_use
+}
 repair_timing -hold -hold_margin $hold_margin
+if {$hold_dont_use ne {}} {
+  unset_dont_use $hold_dont_use
+}
 set hold_count [expr {[llength [$block getInsts]] - $before}]
 detailed_placement
 
@@ -915,7 +917,13 @@ set tree_count [llength [lsearch -all -not -exact [lmap inst $tree_insts {[$inst
 
 estimate_parasitics -placement
 set before [llength [$block getInsts]]
+if {$hold_dont_use ne {}} {
+  set_dont_use $hold_dont_use
+}
 repair_timing -hold -hold_margin $hold_margin
+if {$hold_dont_use ne {}} {
+  unset_dont_use $hold_dont_use
+}
 incr hold_count [expr {[llength [$block getInsts]] - $before}]
 detailed_placement
 check_placement

@@ -20,9 +20,6 @@ foreach {layer adjustment} $layer_adjustments {
 # GLOBAL PLACEMENT
 # Placement would buffer scan_en before its loads have settled, so its tree is built by location after stitching
 set_dont_touch [get_nets scan_en]
-if {$placement_remove_buffers} {
-  remove_buffers
-}
 if {!$placement_scan_enable_timed} {
   set_false_path -from [get_ports scan_en]
 }

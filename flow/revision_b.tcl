@@ -20,15 +20,22 @@ set control_tree_pin_capacitance 0.0025
 set control_tree_buffer_loads {sg13g2_buf_1 0.06 sg13g2_buf_2 0.12 sg13g2_buf_4 0.25 sg13g2_buf_8 0.5 sg13g2_buf_16 1.0}
 
 # CLOCK TREE
+# The leaf buffers of the own trees drive about twice the load of revision A's for each size
+set tree_buffer_loads {sg13g2_buf_2 0.03 sg13g2_buf_4 0.06 sg13g2_buf_8 0.12 sg13g2_buf_16 1.0}
 set scan_order_by_leaf 1
-set cts_setup_options {-setup_margin -0.2 -skip_last_gasp}
+# Behind the tree, setup repair takes out and resizes what placement put in, and adds no cells
+set cts_setup_options {-setup_margin -0.2 -skip_last_gasp -sequence unbuffer,size,swap}
+# An SRAM input needs about 0.4 ns at the fast corner and 0.9 ns at the slow one, which the largest delay cell
+# gives in one or two steps where small buffers take three to five
+set hold_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 
 # ROUTING
-# Slew and capacitance read up to 3.6% worse on the flow's extraction than at sign-off (run r012)
+# The repair of slew and capacitance on global routes buffered several hundred nets that break no limit, and
+# the trees and hold cells leave none that do
 set route_repair_first 0
+set route_repair_last 0
 set setup_margin -0.15
 set route_setup_options {-skip_last_gasp}
-set slew_margin 5
 
 # REPAIR ON EXTRACTED PARASITICS
 # Hold reads 0.03 to 0.05 ns worse on the flow's extraction than at sign-off (run r012)

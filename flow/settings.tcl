@@ -513,9 +513,9 @@ set placement_repair_options {-buffer_gain 4}
 set placement_tool_settings 0
 set designed_control_trees 0
 set scan_order_by_leaf 0
-set placement_remove_buffers 0
-set sram_hold_delay_cell {}
 set route_repair_first 1
+set route_repair_last 1
+set hold_dont_use {}
 set placement_setup_options {}
 set cts_setup_options {}
 set route_setup_options {}

@@ -82,7 +82,7 @@ $(LAYOUT)/4_place.odb: $(LAYOUT)/4_place.sum
 
 # CLOCK TREE
 $(LAYOUT)/5_cts.sum: $(LAYOUT)/4_place.odb FORCE
-	$(call content_sum,$(LAYOUT)/4_place.def $(SDC) $(SETTINGS_FILES) flow/cts.tcl flow/scan_order.tcl flow/sram_hold.tcl)
+	$(call content_sum,$(LAYOUT)/4_place.def $(SDC) $(SETTINGS_FILES) flow/cts.tcl flow/scan_order.tcl)
 
 $(LAYOUT)/5_cts.odb: $(LAYOUT)/5_cts.sum
 	$(call run_stage,cts,5_cts)
