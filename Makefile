@@ -13,6 +13,8 @@ POWER_DIR = $(BUILD)/power$(GRADE_SUFFIX)
 endif
 BUILD ?= build/$(DESIGN)
 REV_SUFFIX = $(if $(filter b,$(REV)),_b)
+CHECKS_ROOT = $(if $(REV_SUFFIX),$(BUILD)/checks,build/checks)
+TEST_ROOT = $(if $(REV_SUFFIX),$(BUILD)/scan,build/scan)
 THREADS ?= 8
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
@@ -114,15 +116,16 @@ ci: tools-present $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # SIGN-OFF
-# Both revisions and the metal revision 2 of each, at both grades: the sign-off command on each of the eight
-# configurations, with the figures recorded in runs/signoff.csv, the four of the two revisions side by side and
-# then the four of the metal revisions, each run pinned to its own cores with as many threads; then the
-# equivalence of the ECO's netlist with the RTL, the project's own checks of what the command does not
-# measure on each layout at each grade, the spare report and layer digests of each layout, the final report,
-# and the hand-off views of all four layouts. Every part runs, and any failure fails the target. Runs of a
-# batch start two minutes apart, so that no two rewrite runs/signoff.csv at the same moment.
+# Revision A's base and ECO revision and the metal revision 2 of each, and revision B's base and ECO revision,
+# at both grades: the sign-off command on each of the twelve configurations, with the figures recorded in
+# runs/signoff.csv, in batches of four side by side, each run pinned to its own cores with as many threads;
+# then for each revision the equivalence of the ECO's netlist with the RTL, the project's own checks of what
+# the command does not measure on each layout at each grade, the spare report and layer digests of each
+# layout, the final report, and the hand-off views. Every part runs, and any failure fails the target. Runs of
+# a batch start two minutes apart, so that no two rewrite runs/signoff.csv at the same moment.
 SIGNOFF_BATCHES ?= $(DESIGN):0-3,$(DESIGN)_eco:4-7,$(DESIGN)_160:8-11,$(DESIGN)_eco_160:12-14 \
-  $(DESIGN)_metal:0-3,$(DESIGN)_eco_metal:4-7,$(DESIGN)_metal_160:8-11,$(DESIGN)_eco_metal_160:12-14
+  $(DESIGN)_metal:0-3,$(DESIGN)_eco_metal:4-7,$(DESIGN)_metal_160:8-11,$(DESIGN)_eco_metal_160:12-14 \
+  $(DESIGN)_b:0-3,$(DESIGN)_b_eco:4-7,$(DESIGN)_b_160:8-11,$(DESIGN)_b_eco_160:12-14
 SIGNOFF_CONFIGS = $(foreach batch,$(SIGNOFF_BATCHES),$(foreach run,$(subst $(comma), ,$(batch)),$(firstword $(subst :, ,$(run)))))
 SIGNOFF_RECORD ?= --record
 OWN_CHECKS = check-own idle-power
@@ -130,18 +133,46 @@ GRADES = 137 160
 METAL_DIR = $(BUILD)/metal
 ECO_METAL_DIR = $(BUILD)/eco_metal
 
-.PHONY: signoff signoff-runs signoff-batch grade-checks layout-records metal-checks metal-revision-checks
+.PHONY: signoff signoff-runs signoff-batch revision-checks grade-checks layout-records metal-checks metal-revision-checks
 
 signoff: layout eco metal eco-metal synth-metal
 	status=0; \
+	$(MAKE) REV=b layout eco || status=1; \
 	$(MAKE) signoff-runs || status=1; \
-	for check in scan-shift four-state; do $(MAKE) $$check || status=1; done; \
+	$(MAKE) revision-checks || status=1; \
+	$(MAKE) REV=b revision-checks || status=1; \
+	exit $$status
+
+# REVISION B'S ADDED CELLS
+# At most half of revision A's count of 9,679 (run r018). The same check on revision A's build must fail.
+REVISION_B_COUNT_LIMIT = 4839
+
+.PHONY: revision-b-count revision-b-count-selftest
+
+revision-b-count:
+	$(MAKE) --no-print-directory REV=b diagnosis-check DIAG_COUNT_LIMIT=$(REVISION_B_COUNT_LIMIT)
+
+revision-b-count-selftest:
+	@mkdir -p build/$(DESIGN)/diagnosis
+	@if $(MAKE) --no-print-directory REV=a diagnosis-check DIAG_BUILD=build/$(DESIGN) \
+	  DIAG_COUNT_LIMIT=$(REVISION_B_COUNT_LIMIT) > build/$(DESIGN)/diagnosis/count_selftest.log 2>&1; then \
+	  echo "selftest: revision B's count check passed revision A's build"; exit 1; fi
+	@grep '^FAIL added cells' build/$(DESIGN)/diagnosis/count_selftest.log || \
+	  { echo "selftest: the check failed revision A's build without naming its count"; \
+	    tail -n 5 build/$(DESIGN)/diagnosis/count_selftest.log; exit 1; }
+	@echo "selftest: revision B's count check failed revision A's build as it should"
+
+# Everything after the sign-off runs, for the revision that REV names
+revision-checks:
+	status=0; \
+	for check in scan-shift four-state; do $(MAKE) $$check TEST_DIR=$(TEST_ROOT) || status=1; done; \
 	$(MAKE) eco-equivalence || status=1; \
 	for grade in $(GRADES); do $(MAKE) grade-checks GRADE=$$grade || status=1; done; \
 	$(MAKE) layout-records || status=1; \
+	$(if $(REV_SUFFIX),$(MAKE) revision-b-count revision-b-count-selftest || status=1;) \
 	$(MAKE) final-report || status=1; \
-	$(MAKE) hand-off VIEWS_PARASITICS=build/signoff/$(DESIGN)/parasitics \
-	  ECO_VIEWS_PARASITICS=build/signoff/$(DESIGN)_eco/parasitics || status=1; \
+	$(MAKE) $(if $(REV_SUFFIX),base-views eco-views,hand-off) VIEWS_PARASITICS=build/signoff/$(DESIGN)$(REV_SUFFIX)/parasitics \
+	  ECO_VIEWS_PARASITICS=build/signoff/$(DESIGN)$(REV_SUFFIX)_eco/parasitics || status=1; \
 	exit $$status
 
 signoff-runs:
@@ -166,9 +197,10 @@ signoff-batch:
 # Spare report and digests of each layout. The base layers of the base and the ECO revision must equal those
 # recorded with release 1.3, and every layer of each must equal its per-layer record. Each metal revision may
 # differ from its start's record only on the layers that the change file declares.
-BASE_DIGEST_RECORDS = $(LAYOUT):runs/base_layers.txt $(BUILD)/eco:runs/base_layers_eco.txt
-LAYER_RECORDS = $(LAYOUT):runs/layers_base.txt $(BUILD)/eco:runs/layers_eco.txt
-METAL_LAYER_RECORDS = $(METAL_DIR):runs/layers_base.txt $(ECO_METAL_DIR):runs/layers_eco.txt
+# Revision B has per-layer records of its own, and no base digest or metal revision.
+BASE_DIGEST_RECORDS = $(if $(REV_SUFFIX),,$(LAYOUT):runs/base_layers.txt $(BUILD)/eco:runs/base_layers_eco.txt)
+LAYER_RECORDS = $(LAYOUT):runs/layers$(REV_SUFFIX)_base.txt $(BUILD)/eco:runs/layers$(REV_SUFFIX)_eco.txt
+METAL_LAYER_RECORDS = $(if $(REV_SUFFIX),,$(METAL_DIR):runs/layers_base.txt $(ECO_METAL_DIR):runs/layers_eco.txt)
 
 # The change file names the spares that it takes, by lane
 METAL_USED_SPARES = $(shell echo 'source $(METAL_CHANGE); dict for {use names} $$metal_used_spares \
@@ -180,7 +212,7 @@ layout-records:
 	  $(MAKE) --no-print-directory check-spares SPARES_DEF=$$layout/6_final.def SPARES_BUILD=$$layout/spares \
 	    SPARES_REPORT=$$layout/spares/spares.rpt || status=1; \
 	done; \
-	for layout in $(METAL_DIR) $(ECO_METAL_DIR); do \
+	for layout in $(if $(REV_SUFFIX),,$(METAL_DIR) $(ECO_METAL_DIR)); do \
 	  $(MAKE) --no-print-directory check-spares SPARES_DEF=$$layout/6_final.def SPARES_BUILD=$$layout/spares \
 	    SPARES_REPORT=$$layout/spares/spares.rpt SPARES_USED='$(METAL_USED_SPARES)' || status=1; \
 	done; \
@@ -196,17 +228,17 @@ layout-records:
 	  $(MAKE) --no-print-directory layer-digest-check LAYER_GDS=$${pair%%:*}/6_final.gds LAYER_RECORD=$${pair#*:} \
 	    LAYER_DECLARED=$(METAL_DECLARED) || status=1; \
 	done; \
-	$(MAKE) --no-print-directory metal-layers-list || status=1; \
+	$(if $(REV_SUFFIX),,$(MAKE) --no-print-directory metal-layers-list || status=1;) \
 	exit $$status
 
 # The own checks of both revisions at one grade, against the grade's constraints and the parasitics of its
 # sign-off runs
 grade-checks:
 	status=0; \
-	$(MAKE) -k $(OWN_CHECKS) CHECK_PARASITICS=build/signoff/$(DESIGN)$(GRADE_SUFFIX)/parasitics \
-	  CHECKS_BUILD=build/checks$(GRADE_SUFFIX) || status=1; \
-	$(MAKE) eco-checks ECO_PARASITICS=build/signoff/$(DESIGN)_eco$(GRADE_SUFFIX)/parasitics || status=1; \
-	$(MAKE) metal-checks || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) CHECK_PARASITICS=build/signoff/$(DESIGN)$(REV_SUFFIX)$(GRADE_SUFFIX)/parasitics \
+	  CHECKS_BUILD=$(CHECKS_ROOT)$(GRADE_SUFFIX) || status=1; \
+	$(MAKE) eco-checks ECO_PARASITICS=build/signoff/$(DESIGN)$(REV_SUFFIX)_eco$(GRADE_SUFFIX)/parasitics || status=1; \
+	$(if $(REV_SUFFIX),,$(MAKE) metal-checks || status=1;) \
 	exit $$status
 
 # The own checks of each metal revision, on its layout, netlist and the parasitics of its sign-off run: the

@@ -133,6 +133,23 @@ proc build_control_tree {net name} {
   lappend control_tree_cells $root
   lappend control_tree_nets $root_net
   incr buffers
+
+  # The net into the root and the buffers and inverters ahead of it, up to the first gate, are kept too, so
+  # that no repair adds stages between the source and the tree
+  set upstream $net
+  while {$upstream ne "NULL"} {
+    lappend control_tree_nets $upstream
+    set source NULL
+    foreach term [$upstream getITerms] {
+      if {[$term isOutputSignal]} {
+        set source [$term getInst]
+      }
+    }
+    if {$source eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[$source getMaster] getName]]} {
+      break
+    }
+    set upstream [[$source findITerm A] getNet]
+  }
   puts [format "CONTROL TREE %s: %d buffers, %d stages to the registers, %d branches on the root" \
     [$net getName] $buffers [expr {$level + 1}] [llength $branches]]
 }

@@ -886,7 +886,9 @@ estimate_parasitics -placement
 
 repair_design
 set before [llength [$block getInsts]]
-repair_timing -setup {*}$cts_setup_options
+if {$cts_setup_repair} {
+  repair_timing -setup {*}$cts_setup_options
+}
 set setup_count [expr {[llength [$block getInsts]] - $before}]
 set before [llength [$block getInsts]]
 if {$hold_dont_use ne {}} {

@@ -23,8 +23,9 @@ set control_tree_buffer_loads {sg13g2_buf_1 0.06 sg13g2_buf_2 0.12 sg13g2_buf_4 
 # The leaf buffers of the own trees drive about twice the load of revision A's for each size
 set tree_buffer_loads {sg13g2_buf_2 0.03 sg13g2_buf_4 0.06 sg13g2_buf_8 0.12 sg13g2_buf_16 1.0}
 set scan_order_by_leaf 1
-# Behind the tree, setup repair takes out and resizes what placement put in, and adds no cells
-set cts_setup_options {-setup_margin -0.2 -skip_last_gasp -sequence unbuffer,size,swap}
+# Setup behind the tree is left to the repairs on global routes and after routing, which read it nearer
+# sign-off; repair here rebuilt placement's buffers as inverter pairs, 600 cells for 0.03 ns
+set cts_setup_repair 0
 # An SRAM input needs about 0.4 ns at the fast corner and 0.9 ns at the slow one, which the largest delay cell
 # gives in one or two steps where small buffers take three to five
 set hold_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}

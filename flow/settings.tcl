@@ -517,6 +517,7 @@ set route_repair_first 1
 set route_repair_last 1
 set hold_dont_use {}
 set placement_setup_options {}
+set cts_setup_repair 1
 set cts_setup_options {}
 set route_setup_options {}
 if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
