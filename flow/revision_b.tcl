@@ -5,7 +5,10 @@ set placement_scan_enable_timed 0
 set placement_tool_settings 1
 # Buffers and sizes for slew and load are left to the repair after placement, which takes only what a limit needs
 set placement_global_options {-keep_resize_below_overflow 0}
-set placement_repair_options {-slew_margin 5 -cap_margin 5}
+# Capacitance reads 2.2% above sign-off on the flow's extraction, 3.6% on the median net (run r012). A buf_4
+# stage at the slow corner repeats a Metal3 wire best every 1,100 um, longer than any channel run (design plan,
+# section Revision B).
+set placement_repair_options {-slew_margin 5 -cap_margin 5 -max_wire_length 1100}
 # Placement reads setup up to 0.6 ns worse than the tree and global routes up to 1.04 ns worse than sign-off
 # (run r012), so setup repair stops short of zero on both and gives no slack away
 set placement_setup_options {-setup_margin -0.3 -skip_last_gasp}
@@ -20,8 +23,10 @@ set control_tree_pin_capacitance 0.0025
 set control_tree_buffer_loads {sg13g2_buf_1 0.06 sg13g2_buf_2 0.12 sg13g2_buf_4 0.25 sg13g2_buf_8 0.5 sg13g2_buf_16 1.0}
 
 # CLOCK TREE
-# The leaf buffers of the own trees drive about twice the load of revision A's for each size
+# The leaf buffers of the own trees drive about twice the load of revision A's for each size, and a branch is
+# balanced with sizes up to buf_8: the buf_16 that revision A's balance takes cost 2 mW at full load (run r019)
 set tree_buffer_loads {sg13g2_buf_2 0.03 sg13g2_buf_4 0.06 sg13g2_buf_8 0.12 sg13g2_buf_16 1.0}
+set branch_trim_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set scan_order_by_leaf 1
 # Setup behind the tree is left to the repairs on global routes and after routing, which read it nearer
 # sign-off; repair here rebuilt placement's buffers as inverter pairs, 600 cells for 0.03 ns
