@@ -16,7 +16,8 @@ severity, what the design does about it, and the test or run that shows it.
 Test names are the testbench runs (``+test=NAME``). Metal revision 2 of
 release 1.4, the first change of function made in metal, had a review of its
 plan by a reviewer who got the requirements and the whole plan, and its rows
-stand in a section of their own below.
+stand in a section of their own below, as do those of revision B of release
+1.5.
 
 .. list-table::
    :header-rows: 1
@@ -595,3 +596,135 @@ clean build and sign-off of release 1.4.
      - ``inv1`` of the same group is used
      - The metal stage's route on both revisions, router violations 0
        (run r017)
+
+Area and power recovery
+-----------------------
+
+Revision B lays out the released netlist a second time with its area and
+power recovered, beside the released layouts. Its plan was reviewed by a
+reviewer who got the requirements and the whole plan (R1 to R5, numbered
+apart from the first review's R rows above). R6 to R14 are faults in the
+plan or in the first layouts of revision B that this work showed. Run r018
+is the diagnosis of revision A, and run r019 revision B at commit 77c6e5d.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - Changing the stage scripts in place moves revision A's layout, so
+       ``make metal`` stops at head and the released parts can no longer
+       be rebuilt or changed from it
+     - high
+     - Revision B is a settings file read over the common one
+       (``make REV=b``), with its own build folder, configurations and, at
+       release, per-layer records. Each of its steps in a shared script
+       stands behind a switch that revision A leaves off
+     - Revision A rebuilt at each revision B commit equals its per-layer
+       records on 34 of 34 layers (run r019)
+   * - R2
+     - The SRAM clock lead can grow only by what the 0.5 ns skew target
+       leaves, so most of the delay cells at the SRAM inputs stay
+     - medium
+     - The lead stays at 0.2 ns. Hold repair takes only the largest delay
+       cell, which gives an SRAM input its 0.4 ns (fast) and 0.9 ns (slow)
+       in one or two cells instead of three to five
+     - ``make diagnosis`` on revision B: 1,128 cells on 661 SRAM inputs
+       (1.71 a pin), against 1,940 on 804 (2.41) in revision A (runs r018,
+       r019)
+   * - R3
+     - Counting only the cells added by repair lets trees rebuilt by design
+       leave the count
+     - medium
+     - One count on both revisions: every buffer, inverter and delay cell
+       added after synthesis, designed trees, the scan-enable tree and port
+       buffers included, the clock tree and spare groups apart
+     - ``make revision-b-count``: 4,729 against the limit of 4,839; its
+       self-test fails revision A's build at 9,679 (run r019)
+   * - R4
+     - The plan left open how utilization is counted
+     - low
+     - Counted as the floorplan check counts it, routed standard cells and
+       macros over the core. Revision B reaches 52.9%, inside the band, so
+       the outline is not derived again
+     - Sign-off's utilization on revision B, 52.9% (run r019)
+   * - R5
+     - The idle ratio rises as full load falls
+     - low
+     - The 12% target stays
+     - Idle power on revision B: 10.9% at 137.5 MHz (run r019)
+   * - R6
+     - The count's baseline of about 12,500 held the 2,765 buffers and
+       inverters that synthesis placed and 42 buffers of the APB clock tree,
+       so half of it was no target for the count that R3 defines
+     - medium
+     - The baseline is 9,679 and the target 4,839
+     - ``make diagnosis`` on revision A (run r018)
+   * - R7
+     - Added buffers and hold cells draw 0.847 mW of revision A's 35.302 mW
+       at full load, 2.4%, so a cut of 3% cannot come from removing them.
+       Revision B's first layouts drew 2.0% more than revision A, all of it
+       in the clock tree, whose balance sped its slow branches up with
+       ``buf_16``
+     - high
+     - Revision B balances the branches with sizes up to ``buf_8``; its
+       clock tree draws 11.459 mW against revision A's 12.786 mW
+     - Idle power check and ``make diagnosis`` on revision B: 33.900 mW at
+       full load, 4.0% under revision A (run r019)
+   * - R8
+     - The registers, logic, spare groups, ties and clock tree take 542,917
+       um2 of revision B, so the area goal leaves 40,288 um2 for the added
+       cells, and those of revision B take 48,624 um2
+     - high, because the goal is not met
+     - Open, in the list of open items: 591,542 um2 against 583,205
+     - Sign-off ``goals`` on revision B (run r019)
+   * - R9
+     - One tie-low and one tie-high a spare group cannot hold a group's
+       tied inputs (about 50) under Liberty's fanout limit of 8, which
+       sign-off applies to every net
+     - medium
+     - Revision B keeps revision A's ties, at most 8 inputs each. The plan
+       item stays open
+     - The spare report on revision B
+   * - R10
+     - The repair of slew and capacitance on global routes buffers 300 to
+       450 nets that break no limit; nine pins broke one, all on the
+       test-mode tree (R11)
+     - low
+     - Revision B leaves that repair out
+     - Sign-off ``electrical`` on revision B (run r019)
+   * - R11
+     - The clock-tree stage moves the clock gates to their taps after the
+       test-mode tree is sized at placement, so one of its buffers drove
+       3.0 ns of slew and 0.48 pF
+     - medium
+     - A test-mode tree group that holds a clock gate takes the root
+       buffer's size
+     - Sign-off ``electrical`` on revision B (run r019)
+   * - R12
+     - Ordering the chains after the tree moved the lockup latch's clock to
+       the new last ``pclk`` flop's leaf, which then drove 9 loads
+     - high, because sign-off ``electrical`` failed at both grades
+     - The latch keeps its place and leaf, and only its data input follows
+       the new last ``pclk`` flop
+     - Sign-off ``electrical`` on revision B (run r019)
+   * - R13
+     - The two synthesis inverters between the test-mode multiplexer and
+       the reset tree's root were open to repair, which added two stages:
+       9 stages to the registers
+     - medium
+     - The designed trees keep the nets from their source to the root
+     - ``make diagnosis`` on revision B: 7 stages (run r019)
+   * - R14
+     - Revision B's global routing ends 18 tracks over capacity on 15
+       edges: at the west strip's edge beside the back-to-back banks of
+       lanes 1 and 2 and at the east strip's edge, where revision A has 6
+       on 6
+     - medium
+     - Open, in the list of open items with its figure
+     - The route stage's congestion report (run r019)

@@ -684,6 +684,32 @@ above hold for both metal revisions. In run r017 the changed paths keep at
 least +2.023 ns of setup at 160 MHz and +0.406 ns of hold, and every other
 figure of the views' tables is the start's.
 
+Revision B
+----------
+
+Revision B is the same block laid out again from the same netlist, with
+fewer added cells (Kalymnos-VLC design plan, section Revision B). Its
+function, ports, pin places and order, budgets, outline, power grid and
+REVISION (0) are those of revision A, and its ECO revision moves the same
+pins in the same way. A top takes revision B's views in place of revision
+A's, from ``build/kalymnos_vlc_b/views`` and ``build/kalymnos_vlc_b/eco/views``
+after ``make signoff``. What differs:
+
+- the placement, the clock tree below its taps, the designed trees of
+  ``scan_en``, ``test_mode`` and the resets, and every clock arrival, so
+  the top balances to revision B's own timing models;
+- the scan chains, which revision B orders by clock leaf after its tree, so
+  the chains' order is revision B's netlist, with the same eight chains, the
+  same ports and the ``pclk`` flops at the head of chain 0;
+- the spare groups, which stand by the same rules near revision B's
+  registers, and the spare report that names them;
+- power: 36.010 mW of standard cells at full load and 3.756 mW idle at
+  137.5 MHz (run r019), 2.0% more than revision A at full load.
+
+Revision B is not handed off yet: it misses its area goal and its power
+target (design review, rows R7 and R8), and its views are written for
+review only.
+
 What the views leave out
 ------------------------
 

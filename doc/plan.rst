@@ -833,3 +833,225 @@ the patched copy with the macro at 2, and is proved equal to that copy. The
 own checks run on both metal revisions at both grades, and the spare report
 lists the used spares by lane. ``make signoff`` signs off the eight
 configurations in two batches of four.
+
+Revision B
+----------
+
+Revision B lays out the released netlist a second time, with the area and
+power of the added cells recovered, beside the released layouts. Revision A
+(release 1.3's base and ECO revision, and metal revision 2 of each) keeps
+its stage scripts and settings, and make rebuilds it at head equal to its
+per-layer records. Revision B is ``flow/revision_b.tcl``, read over
+``flow/settings.tcl`` when make is given ``REV=b``. It builds in
+``build/kalymnos_vlc_b`` from revision A's synthesized netlist, and its
+configurations are ``kalymnos_vlc_b``, ``kalymnos_vlc_b_160``,
+``kalymnos_vlc_b_eco`` and ``kalymnos_vlc_b_eco_160``. Every step that only
+revision B takes stands in a shared stage script behind a switch that
+``flow/settings.tcl`` leaves off. The function, the RTL, the bench and
+REVISION are those of revision A.
+
+Floorplan
+~~~~~~~~~
+
+Revision B keeps revision A's outline, macro places, strips, channels and
+pins. Utilization is counted as the floorplan check counts it, routed
+standard cells and macros over the core. Revision B fills 52.9% (591,542 um2
+of cells and 1.516 mm2 of macros over 3.980 mm2), inside 53% within one
+point, so the outline is not derived again. A smaller outline would come
+only below 52%, which is 553,854 um2 of cells.
+
+Repair plan
+~~~~~~~~~~~
+
+The diagnosis of revision A (run r018) put 3,880 of its 9,679 added cells on
+timed global placement's own repair, 1,369 on the repair on global routes and
+2,564 on hold. Each change below answers one of its lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Revision A
+     - Revision B
+     - Reason
+   * - Timed global placement
+     - buffers and sizes every net itself; ``scan_en`` timed while still
+       unbuffered (tens of ns late)
+     - leaves the netlist alone; ``scan_en`` untimed until its tree stands
+     - r018: 3,880 cells still placed from this step, 37,747 um2 added
+   * - Repair after placement
+     - ``-buffer_gain 4``, which plans every net anew
+     - Liberty's limits with 5% of slew and capacitance in hand, and wires
+       of at most 1,100 um
+     - r012: the flow's extraction reads capacitance 2.2% above sign-off's,
+       3.6% on the median net; the wire length is derived below
+   * - Setup repair after placement
+     - to zero
+     - stops at -0.3 ns and leaves out the last round for near misses
+     - placement reads setup up to 0.6 ns worse than the tree
+   * - Setup repair behind the clock tree
+     - to zero
+     - none
+     - it rebuilt placement's buffers as 600 inverter pairs for 0.03 ns
+   * - Slew repair on global routes
+     - twice, the second with 20% in hand
+     - none
+     - it buffered 300 to 450 nets that broke no limit (review row R10)
+   * - Setup repair on global routes
+     - to zero
+     - stops at -0.15 ns, without the last round
+     - r012: every endpoint class reads 0.18 to 1.04 ns worse there than at
+       sign-off
+   * - Hold repair
+     - any buffer or delay cell
+     - ``sg13g2_dlygate4sd3_1`` and the larger buffers only
+     - an SRAM input needs about 0.4 ns (fast) and 0.9 ns (slow), one or
+       two such cells against three to five small ones
+   * - Hold margin after routing
+     - 0.06 ns
+     - 0.03 ns
+     - r012: the flow's extraction reads hold 0.03 to 0.05 ns worse than
+       sign-off
+   * - Clock-tree leaf buffers
+     - ``buf_4`` to 0.03 pF, ``buf_8`` to 0.06 pF
+     - ``buf_2`` to 0.03 pF, ``buf_4`` to 0.06 pF, ``buf_8`` to 0.12 pF
+     - a leaf of eight registers is about 0.04 pF
+   * - Balance of the clock tree's branches
+     - sizes ``buf_4`` to ``buf_16``
+     - sizes ``buf_2`` to ``buf_8``
+     - the ``buf_16`` that sped slow branches up drew 2 mW at full load
+       (run r019); skew stays under 0.5 ns
+
+The longest wire that needs no repeater follows from the delay of a
+``buf_4`` stage at the slow corner, its intrinsic 0.19 ns and drive of 1.09
+kOhm into 3.5 fF, and Metal3's 1.54 Ohm and 0.205 fF (with sign-off's factor
+of 1.12) a um. The delay per um of a repeated wire is least at a spacing of
+sqrt(2 (t + R C) / (r c)), about 1,100 um. The longest channel runs, the
+bank channels at 805 um and the ring channels at 723 um, stay under it, so
+only the nets that cross the die take a repeater for length alone.
+
+Control trees
+~~~~~~~~~~~~~
+
+``scan_en``, ``test_mode`` and every net that drives more than 8 loads, nine
+in ten of them reset pins, get a tree of their own right after the scan
+chains are stitched, before any repair (``flow/control_trees.tcl``). The
+register pins are split by position into groups of at most 8, halving across
+the longer side, and each group gets a buffer at its middle, level by level,
+up to one root buffer (``buf_16``) beside the net's source. Each buffer is
+the smallest whose load, its pins and a star of wires from its middle, keeps
+a slew near 0.4 ns at the slow corner: ``buf_1`` to 0.06 pF, ``buf_2`` to
+0.12, ``buf_4`` to 0.25, ``buf_8`` to 0.5, ``buf_16`` above. Loads that are
+no register pins, the lanes' and the write gates' enable logic and the
+test-mode multiplexers, hang on the root buffer's net, each on a branch of
+its own. Groups that hold a clock gate take the root buffer's size, because
+the clock-tree stage moves the gates to their taps. The trees, and the nets
+from the source to the root, are kept out of every repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Loads
+     - Buffers
+     - Stages to the registers, from the source
+   * - Core reset, after the test-mode multiplexer
+     - 4,492
+     - 642
+     - 7 (two inverters of synthesis, the root and four levels)
+   * - ``scan_en``
+     - 4,734
+     - 679
+     - 5
+   * - ``test_mode``
+     - 19
+     - 4
+     - 2
+   * - Three resets of the APB and crossing logic
+     - 71 to 88
+     - 12 to 14
+     - 3
+
+``m_axis_tready`` drives three gates and no tree; its path to the output
+buffer's load enable stays as synthesis made it.
+
+Scan order
+~~~~~~~~~~
+
+Placement stitches the eight chains in a serpentine as revision A does.
+Once the clock tree stands, ``flow/scan_order.tcl`` stitches them again so
+that a hop launches and captures on one leaf: the flops are grouped by the
+net on their clock pin and walked down the tree a branch at a time, nearest
+first, and the walk is cut into eight chains within 5% (592 and 591 flops).
+The ``pclk`` flops stay at the head of chain 0, ahead of the lockup latch,
+which keeps its place and its clock leaf; no chain or head part ends on a
+synchronizer's first stage. ``scan_chains.txt`` is written again, and the
+scan shift simulation runs through every chain of revision B.
+
+Budgets
+~~~~~~~
+
+The cell budget is half of revision A's 9,679 added cells, split by class
+from run r018. Row R2 keeps about one delay cell on each SRAM input that
+logic drives, and a tree of 8 loads a buffer needs 644 buffers for the core
+reset and 678 for the scan enables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Revision A (run r018)
+     - Budget
+     - Revision B (run r019)
+   * - Hold, SRAM inputs
+     - 1,940
+     - 1,000
+     - 1,128
+   * - Hold, scan hops
+     - 397
+     - 100
+     - 9
+   * - Hold, ports and other
+     - 227
+     - 227
+     - 135
+   * - Core reset tree
+     - 1,429
+     - 650
+     - 642
+   * - ``scan_en`` tree
+     - 1,291
+     - 700
+     - 679
+   * - ``test_mode`` and the smaller reset trees
+     - 13
+     - 20
+     - 44
+   * - Port buffers
+     - 307
+     - 307
+     - 304
+   * - Other repair
+     - 4,075
+     - 1,835
+     - 1,788
+   * - Total
+     - 9,679
+     - 4,839
+     - 4,729
+
+The area goal is 583,205 um2, 5% below revision A's 613,900. Registers,
+logic, spare groups and ties and the clock tree of revision B take 542,917
+um2 of it, which leaves 40,288 um2 for the added cells. Those of revision B
+take 48,624 um2, so the goal is missed by 8,337 um2 (review row R8). Its
+logic is 14,116 um2 larger than revision A's, because revision A's timed
+placement took the buffers of synthesis out and sized the logic down, and
+revision B keeps them.
+
+Power at full load comes 93% from the registers and the clock tree. The
+added buffers and hold cells of revision A draw 0.847 mW of its 35.302 mW
+(run r018), less than the 3% cut that the plan asked for (review row R7),
+so the cut has to come from the clock tree. Revision B's, balanced without
+``buf_16``, draws 11.459 mW against 12.786 mW, and revision B draws 33.900
+mW in all, 4.0% under revision A. The idle ratio rises as full load falls,
+from 10.5% to 10.9%, under the 12% target.
