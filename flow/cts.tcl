@@ -825,6 +825,9 @@ proc trim_branches {} {
 }
 
 trim_branches
+if {$tree_sizes_after_trim} {
+  size_tree_buffers
+}
 set group_pads [balance [group_items]]
 set sram_pads [balance [sram_items]]
 
@@ -906,6 +909,9 @@ detailed_placement
 # trimmed, and hold is repaired once more.
 keep_tree unset_dont_touch
 trim_branches
+if {$tree_sizes_after_trim} {
+  size_tree_buffers
+}
 dict for {name count} [balance [group_items]] {
   dict incr group_pads $name $count
 }

@@ -27,6 +27,9 @@ set control_tree_buffer_loads {sg13g2_buf_1 0.06 sg13g2_buf_2 0.12 sg13g2_buf_4 
 # balanced with sizes up to buf_8: the buf_16 that revision A's balance takes cost 2 mW at full load (run r019)
 set tree_buffer_loads {sg13g2_buf_2 0.03 sg13g2_buf_4 0.06 sg13g2_buf_8 0.12 sg13g2_buf_16 1.0}
 set branch_trim_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+# A branch that the balance sizes down past the slew limit is sized up again, since clock pins at typical may
+# see 150 ps at most
+set tree_sizes_after_trim 1
 set scan_order_by_leaf 1
 # Setup behind the tree is left to the repairs on global routes and after routing, which read it nearer
 # sign-off; repair here rebuilt placement's buffers as inverter pairs, 600 cells for 0.03 ns

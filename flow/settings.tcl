@@ -518,6 +518,7 @@ set route_repair_last 1
 set hold_dont_use {}
 set placement_setup_options {}
 set cts_setup_repair 1
+set tree_sizes_after_trim 0
 set cts_setup_options {}
 set route_setup_options {}
 if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
