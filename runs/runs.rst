@@ -194,3 +194,25 @@ cells without macros.
      - 0
      - 37,123 (base's), 37,214 (ECO revision's)
      - 613,900, 614,726
+   * - r018
+     - 4cdfd49
+     - diagnosis of release 1.4's rebuilt base (revision A): the cells
+       added after synthesis by stage and cause
+     - +1.166 / +0.144
+     - 0
+     - +0.107
+     - 6 tracks
+     - 0
+     - 37,123 (9,679 added)
+     - 613,900
+   * - r019
+     - 528e6a2
+     - revision B, base and ECO revision, sign-off at 137.5 and 160 MHz
+       (open on the area goal; own check of skew 0.500 ns)
+     - +1.207 / +0.185
+     - 0
+     - +0.113
+     - 20 tracks
+     - 0
+     - 34,124 (4,667 added)
+     - 591,282

@@ -1,0 +1,382 @@
+r019: revision B, the released netlist laid out again
+=====================================================
+
+Revision B lays out release 1.3's synthesized netlist a second time, with
+its own settings read over the common ones (design plan, section Revision
+B), beside the released layouts of revision A. This run is revision B at
+commit 528e6a2: ``make REV=b layout eco`` from an empty folder, ``make
+REV=b diagnosis`` with the locked bench's workload on its routed netlist,
+and the sign-off command on its four configurations. It is a development
+run, not the clean build of a release. Revision A was rebuilt at the same
+commit, equal to its per-layer record on all 34 layers.
+
+.. image:: pictures/r019_b.png
+   :width: 600
+
+The floorplan, macros, pins and strips are revision A's. Revision B's
+added cells are fewer and its core reset and ``scan_en`` stand as designed
+trees; the picture shows no difference at this scale.
+
+What changed, and why
+---------------------
+
+Run r018 put 3,880 of revision A's 9,679 added cells on timed global
+placement's own repair, 1,369 on the repair on global routes, 1,429 on the
+core reset's chain and 2,564 on hold. Revision B:
+
+- leaves the netlist alone in timed global placement, with ``scan_en``
+  untimed until its tree stands (it read about 85 ns late unbuffered);
+- repairs after placement against Liberty's limits with 5% in hand (run
+  r012's correlation), in place of ``-buffer_gain 4``;
+- builds designed trees for ``scan_en``, ``test_mode`` and the four reset
+  nets before any repair and keeps them, and the nets from their source to
+  their root, out of every repair;
+- orders the scan chains after the clock tree by leaf branch;
+- stops setup repair short of zero on estimates, with no repair behind the
+  clock tree and none of slew on global routes;
+- repairs hold with the largest delay cell only, and after routing with a
+  margin of 0.03 ns (run r012);
+- gives the clock tree's leaf buffers about twice the load a size,
+  balances its branches with sizes up to ``buf_8``, and sizes a leaf
+  buffer up again where the balance left it over the slew limit;
+- repairs wires longer than 1,100 um after placement (design plan, section
+  Revision B).
+
+The count by stage and cause
+----------------------------
+
+``make REV=b diagnosis``::
+
+  ADDED CELLS 4667
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Revision A (r018)
+     - Revision B
+   * - Timed global placement
+     - 3,880
+     - 0
+   * - Placement repair
+     - 726
+     - 1,206
+   * - Placement setup repair
+     - 302
+     - 512
+   * - Designed trees (scan-enable tree in A)
+     - 646
+     - 1,365
+   * - Port buffers
+     - 309
+     - 304
+   * - Clock-tree stage repair and hold
+     - 1,688
+     - 987
+   * - Repair on global routes
+     - 1,369
+     - 253
+   * - Repair after routing
+     - 759
+     - 40
+   * - Total (target at most 4,839)
+     - 9,679
+     - 4,667
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Revision A (r018)
+     - Revision B
+   * - Fan-out or gain
+     - 5,070
+     - 771
+   * - Slew, capacitance, wire length
+     - 318
+     - 433
+   * - Setup
+     - 772
+     - 484
+   * - Hold
+     - 2,564
+     - 1,266
+   * - Designed trees
+     - 646
+     - 1,365
+   * - Port buffers
+     - 309
+     - 304
+   * - Not classified
+     - 0
+     - 44
+
+In revision A the core reset's 1,429 cells count under fan-out or gain; in
+revision B its 642 count as a designed tree. Hold by class: 1,119 cells on
+655 SRAM inputs (1.71 a pin, against 2.41 in A), 12 on scan hops (397 in
+A), 68 on port inputs, 63 on port outputs and 4 others. 44 buffers of the
+placement's setup repair reach no endpoint that the report can class. Revision B's own
+check of the count passes, and the same check fails revision A's build::
+
+  make REV=b revision-b-count      PASS added cells 4667 within the limit 4839
+  make revision-b-count-selftest   FAIL added cells 9679 exceed the limit 4839
+
+Cells, area and power
+---------------------
+
+Standard-cell area by class, from the diagnosis (um2), and power at the
+typical corner with the workload's windows (mW, 137.5 MHz):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Area A
+     - Area B
+     - Full load A
+     - Full load B
+     - Idle A
+     - Idle B
+   * - Registers
+     - 301,029
+     - 300,813
+     - 20.211
+     - 20.194
+     - 1.167
+     - 1.168
+   * - Logic
+     - 176,169
+     - 190,058
+     - 0.862
+     - 1.219
+     - 0.002
+     - 0.002
+   * - Added buffers
+     - 53,681
+     - 27,597
+     - 0.692
+     - 0.344
+     - 0.001
+     - 0.000
+   * - Hold cells
+     - 27,684
+     - 20,352
+     - 0.155
+     - 0.130
+     - 0.001
+     - 0.001
+   * - Clock tree
+     - 23,164
+     - 20,294
+     - 12.786
+     - 11.680
+     - 2.402
+     - 2.325
+   * - Spare cells and ties
+     - 32,173
+     - 32,167
+     - 0.596
+     - 0.588
+     - 0.143
+     - 0.141
+   * - Standard cells
+     - 613,900
+     - 591,282
+     - 35.302
+     - 34.155
+     - 3.716
+     - 3.637
+
+Revision B has 34,124 cells against 37,123 and 591,282 um2 against 613,900
+(3.7% less), short of the goal of 583,205 by 8,077 um2. Its logic is 13,889
+um2 larger than revision A's, because revision A's timed placement took out
+2,248 buffers and inverters of synthesis and sized the logic down, and
+revision B keeps them. At full load it draws 34.155 mW, 3.2% less than
+revision A; its added buffers and hold cells draw 0.373 mW less and its
+clock tree 1.106 mW less, its logic 0.357 mW more. Idle is 10.6% of full
+load.
+
+Attempts
+--------
+
+Each attempt is a full layout from the same netlist, in a folder of its
+own, on settings read over revision B's. Area and cells are the final
+layout's, the count is ``make diagnosis``'s, power is the idle power check's
+full load at 137.5 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Settings
+     - Area (um2)
+     - Count
+     - Signal wire (m)
+     - Full load (mW)
+   * - Revision A
+     - 613,900
+     - 9,679
+     - 2.592
+     - 35.302
+   * - No timed placement repair or gain buffering, designed trees, scan
+       order, margins (first revision B)
+     - 595,335
+     - 5,795
+     - 2.753
+     - 35.901
+   * - The same, no slew repair on global routes
+     - 593,808
+     - 5,458
+     - 2.756
+     - 36.184
+   * - The same, synthesis's buffers removed before placement
+     - 591,090
+     - 6,619
+     - 2.610
+     - 
+   * - Global placement keeping its second repair pass only
+     - 594,544
+     - 6,512
+     - 2.597
+     - 
+   * - Hold with the largest delay cell only, setup repair behind the tree
+       by removal and sizing
+     - 594,829
+     - 4,913
+     - 2.757
+     - 36.408
+   * - The same, lighter clock-tree leaves
+     - 591,846
+     - 4,836
+     - 2.746
+     - 36.080
+   * - The same, synthesis's buffers removed
+     - 592,668
+     - 5,992
+     - 2.606
+     - 35.928
+   * - The same, area recovery on global routes
+     - 591,979
+     - 
+     - 2.746
+     - 
+   * - Lighter leaves, the nets ahead of the trees kept, no setup repair
+       behind the tree
+     - 595,043
+     - 4,660
+     - 2.789
+     - 36.010
+   * - The same, wires of at most 1,100 um
+     - 594,815
+     - 4,660
+     - 2.771
+     - 
+   * - The same, branches balanced with ``buf_4`` and ``buf_8`` only
+     - 591,924
+     - 4,708
+     - 2.770
+     - 34.344
+   * - The same, branches balanced with ``buf_2`` to ``buf_8``
+     - 591,542
+     - 4,729
+     - 2.773
+     - 33.900
+   * - The same, leaf buffers over the slew limit sized up after the
+       balance (this run)
+     - 591,282
+     - 4,667
+     - 2.773
+     - 34.155
+
+Removing synthesis's buffers shortens the wires by 5%, as revision A's timed
+placement does, but each buffer that repair then puts back counts as added,
+so the count rises by about 1,200, and power falls by only 0.15 mW. Area
+recovery (``repair_timing -recover_power``) found nothing to give: setup
+repair already sizes down. One delay cell in front of each SRAM input at the
+clock-tree stage (three attempts, one to three cells a pin) left the later
+repairs adding as many small cells as before and raised the area by 1,000 to
+3,000 um2. The clock tree's balance, which sped slow branches up with
+``buf_16``, held 2 mW of the full load. Balanced with ``buf_2`` to ``buf_8``
+alone, three leaves of a write gate's tree read 157 ps at typical in
+sign-off, over its 150 ps, so the leaf buffers that the balance leaves over
+the slew limit are sized up again, for 0.255 mW.
+
+Sign-off and own checks
+-----------------------
+
+The sign-off command ran on the four configurations of this build, without
+``--record`` (a development run). Each passed every check but ``goals``,
+which is open under the area row of the list of open items, and
+``record``, which fails without a recorded row::
+
+  kalymnos_vlc_b          28 passed; failed: record; open: goals
+  kalymnos_vlc_b_160      28 passed; failed: record; open: goals
+  kalymnos_vlc_b_eco      29 passed; failed: record; open: goals
+  kalymnos_vlc_b_eco_160  29 passed; failed: record; open: goals
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Revision A (release 1.4)
+     - Revision B
+   * - Setup, ``func``, slow, 137.5 / 160 MHz (ns)
+     - +1.166 / +0.144
+     - +1.207 / +0.185
+   * - Setup, ``shift``, slow, 137.5 / 160 MHz (ns)
+     - +2.526 / +1.504
+     - +2.767 / +1.744
+   * - Hold, fast (ns)
+     - +0.107
+     - +0.113
+   * - Standard-cell power, 137.5 / 160 MHz (mW)
+     - 28.203 / 32.729
+     - 27.304 / 31.678
+   * - Clock-pin slew at typical (ps)
+     - 109
+     - 140
+   * - IR drop, 137.5 / 160 MHz
+     - 0.103% / 0.120%
+     - 0.101% / 0.117%
+   * - ECO's share of the base's cells
+     - 0.25%
+     - 0.27%
+
+Sign-off's power, with its own reading of the workload, puts revision B
+3.2% under revision A at both grades. The worst paths are those of revision
+A's kind. In ``func`` at both grades the read data of lane 1's second ring
+SRAM into the assembler's capture register
+(``u_asm.capture_data[126]``) binds; in ``shift`` it is ``rst_n`` through
+the reset tree to an assembler FIFO entry's reset, 0.24 ns better than
+revision A's, whose chain led through lane 1's clock gate. Hold binds at a
+distributor write register into a bank SRAM's data input.
+
+The scan shift simulation passed through all eight chains (592 and 591
+flops), and the four-state run of the netlist passed. At 137.5 MHz the own
+checks passed on the base and the ECO revision but one: the clock tree
+check reads a skew of 0.500 ns at the slow corner on sign-off's parasitics,
+between lane 0's first bank SRAM clock (1.901 ns) and a distributor write
+register (2.401 ns), which the 0.5 ns target does not pass. The port
+registers stand within 0.055 ns of their mean at every corner, the
+insertion is 2.401 ns, the idle power is 10.6%, and the ECO changes 0.27%
+of the cells with every moved pin on the east half of the north edge. The
+own checks at 160 MHz were not run.
+
+What failed or went unchecked
+-----------------------------
+
+- The area goal: 591,282 um2 against 583,205, open.
+- The clock tree's skew at the slow corner, 0.500 ns against 0.5, on the
+  own check; sign-off's clock checks passed.
+- Global routing ends 20 tracks over on 14 edges (12 gcells), at revision
+  A's west spot and along the east strip's edge, where revision A has 6 on
+  6. No attempt was made on it.
+- ``m_axis_tready`` has four buffers of the setup repair on global routes
+  between its port buffer and the output buffer's load enable.
+- The plan's one tie-low and one tie-high a spare group is not built
+  (design review, row R9).
+- The own checks at 160 MHz, the hand-off views and per-layer records of
+  revision B, and a clean build of all twelve configurations were not run.
+- The first round of sign-off on this work, at commit ea02efe, was run
+  while make rebuilt revision B's layout under it and was stopped; the
+  second, at 77c6e5d, failed the clock-pin slew at typical (157 ps on three
+  pins of a write gate's tree), which this commit mends.
