@@ -30,6 +30,9 @@ set branch_trim_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 # A branch that the balance sizes down past the slew limit is sized up again, since clock pins at typical may
 # see 150 ps at most
 set tree_sizes_after_trim 1
+# Without buf_16 the slowest branches arrive later, so the SRAMs lead their registers by less, to keep the
+# skew over every sink under 0.5 ns (run r019: 0.500 ns at a lead of 0.2 ns)
+set sram_clock_lead 0.15
 set scan_order_by_leaf 1
 # Setup behind the tree is left to the repairs on global routes and after routing, which read it nearer
 # sign-off; repair here rebuilt placement's buffers as inverter pairs, 600 cells for 0.03 ns
