@@ -605,7 +605,7 @@ power recovered, beside the released layouts. Its plan was reviewed by a
 reviewer who got the requirements and the whole plan (R1 to R5, numbered
 apart from the first review's R rows above). R6 to R15 are faults in the
 plan or in the first layouts of revision B that this work showed. Run r018
-is the diagnosis of revision A, and run r019 revision B at commit 528e6a2.
+is the diagnosis of revision A, and run r019 revision B at commit b3c89fd.
 
 .. list-table::
    :header-rows: 1
@@ -631,11 +631,12 @@ is the diagnosis of revision A, and run r019 revision B at commit 528e6a2.
      - The SRAM clock lead can grow only by what the 0.5 ns skew target
        leaves, so most of the delay cells at the SRAM inputs stay
      - medium
-     - The lead stays at 0.2 ns. Hold repair takes only the largest delay
-       cell, which gives an SRAM input its 0.4 ns (fast) and 0.9 ns (slow)
+     - The lead is 0.15 ns, since revision B's branches balanced without
+       ``buf_16`` leave less room (R15). Hold repair takes only the largest
+       delay cell, which gives an SRAM input its 0.4 ns (fast) and 0.9 ns (slow)
        in one or two cells instead of three to five
-     - ``make diagnosis`` on revision B: 1,119 cells on 655 SRAM inputs
-       (1.71 a pin), against 1,940 on 804 (2.41) in revision A (runs r018,
+     - ``make diagnosis`` on revision B: 1,147 cells on 668 SRAM inputs
+       (1.72 a pin), against 1,940 on 804 (2.41) in revision A (runs r018,
        r019)
    * - R3
      - Counting only the cells added by repair lets trees rebuilt by design
@@ -644,7 +645,7 @@ is the diagnosis of revision A, and run r019 revision B at commit 528e6a2.
      - One count on both revisions: every buffer, inverter and delay cell
        added after synthesis, designed trees, the scan-enable tree and port
        buffers included, the clock tree and spare groups apart
-     - ``make revision-b-count``: 4,667 against the limit of 4,839; its
+     - ``make revision-b-count``: 4,705 against the limit of 4,839; its
        self-test fails revision A's build at 9,679 (run r019)
    * - R4
      - The plan left open how utilization is counted
@@ -657,7 +658,7 @@ is the diagnosis of revision A, and run r019 revision B at commit 528e6a2.
      - The idle ratio rises as full load falls
      - low
      - The 12% target stays
-     - Idle power on revision B: 10.6% at 137.5 MHz (run r019)
+     - Idle power on revision B: 10.7% at 137.5 MHz (run r019)
    * - R6
      - The count's baseline of about 12,500 held the 2,765 buffers and
        inverters that synthesis placed and 42 buffers of the APB clock tree,
@@ -674,15 +675,15 @@ is the diagnosis of revision A, and run r019 revision B at commit 528e6a2.
      - high
      - Revision B balances the branches with sizes up to ``buf_8`` and
        sizes up again a branch left over the slew limit; its clock tree
-       draws 11.680 mW against revision A's 12.786 mW
-     - Idle power check and ``make diagnosis`` on revision B: 34.155 mW at
-       full load, 3.2% under revision A (run r019)
+       draws 11.704 mW against revision A's 12.786 mW
+     - Idle power check and ``make diagnosis`` on revision B: 34.191 mW at
+       full load, 3.1% under revision A (run r019)
    * - R8
-     - The registers, logic, spare groups, ties and clock tree take 543,332
-       um2 of revision B, so the area goal leaves 39,873 um2 for the added
-       cells, and those of revision B take 47,949 um2
+     - The registers, logic, spare groups, ties and clock tree take 543,663
+       um2 of revision B, so the area goal leaves 39,542 um2 for the added
+       cells, and those of revision B take 48,666 um2
      - high, because the goal is not met
-     - Open, in the list of open items: 591,282 um2 against 583,205
+     - Open, in the list of open items: 592,329 um2 against 583,205
      - Sign-off ``goals`` on revision B (run r019)
    * - R9
      - One tie-low and one tie-high a spare group cannot hold a group's
@@ -722,7 +723,7 @@ is the diagnosis of revision A, and run r019 revision B at commit 528e6a2.
      - The designed trees keep the nets from their source to the root
      - ``make diagnosis`` on revision B: 7 stages (run r019)
    * - R14
-     - Revision B's global routing ends 20 tracks over capacity on 14
+     - Revision B's global routing ends 19 tracks over capacity on 14
        edges: at the west strip's edge beside the back-to-back banks of
        lanes 1 and 2 and at the east strip's edge, where revision A has 6
        on 6
@@ -731,9 +732,9 @@ is the diagnosis of revision A, and run r019 revision B at commit 528e6a2.
      - The route stage's congestion report (run r019)
    * - R15
      - Without ``buf_16`` in the balance of the branches, a distributor
-       write register's clock arrives 0.500 ns after lane 0's first bank
+       write register's clock arrived 0.500 ns after lane 0's first bank
        SRAM clock at the slow corner on sign-off's parasitics
-     - medium, because the skew target is missed by a hair
-     - Open; a smaller SRAM clock lead, or ``buf_16`` for the write gates'
-       branches alone, is the next step
-     - The own clock tree check on revision B (run r019)
+     - medium, because the skew target was missed by a hair
+     - The SRAMs lead their registers by 0.15 ns instead of 0.2 ns; hold
+       at the bank inputs then binds at +0.088 ns
+     - The own clock tree check on revision B: 0.452 ns (run r019)

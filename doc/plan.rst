@@ -855,7 +855,7 @@ Floorplan
 
 Revision B keeps revision A's outline, macro places, strips, channels and
 pins. Utilization is counted as the floorplan check counts it, routed
-standard cells and macros over the core. Revision B fills 52.9% (591,282 um2
+standard cells and macros over the core. Revision B fills 53.0% (592,329 um2
 of cells and 1.516 mm2 of macros over 3.980 mm2), inside 53% within one
 point, so the outline is not derived again. A smaller outline would come
 only below 52%, which is 553,854 um2 of cells.
@@ -974,9 +974,9 @@ from the source to the root, are kept out of every repair.
      - 3
 
 ``m_axis_tready`` drives two gates and no tree. Its path to the output
-buffer's load enable is the one synthesis made, but the setup repair on
-global routes is free to buffer it, and in run r019 it put four buffers
-there, so the path is no longer direct (an open item).
+buffer's load enable is the one synthesis made, behind the port buffer. The
+setup repair on global routes is free to buffer it; at commit 528e6a2 it put
+four buffers there, and at the run r019 commit none.
 
 Scan order
 ~~~~~~~~~~
@@ -1009,11 +1009,11 @@ reset and 678 for the scan enables.
    * - Hold, SRAM inputs
      - 1,940
      - 1,000
-     - 1,119
+     - 1,147
    * - Hold, scan hops
      - 397
      - 100
-     - 12
+     - 8
    * - Hold, ports and other
      - 227
      - 227
@@ -1037,17 +1037,17 @@ reset and 678 for the scan enables.
    * - Other repair
      - 4,075
      - 1,835
-     - 1,732
+     - 1,746
    * - Total
      - 9,679
      - 4,839
-     - 4,667
+     - 4,705
 
 The area goal is 583,205 um2, 5% below revision A's 613,900. Registers,
-logic, spare groups and ties and the clock tree of revision B take 543,332
-um2 of it, which leaves 39,873 um2 for the added cells. Those of revision B
-take 47,949 um2, so the goal is missed by 8,077 um2 (review row R8). Its
-logic is 13,889 um2 larger than revision A's, because revision A's timed
+logic, spare groups and ties and the clock tree of revision B take 543,663
+um2 of it, which leaves 39,542 um2 for the added cells. Those of revision B
+take 48,666 um2, so the goal is missed by 9,124 um2 (review row R8). Its
+logic is 14,174 um2 larger than revision A's, because revision A's timed
 placement took the buffers of synthesis out and sized the logic down, and
 revision B keeps them.
 
@@ -1055,6 +1055,8 @@ Power at full load comes 93% from the registers and the clock tree. The
 added buffers and hold cells of revision A draw 0.847 mW of its 35.302 mW
 (run r018), less than the 3% cut that the plan asked for (review row R7),
 so the cut has to come from the clock tree. Revision B's, balanced without
-``buf_16``, draws 11.680 mW against 12.786 mW, and revision B draws 34.155
-mW in all, 3.2% under revision A. The idle ratio rises as full load falls,
-from 10.5% to 10.6%, under the 12% target.
+``buf_16``, draws 11.704 mW against 12.786 mW, and revision B draws 34.191
+mW in all, 3.1% under revision A. The idle ratio rises as full load falls,
+from 10.5% to 10.7%, under the 12% target. The SRAMs lead their registers
+by 0.15 ns in revision B (0.2 ns in revision A), so that the later branches
+of the lighter balance keep the skew under 0.5 ns.

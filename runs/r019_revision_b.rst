@@ -4,7 +4,7 @@ r019: revision B, the released netlist laid out again
 Revision B lays out release 1.3's synthesized netlist a second time, with
 its own settings read over the common ones (design plan, section Revision
 B), beside the released layouts of revision A. This run is revision B at
-commit 528e6a2: ``make REV=b layout eco`` from an empty folder, ``make
+commit b3c89fd: ``make REV=b layout eco`` from an empty folder, ``make
 REV=b diagnosis`` with the locked bench's workload on its routed netlist,
 and the sign-off command on its four configurations. It is a development
 run, not the clean build of a release. Revision A was rebuilt at the same
@@ -37,8 +37,9 @@ core reset's chain and 2,564 on hold. Revision B:
 - repairs hold with the largest delay cell only, and after routing with a
   margin of 0.03 ns (run r012);
 - gives the clock tree's leaf buffers about twice the load a size,
-  balances its branches with sizes up to ``buf_8``, and sizes a leaf
-  buffer up again where the balance left it over the slew limit;
+  balances its branches with sizes up to ``buf_8``, sizes a leaf buffer up
+  again where the balance left it over the slew limit, and lets the SRAMs
+  lead their registers by 0.15 ns instead of 0.2;
 - repairs wires longer than 1,100 um after placement (design plan, section
   Revision B).
 
@@ -47,7 +48,7 @@ The count by stage and cause
 
 ``make REV=b diagnosis``::
 
-  ADDED CELLS 4667
+  ADDED CELLS 4705
 
 .. list-table::
    :header-rows: 1
@@ -60,10 +61,10 @@ The count by stage and cause
      - 0
    * - Placement repair
      - 726
-     - 1,206
+     - 1,209
    * - Placement setup repair
      - 302
-     - 512
+     - 511
    * - Designed trees (scan-enable tree in A)
      - 646
      - 1,365
@@ -72,16 +73,16 @@ The count by stage and cause
      - 304
    * - Clock-tree stage repair and hold
      - 1,688
-     - 987
+     - 1,002
    * - Repair on global routes
      - 1,369
-     - 253
+     - 287
    * - Repair after routing
      - 759
-     - 40
+     - 27
    * - Total (target at most 4,839)
      - 9,679
-     - 4,667
+     - 4,705
 
 .. list-table::
    :header-rows: 1
@@ -91,16 +92,16 @@ The count by stage and cause
      - Revision B
    * - Fan-out or gain
      - 5,070
-     - 771
+     - 774
    * - Slew, capacitance, wire length
      - 318
-     - 433
+     - 423
    * - Setup
      - 772
-     - 484
+     - 505
    * - Hold
      - 2,564
-     - 1,266
+     - 1,290
    * - Designed trees
      - 646
      - 1,365
@@ -112,13 +113,13 @@ The count by stage and cause
      - 44
 
 In revision A the core reset's 1,429 cells count under fan-out or gain; in
-revision B its 642 count as a designed tree. Hold by class: 1,119 cells on
-655 SRAM inputs (1.71 a pin, against 2.41 in A), 12 on scan hops (397 in
-A), 68 on port inputs, 63 on port outputs and 4 others. 44 buffers of the
+revision B its 642 count as a designed tree. Hold by class: 1,147 cells on
+668 SRAM inputs (1.72 a pin, against 2.41 in A), 8 on scan hops (397 in
+A), 68 on port inputs, 62 on port outputs and 5 others. 44 buffers of the
 placement's setup repair reach no endpoint that the report can class. Revision B's own
 check of the count passes, and the same check fails revision A's build::
 
-  make REV=b revision-b-count      PASS added cells 4667 within the limit 4839
+  make REV=b revision-b-count      PASS added cells 4705 within the limit 4839
   make revision-b-count-selftest   FAIL added cells 9679 exceed the limit 4839
 
 Cells, area and power
@@ -139,61 +140,61 @@ typical corner with the workload's windows (mW, 137.5 MHz):
      - Idle B
    * - Registers
      - 301,029
-     - 300,813
+     - 300,866
      - 20.211
-     - 20.194
+     - 20.196
      - 1.167
-     - 1.168
+     - 1.169
    * - Logic
      - 176,169
-     - 190,058
+     - 190,343
      - 0.862
-     - 1.219
+     - 1.224
      - 0.002
      - 0.002
    * - Added buffers
      - 53,681
-     - 27,597
+     - 27,967
      - 0.692
-     - 0.344
+     - 0.347
      - 0.001
      - 0.000
    * - Hold cells
      - 27,684
-     - 20,352
+     - 20,699
      - 0.155
-     - 0.130
+     - 0.132
      - 0.001
      - 0.001
    * - Clock tree
      - 23,164
-     - 20,294
+     - 20,292
      - 12.786
-     - 11.680
+     - 11.704
      - 2.402
-     - 2.325
+     - 2.352
    * - Spare cells and ties
      - 32,173
-     - 32,167
+     - 32,162
      - 0.596
      - 0.588
      - 0.143
      - 0.141
    * - Standard cells
      - 613,900
-     - 591,282
+     - 592,329
      - 35.302
-     - 34.155
+     - 34.191
      - 3.716
-     - 3.637
+     - 3.665
 
-Revision B has 34,124 cells against 37,123 and 591,282 um2 against 613,900
-(3.7% less), short of the goal of 583,205 by 8,077 um2. Its logic is 13,889
+Revision B has 34,178 cells against 37,123 and 592,329 um2 against 613,900
+(3.5% less), short of the goal of 583,205 by 9,124 um2. Its logic is 14,174
 um2 larger than revision A's, because revision A's timed placement took out
 2,248 buffers and inverters of synthesis and sized the logic down, and
-revision B keeps them. At full load it draws 34.155 mW, 3.2% less than
-revision A; its added buffers and hold cells draw 0.373 mW less and its
-clock tree 1.106 mW less, its logic 0.357 mW more. Idle is 10.6% of full
+revision B keeps them. At full load it draws 34.191 mW, 3.1% less than
+revision A; its added buffers and hold cells draw 0.368 mW less and its
+clock tree 1.082 mW less, its logic 0.362 mW more. Idle is 10.7% of full
 load.
 
 Attempts
@@ -281,11 +282,16 @@ full load at 137.5 MHz.
      - 2.773
      - 33.900
    * - The same, leaf buffers over the slew limit sized up after the
-       balance (this run)
+       balance (commit 528e6a2)
      - 591,282
      - 4,667
      - 2.773
      - 34.155
+   * - The same, SRAMs leading by 0.15 ns (this run)
+     - 592,329
+     - 4,705
+     - 2.773
+     - 34.191
 
 Removing synthesis's buffers shortens the wires by 5%, as revision A's timed
 placement does, but each buffer that repair then puts back counts as added,
@@ -321,62 +327,67 @@ which is open under the area row of the list of open items, and
      - Revision B
    * - Setup, ``func``, slow, 137.5 / 160 MHz (ns)
      - +1.166 / +0.144
-     - +1.207 / +0.185
+     - +1.130 / +0.108
    * - Setup, ``shift``, slow, 137.5 / 160 MHz (ns)
      - +2.526 / +1.504
-     - +2.767 / +1.744
+     - +2.741 / +1.718
    * - Hold, fast (ns)
      - +0.107
-     - +0.113
+     - +0.088
    * - Standard-cell power, 137.5 / 160 MHz (mW)
      - 28.203 / 32.729
-     - 27.304 / 31.678
+     - 27.337 / 31.717
    * - Clock-pin slew at typical (ps)
      - 109
-     - 140
+     - 136
    * - IR drop, 137.5 / 160 MHz
      - 0.103% / 0.120%
-     - 0.101% / 0.117%
+     - 0.100% / 0.117%
    * - ECO's share of the base's cells
      - 0.25%
      - 0.27%
 
 Sign-off's power, with its own reading of the workload, puts revision B
-3.2% under revision A at both grades. The worst paths are those of revision
-A's kind. In ``func`` at both grades the read data of lane 1's second ring
-SRAM into the assembler's capture register
-(``u_asm.capture_data[126]``) binds; in ``shift`` it is ``rst_n`` through
-the reset tree to an assembler FIFO entry's reset, 0.24 ns better than
-revision A's, whose chain led through lane 1's clock gate. Hold binds at a
-distributor write register into a bank SRAM's data input.
+3.1% under revision A at both grades. The worst paths are those of revision
+A's kind. In ``func`` at both grades the read data of lane 3's first ring
+SRAM into the assembler's capture register (``u_asm.capture_data[192]``)
+binds, 0.04 ns closer than in revision A, since the SRAMs lead by 0.15 ns
+instead of 0.2; in ``shift`` it is ``rst_n`` through the reset tree to a
+size-report register's reset, 0.22 ns better than revision A's, whose chain
+led through lane 1's clock gate. Hold binds at a distributor write register
+into a bank SRAM's data input.
 
 The scan shift simulation passed through all eight chains (592 and 591
-flops), and the four-state run of the netlist passed. At 137.5 MHz the own
-checks passed on the base and the ECO revision but one: the clock tree
-check reads a skew of 0.500 ns at the slow corner on sign-off's parasitics,
-between lane 0's first bank SRAM clock (1.901 ns) and a distributor write
-register (2.401 ns), which the 0.5 ns target does not pass. The port
-registers stand within 0.055 ns of their mean at every corner, the
-insertion is 2.401 ns, the idle power is 10.6%, and the ECO changes 0.27%
-of the cells with every moved pin on the east half of the north edge. The
-own checks at 160 MHz were not run.
+flops), and the four-state run of the netlist passed. The own checks of
+the base passed at both grades on sign-off's parasitics: insertion 2.405
+ns and skew 0.452 ns at the slow corner over all 4,732 sinks, the port
+registers within 0.081 ns of their mean, the outline and utilization
+(52.97%), TopMetal2, the power sources, the scan hops, and idle power at
+10.7% (137.5 MHz) and 10.6% (160 MHz). On the ECO revision the same checks
+passed, and the ECO changes 0.27% of the cells with every moved pin on the
+east half of the north edge. Its moved ports keep positive setup at 160
+MHz: the stream outputs +0.522 ns, ``m_axis_tready`` +0.117 ns and the
+coefficient inputs +0.643 ns (+1.545, +1.139 and +1.666 ns at 137.5 MHz).
+``make REV=b revision-b-count`` passed at 4,705
+and its self-test failed revision A's build. The per-layer records of this
+build are ``runs/layers_b_base.txt`` and ``runs/layers_b_eco.txt`` (33
+layers each).
 
 What failed or went unchecked
 -----------------------------
 
-- The area goal: 591,282 um2 against 583,205, open.
-- The clock tree's skew at the slow corner, 0.500 ns against 0.5, on the
-  own check; sign-off's clock checks passed.
-- Global routing ends 20 tracks over on 14 edges (12 gcells), at revision
+- The area goal: 592,329 um2 against 583,205, open.
+- Global routing ends 19 tracks over on 14 edges (13 gcells), at revision
   A's west spot and along the east strip's edge, where revision A has 6 on
   6. No attempt was made on it.
-- ``m_axis_tready`` has four buffers of the setup repair on global routes
-  between its port buffer and the output buffer's load enable.
 - The plan's one tie-low and one tie-high a spare group is not built
   (design review, row R9).
-- The own checks at 160 MHz, the hand-off views and per-layer records of
-  revision B, and a clean build of all twelve configurations were not run.
-- The first round of sign-off on this work, at commit ea02efe, was run
-  while make rebuilt revision B's layout under it and was stopped; the
-  second, at 77c6e5d, failed the clock-pin slew at typical (157 ps on three
-  pins of a write gate's tree), which this commit mends.
+- The hand-off views and per-layer records of revision B, and a clean build
+  of all twelve configurations, were not made.
+- Earlier rounds of sign-off on this work: at commit ea02efe it was run
+  while make rebuilt revision B's layout under it and was stopped; at
+  77c6e5d it failed the clock-pin slew at typical (157 ps on three pins of a
+  write gate's tree); at 528e6a2 it passed as here, but the own clock tree
+  check read a skew of 0.500 ns at the slow corner between lane 0's first
+  bank SRAM clock and a distributor write register, which the smaller SRAM
+  lead of this commit mends (0.452 ns).
