@@ -625,7 +625,8 @@ is the diagnosis of revision A, and run r019 revision B at commit b3c89fd.
        (``make REV=b``), with its own build folder, configurations and, at
        release, per-layer records. Each of its steps in a shared script
        stands behind a switch that revision A leaves off
-     - Revision A rebuilt at each revision B commit equals its per-layer
+     - Revision A rebuilt at commits e9dbdd4 and fbc75f9 (base) and at
+       77c6e5d and 528e6a2 (base and ECO revision) equals its per-layer
        records on 34 of 34 layers (run r019)
    * - R2
      - The SRAM clock lead can grow only by what the 0.5 ns skew target

@@ -703,12 +703,13 @@ after ``make signoff``. What differs:
   same ports and the ``pclk`` flops at the head of chain 0;
 - the spare groups, which stand by the same rules near revision B's
   registers, and the spare report that names them;
-- power: 36.010 mW of standard cells at full load and 3.756 mW idle at
-  137.5 MHz (run r019), 2.0% more than revision A at full load.
+- power: 34.191 mW of standard cells at full load and 3.665 mW idle at
+  137.5 MHz (run r019), 3.1% less than revision A at full load;
+- hold at the bank SRAM inputs, +0.088 ns at the fast corner, since the
+  SRAMs lead their registers by 0.15 ns instead of 0.2.
 
-Revision B is not handed off yet: it misses its area goal and its power
-target (design review, rows R7 and R8), and its views are written for
-review only.
+Revision B is not handed off yet: it misses its area goal (design review,
+row R8), and its views come only with the clean build of its release.
 
 What the views leave out
 ------------------------

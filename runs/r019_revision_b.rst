@@ -7,8 +7,10 @@ B), beside the released layouts of revision A. This run is revision B at
 commit b3c89fd: ``make REV=b layout eco`` from an empty folder, ``make
 REV=b diagnosis`` with the locked bench's workload on its routed netlist,
 and the sign-off command on its four configurations. It is a development
-run, not the clean build of a release. Revision A was rebuilt at the same
-commit, equal to its per-layer record on all 34 layers.
+run, not the clean build of a release. Revision A was rebuilt at commit
+528e6a2, equal to its per-layer records on all 34 layers of the base and
+the ECO revision; the later commit changes only revision B's settings file,
+which revision A does not read.
 
 .. image:: pictures/r019_b.png
    :width: 600
