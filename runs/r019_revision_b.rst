@@ -384,8 +384,10 @@ What failed or went unchecked
   6. No attempt was made on it.
 - The plan's one tie-low and one tie-high a spare group is not built
   (design review, row R9).
-- The hand-off views and per-layer records of revision B, and a clean build
-  of all twelve configurations, were not made.
+- The views of the base and the ECO revision were written from this build
+  and passed the view, pin and spare checks (``make REV=b base-views
+  eco-views``); they are not handed off until the clean build of all twelve
+  configurations, which was not made.
 - Earlier rounds of sign-off on this work: at commit ea02efe it was run
   while make rebuilt revision B's layout under it and was stopped; at
   77c6e5d it failed the clock-pin slew at typical (157 ps on three pins of a
