@@ -206,13 +206,24 @@ cells without macros.
      - 37,123 (9,679 added)
      - 613,900
    * - r019
-     - 528e6a2
+     - b3c89fd
      - revision B, base and ECO revision, sign-off at 137.5 and 160 MHz
-       (open on the area goal; own check of skew 0.500 ns)
-     - +1.207 / +0.185
+       (open on the area goal; own check of skew 0.452 ns)
+     - +1.130 / +0.108
      - 0
-     - +0.113
-     - 20 tracks
+     - +0.088
+     - 19 tracks
      - 0
-     - 34,124 (4,667 added)
-     - 591,282
+     - 34,178 (4,705 added)
+     - 592,329
+   * - r020
+     - 86a9c07
+     - revision B's global-route overflow: ten placements judged at global
+       route (none reaches 0; best 2 tracks); none adopted
+     - -0.047 to -0.103 (global routes, 160 MHz constraints)
+     - n/a
+     - +0.027 to +0.071 (global routes)
+     - 2 to 39 tracks
+     - n/a
+     - n/a
+     - n/a
