@@ -381,7 +381,8 @@ What failed or went unchecked
 - The area goal: 592,329 um2 against 583,205, open.
 - Global routing ends 19 tracks over on 14 edges (13 gcells), at revision
   A's west spot and along the east strip's edge, where revision A has 6 on
-  6. No attempt was made on it.
+  6. No attempt was made on it in this run; run r020 made ten, and none
+  reached 0.
 - The plan's one tie-low and one tie-high a spare group is not built
   (design review, row R9).
 - The views of the base and the ECO revision were written from this build
