@@ -604,7 +604,8 @@ Revision B lays out the released netlist a second time with its area and
 power recovered, beside the released layouts. Its plan was reviewed by a
 reviewer who got the requirements and the whole plan (R1 to R5, numbered
 apart from the first review's R rows above). R6 to R15 are faults in the
-plan or in the first layouts of revision B that this work showed. Run r018
+plan or in the first layouts of revision B that this work showed, and R16
+a fault of the build that the first clean run of release 1.5 showed. Run r018
 is the diagnosis of revision A, and run r019 revision B at commit b3c89fd.
 
 .. list-table::
@@ -739,3 +740,19 @@ is the diagnosis of revision A, and run r019 revision B at commit b3c89fd.
      - The SRAMs lead their registers by 0.15 ns instead of 0.2 ns; hold
        at the bank inputs then binds at +0.088 ns
      - The own clock tree check on revision B: 0.452 ns (run r019)
+   * - R16
+     - The self-test of revision B's count check runs a make of revision A
+       from within revision B's make, and the settings file reaches the
+       flow through the environment, so that make rebuilt revision A's base
+       database with revision B's settings. In the clean run of commit
+       86a9c07 the self-test was started beside the sign-off runs, revision
+       A's base database was rewritten under them, and revision A's metal
+       revision failed sign-off's ``frozen`` check against it; the
+       self-test failed as well, since it counted revision B's cells
+     - high, because the release's clean run failed and a database was
+       rewritten without notice
+     - Revision A's make clears the settings file (commit d49aa71); the
+       clean run was made again from that commit
+     - The clean run of release 1.5: the count check's self-test fails
+       revision A's build, and revision A's databases after the run are
+       those that its layout stage wrote

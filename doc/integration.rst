@@ -708,8 +708,10 @@ after ``make signoff``. What differs:
 - hold at the bank SRAM inputs, +0.088 ns at the fast corner, since the
   SRAMs lead their registers by 0.15 ns instead of 0.2.
 
-Revision B is not handed off yet: it misses its area goal (design review,
-row R8), and its views come only with the clean build of its release.
+Revision B's views are handed off with release 1.5, written by the clean
+build of that release. Its sign-off is open on one goal: its routed
+standard-cell area is over the goal of the locked limits (design review, row
+R8), and every other check of its four configurations passes.
 
 What the views leave out
 ------------------------

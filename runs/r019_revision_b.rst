@@ -332,6 +332,9 @@ which is open under the area row of the list of open items, and
      - +1.130 / +0.108
    * - Setup, ``shift``, slow, 137.5 / 160 MHz (ns)
      - +2.526 / +1.504
+     - +3.544 / +2.521
+   * - Recovery, ``shift``, slow, 137.5 / 160 MHz (ns)
+     - +2.136 / +1.113
      - +2.741 / +1.718
    * - Hold, fast (ns)
      - +0.107
@@ -355,8 +358,11 @@ A's kind. In ``func`` at both grades the read data of lane 3's first ring
 SRAM into the assembler's capture register (``u_asm.capture_data[192]``)
 binds, 0.04 ns closer than in revision A, since the SRAMs lead by 0.15 ns
 instead of 0.2; in ``shift`` it is ``rst_n`` through the reset tree to a
-size-report register's reset, 0.22 ns better than revision A's, whose chain
-led through lane 1's clock gate. Hold binds at a distributor write register
+size-report register's reset (recovery), 0.61 ns better than revision A's
+recovery and 0.22 ns better than revision A's worst shift setup, whose
+chain led through lane 1's clock gate. (This table gave revision B's shift
+recovery on the setup row until release 1.5's clean run, whose report
+lists the two apart; the figures are those of this run.) Hold binds at a distributor write register
 into a bank SRAM's data input.
 
 The scan shift simulation passed through all eight chains (592 and 591
