@@ -227,3 +227,15 @@ cells without macros.
      - n/a
      - n/a
      - n/a
+   * - r021
+     - d49aa71
+     - release 1.5: clean ``make signoff`` of both revisions; revision A's
+       eight configurations SIGNOFF PASS, revision B's four open on the
+       area goal alone
+     - A +1.166 / +0.144, B +1.130 / +0.108
+     - 0
+     - A +0.107, B +0.088
+     - A 6 tracks, B 19 tracks
+     - 0
+     - A 37,123, B 34,178
+     - A 613,900, B 592,329
