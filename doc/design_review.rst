@@ -753,6 +753,6 @@ is the diagnosis of revision A, and run r019 revision B at commit b3c89fd.
        rewritten without notice
      - Revision A's make clears the settings file (commit d49aa71); the
        clean run was made again from that commit
-     - The clean run of release 1.5: the count check's self-test fails
+     - The clean run of release 1.5 (run r021): the count check's self-test fails
        revision A's build, and revision A's databases after the run are
        those that its layout stage wrote
