@@ -47,6 +47,11 @@ GATE_MASTER = re.compile(r"^sg13g2_s?lgcp_\d+$")
 MUX_MASTER = re.compile(r"^sg13g2_mux2_\d+$")
 LANE = re.compile(r"^u_lane\[(\d+)\]")
 SYNCHRONIZER = re.compile(r"(^|\.)u_\w*_sync\.")
+DRIVE = re.compile(r"_(\d+)$")
+APART_CLASSES = ("clock tree", "spare cells", "spare ties")
+TIE_CLASSES = ["spare ties", "shared SRAM ties", "other ties"]
+SRAM_PIN_CLASSES = ["address", "data", "control"]
+COUNT_LINES = {"added": ("ADDED CELLS", "added cells", "exceed"), "function": ("FUNCTION COUNT", "function count", "exceeds")}
 
 
 def fail(message):
@@ -67,6 +72,24 @@ def kind_of(master):
 
 def is_buffer(master):
     return bool(BUFFER_MASTER.match(master))
+
+
+def function_of(master):
+    """A buffer, inverter or delay cell's function as the count by function takes it."""
+    return "delay" if DELAY_MASTER.match(master) else kind_of(master)
+
+
+def drive_of(master):
+    match = DRIVE.search(master)
+    return int(match.group(1)) if match else 0
+
+
+def sram_pin_class(pin):
+    if re.search(r"ADDR\[", pin):
+        return "address"
+    if re.search(r"DIN\[", pin):
+        return "data"
+    return "control"
 
 
 def endpoint_class(pin):
@@ -687,14 +710,205 @@ def cells_command(args):
                                    if record["root"] in found["beyond"]).most_common(3)}}
                      for network, found in networks.items()},
     }
+    summary.update(function_summary(design))
+    summary["ties"] = tie_summary(design)
+    with open(os.path.join(out, "sram_pins.tsv"), "w") as sram_file:
+        for macro, pin, pin_class in sram_inputs(design):
+            sram_file.write(f"{macro}\t{pin}\t{pin_class}\n")
     with open(os.path.join(out, "cells.json"), "w") as summary_file:
         json.dump(summary, summary_file)
 
     lines = ([f"COUNT OF THE ADDED CELLS OF {summary['build']}", ""] + added_cells_section(summary) + ["", ""]
-             + places_section(summary) + ["", f"ADDED CELLS {len(records)}"])
+             + places_section(summary) + ["", ""] + logic_section(summary) + ["", ""] + function_section(summary)
+             + ["", ""] + tie_section(summary) + ["", f"ADDED CELLS {len(records)}",
+                                                  f"FUNCTION COUNT {summary['function_count']}"])
     with open(os.path.join(out, "added_cells.rpt"), "w") as report:
         report.write("\n".join(lines) + "\n")
     print("\n".join(lines))
+
+
+# CELL FUNCTIONS, TIES AND SRAM INPUTS
+def function_summary(design):
+    """Logic cells of the synthesis and routed netlists by function and drive, and every buffer, inverter and
+    delay cell of the routed netlist outside the clock tree and the spare groups, with the stage that made it."""
+    logic = collections.defaultdict(lambda: [0, 0.0])
+    for name, (master, pins) in design.synthesis.items():
+        if master not in design.masters:
+            fail(f"no LEF view of {master} ({name}) of the synthesis netlist")
+        view = design.masters[master]
+        if name in design.cell_class:
+            cell_class = design.cell_class[name]
+        elif view["class"] == "BLOCK":
+            cell_class = "SRAMs"
+        elif REGISTER_MASTER.match(master):
+            cell_class = "registers"
+        elif TIE_MASTER.match(master):
+            cell_class = "other ties"
+        elif GATE_MASTER.match(master):
+            cell_class = "clock tree"
+        elif name.startswith("spare_"):
+            cell_class = "spare cells"
+        else:
+            cell_class = "logic"
+        if cell_class == "logic":
+            split = "synthesis buffers and inverters" if is_buffer(master) else "other logic"
+            key = f"synthesis|{split}|{kind_of(master)}|{drive_of(master)}"
+            logic[key][0] += 1
+            logic[key][1] += design.area(master)
+    counted = collections.defaultdict(lambda: [0, 0.0])
+    for name, cell_class in design.cell_class.items():
+        master = design.final[name][0]
+        if cell_class == "logic":
+            split = "synthesis buffers and inverters" if is_buffer(master) else "other logic"
+            key = f"routed|{split}|{kind_of(master)}|{drive_of(master)}"
+            logic[key][0] += 1
+            logic[key][1] += design.area(master)
+        if is_buffer(master) and cell_class not in APART_CLASSES:
+            maker = "synthesis" if design.first_stage[name] == "synthesis" else design.added[name]["group"]
+            key = f"{maker}|{function_of(master)}|{master.replace('sg13g2_', '')}"
+            counted[key][0] += 1
+            counted[key][1] += design.area(master)
+    return {"logic_functions": dict(logic), "function_cells": dict(counted),
+            "function_count": sum(count for count, cell_area in counted.values())}
+
+
+def tie_summary(design):
+    """The inputs that each tie drives, by tie class."""
+    ties = collections.defaultdict(list)
+    for name, cell_class in design.cell_class.items():
+        if cell_class in TIE_CLASSES:
+            loads = sum(len(design.netlist.loads.get(net, [])) for net in design.netlist.outputs(name))
+            ties[cell_class].append([name, kind_of(design.final[name][0]), loads, design.area(design.final[name][0])])
+    if not ties:
+        fail("the final netlist holds no tie")
+    return ties
+
+
+def sram_inputs(design):
+    """Every SRAM input that logic drives (no tie and no clock), with its pin class."""
+    found = []
+    for name, cell_class in sorted(design.cell_class.items()):
+        if cell_class != "SRAMs":
+            continue
+        master, pins = design.netlist.instances[name]
+        for pin, net in sorted(pins.items()):
+            if design.masters[master]["pins"].get(pin) != "INPUT" or pin.endswith("CLK"):
+                continue
+            driver = design.netlist.driver.get(net)
+            if driver is None or (driver[0] is not None and TIE_MASTER.match(design.netlist.master(driver[0]))):
+                continue
+            found.append((name, pin, sram_pin_class(pin)))
+    if not found:
+        fail("no SRAM input is driven by logic")
+    return found
+
+
+def logic_section(summary):
+    lines = ["6. LOGIC AREA BY CELL FUNCTION AND DRIVE STRENGTH", "",
+             "Logic class only: registers, SRAMs, the clock tree, the spare groups, ties, antenna diodes and the",
+             "flow's added buffers, inverters and delay cells are apart. A synthesis cell that the flow resized",
+             "keeps its name, so it stays in its split. Areas are LEF areas in um2."]
+    logic = summary["logic_functions"]
+    entries = collections.defaultdict(lambda: [0, 0.0])
+    for key, (count, cell_area) in logic.items():
+        netlist, split, function, drive = key.split("|")
+        entries[(netlist, split, function, int(drive))] = [count, cell_area]
+    rows = []
+    for split in ("synthesis buffers and inverters", "other logic", "total"):
+        figures = []
+        for netlist in ("synthesis", "routed"):
+            chosen = [value for key, value in entries.items() if key[0] == netlist and split in ("total", key[1])]
+            figures += [number(sum(value[0] for value in chosen)), area(sum(value[1] for value in chosen))]
+        rows.append([split] + figures)
+    lines += ["", "Logic by split"]
+    lines += table(["split", "synthesis cells", "area um2", "routed cells", "area um2"], rows)
+
+    drives = sorted({key[3] for key in entries})
+    for split in ("synthesis buffers and inverters", "other logic"):
+        lines += ["", f"{split[0].upper() + split[1:]} by function: cells of each drive strength, synthesis / routed"]
+        functions = sorted({key[2] for key in entries if key[1] == split},
+                           key=lambda function: -sum(value[1] for key, value in entries.items()
+                                                     if key[1] == split and key[2] == function))
+        rows = []
+        for function in functions:
+            row = [function]
+            for drive in drives:
+                before = entries.get(("synthesis", split, function, drive), [0, 0.0])[0]
+                after = entries.get(("routed", split, function, drive), [0, 0.0])[0]
+                row.append(f"{before}/{after}" if before or after else "")
+            before_area = sum(value[1] for key, value in entries.items() if key[:3] == ("synthesis", split, function))
+            after_area = sum(value[1] for key, value in entries.items() if key[:3] == ("routed", split, function))
+            row += [area(before_area), area(after_area), f"{after_area - before_area:+,.0f}"]
+            rows.append(row)
+        lines += table(["function"] + [f"_{drive}" for drive in drives]
+                       + ["synthesis um2", "routed um2", "change um2"], rows)
+    return lines
+
+
+def function_section(summary):
+    cells = summary["function_cells"]
+    lines = ["7. COUNT BY CELL FUNCTION", "",
+             "Every buffer, inverter and delay cell (sg13g2_buf_*, sg13g2_inv_*, sg13g2_dlygate*) of the routed",
+             "netlist outside the clock tree and the spare groups, whether synthesis or the flow made it. Ties are",
+             "no buffers and are not counted. The maker is synthesis for a cell of the synthesis netlist, and",
+             "otherwise the stage that first placed it."]
+    entries = {tuple(key.split("|")): value for key, value in cells.items()}
+    makers = ["synthesis"] + STAGE_ORDER
+    functions = ["buf", "inv", "delay"]
+    rows = []
+    for maker in makers:
+        chosen = {key: value for key, value in entries.items() if key[0] == maker}
+        if not chosen:
+            continue
+        counts = [sum(value[0] for key, value in chosen.items() if key[1] == function) for function in functions]
+        rows.append([STAGE_NAMES.get(maker, maker)] + [number(count) for count in counts]
+                    + [number(sum(counts)), area(sum(value[1] for value in chosen.values()))])
+    counts = [sum(value[0] for key, value in entries.items() if key[1] == function) for function in functions]
+    rows.append(["total"] + [number(count) for count in counts] + [number(sum(counts)),
+                                                                   area(sum(value[1] for value in entries.values()))])
+    lines += ["", "By maker and function"] + table(["maker", "buf", "inv", "delay", "cells", "area um2"], rows)
+
+    lines += ["", "By cell"]
+    rows = []
+    for master in sorted({key[2] for key in entries}, key=lambda master: (functions.index(entries_function(entries, master)),
+                                                                         drive_of(master), master)):
+        chosen = {key: value for key, value in entries.items() if key[2] == master}
+        synthesis = sum(value[0] for key, value in chosen.items() if key[0] == "synthesis")
+        total = sum(value[0] for value in chosen.values())
+        rows.append([master, number(synthesis), number(total - synthesis), number(total),
+                     area(sum(value[1] for value in chosen.values()))])
+    lines += table(["cell", "synthesis", "flow", "cells", "area um2"], rows)
+    return lines
+
+
+def entries_function(entries, master):
+    return next(key[1] for key in entries if key[2] == master)
+
+
+def tie_section(summary):
+    ties = summary["ties"]
+    lines = ["9. TIES AND THE INPUTS THAT EACH DRIVES", "",
+             "Every sg13g2_tielo and sg13g2_tiehi of the routed netlist, by class, with the input pins on its net."]
+    rows = []
+    for cell_class in TIE_CLASSES + ["total"]:
+        chosen = [tie for name in TIE_CLASSES if cell_class in ("total", name) for tie in ties.get(name, [])]
+        if not chosen:
+            rows.append([cell_class, "0", "0", "0", "-", "-", "0"])
+            continue
+        loads = [tie[2] for tie in chosen]
+        rows.append([cell_class, number(len(chosen)), number(sum(1 for tie in chosen if tie[1] == "tielo")),
+                     number(sum(loads)), f"{sum(loads) / len(loads):.2f}", str(max(loads)),
+                     area(sum(tie[3] for tie in chosen))])
+    lines += table(["class", "ties", "tie-low", "inputs", "inputs a tie", "most", "area um2"], rows)
+    most = max(tie[2] for chosen in ties.values() for tie in chosen)
+    lines += ["", "Ties by the number of inputs they drive"]
+    rows = []
+    for loads in range(0, most + 1):
+        counts = [sum(1 for tie in ties.get(name, []) if tie[2] == loads) for name in TIE_CLASSES]
+        if sum(counts):
+            rows.append([str(loads)] + [number(count) for count in counts] + [number(sum(counts))])
+    lines += table(["inputs"] + TIE_CLASSES + ["ties"], rows)
+    return lines
 
 
 def causes_of(records):
@@ -1028,6 +1242,205 @@ def power_section(power):
     return lines
 
 
+def sram_section(records, hold, timing):
+    lines = ["8. SRAM INPUTS BY MACRO", "",
+             "Hold cells are those of section 3 whose worst hold path ends at an SRAM input. Pins are the inputs",
+             "that logic drives (ties and clock pins apart): address (ADDR), data (DIN), and control (the enables,",
+             "the byte masks and the rest). The clock figure is the arrival at the port's clock pin less the mean",
+             "arrival at the clock pins of the registers that drive the port's inputs through logic, each midway",
+             "between its early and late arrival, so a negative figure is a lead of the SRAM. The slew is the",
+             "larger of rise and fall at the clock pin. The hold window is the Liberty hold requirement of the",
+             "worst hold path to each pin at the clock and data slews seen, its largest over the pins of a class."]
+    pins = [row[1:] for row in timing if row[0] == "sram_pin"]
+    clocks = [row[1:] for row in timing if row[0] == "sram_clock"]
+    if not pins or not clocks:
+        fail("timing.tsv has no SRAM pin or SRAM clock rows")
+    macros = sorted({row[0] for row in pins})
+    pin_class = {f"{row[0]}/{row[1]}": row[2] for row in pins}
+    cells = collections.defaultdict(list)
+    for name, row in hold.items():
+        if row[0] != "none" and row[1] in pin_class:
+            cells[row[1]].append(name)
+    rows = []
+    totals = collections.Counter()
+    for macro in macros:
+        row = [macro]
+        for chosen_class in SRAM_PIN_CLASSES:
+            class_pins = [f"{pin[0]}/{pin[1]}" for pin in pins if pin[0] == macro and pin[2] == chosen_class]
+            with_cells = [pin for pin in class_pins if cells[pin]]
+            count = sum(len(cells[pin]) for pin in class_pins)
+            row += [number(len(class_pins)), number(len(with_cells)), number(count)]
+            totals[f"{chosen_class} pins"] += len(class_pins)
+            totals[f"{chosen_class} held"] += len(with_cells)
+            totals[f"{chosen_class} cells"] += count
+        macro_cells = [name for pin, names in cells.items() if pin.startswith(macro + "/") for name in names]
+        row += [number(len(macro_cells)), area(sum(records[name]["area"] for name in macro_cells))]
+        totals["cells"] += len(macro_cells)
+        totals["area"] += sum(records[name]["area"] for name in macro_cells)
+        rows.append(row)
+    rows.append(["total"] + [number(totals[f"{chosen_class} {kind}"]) for chosen_class in SRAM_PIN_CLASSES
+                             for kind in ("pins", "held", "cells")] + [number(totals["cells"]), area(totals["area"])])
+    header = ["macro"] + [f"{chosen_class[:4]} {kind}" for chosen_class in SRAM_PIN_CLASSES
+                          for kind in ("pins", "held", "cells")] + ["cells", "area um2"]
+    lines += ["", "Hold cells by macro and pin class (pins, pins with a hold cell, hold cells)"] + table(header, rows)
+    kinds = collections.Counter(records[name]["master"].replace("sg13g2_", "") for names in cells.values() for name in names)
+    lines.append("  by cell: " + ", ".join(f"{master} {number(count)}" for master, count in sorted(kinds.items())))
+
+    lines += ["", "Clock of each SRAM port against its registers (ns; slow / fast corner)"]
+    rows = []
+    offsets = collections.defaultdict(list)
+    for macro, port, registers, *figures in sorted(clocks):
+        slow_clock, slow_mean, slow_slew, fast_clock, fast_mean, fast_slew = (float(value) for value in figures)
+        offsets["slow"].append(slow_clock - slow_mean)
+        offsets["fast"].append(fast_clock - fast_mean)
+        rows.append([macro, port, registers, f"{slow_clock:.3f}", f"{slow_mean:.3f}", f"{slow_clock - slow_mean:+.3f}",
+                     f"{fast_clock - fast_mean:+.3f}", f"{slow_slew:.3f}", f"{fast_slew:.3f}"])
+    lines += table(["macro", "port", "registers", "SRAM slow", "registers slow", "less mean slow", "less mean fast",
+                    "slew slow", "slew fast"], rows)
+    for corner in ("slow", "fast"):
+        values = offsets[corner]
+        lines.append(f"  {corner}: SRAM clock less register mean {sum(values) / len(values):+.3f} ns on average,"
+                     f" {min(values):+.3f} to {max(values):+.3f} ns")
+
+    lines += ["", "Hold window of each macro by pin class, largest over its pins (ns; slow / fast corner)"]
+    rows = []
+    missing = 0
+    windows = collections.defaultdict(list)
+    for macro in macros:
+        row = [macro]
+        for chosen_class in SRAM_PIN_CLASSES:
+            for index, corner in ((3, "slow"), (4, "fast")):
+                values = [float(pin[index]) for pin in pins if pin[0] == macro and pin[2] == chosen_class
+                          and pin[index] != "none"]
+                missing += sum(1 for pin in pins if pin[0] == macro and pin[2] == chosen_class and pin[index] == "none")
+                windows[f"{chosen_class} {corner}"] += values
+                row.append(f"{max(values):.3f}" if values else "-")
+        rows.append(row)
+    lines += table(["macro"] + [f"{chosen_class[:4]} {corner}" for chosen_class in SRAM_PIN_CLASSES
+                                for corner in ("slow", "fast")], rows)
+    for key, values in windows.items():
+        if values:
+            lines.append(f"  {key}: {min(values):.3f} to {max(values):.3f} ns over {number(len(values))} pins")
+    if missing:
+        lines.append(f"  {number(missing)} pin and corner pairs have no hold path, and no window")
+    return lines
+
+
+def read_congestion(path):
+    """The overflowing gcell edges of a global route's congestion report."""
+    if not os.path.isfile(path):
+        fail(f"cannot read {path}")
+    with open(path) as report:
+        text = report.read()
+    entries = []
+    for block in re.split(r"^violation type: ", text, flags=re.M)[1:]:
+        match = re.match(r"(\w+) congestion\n\s*srcs:(.*)\n\s*comment: capacity:(\d+) usage:(\d+) congestion:(\d+)\n"
+                         r"\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)", block)
+        if match is None:
+            fail(f"{path}: cannot parse the entry {block.splitlines()[0]}")
+        direction, sources, capacity, usage, overflow, *box, layer = match.groups()
+        entries.append({"direction": direction.lower(), "nets": len(sources.split()), "capacity": int(capacity),
+                        "usage": int(usage), "overflow": int(overflow), "box": [float(value) for value in box],
+                        "layer": layer})
+    if text.strip() and not entries:
+        fail(f"{path} holds no entry that can be parsed")
+    return entries
+
+
+def gap(box, other):
+    """The distance between two boxes, 0 where they touch or overlap."""
+    dx = max(other[0] - box[2], box[0] - other[2], 0.0)
+    dy = max(other[1] - box[3], box[1] - other[3], 0.0)
+    return max(dx, dy)
+
+
+def congestion_section(args, route):
+    lines = ["10. GLOBAL-ROUTE OVERFLOW", "",
+             f"Edges from the route stage's report after its repair ({args.congestion}), which gives each gcell",
+             "and direction with capacity and usage summed over the layers of that direction, but no layer. The",
+             "layers come from the stage's first global route, run again on 5_cts.odb with the stage's settings:",
+             "a layer is given where the rerun finds it over its capacity in the same gcell and direction. A macro",
+             "is named when its outline or its halo lies within one gcell of the edge's gcell. Cells are those of",
+             "the final layout whose outline overlaps the gcell."]
+    entries = read_congestion(args.congestion)
+    halo = [float(row[1]) for row in route if row[0] == "halo"]
+    edges = [row for row in route if row[0] == "edges"]
+    if len(halo) != 1 or len(edges) != 1:
+        fail("route.tsv has no halo or no edge count")
+    halo = halo[0]
+    macros = {plain(row[1]): [float(value) for value in row[2:6]] for row in route if row[0] == "macro"}
+    if not macros:
+        fail("route.tsv holds no macro")
+    rerun = [{"layer": row[1], "direction": row[2].lower(), "box": [float(value) for value in row[3:7]],
+              "capacity": float(row[7]), "usage": float(row[8])} for row in route if row[0] == "over"]
+    if len(rerun) != int(edges[0][1]):
+        fail(f"route.tsv lists {len(rerun)} edges and counts {edges[0][1]}")
+
+    masters = read_lefs(args.lef)
+    components, units = read_components(args.def_path)
+    placed = []
+    for name, (master, x, y, orientation) in components.items():
+        view = masters.get(master)
+        if view is None:
+            fail(f"no LEF view of {master} ({name})")
+        if view["class"].endswith("SPACER") or view["class"] == "BLOCK":
+            continue
+        width, height = view["size"]
+        if orientation in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        placed.append((name, master, (x / units, y / units, x / units + width, y / units + height)))
+
+    def near_macros(box):
+        size = box[2] - box[0]
+        found = []
+        for name, outline in sorted(macros.items()):
+            halo_box = [outline[0] - halo, outline[1] - halo, outline[2] + halo, outline[3] + halo]
+            if gap(box, outline) <= size:
+                found.append(f"{name} (outline, {gap(box, outline):.1f} um)")
+            elif gap(box, halo_box) <= size:
+                found.append(f"{name} (halo, {gap(box, halo_box):.1f} um)")
+        return found
+
+    def same_gcell(box, other):
+        return all(abs(first - second) < 0.01 for first, second in zip(box, other))
+
+    lines += ["", f"Route stage's report: {len(entries)} entries, {sum(entry['overflow'] for entry in entries)} tracks over"]
+    rows = []
+    for index, entry in enumerate(entries, 1):
+        box = entry["box"]
+        layers = [f"{over['layer']} {over['usage']:.0f}/{over['capacity']:.0f}" for over in rerun
+                  if same_gcell(over["box"], box) and over["direction"] == entry["direction"]]
+        rows.append([str(index), f"({box[0]:.1f}, {box[1]:.1f})-({box[2]:.1f}, {box[3]:.1f})", entry["direction"],
+                     str(entry["capacity"]), str(entry["usage"]), str(entry["overflow"]),
+                     ", ".join(layers) if layers else "none over in the rerun", str(entry["nets"])])
+    lines += table(["edge", "gcell um", "direction", "capacity", "usage", "over", "rerun layer usage/capacity", "nets"],
+                   rows)
+    for index, entry in enumerate(entries, 1):
+        box = entry["box"]
+        inside = [(name, master) for name, master, outline in placed if gap(box, outline) == 0.0
+                  and outline[0] < box[2] and box[0] < outline[2] and outline[1] < box[3] and box[1] < outline[3]]
+        kinds = collections.Counter(kind_of(master) for name, master in inside)
+        found = near_macros(box)
+        lines.append(f"  edge {index}: macros {', '.join(found) if found else 'none within one gcell'}")
+        if inside:
+            lines.append(f"    {number(len(inside))} cells: "
+                         + ", ".join(f"{kind} {count}" for kind, count in kinds.most_common()))
+            lines.append("    " + " ".join(sorted(name for name, master in inside)))
+        else:
+            lines.append("    no cell")
+
+    lines += ["", f"First global route, run again: {len(rerun)} gcell layers over capacity, "
+                  f"{sum(over['usage'] - over['capacity'] for over in rerun):.0f} tracks"]
+    rows = []
+    for over in sorted(rerun, key=lambda over: (over["box"][0], over["box"][1], over["layer"])):
+        box = over["box"]
+        found = near_macros(box)
+        rows.append([f"({box[0]:.1f}, {box[1]:.1f})-({box[2]:.1f}, {box[3]:.1f})", over["layer"], over["direction"],
+                     f"{over['capacity']:.0f}", f"{over['usage']:.0f}", "; ".join(found) if found else "none"])
+    lines += table(["gcell um", "layer", "direction", "capacity", "usage", "macro within one gcell"], rows)
+    return lines
+
+
 def report_command(args):
     out = args.out
     with open(os.path.join(out, "cells.json")) as summary_file:
@@ -1048,14 +1461,18 @@ def report_command(args):
              "logs of the build.",
              f"Timing: {args.def_path}",
              f"  with {args.spef} at the slow and fast corners and {args.sdc}.",
-             f"Power: {args.spef} at the typical corner, {args.power_sdc}, the windows of {args.vcd_dir}.", ""]
+             f"Power: {args.spef} at the typical corner, {args.power_sdc}, the windows of {args.vcd_dir}.",
+             f"Global route: {args.congestion}, and the route stage's first global route run again.", ""]
     lines += added_cells_section(summary) + endpoint_section(records, setup, hold)
     lines += budget_section(summary, hold, classes) + ["", ""]
     lines += places_section(summary) + ["", ""]
     lines += hold_section(records, hold, classes) + ["", ""]
     lines += network_section(summary, timing, out) + ["", ""]
-    lines += power_section(power)
-    lines += ["", f"ADDED CELLS {len(records)}"]
+    lines += power_section(power) + ["", ""]
+    lines += logic_section(summary) + ["", ""] + function_section(summary) + ["", ""]
+    lines += sram_section(records, hold, timing) + ["", ""] + tie_section(summary) + ["", ""]
+    lines += congestion_section(args, read_rows(os.path.join(out, "route.tsv")))
+    lines += ["", f"ADDED CELLS {len(records)}", f"FUNCTION COUNT {summary['function_count']}"]
     with open(os.path.join(out, "diagnosis.rpt"), "w") as report:
         report.write("\n".join(lines) + "\n")
     print("\n".join(lines))
@@ -1063,19 +1480,20 @@ def report_command(args):
 
 # CHECK
 def check_command(args):
+    line, label, verb = COUNT_LINES[args.count]
     if not re.fullmatch(r"\d+", args.limit or ""):
         fail(f"the count limit '{args.limit or ''}' is not a whole number")
     if not os.path.isfile(args.report):
         fail(f"cannot read {args.report}")
     with open(args.report) as report:
-        counts = re.findall(r"^ADDED CELLS (\d+)$", report.read(), re.M)
+        counts = re.findall(rf"^{line} (\d+)$", report.read(), re.M)
     if len(counts) != 1:
-        fail(f"{args.report} holds {len(counts)} lines ADDED CELLS with a count, one expected")
+        fail(f"{args.report} holds {len(counts)} lines {line} with a count, one expected")
     count, limit = int(counts[0]), int(args.limit)
     if count > limit:
-        print(f"FAIL added cells {count} exceed the limit {limit}")
+        print(f"FAIL {label} {count} {verb} the limit {limit}")
         sys.exit(1)
-    print(f"PASS added cells {count} within the limit {limit}")
+    print(f"PASS {label} {count} within the limit {limit}")
 
 
 def main():
@@ -1095,9 +1513,12 @@ def main():
     report.add_argument("--sdc", required=True)
     report.add_argument("--power-sdc", required=True)
     report.add_argument("--vcd-dir", required=True)
+    report.add_argument("--lef", nargs="+", required=True)
+    report.add_argument("--congestion", required=True)
     check = commands.add_parser("check")
     check.add_argument("--report", required=True)
     check.add_argument("--limit")
+    check.add_argument("--count", choices=sorted(COUNT_LINES), default="added")
     args = parser.parse_args()
     sys.setrecursionlimit(100000)
     {"cells": cells_command, "report": report_command, "check": check_command}[args.command](args)

@@ -1,5 +1,4 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
-package require json
 
 set part $::env(DIAG_PART)
 set diag_def $::env(DIAG_DEF)
@@ -226,7 +225,69 @@ if {$part eq "timing"} {
         [get_property $end arrival] $root_arrival $stages $start] "\t"]
     }
   }
+
+  # SRAM INPUTS
+  # Each SRAM port's clock pin against the registers that drive its inputs through logic, and the hold that
+  # the macro's Liberty asks of each input at the slews seen, at both corners
+  proc pin_slew {pin corner} {
+    with_output_to_variable text [list report_slews -scenes $corner -digits 4 $pin]
+    if {![regexp {\^ \S+:(\S+) v \S+:(\S+)} $text -> rise fall] ||
+        ![string is double -strict $rise] || ![string is double -strict $fall]} {
+      error "timing: no slew at [get_full_name $pin] at $corner: [string trim $text]"
+    }
+    expr {max($rise, $fall)}
+  }
+
+  proc library_hold {pin corner} {
+    with_output_to_variable text [list report_checks -path_delay min -to $pin -corner $corner -digits 4 \
+      -format full -group_path_count 1]
+    if {![regexp -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+library hold time} $text -> hold]} {
+      return none
+    }
+    return $hold
+  }
+
+  set sram_ports [dict create]
+  foreach row [read_table $diag_out/sram_pins.tsv] {
+    lassign $row macro pin_name pin_class
+    set pin [get_pins -quiet $macro/$pin_name]
+    if {[llength $pin] != 1} {
+      error "timing: no SRAM pin $macro/$pin_name"
+    }
+    set port [string index $pin_name 0]
+    dict lappend sram_ports "$macro $port" $pin
+    set holds [lmap corner [list $setup_corner $hold_corner] {library_hold $pin $corner}]
+    puts $report [join [concat [list sram_pin $macro $pin_name $pin_class] $holds] "\t"]
+  }
+  dict for {key pins} $sram_ports {
+    lassign $key macro port
+    set clock_pin [get_pins -quiet $macro/${port}_CLK]
+    if {[llength $clock_pin] != 1} {
+      error "timing: no clock pin ${port}_CLK on $macro"
+    }
+    set registers {}
+    foreach cell [get_fanin -to $pins -startpoints_only -flat -only_cells] {
+      if {![get_property $cell is_macro] && [llength [clock_pin_of $cell]] == 1} {
+        lappend registers [clock_pin_of $cell]
+      }
+    }
+    if {[llength $registers] == 0} {
+      error "timing: no register drives the inputs of $macro port $port"
+    }
+    set figures {}
+    foreach corner [list $setup_corner $hold_corner] {
+      set total 0.0
+      foreach register $registers {
+        set total [expr {$total + [clock_edge_arrival $register $corner]}]
+      }
+      lappend figures [clock_edge_arrival $clock_pin $corner] [expr {$total / [llength $registers]}] \
+        [pin_slew $clock_pin $corner]
+    }
+    puts $report [join [concat [list sram_clock $macro $port [llength $registers]] $figures] "\t"]
+  }
 } elseif {$part eq "power"} {
+  package require json
+
   # LAYOUT, CONSTRAINTS AND WINDOWS
   # Power is taken at the typical corner, as the idle power check takes it
   set simulation_log $::env(DIAG_VCD_DIR)/workload.log
@@ -316,6 +377,71 @@ if {$part eq "timing"} {
       puts $report [join [concat [list class $window $class [llength $cells]] [class_power $window $class $cells]] "\t"]
     }
   }
+} elseif {$part eq "route"} {
+  # GLOBAL ROUTE AGAIN
+  # The route stage's report gives no layer, so the stage's first global route is run again on the clock
+  # tree's database with the stage's settings, and each gcell layer over its capacity is read from the grid
+  read_libraries
+  read_db $layout_dir/5_cts.odb
+  apply_tool_settings
+  read_constraints
+  source $wire_rc_script
+  scale_wire_capacitance
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  set_routing_layers -signal $signal_layers -clock $trunk_layers
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_report_file $diag_out/route_congestion.rpt
+
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL" || $grid eq ""} {
+    error "route: the global route left no gcell grid"
+  }
+  set grid_x [concat [$grid getGridX] [[$block getDieArea] xMax]]
+  set grid_y [concat [$grid getGridY] [[$block getDieArea] yMax]]
+  puts $report [join [list halo $macro_halo] "\t"]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      puts $report [join [concat [list macro [$inst getName]] [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+        {expr {double($value) / $dbu}}]] "\t"]
+    }
+  }
+  lassign [split $signal_layers -] bottom_layer top_layer
+  set routing_layers {}
+  set inside 0
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getName] eq $bottom_layer} {
+      set inside 1
+    }
+    if {$inside} {
+      lappend routing_layers $layer
+    }
+    if {[$layer getName] eq $top_layer} {
+      break
+    }
+  }
+  set edges 0
+  foreach layer $routing_layers {
+    for {set column 0} {$column < [llength $grid_x] - 1} {incr column} {
+      for {set row 0} {$row < [llength $grid_y] - 1} {incr row} {
+        set capacity [$grid getCapacity $layer $column $row]
+        set usage [$grid getUsage $layer $column $row]
+        if {$usage > $capacity} {
+          set box [lmap value [list [lindex $grid_x $column] [lindex $grid_y $row] [lindex $grid_x [expr {$column + 1}]] \
+            [lindex $grid_y [expr {$row + 1}]]] {expr {double($value) / $dbu}}]
+          puts $report [join [concat [list over [$layer getName] [$layer getDirection]] $box $capacity $usage] "\t"]
+          incr edges
+        }
+      }
+    }
+  }
+  puts $report [join [list edges $edges] "\t"]
 } else {
   error "no part $part"
 }
