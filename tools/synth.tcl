@@ -56,6 +56,12 @@ read_sdc -read_dir /opt/signoff -read_dir [pwd] constraints/160/kalymnos_vlc.sdc
 set_dont_touch [get_cells {u_revision_bit[*].u_bit.u_tie_high u_revision_bit[*].u_bit.u_tie_low}]
 set_dont_touch [get_nets {revision_metal[*]}]
 
+# LAYOUT ESTIMATE
+# Revision B gives hand_over 0, so that no fan-out tree is built of buffers for placement to take out again
+if {[info exists ::env(SYNTH_FIGURES)] && $::env(SYNTH_FIGURES) ne {}} {
+  set_layout_estimate -figures $::env(SYNTH_FIGURES)
+}
+
 # SYNTHESIS
 file delete -force $out_dir/stages
 synthesize -stages $out_dir/stages
