@@ -239,3 +239,15 @@ cells without macros.
      - 0
      - A 37,123, B 34,178
      - A 613,900, B 592,329
+   * - r022
+     - 7bdafe8
+     - diagnosis of release 1.5's revision A base and revision B: logic
+       area by cell function, the count by cell function, SRAM input hold
+       by macro, ties, overflow edges by layer
+     - not timed here
+     - n/a
+     - not timed here
+     - A 5 tracks, B 19 tracks (route report)
+     - n/a
+     - by function A 12,444, B 9,538
+     - logic A 176,169, B 190,343
