@@ -3,8 +3,8 @@
 DIAG_BUILD ?= $(BUILD)
 DIAG_OUT ?= $(DIAG_BUILD)/diagnosis
 DIAG_DEF = $(DIAG_BUILD)/layout/6_final.def
-# Revision B lays out revision A's netlist, which make names for its own build folder. A build folder of
-# revision B without a netlist of its own takes the one beside it.
+# The build's own netlist, or for a folder of revision B without one (release 1.5 laid out revision A's), the
+# netlist of the revision A folder beside it
 DIAG_SYNTH ?= $(if $(filter $(BUILD),$(DIAG_BUILD)),$(NETLIST),$(firstword $(wildcard $(DIAG_BUILD)/synth/$(DESIGN).v) \
   $(patsubst %_b/,%/synth/$(DESIGN).v,$(dir $(DIAG_BUILD)/))))
 # The flow's extraction, or a folder of sign-off's with a SPEF a corner
