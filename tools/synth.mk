@@ -5,6 +5,7 @@ SYNTH_CPUS ?= 0-3
 SYNTH_PIN = taskset -c $(SYNTH_CPUS)
 # Revision B's netlist leaves fan-out trees to placement, which buffers by location
 SYNTH_FIGURES ?= $(if $(filter b,$(REV)),hand_over 0)
+SYNTH_OPTIONS ?= $(if $(filter b,$(REV)),-effort max)
 
 SYNTH_RTL := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 SYNTH_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -19,7 +20,7 @@ synth: $(SYNTH_DIR)/kalymnos_vlc.v
 
 $(SYNTH_DIR)/kalymnos_vlc.v: tools/synth.tcl constraints/160/kalymnos_vlc.sdc constraints/kalymnos_vlc.sdc constraints/common.tcl $(SYNTH_RTL)
 	mkdir -p $(SYNTH_DIR)
-	SYNTH_FIGURES='$(SYNTH_FIGURES)' $(SYNTH_PIN) gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) $(SYNTH_RTL) \
+	SYNTH_FIGURES='$(SYNTH_FIGURES)' SYNTH_OPTIONS='$(SYNTH_OPTIONS)' $(SYNTH_PIN) gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) $(SYNTH_RTL) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^(Note: \[FLOW-04[06]\]|cells [0-9]+, area|without buffers|standard cells)' $(SYNTH_DIR)/synth.log

@@ -57,14 +57,19 @@ set_dont_touch [get_cells {u_revision_bit[*].u_bit.u_tie_high u_revision_bit[*].
 set_dont_touch [get_nets {revision_metal[*]}]
 
 # LAYOUT ESTIMATE
-# Revision B gives hand_over 0, so that no fan-out tree is built of buffers for placement to take out again
+# Revision B gives hand_over 0, so that no fan-out tree is built of buffers for placement to take out again,
+# and a higher effort for the logic's area
 if {[info exists ::env(SYNTH_FIGURES)] && $::env(SYNTH_FIGURES) ne {}} {
   set_layout_estimate -figures $::env(SYNTH_FIGURES)
 }
 
 # SYNTHESIS
 file delete -force $out_dir/stages
-synthesize -stages $out_dir/stages
+set synthesis_options {}
+if {[info exists ::env(SYNTH_OPTIONS)]} {
+  set synthesis_options $::env(SYNTH_OPTIONS)
+}
+synthesize -stages $out_dir/stages {*}$synthesis_options
 report_results
 report_estimate -path_count 4
 report_checks -path_count 20 -format end
