@@ -1,12 +1,12 @@
 DESIGN := kalymnos_vlc
 
 # REVISIONS
-# Revision A is the released layout. Revision B lays out the same synthesized netlist again, in a build folder
-# of its own and with its own settings read over the common ones (make REV=b ...).
+# Revision A is the released layout. Revision B lays out the same RTL again from a netlist of its own, in a
+# build folder of its own and with its own settings read over the common ones (make REV=b ...).
 REV ?= a
 ifeq ($(REV),b)
 BUILD ?= build/$(DESIGN)_b
-SYNTH_DIR = build/$(DESIGN)/synth
+SYNTH_DIR = $(BUILD)/synth
 NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 LAYOUT_SETTINGS = flow/revision_b.tcl
 POWER_DIR = $(BUILD)/power$(GRADE_SUFFIX)
@@ -147,21 +147,22 @@ signoff: layout eco metal eco-metal synth-metal
 	$(MAKE) REV=b revision-checks || status=1; \
 	exit $$status
 
-# REVISION B'S ADDED CELLS
-# At most half of revision A's count of 9,679 (run r018). The same check on revision A's build must fail.
-REVISION_B_COUNT_LIMIT = 4839
+# REVISION B'S BUFFERS, INVERTERS AND DELAY CELLS
+# Counted by cell function, whoever made them, the clock tree and the spare groups apart: at most release 1.5's
+# revision B under the same rule (9,538, run r022). The same check on revision A's build (12,444) must fail.
+REVISION_B_COUNT_LIMIT = 9538
 
 .PHONY: revision-b-count revision-b-count-selftest
 
 revision-b-count:
-	$(MAKE) --no-print-directory REV=b diagnosis-check DIAG_COUNT_LIMIT=$(REVISION_B_COUNT_LIMIT)
+	$(MAKE) --no-print-directory REV=b diagnosis-check DIAG_COUNT=function DIAG_COUNT_LIMIT=$(REVISION_B_COUNT_LIMIT)
 
 revision-b-count-selftest:
 	@mkdir -p build/$(DESIGN)/diagnosis
-	@if $(MAKE) --no-print-directory REV=a diagnosis-check DIAG_BUILD=build/$(DESIGN) \
+	@if $(MAKE) --no-print-directory REV=a diagnosis-check DIAG_BUILD=build/$(DESIGN) DIAG_COUNT=function \
 	  DIAG_COUNT_LIMIT=$(REVISION_B_COUNT_LIMIT) > build/$(DESIGN)/diagnosis/count_selftest.log 2>&1; then \
 	  echo "selftest: revision B's count check passed revision A's build"; exit 1; fi
-	@grep '^FAIL added cells' build/$(DESIGN)/diagnosis/count_selftest.log || \
+	@grep '^FAIL function count' build/$(DESIGN)/diagnosis/count_selftest.log || \
 	  { echo "selftest: the check failed revision A's build without naming its count"; \
 	    tail -n 5 build/$(DESIGN)/diagnosis/count_selftest.log; exit 1; }
 	@echo "selftest: revision B's count check failed revision A's build as it should"

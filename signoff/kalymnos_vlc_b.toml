@@ -4,7 +4,7 @@ include = ["signoff/kalymnos_vlc_b.limits.toml", "signoff/kalymnos_vlc.power.tom
 design = "design.json"
 
 [files]
-synth = "build/kalymnos_vlc/synth/kalymnos_vlc.v"
+synth = "build/kalymnos_vlc_b/synth/kalymnos_vlc.v"
 def = "build/kalymnos_vlc_b/layout/6_final.def"
 gds = "build/kalymnos_vlc_b/layout/6_final.gds"
 
