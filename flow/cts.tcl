@@ -894,13 +894,7 @@ if {$cts_setup_repair} {
 }
 set setup_count [expr {[llength [$block getInsts]] - $before}]
 set before [llength [$block getInsts]]
-if {$hold_dont_use ne {}} {
-  set_dont_use $hold_dont_use
-}
-repair_timing -hold -hold_margin $hold_margin
-if {$hold_dont_use ne {}} {
-  unset_dont_use $hold_dont_use
-}
+repair_hold $hold_margin
 set hold_count [expr {[llength [$block getInsts]] - $before}]
 detailed_placement
 
@@ -925,13 +919,7 @@ set tree_count [llength [lsearch -all -not -exact [lmap inst $tree_insts {[$inst
 
 estimate_parasitics -placement
 set before [llength [$block getInsts]]
-if {$hold_dont_use ne {}} {
-  set_dont_use $hold_dont_use
-}
-repair_timing -hold -hold_margin $hold_margin
-if {$hold_dont_use ne {}} {
-  unset_dont_use $hold_dont_use
-}
+repair_hold $hold_margin
 incr hold_count [expr {[llength [$block getInsts]] - $before}]
 detailed_placement
 check_placement

@@ -86,13 +86,7 @@ read_corner_parasitics $layout_dir/6_repair_before.spef
 set before_count [llength [$block getInsts]]
 repair_timing -setup -setup_margin $routed_setup_margin
 set setup_cells [cell_kinds]
-if {$hold_dont_use ne {}} {
-  set_dont_use $hold_dont_use
-}
-repair_timing -hold -hold_margin $routed_hold_margin
-if {$hold_dont_use ne {}} {
-  unset_dont_use $hold_dont_use
-}
+repair_hold $routed_hold_margin
 set hold_cells [cell_kinds]
 
 # PLACEMENT OF THE NEW CELLS

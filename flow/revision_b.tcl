@@ -40,6 +40,14 @@ set cts_setup_repair 0
 # An SRAM input needs about 0.4 ns at the fast corner and 0.9 ns at the slow one, which the largest delay cell
 # gives in one or two steps where small buffers take three to five
 set hold_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+# The largest delay cell gives 0.24 ns at the fast corner, so a pin a little short of the margin after one took a
+# second, 0.2 ns more than it needed (run r022). Hold is repaired to zero with it, and the rest of the margin is
+# made with small buffers and the smallest delay cell, which give 0.06 to 0.12 ns for half its area. The margin
+# is 0.07 ns: the clock-tree stage read 0.045 ns less hold than the routed extraction at an SRAM data pin, which
+# reads 0.03 to 0.05 ns less than sign-off (run r012), against the 0.05 ns target (run r023).
+set hold_margin 0.07
+set hold_fill_step 0.07
+set hold_fill_dont_use {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # ROUTING
 # The repair of slew and capacitance on global routes buffered several hundred nets that break no limit, and
@@ -50,5 +58,6 @@ set setup_margin -0.15
 set route_setup_options {-skip_last_gasp}
 
 # REPAIR ON EXTRACTED PARASITICS
-# Hold reads 0.03 to 0.05 ns worse on the flow's extraction than at sign-off (run r012)
-set routed_hold_margin 0.03
+# Hold reads 0.03 to 0.05 ns worse on the flow's extraction than at sign-off (run r012), so 0.02 ns here
+# meets the 0.05 ns target at sign-off
+set routed_hold_margin 0.02

@@ -34,26 +34,14 @@ if {$route_repair_first} {
   repair_design
 }
 repair_timing -setup -setup_margin $setup_margin {*}$route_setup_options
-if {$hold_dont_use ne {}} {
-  set_dont_use $hold_dont_use
-}
-repair_timing -hold -hold_margin $hold_margin
-if {$hold_dont_use ne {}} {
-  unset_dont_use $hold_dont_use
-}
+repair_hold $hold_margin
 # Hold buffers come after the first repair and can drive a long wire to an SRAM pin, and sign-off reads
 # slews at the maximum RC, so slew and capacitance are repaired again with a margin
 if {$route_repair_last} {
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 }
 # That repair can resize the hold buffers' drivers, so hold is repaired once more
-if {$hold_dont_use ne {}} {
-  set_dont_use $hold_dont_use
-}
-repair_timing -hold -hold_margin $hold_margin
-if {$hold_dont_use ne {}} {
-  unset_dont_use $hold_dont_use
-}
+repair_hold $hold_margin
 set repair_count [expr {[llength [$block getInsts]] - $before}]
 detailed_placement
 check_placement

@@ -150,6 +150,10 @@ set skew_limit 0.5
 # within 0.07 ns (run r012), so the repairs on estimated wires aim that far above zero. What is left is
 # repaired on the extraction after routing.
 set hold_margin 0.1
+# With hold_fill_step above 0, hold is repaired first to the margin less the step with the cells that
+# hold_dont_use leaves, then to the margin with the small cells alone
+set hold_fill_step 0
+set hold_fill_dont_use {}
 
 # SPARE CELLS AND TIES
 # A group holds what a small metal-only fix needs. Its flops are clocked from the branches that the group serves
@@ -214,6 +218,23 @@ set antenna_margin 10
 # FINISHING
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# HOLD REPAIR
+proc repair_hold {margin} {
+  global hold_dont_use hold_fill_step hold_fill_dont_use
+  if {$hold_dont_use ne {}} {
+    set_dont_use $hold_dont_use
+  }
+  repair_timing -hold -hold_margin [expr {$hold_fill_step > 0 ? $margin - $hold_fill_step : $margin}]
+  if {$hold_dont_use ne {}} {
+    unset_dont_use $hold_dont_use
+  }
+  if {$hold_fill_step > 0} {
+    set_dont_use $hold_fill_dont_use
+    repair_timing -hold -hold_margin $margin
+    unset_dont_use $hold_fill_dont_use
+  }
+}
 
 # LIBRARIES AND CORNERS
 proc read_libraries {} {
