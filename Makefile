@@ -174,6 +174,7 @@ revision-checks:
 	$(MAKE) eco-equivalence || status=1; \
 	for grade in $(GRADES); do $(MAKE) grade-checks GRADE=$$grade || status=1; done; \
 	$(MAKE) layout-records || status=1; \
+	$(MAKE) route-overflow eco-networks || status=1; \
 	$(if $(REV_SUFFIX),$(MAKE) revision-b-count revision-b-count-selftest || status=1;) \
 	$(MAKE) final-report || status=1; \
 	$(MAKE) $(if $(REV_SUFFIX),base-views eco-views,hand-off) VIEWS_PARASITICS=build/signoff/$(DESIGN)$(REV_SUFFIX)/parasitics \

@@ -106,3 +106,41 @@ diagnosis-selftest: $(DIAG_OUT)/added_cells.rpt
 	    cat $(DIAG_SELFTEST)/no_function_count.log; exit 1; }
 	@cat $(DIAG_SELFTEST)/no_function_count.log
 	@echo "selftest: the check failed every bad input as it should"
+
+# ECO LAYOUTS
+# The ECO's incremental global route stores no congestion of its own, and its layout has no stage layouts of its
+# own. So each layout's final placement is routed globally again from nothing, and the cells part reads the
+# base's stage layouts with the ECO's final layout and netlist through a folder of links, for the networks.
+ROUTE_OVERFLOW_LAYOUTS ?= $(LAYOUT) $(BUILD)/eco
+ECO_DIAG_LAYOUTS = $(BUILD)/eco/diagnosis_layouts
+ECO_DIAG_OUT = $(BUILD)/eco/diagnosis
+
+.PHONY: route-overflow eco-networks
+
+route-overflow:
+	@for layout in $(ROUTE_OVERFLOW_LAYOUTS); do \
+	  test -r $$layout/6_final.odb || { echo "route-overflow: no $$layout/6_final.odb"; exit 1; }; \
+	  mkdir -p $$layout/reports; \
+	  ROUTE_DB=$$layout/6_final.odb ROUTE_REPORT=$$layout/reports/route_overflow.rpt \
+	    $(PNR) $(PNR_FLAGS) scripts/route_overflow.tcl > $$layout/reports/route_overflow.log 2>&1 \
+	    || { tail -n 5 $$layout/reports/route_overflow.log; exit 1; }; \
+	  grep '^ROUTE OVERFLOW' $$layout/reports/route_overflow.log || exit 1; \
+	done
+
+eco-networks: $(BUILD)/eco/6_final.def
+	rm -rf $(ECO_DIAG_LAYOUTS)
+	mkdir -p $(ECO_DIAG_LAYOUTS)/layout/logs $(ECO_DIAG_OUT)
+	for stage in 3_global_place 4_place 5_cts 6_route 6_repair; do \
+	  ln -s $(abspath $(LAYOUT))/$$stage.def $(ECO_DIAG_LAYOUTS)/layout/$$stage.def; done
+	for stage in 4_place 5_cts 6_route 6_repair; do \
+	  ln -s $(abspath $(LAYOUT))/logs/$$stage.log $(ECO_DIAG_LAYOUTS)/layout/logs/$$stage.log; done
+	ln -s $(abspath $(BUILD))/eco/6_final.def $(ECO_DIAG_LAYOUTS)/layout/6_final.def
+	ln -s $(abspath $(BUILD))/eco/6_final.v $(ECO_DIAG_LAYOUTS)/layout/6_final.v
+	$(DIAG_PYTHON) scripts/diagnosis.py cells --build $(ECO_DIAG_LAYOUTS) --synthesis $(NETLIST) --lef $(LAYOUT_LEFS) \
+	  --clock-port clk pclk --reset-sync u_core_reset_sync --out $(ECO_DIAG_OUT) > $(ECO_DIAG_OUT)/cells.log 2>&1 \
+	  || { tail -n 5 $(ECO_DIAG_OUT)/cells.log; exit 1; }
+	@awk -F'\t' '$$1 == "sink" && $$2 == "core reset" { count++; if ($$4 > deepest) deepest = $$4 } \
+	  END { if (count == 0) { print "eco-networks: no sink of the core reset"; exit 1 } \
+	        printf "ECO CORE RESET: %d sinks, at most %d stages after the test-mode multiplexer\n", count, deepest }' \
+	  $(ECO_DIAG_OUT)/networks.tsv
+	@grep '^FUNCTION COUNT' $(ECO_DIAG_OUT)/added_cells.rpt
