@@ -38,7 +38,7 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 file delete $route_report
-tee -variable route_log {global_route -congestion_report_file $route_report -allow_congestion}
+tee -variable route_log [list global_route -congestion_report_file $route_report -allow_congestion]
 
 # The overflow line names edges and tracks; without it the final congestion table must show 0 tracks in all
 set overflow_lines [regexp -all -inline {(\d+) gcell edges exceed the adjusted capacity by (\d+) tracks} $route_log]
