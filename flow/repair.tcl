@@ -89,10 +89,72 @@ set setup_cells [cell_kinds]
 repair_hold $routed_hold_margin
 set hold_cells [cell_kinds]
 
+# CLOCK PIN SLEW
+# Routing can lengthen a leaf's wires past what the tree's sizing read on global routes, so a leaf buffer whose
+# farthest clock pin reads above routed_clock_slew takes the next size. A leaf of the largest size gets a twin
+# on its own input net at the middle of the pins over the limit, which then hang on the twin, so that those
+# pins stay one buffer below the same branch.
+set clock_resized {}
+set clock_split 0
+if {$routed_clock_slew > 0} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    set position [lsearch -exact $tree_sizes [[$inst getMaster] getName]]
+    if {![string match clock_leaf_* [$inst getName]] || $position < 0} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    set slow_pins {}
+    foreach term [$net getITerms] {
+      if {[$term getIoType] eq "INPUT" && ![string match clock_* [[$term getInst] getName]] &&
+          [get_property [sta::db_to_sta_pin $term] slew_max] > $routed_clock_slew} {
+        lappend slow_pins $term
+      }
+    }
+    if {[llength $slow_pins] == 0} {
+      continue
+    }
+    set leaf [sta::db_to_sta_inst $inst]
+    if {$position < [llength $tree_sizes] - 1} {
+      unset_dont_touch $leaf
+      replace_cell $leaf [lindex [get_lib_cells */[lindex $tree_sizes [expr {$position + 1}]]] 0]
+      set_dont_touch $leaf
+      lappend clock_resized [$inst getName]
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach term $slow_pins {
+      set box [[$term getInst] getBBox]
+      set x [expr {$x + [$box xCenter]}]
+      set y [expr {$y + [$box yCenter]}]
+    }
+    set parent_net [[$inst findITerm A] getNet]
+    unset_dont_touch [sta::db_to_sta_net $parent_net]
+    unset_dont_touch [sta::db_to_sta_net $net]
+    set twin [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tree_sizes 1]] [$inst getName]_twin]
+    set twin_net [odb::dbNet_create $block [$inst getName]_twin_net]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect $parent_net
+    [$twin findITerm X] connect $twin_net
+    foreach term $slow_pins {
+      $term disconnect
+      $term connect $twin_net
+    }
+    $twin setLocation [expr {round($x / [llength $slow_pins])}] [expr {round($y / [llength $slow_pins])}]
+    $twin setPlacementStatus PLACED
+    set_dont_touch [sta::db_to_sta_inst $twin]
+    foreach kept [list $parent_net $net $twin_net] {
+      set_dont_touch [sta::db_to_sta_net $kept]
+    }
+    incr clock_split
+  }
+}
+
 # PLACEMENT OF THE NEW CELLS
-# Every cell that was there before keeps its site, so only new and resized cells move
+# Every cell that was there before keeps its site, so only new cells and clock leaves sized up move
 foreach inst [$block getInsts] {
-  if {[dict exists $masters [$inst getName]]} {
+  if {[dict exists $masters [$inst getName]] && [$inst getName] ni $clock_resized} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -184,6 +246,7 @@ puts $before_line
 puts $after_line
 puts "  setup repair: [join [kind_changes $before_cells $setup_cells] {, }]"
 puts "  hold repair: [join [kind_changes $setup_cells $hold_cells] {, }]"
+puts "  clock leaf buffers for pin slew: [llength $clock_resized] sized up, $clock_split twinned"
 puts "  router violations $violation_count, antenna violations $antenna_count"
 
 # CHECKPOINT

@@ -210,6 +210,9 @@ set slew_margin 20
 # so the margins here are small. The release holds hold at +0.05 ns or more at the fast corner.
 set routed_setup_margin 0.05
 set routed_hold_margin 0.06
+# A leaf buffer of the clock tree whose farthest clock pin reads a slew above this on the extraction at the slow
+# corner takes the next size, 0 for none
+set routed_clock_slew 0
 # Endpoint classes below this slack are listed before and after the repair
 set routed_class_limit 0.5
 set antenna_cell sg13g2_antennanp
