@@ -68,6 +68,13 @@ to = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2", "u_cdc.u_crossing_re
 reason = "presetn is asserted at once and released through a two-flop reset synchronizer in each domain"
 
 [[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_cdc.u_copy_clock_gate.u_cell.GATE", "u_cdc.u_snapshot_clock_gate.u_cell.GATE"]
+reason = "revision B's netlist merges the crossing reset synchronizers' test-mode bypass of presetn into these two clock gates' enables; with test_mode low neither enable depends on presetn (the RTL's enable reads the synchronizer's output, and the netlist is proved equivalent to the RTL), and the gate that presetn reaches is then held by its other inputs, so presetn moves neither enable in func mode"
+
+[[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n"]
