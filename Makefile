@@ -11,9 +11,10 @@ NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 LAYOUT_SETTINGS = flow/revision_b.tcl
 POWER_DIR = $(BUILD)/power$(GRADE_SUFFIX)
 else
-# The settings file reaches the flow through the environment, so a make of revision A called from one of
-# revision B (the count check's self-test) must not inherit revision B's
+# The settings file and the netlist reach the flow through the environment, so a make of revision A called from
+# one of revision B (the count check's self-test) must not inherit revision B's
 LAYOUT_SETTINGS =
+NETLIST = $(BUILD)/synth/$(DESIGN).v
 endif
 BUILD ?= build/$(DESIGN)
 REV_SUFFIX = $(if $(filter b,$(REV)),_b)
