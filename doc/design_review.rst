@@ -693,7 +693,8 @@ is the diagnosis of revision A, and run r019 revision B at commit b3c89fd.
        sign-off applies to every net
      - medium
      - Revision B keeps revision A's ties, at most 8 inputs each. The plan
-       item stays open
+       withdrew the item at release 1.6, which builds the ties of at most 8
+       inputs as the rule, and the item left the list of open items
      - The spare report on revision B
    * - R10
      - The repair of slew and capacitance on global routes buffers 300 to
@@ -730,7 +731,8 @@ is the diagnosis of revision A, and run r019 revision B at commit b3c89fd.
        lanes 1 and 2 and at the east strip's edge, where revision A has 6
        on 6
      - medium
-     - Open, in the list of open items with its figure
+     - Open, in the list of open items with its figure; the attempts at
+       its cause in release 1.6 are row S6
      - The route stage's congestion report (run r019)
    * - R15
      - Without ``buf_16`` in the balance of the branches, a distributor
@@ -756,3 +758,133 @@ is the diagnosis of revision A, and run r019 revision B at commit b3c89fd.
      - The clean run of release 1.5 (run r021): the count check's self-test fails
        revision A's build, and revision A's databases after the run are
        those that its layout stage wrote
+
+Revision B signed off
+---------------------
+
+The plan to close revision B's area goal and global-route overflow at
+their causes was reviewed by a reviewer who got the requirements and the
+whole plan (S1 to S5). S6 to S9 are faults that this work showed. Run r022
+is the diagnosis of revision A and of release 1.5's revision B, run r023
+revision B's changes and attempts, and run r024 the clean build of
+release 1.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - S1
+     - The budget gave the whole logic gap of 14,174 um2 to synthesis,
+       where 2,248 of its cells are synthesis's buffers and inverters that
+       placement puts back; the margin over the goal was about 3,100 um2,
+       and the ECO revision must meet the goal on top of its own cells
+     - high
+     - Each line of the budget has its credit and condition. Run r022
+       found the whole gap in synthesis's buffers and inverters (drive
+       strength gave none); revision B's own netlist leaves fan-out trees
+       to placement and is built at the highest effort, and its logic is
+       8,012 um2 smaller than release 1.5's. The base meets the goal by
+       322 um2; the ECO revision misses it by 504 um2 and stays in the
+       list of open items
+     - Logic area by cell function (run r022); revision B by class (run
+       r023); sign-off's goals on the four configurations (run r024)
+   * - S2
+     - The count over revision A's synthesized netlist nets a moved buffer
+       to zero and treats ties on one side only
+     - medium
+     - One count by cell function on both sides, whoever made the cell:
+       revision A 12,444, release 1.5's revision B 9,538, revision B 8,412.
+       The check's limit is 9,538, and its self-test fails revision A's
+       build
+     - ``make REV=b revision-b-count`` and its self-test (runs r022 and
+       r024)
+   * - S3
+     - Without high-fan-out buffering at synthesis the output entries' load
+       enable has no source of buffers, and a repair tree lands on the
+       ECO's tightest port path
+     - medium
+     - Open. Synthesis still builds the load enable's fan-out as an
+       inverter tree of 6 stages within the library's fan-out limit, so no
+       fan-out fault arises. Keeping its 19 nets out of repair cost 1,500
+       to 1,700 um2 in two layouts and was not adopted, and a repair buffer
+       stands behind the port buffer of ``m_axis_tready``. The ECO's moved
+       ``m_axis_tready`` keeps +0.144 ns at 160 MHz on the flow's
+       extraction
+     - Sign-off's fan-out check and the ECO revision's moved-port slack
+       (run r024); attempts in run r023
+   * - S4
+     - The sharper SRAM clock edge helps the address pins only; removing
+       each second delay cell on the data pins rests on a lead of 0.25 to
+       0.3 ns at the slow corner
+     - medium
+     - The line is credited by the lead reached. One driver a macro and
+       leads of up to 0.3 ns within 0.37 ns of the latest register took
+       the fast-corner leads to 0.069 to 0.105 ns, short of the 0.12 ns
+       that one cell a data pin needs, for 500 um2 more clock tree, and
+       were not adopted. The second cells went instead by repairing hold to
+       zero with the largest delay cell and the margin with small cells:
+       hold cells 18,518 um2 against 20,699
+     - SRAM inputs by macro and pin class (run r022); attempts (run r023)
+   * - S5
+     - About 15,800 um2 of ties in the spare class, worth about 10,000 if
+       shared at 8
+     - none
+     - Not adopted, as the plan said: 1,059 ties, 874 of them at 8 inputs;
+       the spare groups' 71 ties of one input and 71 of two are what is
+       left of each group's tie-low and tie-high inputs
+     - Ties by inputs (run r022)
+   * - S6
+     - The plan's cure of the overflow, macro edges and the gcell grid in
+       line, assumed that a macro corner's partly covered gcell was the
+       cause. The router takes only its own 7.2 um grid, and macro edges
+       on its lines gave 127 and 135 tracks over, against 31 to 38 without
+       the move: a pin edge on a gcell line leaves the pins' gcells no
+       capacity. Holding the skid's registers between the channel mouths
+       gave 948 tracks
+     - medium, because the overflow stays open
+     - Open, in the list of open items with revision B's figures (34
+       tracks on 23 edges at the routing stage; 24 on 17 routed again from
+       the final placement, 27 on 18 for the ECO revision). Detailed
+       routing has no violation
+     - The routing stage's congestion report and ``make route-overflow``
+       (runs r023 and r024)
+   * - S7
+     - Revision B's netlist at the highest effort merges the crossing reset
+       synchronizers' test-mode bypass into the enables of the crossings'
+       copy and snapshot clock gates, so that sign-off's crossing check
+       finds ``presetn`` reaching them in func mode
+     - low, because with ``test_mode`` low neither enable depends on
+       ``presetn`` and a single change of it cannot move the enable
+     - Revision B's configurations list the path as scheme ``other`` with
+       that reason, which sign-off prints as not verified. Keeping the
+       synchronizers' outputs as nets in synthesis mends the structure, but
+       its layout came out 3,300 um2 larger, over the area goal
+     - Sign-off's crossing check on revision B (run r024); equivalence of
+       the netlist with the RTL
+   * - S8
+     - A make of revision A inside one of revision B (the count check's
+       self-test) took revision B's netlist from the environment and
+       rebuilt revision A's layout from it, as R16 found for the settings
+       file
+     - high, because a released database would have been rewritten in the
+       clean run
+     - Revision A's netlist is set outright (commit c0d234e); revision A's
+       layout was built again and found equal to its records
+     - The clean run of release 1.6 (run r024): revision A's databases at
+       the end are those its layout stage wrote
+   * - S9
+     - Two register clock pins of a lane 0 leaf read 160 ps at typical in
+       sign-off, over the 150 ps limit: placement put the registers 400 um
+       from the rest of the leaf's pins, and the tree's sizing reads the
+       leaf's output, not its far pins
+     - medium, because sign-off's clocks check failed on revision B
+     - The routed repair sizes such a leaf up, or gives a leaf of the
+       largest size a twin on its own input net beside the far pins
+       (commit 20459f6); largest clock pin slew 0.153 ns at the slow corner
+       on the flow's extraction
+     - Sign-off's clocks check on revision B at both grades (run r024)
