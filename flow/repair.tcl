@@ -87,6 +87,47 @@ set before_count [llength [$block getInsts]]
 repair_timing -setup -setup_margin $routed_setup_margin
 set setup_cells [cell_kinds]
 repair_hold $routed_hold_margin
+
+# HOLD CELL SIZES
+# A largest delay cell gives 0.24 ns at the fast corner, so a pin that needed a little hold took far more. With
+# hold_downsize_cells set, each one whose hold slack is above the margin by more than hold_downsize_step is
+# tried at the sizes of that list in turn, and the first that keeps the margin and hold_downsize_guard at both
+# corners stays. The guard covers the wires of the changed cells, which are estimated until they are routed.
+set hold_downsized 0
+if {$hold_downsize_cells ne {}} {
+  set large $hold_downsize_from
+  set candidates {}
+  foreach cell [get_cells -filter "ref_name == $large"] {
+    if {[string match spare_* [get_full_name $cell]]} {
+      continue
+    }
+    set slack [get_property [get_pins -of_objects $cell -filter "direction == output"] slack_min]
+    if {[string is double -strict $slack] && $slack < 10 && $slack > $routed_hold_margin + $hold_downsize_step} {
+      lappend candidates [list $cell $slack]
+    }
+  }
+  # A smaller cell also lightens its driver, which speeds the driver's other paths, so the design's worst hold
+  # may not fall under where it stood
+  set hold_floor [expr {min([worst_slack -min], $routed_hold_margin)}]
+  foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+    set cell [lindex $candidate 0]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set kept 0
+    foreach master $hold_downsize_cells {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      if {[get_property $output slack_min] >= $routed_hold_margin + $hold_downsize_guard &&
+          [get_property $output slack_max] >= 0 && [worst_slack -min] >= $hold_floor} {
+        set kept 1
+        break
+      }
+    }
+    if {$kept} {
+      incr hold_downsized
+    } else {
+      replace_cell $cell [lindex [get_lib_cells */$large] 0]
+    }
+  }
+}
 set hold_cells [cell_kinds]
 
 # CLOCK PIN SLEW
@@ -246,6 +287,7 @@ puts $before_line
 puts $after_line
 puts "  setup repair: [join [kind_changes $before_cells $setup_cells] {, }]"
 puts "  hold repair: [join [kind_changes $setup_cells $hold_cells] {, }]"
+puts "  hold cells made smaller: $hold_downsized"
 puts "  clock leaf buffers for pin slew: [llength $clock_resized] sized up, $clock_split twinned"
 puts "  router violations $violation_count, antenna violations $antenna_count"
 

@@ -61,6 +61,9 @@ set route_setup_options {-skip_last_gasp}
 # Hold reads 0.03 to 0.05 ns worse on the flow's extraction than at sign-off (run r012), so 0.02 ns here
 # meets the 0.05 ns target at sign-off
 set routed_hold_margin 0.02
+# The routed layout kept 764 of its 977 largest delay cells with 0.2 to 0.3 ns of hold slack, where one such cell
+# had been the step past a small need (run r023), so each is tried as buf_1 and then dlygate4sd1_1
+set hold_downsize_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1}
 # Two register clock pins of a lane's leaf read 160 ps at typical in sign-off, over its 150 ps, where the leaf's
 # output read 134 ps at the slow corner on the flow's extraction and those pins 175 ps (run r023). Typical slews
 # are 0.91 of the slow ones there, so a leaf whose farthest pin reads above 0.155 ns is sized up after routing.

@@ -213,6 +213,12 @@ set routed_hold_margin 0.06
 # A leaf buffer of the clock tree whose farthest clock pin reads a slew above this on the extraction at the slow
 # corner takes the next size, 0 for none
 set routed_clock_slew 0
+# Smaller cells tried in turn after routing for each hold cell of hold_downsize_from whose hold slack leaves room,
+# none if empty, and the least room that makes the try worth it
+set hold_downsize_from sg13g2_dlygate4sd3_1
+set hold_downsize_cells {}
+set hold_downsize_step 0.1
+set hold_downsize_guard 0.05
 # Endpoint classes below this slack are listed before and after the repair
 set routed_class_limit 0.5
 set antenna_cell sg13g2_antennanp
