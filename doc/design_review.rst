@@ -788,9 +788,9 @@ release 1.6.
        found the whole gap in synthesis's buffers and inverters (drive
        strength gave none); revision B's own netlist leaves fan-out trees
        to placement and is built at the highest effort, and its logic is
-       8,012 um2 smaller than release 1.5's. The base meets the goal by
-       322 um2; the ECO revision misses it by 504 um2 and stays in the
-       list of open items
+       8,012 um2 smaller than release 1.5's. With the hold cells sized by
+       delay per area, the base meets the goal by 1,369 um2 and the ECO
+       revision by 543 um2
      - Logic area by cell function (run r022); revision B by class (run
        r023); sign-off's goals on the four configurations (run r024)
    * - S2
@@ -827,8 +827,9 @@ release 1.6.
        the fast-corner leads to 0.069 to 0.105 ns, short of the 0.12 ns
        that one cell a data pin needs, for 500 um2 more clock tree, and
        were not adopted. The second cells went instead by repairing hold to
-       zero with the largest delay cell and the margin with small cells:
-       hold cells 18,518 um2 against 20,699
+       zero with the largest delay cell and the margin with small cells, and
+       after routing each largest cell with hold to spare was tried smaller:
+       hold cells 17,362 um2 against 20,699
      - SRAM inputs by macro and pin class (run r022); attempts (run r023)
    * - S5
      - About 15,800 um2 of ties in the spare class, worth about 10,000 if

@@ -843,7 +843,8 @@ power of the added cells recovered, beside the released layouts. Revision A
 its stage scripts and settings, and make rebuilds it at head equal to its
 per-layer records. Revision B is ``flow/revision_b.tcl``, read over
 ``flow/settings.tcl`` when make is given ``REV=b``. It builds in
-``build/kalymnos_vlc_b`` from revision A's synthesized netlist, and its
+``build/kalymnos_vlc_b`` from a netlist of its own since release 1.6 (from
+revision A's before), and its
 configurations are ``kalymnos_vlc_b``, ``kalymnos_vlc_b_160``,
 ``kalymnos_vlc_b_eco`` and ``kalymnos_vlc_b_eco_160``. Every step that only
 revision B takes stands in a shared stage script behind a switch that
@@ -1060,3 +1061,79 @@ mW in all, 3.1% under revision A. The idle ratio rises as full load falls,
 from 10.5% to 10.7%, under the 12% target. The SRAMs lead their registers
 by 0.15 ns in revision B (0.2 ns in revision A), so that the later branches
 of the lighter balance keep the skew under 0.5 ns.
+
+Revision B at release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5's revision B missed the area goal by 9,124 um2. The diagnosis
+of run r022 put the whole of its logic gap against revision A in
+synthesis's buffers and inverters, and found that no SRAM leads its
+registers by more than 0.093 ns at the fast corner. Release 1.6 changes
+four things (run r023).
+
+- Netlist. Revision B synthesizes the released RTL itself, at the highest
+  effort and with no fan-out tree built of buffers for placement to take
+  out (``tools/synth.mk``). Fan-out trees that timing asks for are built of
+  inverters. The netlist is proved equivalent to the RTL, and its logic
+  lays out 8,012 um2 smaller than release 1.5's.
+- Hold. Hold is repaired to zero with ``dlygate4sd3_1`` alone, and the rest
+  of the margin with ``buf_1``, ``buf_2`` and ``dlygate4sd1_1``, which give
+  0.06 to 0.12 ns for half its area. One large delay cell gives 0.24 ns at
+  the fast corner, so a pin a few hundredths short of the margin took a
+  second one before. The margin is 0.07 ns on estimated and global-route
+  wires and 0.02 ns on the extraction, for the 0.05 ns target at sign-off.
+- Hold cells after routing. One large delay cell was still the step past a
+  small need at 764 of the 977 that routing kept, which read 0.2 to 0.3 ns
+  of hold slack. The routed repair tries each with more than 0.1 ns to
+  spare as ``buf_1`` and then ``dlygate4sd1_1``, and keeps the first that
+  leaves its paths the margin and a guard of 0.05 ns at both corners and
+  the design's worst hold where it stood (265 cells smaller).
+- Clock pin slew. The routed repair sizes up a clock leaf whose farthest
+  pin reads above 0.155 ns at the slow corner on the extraction (about
+  141 ps at typical), or gives a leaf of the largest size a twin on its own
+  input net beside the far pins (review row S9).
+
+The SRAM clocking is that of release 1.5: one driver a band and macro
+column in the channel, with the SRAMs leading their registers' mean by
+0.15 ns at the slow corner (0.13 to 0.21 ns as built, 0.05 to 0.08 ns at
+the fast corner). Drivers beside each macro and leads of up to 0.3 ns
+within what the latest register leaves under the skew limit raised the
+fast-corner lead to at most 0.105 ns, short of the 0.12 ns that one delay
+cell a data pin needs, for 500 um2 more clock tree, so they were not
+adopted. The floorplan is that of release 1.5: macro edges on the router's
+gcell lines and the skid registers between the channel mouths each made
+the overflow worse (review row S6). The output entries' load enable is
+synthesis's inverter tree from ``m_axis_tready``'s two gates, 6 stages;
+it is not kept out of repair (review row S3). The ties stay at most 8 inputs
+each, the rule as built, and the plan's one tie pair a group is withdrawn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line of the budget (um2)
+     - Credit planned
+     - Reached
+   * - Synthesis's buffers and inverters left to placement
+     - about 2,500
+     - 2,771 (first layout on the new netlist)
+   * - Drive strength sized to placed timing
+     - up to 1,900
+     - none found (run r022); the highest effort gave 3,304
+   * - SRAM inputs at one delay cell a pin
+     - 3,800 to 7,800 by the lead reached
+     - none from the lead; 3,337 from the hold repair by delay per area
+       (17,362 against 20,699 um2 of hold cells)
+   * - Revision B's base
+     - about 582,400
+     - 581,836 (goal 583,205)
+   * - ECO revision
+     - under the goal
+     - 582,662, whose 91 pin buffers take 826
+
+Both meet the goal, the ECO revision by 543 um2. Layouts of neighbouring
+settings differ by up to 1,500 um2, mostly in hold cells, which is more
+than that margin, so a change to revision B's flow must be judged on its
+ECO revision's area too. The count by
+cell function is 8,412 against 9,538 for release 1.5's revision B. Release
+1.5's revision B was never signed off and is superseded; make rebuilds it
+from release 1.5's commit.

@@ -17,7 +17,7 @@ sign-off of the layout this run adopts is in run r024.
 .. image:: pictures/r023_b.png
    :width: 600
 
-Revision B's base at commit c0d234e (``make REV=b picture-final``).
+Revision B's base at commit faa9635 (``make REV=b picture-final``).
 
 Revision B's netlist
 --------------------
@@ -92,6 +92,17 @@ and ``dlygate4sd1_1``, which give 0.06 to 0.12 ns for half its area
 0.07 ns at the clock-tree and routing stages and 0.02 ns on the
 extraction, against the 0.05 ns target at sign-off and the 0.03 to 0.05 ns
 by which the flow's extraction reads hold below sign-off (run r012).
+
+After routing, 764 of the 977 largest delay cells of that layout still
+read 0.2 to 0.3 ns of hold slack: a pin that needed a little hold got one
+whole cell in the first step. The routed repair now tries each largest
+delay cell with more than 0.1 ns to spare as ``buf_1`` and then as
+``dlygate4sd1_1``, and keeps the first that leaves its paths the margin
+and a guard of 0.05 ns at both corners, their setup positive and the
+design's worst hold where it stood. Without the guard the step took 468
+cells smaller and the extraction after routing read -0.004 ns, since the
+changed cells' wires are estimated until they are routed again; with it,
+265 cells (78 to ``buf_1``, 187 to ``dlygate4sd1_1``) and +0.038 ns.
 
 Attempts
 --------
@@ -209,9 +220,19 @@ the routing stage's last global route.
      - 588,121
      - +0.027 / +0.081
      - 127 / 82
-   * - Adopted with commit 20459f6's clock pin slew repair (this run's layout)
+   * - Adopted with commit 20459f6's clock pin slew repair
      - 582,883
      - +0.014 / +0.072
+     - 34 / 23
+   * - The same, the largest delay cells with hold to spare made smaller
+       after routing, guard 0 (commit 2048f0b's step without its guard)
+     - 579,668
+     - +0.014 / -0.004
+     - 34 / 23
+   * - The same with a guard of 0.05 ns and the design's worst hold kept
+       (commit 2048f0b, this run's layout)
+     - 581,836
+     - +0.013 / +0.038
      - 34 / 23
 
 Two settings a few hundredths of a nanosecond apart, or a netlist that is
@@ -219,7 +240,8 @@ equal in function and 400 um2 smaller, move the area by 1,000 to 3,000
 um2, mostly in hold cells and repair buffers, because the placement and
 every repair after it change. The adopted settings each rest on a
 measurement above, but the 1,500 um2 spread between such neighbours is as
-large as revision B's margin under the goal.
+large as revision B's margin under the goal (1,369 um2 for the base and
+543 um2 for the ECO revision).
 
 What was not adopted
 --------------------
@@ -242,8 +264,9 @@ What was not adopted
 - The crossing synchronizers' outputs kept as nets in synthesis: it mends
   the path that sign-off's crossing check found (below) at the netlist,
   but its layout came out 3,300 um2 larger.
-- The ECO's pin buffers at ``buf_1``: 160 um2 less, which leaves the ECO
-  revision over the goal, for 0.04 ns less slack at ``m_axis_tready``.
+- The ECO's pin buffers at ``buf_1``: 160 um2 less, which left the ECO
+  revision of the layout before the hold-cell step over the goal, for
+  0.04 ns less slack at ``m_axis_tready``.
 - A spare group at the middle of the crossings' ``pclk`` registers: the
   reach rule still added the same two groups there.
 
@@ -257,7 +280,7 @@ this run and not part of the flow.
 The adopted layout
 ------------------
 
-Revision B at commit c0d234e, by class (``make REV=b diagnosis``'s count),
+Revision B at commit faa9635, by class (``make REV=b diagnosis``'s count),
 against release 1.5's revision B (run r019) and revision A (run r018):
 
 .. list-table::
@@ -278,11 +301,11 @@ against release 1.5's revision B (run r019) and revision A (run r018):
    * - Added buffers
      - 53,681
      - 27,967
-     - 27,755
+     - 27,864
    * - Hold cells
      - 27,684
      - 20,699
-     - 18,518
+     - 17,362
    * - Clock tree
      - 23,164
      - 20,292
@@ -294,7 +317,7 @@ against release 1.5's revision B (run r019) and revision A (run r018):
    * - Standard cells
      - 613,900
      - 592,329
-     - 582,883
+     - 581,836
    * - Count by cell function
      - 12,444
      - 9,538
@@ -305,9 +328,12 @@ synthesis's inverters (21,236 um2) and no buffer. The spare groups are
 73, against 71 in release 1.5: the reach rule added eight groups to the
 planned 65 here and six there, three of them for ``pclk`` registers of the
 crossings and the APB reset synchronizer (two in release 1.5). The ECO
-revision adds its 91 pin buffers (826 um2) for 583,709 um2, 504 over the
-goal; it moves the stream ports with +0.166 ns (outputs) and +0.144 ns
+revision adds its 91 pin buffers (826 um2) for 582,662 um2, 543 under the
+goal; it moves the stream ports with +0.165 ns (outputs) and +0.146 ns
 (``m_axis_tready``) of setup at the slow corner on the flow's extraction.
+The core reset reaches its 4,492 sinks within 7 stages of the test-mode
+multiplexer in the base and in the ECO revision (``make REV=b
+eco-networks``).
 
 Faults found on the way
 -----------------------
@@ -385,4 +411,5 @@ What was not done
   judged on the flow's own figures, and none but the four rows with an ECO
   area had its ECO revision made.
 - Power was not measured on the attempts.
-- No attempt reached revision B's area goal on its ECO revision.
+- Before the hold-cell step after routing, no attempt reached revision B's
+  area goal on its ECO revision.
