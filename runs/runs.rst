@@ -251,3 +251,15 @@ cells without macros.
      - n/a
      - by function A 12,444, B 9,538
      - logic A 176,169, B 190,343
+   * - r023
+     - faa9635
+     - revision B's own netlist, hold repair by delay per area and hold
+       cells made smaller after routing; 27 layouts judged on the flow's
+       figures, the overflow's attempts
+     - B +0.013 (160 MHz constraints, flow's extraction)
+     - 0
+     - B +0.038 (flow's extraction)
+     - B 34 tracks
+     - 0
+     - B 33,175
+     - B 581,836 (ECO revision 582,662)
