@@ -133,8 +133,7 @@ set hold_cells [cell_kinds]
 # CLOCK PIN SLEW
 # Routing can lengthen a leaf's wires past what the tree's sizing read on global routes, so a leaf buffer whose
 # farthest clock pin reads above routed_clock_slew takes the next size. A leaf of the largest size gets a twin
-# on its own input net at the middle of the pins over the limit, which then hang on the twin, so that those
-# pins stay one buffer below the same branch.
+# at the middle of the pins over the limit, which then hang on the twin.
 set clock_resized {}
 set clock_split 0
 if {$routed_clock_slew > 0} {
@@ -170,22 +169,51 @@ if {$routed_clock_slew > 0} {
       set x [expr {$x + [$box xCenter]}]
       set y [expr {$y + [$box yCenter]}]
     }
-    set parent_net [[$inst findITerm A] getNet]
-    unset_dont_touch [sta::db_to_sta_net $parent_net]
+    # The twin hangs on the nearest net above the leaf with room for one more load under the fan-out limit,
+    # through one buffer for each level it climbs, so the pins keep their number of stages
+    set source_net [[$inst findITerm A] getNet]
+    set climbed 0
+    while {[llength [$source_net getITerms]] > $tree_fanout} {
+      set driver NULL
+      foreach term [$source_net getITerms] {
+        if {[$term isOutputSignal]} {
+          set driver [$term getInst]
+        }
+      }
+      if {$driver eq "NULL" || ![string match clock_* [$driver getName]] || [$driver findITerm A] eq "NULL"} {
+        set source_net NULL
+        break
+      }
+      set source_net [[$driver findITerm A] getNet]
+      incr climbed
+    }
+    if {$source_net eq "NULL"} {
+      puts "CLOCK PIN SLEW: no net above [$inst getName] has room for a twin"
+      continue
+    }
+    set x [expr {round($x / [llength $slow_pins])}]
+    set y [expr {round($y / [llength $slow_pins])}]
+    unset_dont_touch [sta::db_to_sta_net $source_net]
     unset_dont_touch [sta::db_to_sta_net $net]
-    set twin [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tree_sizes 1]] [$inst getName]_twin]
-    set twin_net [odb::dbNet_create $block [$inst getName]_twin_net]
-    $twin_net setSigType CLOCK
-    [$twin findITerm A] connect $parent_net
-    [$twin findITerm X] connect $twin_net
+    set input_net $source_net
+    set twin_nets {}
+    for {set step 0} {$step <= $climbed} {incr step} {
+      set twin [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tree_sizes 1]] [$inst getName]_twin$step]
+      set twin_net [odb::dbNet_create $block [$inst getName]_twin${step}_net]
+      $twin_net setSigType CLOCK
+      [$twin findITerm A] connect $input_net
+      [$twin findITerm X] connect $twin_net
+      $twin setLocation $x $y
+      $twin setPlacementStatus PLACED
+      set_dont_touch [sta::db_to_sta_inst $twin]
+      lappend twin_nets $twin_net
+      set input_net $twin_net
+    }
     foreach term $slow_pins {
       $term disconnect
-      $term connect $twin_net
+      $term connect $input_net
     }
-    $twin setLocation [expr {round($x / [llength $slow_pins])}] [expr {round($y / [llength $slow_pins])}]
-    $twin setPlacementStatus PLACED
-    set_dont_touch [sta::db_to_sta_inst $twin]
-    foreach kept [list $parent_net $net $twin_net] {
+    foreach kept [concat [list $source_net $net] $twin_nets] {
       set_dont_touch [sta::db_to_sta_net $kept]
     }
     incr clock_split
