@@ -889,3 +889,16 @@ release 1.6.
        (commit 20459f6); largest clock pin slew 0.153 ns at the slow corner
        on the flow's extraction
      - Sign-off's clocks check on revision B at both grades (run r024)
+   * - S10
+     - S9's first fix gave a leaf of the largest size a twin on the leaf's
+       own input net, whose driver then had 9 loads: sign-off's fan-out
+       check failed revision B's four configurations in the clean run of
+       commit faa9635 on that one pin, every other check passing
+     - high, because it stopped revision B's sign-off in the release's
+       clean run
+     - The twin hangs on the nearest net above the leaf with room under
+       the fan-out limit, through one buffer a level climbed, so the far
+       pins keep their number of stages (commit e4365ec)
+     - Development sign-off of revision B's four configurations at commit
+       e4365ec: electrical and clocks pass (run r024); the clean run of
+       that commit is still to be made
