@@ -885,9 +885,9 @@ release 1.6.
        leaf's output, not its far pins
      - medium, because sign-off's clocks check failed on revision B
      - The routed repair sizes such a leaf up, or gives a leaf of the
-       largest size a twin on its own input net beside the far pins
-       (commit 20459f6); largest clock pin slew 0.153 ns at the slow corner
-       on the flow's extraction
+       largest size a twin beside the far pins (commit 20459f6, mended in
+       row S10); largest clock pin slew 0.153 ns at the slow corner on the
+       flow's extraction, 146 ps at typical in sign-off
      - Sign-off's clocks check on revision B at both grades (run r024)
    * - S10
      - S9's first fix gave a leaf of the largest size a twin on the leaf's

@@ -1090,8 +1090,10 @@ four things (run r023).
   the design's worst hold where it stood (265 cells smaller).
 - Clock pin slew. The routed repair sizes up a clock leaf whose farthest
   pin reads above 0.155 ns at the slow corner on the extraction (about
-  141 ps at typical), or gives a leaf of the largest size a twin on its own
-  input net beside the far pins (review row S9).
+  141 ps at typical), or gives a leaf of the largest size a twin beside the
+  far pins, hung on the nearest net above the leaf with room under the
+  fan-out limit through one buffer a level climbed (review rows S9 and
+  S10).
 
 The SRAM clocking is that of release 1.5: one driver a band and macro
 column in the channel, with the SRAMs leading their registers' mean by

@@ -348,7 +348,11 @@ Faults found on the way
   (one leaf sized up and one twinned here, 20 um2; largest clock pin slew
   0.153 ns at the slow corner on the flow's extraction). A second buffer
   behind the leaf instead put those pins 0.18 ns late and the skew at
-  0.495 ns.
+  0.495 ns. The twin on the leaf's input net gave that net's driver 9
+  loads, over the fan-out limit, which sign-off found in the clean run
+  (run r024, review row S10); commit e4365ec hangs the twin on the
+  nearest net above with room, through one buffer a level climbed (two
+  ``buf_4`` here, 15 um2).
 - Sign-off's crossing check found ``presetn`` reaching the enables of the
   crossings' copy and snapshot clock gates in func mode. The netlist at the
   highest effort merges the reset synchronizers' test-mode bypass (the
