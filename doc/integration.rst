@@ -687,14 +687,18 @@ figure of the views' tables is the start's.
 Revision B
 ----------
 
-Revision B is the same block laid out again from the same netlist, with
-fewer added cells (Kalymnos-VLC design plan, section Revision B). Its
-function, ports, pin places and order, budgets, outline, power grid and
+Revision B is the same RTL laid out again, from a netlist of its own since
+release 1.6, with fewer added cells and less area (Kalymnos-VLC design
+plan, sections Revision B and Revision B at release 1.6). Its function,
+ports, pin places and order, budgets, outline, macro places, power grid and
 REVISION (0) are those of revision A, and its ECO revision moves the same
 pins in the same way. A top takes revision B's views in place of revision
 A's, from ``build/kalymnos_vlc_b/views`` and ``build/kalymnos_vlc_b/eco/views``
 after ``make signoff``. What differs:
 
+- the netlist, which revision B synthesizes at the highest effort and which
+  is proved equivalent to the RTL, so the instance names of the logic are
+  revision B's own;
 - the placement, the clock tree below its taps, the designed trees of
   ``scan_en``, ``test_mode`` and the resets, and every clock arrival, so
   the top balances to revision B's own timing models;
@@ -702,16 +706,19 @@ after ``make signoff``. What differs:
   the chains' order is revision B's netlist, with the same eight chains, the
   same ports and the ``pclk`` flops at the head of chain 0;
 - the spare groups, which stand by the same rules near revision B's
-  registers, and the spare report that names them;
-- power: 34.191 mW of standard cells at full load and 3.665 mW idle at
-  137.5 MHz (run r019), 3.1% less than revision A at full load;
-- hold at the bank SRAM inputs, +0.088 ns at the fast corner, since the
-  SRAMs lead their registers by 0.15 ns instead of 0.2.
+  registers (73 groups against revision A's 71), and the spare report that
+  names them;
+- power: 34.176 mW of standard cells at full load and 3.702 mW idle at
+  137.5 MHz (run r024), 3.2% less than revision A at full load;
+- hold, +0.067 ns at the fast corner in sign-off against revision A's
+  +0.107 ns.
 
-Revision B's views are handed off with release 1.5, written by the clean
-build of that release. Its sign-off is open on one goal: its routed
-standard-cell area is over the goal of the locked limits (design review, row
-R8), and every other check of its four configurations passes.
+Revision B is not yet handed off. Its views are written by ``make
+signoff``, and they are handed off once a clean build signs off its four
+configurations: the clean build of commit faa9635 (run r024) failed them
+on one clock net's fan-out, which commit e4365ec mends. Release 1.5's
+revision B was never signed off and is superseded; its views are rebuilt
+from release 1.5's commit (d49aa71) if they are ever needed.
 
 What the views leave out
 ------------------------
