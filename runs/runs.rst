@@ -263,3 +263,15 @@ cells without macros.
      - 0
      - B 33,175
      - B 581,836 (ECO revision 582,662)
+   * - r024
+     - faa9635
+     - clean ``make signoff`` of both revisions: revision A's eight
+       configurations SIGNOFF PASS, revision B's four failed on one clock
+       net's fan-out (mended at e4365ec, development sign-off there)
+     - A +1.166 / +0.144, B +1.139 / +0.116
+     - 0
+     - A +0.107, B +0.067
+     - A 6 tracks, B 34 tracks
+     - 0
+     - A 37,123, B 33,175
+     - A 613,900, B 581,836 (ECO revision 582,662)
