@@ -58,8 +58,9 @@ Sign-off
         fail fanout/func/slow_1p08V_125C: 1 pins over; worst clock_leaf_u_lane_0_u_lane_u_clock_gate_1_0/X 9 (at most 8)
 
 The same line stands for each mode and corner. ``--release`` from the same
-build passed revision A's configurations as the ``--record`` runs did (30
-checks for each base, 31 for each other).
+build passed revision A's eight configurations (30 checks for each base,
+31 for each other) and failed revision B's four on ``electrical`` alone
+(29 of 30 checks passed for each base, 30 of 31 for each ECO revision).
 
 .. list-table::
    :header-rows: 1
