@@ -155,6 +155,13 @@ edge for the base, and 15 and 4 for the ECO revision, whose extra east
 entries lie at the east mouth of lane 0's ring channel (x 2117 to 2131 um,
 y 1598 to 1634 um), where the ECO's moved stream nets pass.
 
+After the make run, the nineteen self-tests of the own checks ran on the
+clean build (checks, eco-checks, views, idle-power, spares, base-digest,
+metal-compare, layer-digest, metal-layers-list, metal-paths,
+metal-long-net, revision2-sources, scan-shift, four-state, packer-test,
+cases, floorplan, and revision B's diagnosis and count), and each failed
+its bad input as it should.
+
 The fan-out fix
 ---------------
 
