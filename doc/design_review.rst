@@ -900,5 +900,5 @@ release 1.6.
        the fan-out limit, through one buffer a level climbed, so the far
        pins keep their number of stages (commit e4365ec)
      - Development sign-off of revision B's four configurations at commit
-       e4365ec: electrical and clocks pass (run r024); the clean run of
-       that commit is still to be made
+       e4365ec: SIGNOFF PASS on all four (run r024); the clean run of that
+       commit is still to be made

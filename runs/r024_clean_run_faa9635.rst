@@ -18,10 +18,9 @@ check, ``electrical``, on one pin: the clock-pin twin of commit 20459f6
 hung on its leaf's input net, whose driver then had 9 loads against the
 fan-out limit of 8 (design review, rows S9 and S10). Every other check of
 revision B passed, the area goal (``goals``) among them. Commit e4365ec
-mends the twin, and a development sign-off of revision B's four
-configurations at that commit passed ``electrical`` and ``clocks``. The
-clean run of commit e4365ec, which release 1.6 needs, was not made in this
-run.
+mends the twin, and development sign-off runs of revision B's four
+configurations at that commit gave SIGNOFF PASS on all four. The clean run
+of commit e4365ec, which release 1.6 needs, was not made in this run.
 
 The layouts
 -----------
@@ -177,17 +176,26 @@ threads each, without ``--record``:
 
 ::
 
-  SIGNOFF FAIL kalymnos_vlc_b (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS kalymnos_vlc_b: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS kalymnos_vlc_b_160: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS kalymnos_vlc_b_eco: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS kalymnos_vlc_b_eco_160: 31 passed; not applicable: rebuilt, levels, faults
 
-The runs of ``kalymnos_vlc_b_160``, ``kalymnos_vlc_b_eco`` and
-``kalymnos_vlc_b_eco_160`` beside the clean build passed ``electrical``
-and ``clocks`` (19 of 19 and 16 of 16 items) before the kernel stopped them
-for memory, with the clean build's own checks and its ``--release`` runs on
-the same 47 GB; they were started again after the clean build.
+At e4365ec sign-off reads 581,851 um2 for the base and 582,676 um2 for the
+ECO revision, +1.138 / +0.115 ns of setup at 137.5 / 160 MHz, +0.069 ns of
+hold and 143 ps of clock-pin slew at typical. The first runs of the three
+configurations beside the clean build passed ``electrical`` and ``clocks``
+before the kernel stopped them for memory, with the clean build's own
+checks and ``--release`` runs on the same 47 GB; the runs above were made
+again after the clean build. A first run of ``kalymnos_vlc_b`` beside the
+clean build passed every check but ``record``, which compared with release
+1.5's rows of ``runs/signoff.csv`` before the clean build's rows of
+revision B were committed; the run above, with 8 threads, was made after.
 
-``record`` fails in a run without ``--record``: it compares with the rows
-of ``runs/signoff.csv``, which hold release 1.5's revision B (for example
-24,921 synthesized cells against 26,088).
+``record`` compares with the clean build's rows of commit faa9635, which
+the figures at e4365ec meet within 2%. These are development runs on a
+development build, without ``--record``: they show the fix, and do not
+stand in for the clean build that release 1.6 needs.
 
 What failed or went unchecked
 -----------------------------
