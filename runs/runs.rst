@@ -275,3 +275,15 @@ cells without macros.
      - 0
      - A 37,123, B 33,175
      - A 613,900, B 581,836 (ECO revision 582,662)
+   * - r025
+     - 4958bba
+     - release 1.6: clean ``make signoff`` of both revisions, all twelve
+       configurations SIGNOFF PASS with ``--record`` and ``--release``,
+       every own check and self-test passed
+     - A +1.166 / +0.144, B +1.137 / +0.115
+     - 0
+     - A +0.107, B +0.069
+     - A 6 tracks, B 34 tracks
+     - 0
+     - A 37,123, B 33,176
+     - A 613,900, B 581,851 (ECO revision 582,676)

@@ -46,84 +46,84 @@ kalymnos_vlc_b,bench_idle_start_ns,99702.8
 kalymnos_vlc_b,bench_lanes,4
 kalymnos_vlc_b,bench_load_end_ns,89754.7
 kalymnos_vlc_b,bench_load_start_ns,9795.4
-kalymnos_vlc_b,cell_area_um2,581836
+kalymnos_vlc_b,cell_area_um2,581851
 kalymnos_vlc_b,coefficients_per_lane_cycle,1
 kalymnos_vlc_b,core_area_um2,3.97968e+06
 kalymnos_vlc_b,die_area_um2,4.06669e+06
 kalymnos_vlc_b,excepted_endpoints,9741
 kalymnos_vlc_b,exceptions,11
-kalymnos_vlc_b,hold_slack_ns,0.067335
+kalymnos_vlc_b,hold_slack_ns,0.068847
 kalymnos_vlc_b,max_delays_ns,7.2727
 kalymnos_vlc_b,period_ns,7.2727
-kalymnos_vlc_b,power_mw,53.3643
-kalymnos_vlc_b,setup_slack_ns,1.13863
+kalymnos_vlc_b,power_mw,53.3755
+kalymnos_vlc_b,setup_slack_ns,1.13749
 kalymnos_vlc_b,synth_cells,24921
 kalymnos_vlc_b,timed_endpoints,30863
-kalymnos_vlc_b,wire_length_um,2.72972e+06
+kalymnos_vlc_b,wire_length_um,2.73006e+06
 kalymnos_vlc_b_160,bench_coefficients_per_cycle,4
 kalymnos_vlc_b_160,bench_idle_end_ns,98340.6
 kalymnos_vlc_b_160,bench_idle_start_ns,85840.6
 kalymnos_vlc_b_160,bench_lanes,4
 kalymnos_vlc_b_160,bench_load_end_ns,77153.1
 kalymnos_vlc_b_160,bench_load_start_ns,8431.2
-kalymnos_vlc_b_160,cell_area_um2,581836
+kalymnos_vlc_b_160,cell_area_um2,581851
 kalymnos_vlc_b_160,coefficients_per_lane_cycle,1
 kalymnos_vlc_b_160,coefficients_per_us,640
 kalymnos_vlc_b_160,core_area_um2,3.97968e+06
 kalymnos_vlc_b_160,die_area_um2,4.06669e+06
 kalymnos_vlc_b_160,excepted_endpoints,9741
 kalymnos_vlc_b_160,exceptions,11
-kalymnos_vlc_b_160,hold_slack_ns,0.067335
+kalymnos_vlc_b_160,hold_slack_ns,0.068847
 kalymnos_vlc_b_160,max_delays_ns,6.25
 kalymnos_vlc_b_160,period_ns,6.25
-kalymnos_vlc_b_160,power_mw,61.9572
-kalymnos_vlc_b_160,setup_slack_ns,0.115929
+kalymnos_vlc_b_160,power_mw,61.9703
+kalymnos_vlc_b_160,setup_slack_ns,0.114787
 kalymnos_vlc_b_160,synth_cells,24921
 kalymnos_vlc_b_160,timed_endpoints,30863
-kalymnos_vlc_b_160,wire_length_um,2.72972e+06
+kalymnos_vlc_b_160,wire_length_um,2.73006e+06
 kalymnos_vlc_b_eco,bench_coefficients_per_cycle,4
 kalymnos_vlc_b_eco,bench_idle_end_ns,114247
 kalymnos_vlc_b_eco,bench_idle_start_ns,99702.8
 kalymnos_vlc_b_eco,bench_lanes,4
 kalymnos_vlc_b_eco,bench_load_end_ns,89754.7
 kalymnos_vlc_b_eco,bench_load_start_ns,9795.4
-kalymnos_vlc_b_eco,cell_area_um2,582662
+kalymnos_vlc_b_eco,cell_area_um2,582676
 kalymnos_vlc_b_eco,coefficients_per_lane_cycle,1
 kalymnos_vlc_b_eco,core_area_um2,3.97968e+06
 kalymnos_vlc_b_eco,die_area_um2,4.06669e+06
-kalymnos_vlc_b_eco,eco_changed_share,0.00274303
+kalymnos_vlc_b_eco,eco_changed_share,0.00274295
 kalymnos_vlc_b_eco,excepted_endpoints,9741
 kalymnos_vlc_b_eco,exceptions,11
-kalymnos_vlc_b_eco,hold_slack_ns,0.067335
+kalymnos_vlc_b_eco,hold_slack_ns,0.068847
 kalymnos_vlc_b_eco,max_delays_ns,7.2727
 kalymnos_vlc_b_eco,period_ns,7.2727
-kalymnos_vlc_b_eco,power_mw,53.3695
-kalymnos_vlc_b_eco,setup_slack_ns,1.13863
+kalymnos_vlc_b_eco,power_mw,53.3808
+kalymnos_vlc_b_eco,setup_slack_ns,1.13749
 kalymnos_vlc_b_eco,synth_cells,24921
 kalymnos_vlc_b_eco,timed_endpoints,30863
-kalymnos_vlc_b_eco,wire_length_um,2.74647e+06
+kalymnos_vlc_b_eco,wire_length_um,2.74678e+06
 kalymnos_vlc_b_eco_160,bench_coefficients_per_cycle,4
 kalymnos_vlc_b_eco_160,bench_idle_end_ns,98340.6
 kalymnos_vlc_b_eco_160,bench_idle_start_ns,85840.6
 kalymnos_vlc_b_eco_160,bench_lanes,4
 kalymnos_vlc_b_eco_160,bench_load_end_ns,77153.1
 kalymnos_vlc_b_eco_160,bench_load_start_ns,8431.2
-kalymnos_vlc_b_eco_160,cell_area_um2,582662
+kalymnos_vlc_b_eco_160,cell_area_um2,582676
 kalymnos_vlc_b_eco_160,coefficients_per_lane_cycle,1
 kalymnos_vlc_b_eco_160,coefficients_per_us,640
 kalymnos_vlc_b_eco_160,core_area_um2,3.97968e+06
 kalymnos_vlc_b_eco_160,die_area_um2,4.06669e+06
-kalymnos_vlc_b_eco_160,eco_changed_share,0.00274303
+kalymnos_vlc_b_eco_160,eco_changed_share,0.00274295
 kalymnos_vlc_b_eco_160,excepted_endpoints,9741
 kalymnos_vlc_b_eco_160,exceptions,11
-kalymnos_vlc_b_eco_160,hold_slack_ns,0.067335
+kalymnos_vlc_b_eco_160,hold_slack_ns,0.068847
 kalymnos_vlc_b_eco_160,max_delays_ns,6.25
 kalymnos_vlc_b_eco_160,period_ns,6.25
-kalymnos_vlc_b_eco_160,power_mw,61.9633
-kalymnos_vlc_b_eco_160,setup_slack_ns,0.115929
+kalymnos_vlc_b_eco_160,power_mw,61.9764
+kalymnos_vlc_b_eco_160,setup_slack_ns,0.114787
 kalymnos_vlc_b_eco_160,synth_cells,24921
 kalymnos_vlc_b_eco_160,timed_endpoints,30863
-kalymnos_vlc_b_eco_160,wire_length_um,2.74647e+06
+kalymnos_vlc_b_eco_160,wire_length_um,2.74678e+06
 kalymnos_vlc_eco,bench_coefficients_per_cycle,4
 kalymnos_vlc_eco,bench_idle_end_ns,114247
 kalymnos_vlc_eco,bench_idle_start_ns,99702.8
