@@ -81,8 +81,8 @@ module kalymnos_vlc
   logic        status_enabled;
   logic        status_busy;
   logic [2:0]  status_errors;
-  logic [31:0] slice_count_copy;
-  logic [31:0] picture_count_copy;
+  logic [31:0] slice_count_read;
+  logic [31:0] picture_count_read;
 
   // LANE CONNECTIONS
   logic [LANES-1:0]        bank_write;
@@ -206,8 +206,8 @@ module kalymnos_vlc
     .status_enabled     (status_enabled),
     .status_busy        (status_busy),
     .status_errors      (status_errors),
-    .slice_count        (slice_count_copy),
-    .picture_count      (picture_count_copy),
+    .slice_count        (slice_count_read),
+    .picture_count      (picture_count_read),
     .revision_metal     (revision_metal)
   );
 
@@ -227,8 +227,8 @@ module kalymnos_vlc
     .status_enabled          (status_enabled),
     .status_busy             (status_busy),
     .status_errors           (status_errors),
-    .slice_count_copy        (slice_count_copy),
-    .picture_count_copy      (picture_count_copy),
+    .slice_count_read        (slice_count_read),
+    .picture_count_read      (picture_count_read),
     .clk                     (clk),
     .rst_n                   (rst_n),
     .core_reset_n            (core_reset_n),

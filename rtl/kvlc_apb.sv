@@ -46,8 +46,12 @@ module kvlc_apb
   logic [2:0] index;
   logic       write_access;
   logic       counter_read;
-  logic       counter_pair_open;
-  logic [2:0] counter_pair_timer;
+  logic       counter_held_read;
+  logic       counter_load_read;
+  logic       counter_hold_open;
+  logic [2:0] counter_hold_timer;
+  logic       held_counter;         // index bit 0 of the last counter read
+  logic       held_read_last;
   logic       register_clock_enable;
   logic       register_clock;
   logic [31:0] read_value;
@@ -92,27 +96,42 @@ module kvlc_apb
   end
 
   // COUNTER PAIRS
-  // A read of either counter stops the copies until the next access or for
-  // eight cycles, so SLICE_COUNT and PICTURE_COUNT read back to back come
-  // from one snapshot. The time limit keeps a lone read from leaving the
-  // copies stale.
+  // A counter read loads the newest snapshot as its answer is registered and
+  // holds both copies for the next seven pclk edges. Inside the hold a read
+  // of the other counter than the access before it answers from the held
+  // copies, so back-to-back reads pair up from the loading read. The hold
+  // ends with any other access, and with an idle cycle after a held read, so
+  // that a chain only continues back to back. A read of the same counter
+  // again loads, so a polling loop keeps seeing new counts.
   assign counter_read = access && !pwrite && mapped
                         && ((index == INDEX_SLICE_COUNT) || (index == INDEX_PICTURE_COUNT));
+  assign counter_held_read = counter_read && counter_hold_open && (index[0] != held_counter);
+  assign counter_load_read = counter_read && !counter_held_read;
 
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
-      counter_pair_open <= 1'b0;
-      counter_pair_timer <= '0;
-    end else if (access) begin
-      counter_pair_open <= counter_read && !counter_pair_open;
-      counter_pair_timer <= '1;
-    end else if (counter_pair_open) begin
-      counter_pair_open <= (counter_pair_timer != '0);
-      counter_pair_timer <= counter_pair_timer - 3'd1;
+      counter_hold_open <= 1'b0;
+      counter_hold_timer <= '0;
+      held_counter <= 1'b0;
+      held_read_last <= 1'b0;
+    end else if (counter_load_read) begin
+      counter_hold_open <= 1'b1;
+      counter_hold_timer <= 3'd6;
+      held_counter <= index[0];
+      held_read_last <= 1'b0;
+    end else if (access && !counter_held_read) begin
+      counter_hold_open <= 1'b0;
+    end else if (counter_hold_open) begin
+      counter_hold_open <= (counter_hold_timer != '0) && !(held_read_last && !psel);
+      counter_hold_timer <= counter_hold_timer - 3'd1;
+      if (counter_held_read) begin
+        held_counter <= index[0];
+        held_read_last <= 1'b1;
+      end
     end
   end
 
-  assign counter_hold = counter_pair_open || counter_read;
+  assign counter_hold = counter_hold_open && !counter_load_read;
 
   // READ MUX
   always_comb begin

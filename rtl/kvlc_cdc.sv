@@ -16,8 +16,8 @@ module kvlc_cdc (
   output logic        status_enabled,
   output logic        status_busy,
   output logic [2:0]  status_errors,
-  output logic [31:0] slice_count_copy,
-  output logic [31:0] picture_count_copy,
+  output logic [31:0] slice_count_read,   // the copies as they stand after this edge
+  output logic [31:0] picture_count_read,
 
   // Core side
   input  logic        clk,
@@ -230,6 +230,7 @@ module kvlc_cdc (
   logic        snapshot_request;
   logic        snapshot_open;
   logic        snapshot_ack_synced;
+  logic        snapshot_ack_seen;
   logic        snapshot_arrived;
   logic        snapshot_load;
   logic        snapshot_request_synced;
@@ -240,8 +241,21 @@ module kvlc_cdc (
   logic        counters_moved;
   logic        snapshot_take;
   logic        snapshot_clock;
+  logic [31:0] slice_count_copy;
+  logic [31:0] picture_count_copy;
 
-  assign snapshot_arrived = snapshot_open && (snapshot_ack_synced == snapshot_request);
+  // The acknowledge waits one more pclk cycle after its synchronizer, so a
+  // read that takes a snapshot as it loads sees a count no earlier than a
+  // read of the copy did before.
+  always_ff @(posedge pclk or negedge apb_side_reset_n) begin
+    if (!apb_side_reset_n) begin
+      snapshot_ack_seen <= 1'b0;
+    end else begin
+      snapshot_ack_seen <= snapshot_ack_synced;
+    end
+  end
+
+  assign snapshot_arrived = snapshot_open && (snapshot_ack_seen == snapshot_request);
   assign snapshot_load = snapshot_arrived && !counter_hold;
 
   always_ff @(posedge pclk or negedge apb_side_reset_n) begin
@@ -272,6 +286,9 @@ module kvlc_cdc (
       picture_count_copy <= picture_count_snapshot;
     end
   end
+
+  assign slice_count_read = snapshot_load ? slice_count_snapshot : slice_count_copy;
+  assign picture_count_read = snapshot_load ? picture_count_snapshot : picture_count_copy;
 
   // COUNTER SNAPSHOT, CORE SIDE
   kvlc_sync u_snapshot_request_sync (

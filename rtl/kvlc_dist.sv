@@ -339,7 +339,9 @@ module kvlc_dist
     assign bank_picture_last[i] = picture_last_register;
   end
 
-  assign busy = (beat_count != 8'd0) || fill || (bank_write != '0) || (bank_done != '0);
+  // An accepted beat that will be written counts from the edge that took it
+  assign busy = (head_valid && enable && (started || head_first))
+                || (beat_count != 8'd0) || fill || (bank_write != '0) || (bank_done != '0);
 
   // ASSERTIONS
   assert property (@(posedge clk) disable iff (!rst_n)

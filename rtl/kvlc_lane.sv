@@ -267,11 +267,13 @@ module kvlc_lane #(
                     || report_pending;
 
   // STATUS
+  // The distributor's busy term ends with bank_done, in the cycle before the
+  // bank shows as taken, so bank_done keeps this term up across the hand-over.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
     end else begin
-      busy <= (bank_free != 2'b11) || slices_open_any;
+      busy <= (bank_free != 2'b11) || bank_done || slices_open_any;
     end
   end
 

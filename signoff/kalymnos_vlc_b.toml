@@ -71,8 +71,15 @@ reason = "presetn is asserted at once and released through a two-flop reset sync
 scheme = "other"
 modes = ["func"]
 from = ["presetn"]
-to = ["u_cdc.u_copy_clock_gate.u_cell.GATE", "u_cdc.u_snapshot_clock_gate.u_cell.GATE"]
-reason = "revision B's netlist merges the crossing reset synchronizers' test-mode bypass of presetn into these two clock gates' enables; with test_mode low neither enable depends on presetn (the RTL's enable reads the synchronizer's output, and the netlist is proved equivalent to the RTL), and the gate that presetn reaches is then held by its other inputs, so presetn moves neither enable in func mode"
+to = ["u_cdc.u_copy_clock_gate.u_cell.GATE", "u_cdc.u_snapshot_clock_gate.u_cell.GATE", "u_cdc.u_capture_clock_gate.u_cell.GATE"]
+reason = "revision B's netlist merges the crossing reset synchronizers' test-mode bypass of presetn into these clock gates' enables; with test_mode low no enable depends on presetn (the RTL's enable reads the synchronizer's output, and the netlist is proved equivalent to the RTL), and the gate that presetn reaches is then held by its other inputs, so presetn moves no enable in func mode"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_cdc.u_capture_clock_gate.u_cell.GATE", "u_cdc.u_snapshot_clock_gate.u_cell.GATE"]
+reason = "as for presetn: revision B's netlist merges the crossing reset synchronizer's test-mode bypass of rst_n into these clock gates' enables, which with test_mode low read only the synchronizer's output, so rst_n moves neither enable in func mode"
 
 [[crossing]]
 scheme = "reset"
@@ -83,8 +90,8 @@ reason = "rst_n is asserted at once and released through a two-flop reset synchr
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.slice_count_snapshot", "u_cdc.picture_count_snapshot"]
-to = ["u_cdc.slice_count_copy", "u_cdc.picture_count_copy"]
-reason = "counter snapshot held in clk while its acknowledge crosses; pclk loads it when the synchronized acknowledge arrives"
+to = ["u_cdc.slice_count_copy", "u_cdc.picture_count_copy", "u_apb.prdata"]
+reason = "counter snapshot held in clk while its acknowledge crosses; pclk loads it into the copies when the synchronized acknowledge arrives, and a counter read that loads takes it into the read data at the same edge"
 
 [[crossing]]
 scheme = "qualified"

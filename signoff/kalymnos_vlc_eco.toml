@@ -108,8 +108,8 @@ reason = "rst_n is asserted at once and released through a two-flop reset synchr
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.slice_count_snapshot", "u_cdc.picture_count_snapshot"]
-to = ["u_cdc.slice_count_copy", "u_cdc.picture_count_copy"]
-reason = "counter snapshot held in clk while its acknowledge crosses; pclk loads it when the synchronized acknowledge arrives"
+to = ["u_cdc.slice_count_copy", "u_cdc.picture_count_copy", "u_apb.prdata"]
+reason = "counter snapshot held in clk while its acknowledge crosses; pclk loads it into the copies when the synchronized acknowledge arrives, and a counter read that loads takes it into the read data at the same edge"
 
 [[crossing]]
 scheme = "qualified"

@@ -1931,6 +1931,385 @@ module kvlc_tb;
     prove_geometry("after test mode");
   endtask
 
+  // COUNTER SNAPSHOTS
+
+  localparam int COUNT_REACH_RISES = 11;        // pclk rise after a slice's last beat by which its count reaches the copies
+  localparam int ONE_COUNTER_LAG_RISES = 12;
+  localparam int ALTERNATING_LAG_RISES = 22;
+
+  int chain_orders = 3;
+  int chain_offset_first = 4;
+  int chain_offset_last = 44;
+  int chain_start_falls = 14;
+  int one_counter_changes = 11;
+  int alternating_changes = 22;
+
+  logic [31:0] chain_values [3];
+  longint chain_rises [3];
+  longint count_lag_least = 1000;
+  longint outside_hold_old_latest = -1000;
+  longint chain_position_first = 1000;
+  longint chain_position_last = -1000;
+
+  // The next slice waits at the stream port with m_axis_tready held at 0 and
+  // is let go a chosen number of clk cycles later, so that its count changes
+  // at a chosen point of the reads.
+  task automatic wait_slice_at_port();
+    while (!(tvalid_seen && stream_slices.size() > 0 && report_cycles.exists(stream_slices[0].index)))
+      @(posedge clk);
+  endtask
+
+  task automatic release_slice(int cycles);
+    longint sent_before;
+    sent_before = slices_sent;
+    repeat (cycles) @(posedge clk);
+    sink_mode = SINK_READY;
+    wait (slices_sent != sent_before);
+    sink_mode = SINK_HOLD;
+  endtask
+
+  function automatic void note_count_read(logic [31:0] value, longint rises, input string label);
+    longint since;
+    if (value == 0)
+      return;
+    if (longint'(value) > slices_sent) begin
+      fail($sformatf("%s: count %0d read with %0d slices sent", label, value, slices_sent));
+      return;
+    end
+    since = rises - sent_rises[longint'(value)];
+    if (since < count_lag_least)
+      count_lag_least = since;
+    if (since < COUNT_COPY_RISES)
+      fail($sformatf("%s: count %0d read at pclk rise %0d after the last beat of that slice, before rise %0d", label, value, since, COUNT_COPY_RISES));
+  endfunction
+
+  task automatic read_chain(input string order);
+    for (int i = 0; i < 3; i++) begin
+      apb_read((order[i] == "S") ? SLICE_COUNT : PICTURE_COUNT, chain_values[i]);
+      chain_rises[i] = answer_rises;
+    end
+  endtask
+
+  task automatic counter_chain(input string order, int offset, int step);
+    longint count;
+    longint since;
+    string label;
+    string reads;
+    move_pclk_phase(step);
+    wait_slice_at_port();
+    wait_pclk(16);
+    count = slices_sent + 1;
+    @(negedge pclk);
+    fork
+      begin
+        repeat (chain_start_falls) @(negedge pclk);
+        read_chain(order);
+      end
+      release_slice(offset);
+    join
+    since = chain_rises[0] - sent_rises[count];
+    label = $sformatf("%s, first read at pclk rise %0d after slice %0d left", order, since, count);
+    reads = $sformatf("%c %0d, %c %0d, %c %0d", order[0], chain_values[0], order[1], chain_values[1], order[2], chain_values[2]);
+    if (since < chain_position_first)
+      chain_position_first = since;
+    if (since > chain_position_last)
+      chain_position_last = since;
+
+    // back to back
+    if (chain_rises[1] != chain_rises[0] + 2 || chain_rises[2] != chain_rises[1] + 2)
+      fail($sformatf("%s: reads not back to back, at pclk rises %0d %0d %0d", label, chain_rises[0], chain_rises[1], chain_rises[2]));
+
+    // each read
+    for (int i = 0; i < 3; i++) begin
+      if (longint'(chain_values[i]) != count - 1 && longint'(chain_values[i]) != count)
+        fail($sformatf("%s: reads %s, expected %0d or %0d", label, reads, count - 1, count));
+      note_count_read(chain_values[i], chain_rises[i], label);
+    end
+
+    // first read, outside a hold
+    if (longint'(chain_values[0]) != count) begin
+      if (since > outside_hold_old_latest)
+        outside_hold_old_latest = since;
+      if (since >= COUNT_REACH_RISES)
+        fail($sformatf("%s: reads %s, the first still without the slice", label, reads));
+    end
+
+    // one snapshot
+    if (chain_values[1] != chain_values[2])
+      fail($sformatf("%s: reads %s, the last two from two snapshots", label, reads));
+    else if (order == "SPS" && chain_values[2] != chain_values[0])
+      fail($sformatf("%s: reads %s, the third not held from the first", label, reads));
+  endtask
+
+  // Back-to-back reads of one counter, or of both in turn, while slices leave
+  // one at a time.
+  bit loop_running = 1'b0;
+  bit loop_idle = 1'b1;
+  bit loop_alternating = 1'b0;
+  longint loop_reads = 0;
+  longint loop_count = 0;
+  longint loop_lag_max = 0;
+
+  task automatic count_loop_reader();
+    logic [31:0] value;
+    logic [31:0] group_value;
+    bit group_failed;
+    longint previous;
+    longint since;
+    int bound;
+    string label;
+    loop_idle = 1'b0;
+    loop_reads = 0;
+    previous = 0;
+    group_value = 0;
+    group_failed = 1'b0;
+    bound = loop_alternating ? ALTERNATING_LAG_RISES : ONE_COUNTER_LAG_RISES;
+    label = loop_alternating ? "alternating counter loop" : "SLICE_COUNT loop";
+    while (loop_running) begin
+      apb_read((loop_alternating && loop_reads % 2 == 1) ? PICTURE_COUNT : SLICE_COUNT, value);
+      if (loop_reads > 0 && answer_rises != previous + 2)
+        fail($sformatf("%s: read %0d at pclk rise %0d, the one before at %0d", label, loop_reads, answer_rises, previous));
+      previous = answer_rises;
+      note_count_read(value, answer_rises, label);
+      if (longint'(value) < loop_count)
+        fail($sformatf("%s: read %0d returns %0d after %0d", label, loop_reads, value, loop_count));
+      while (loop_count < longint'(value) && loop_count < slices_sent) begin
+        loop_count++;
+        since = answer_rises - sent_rises[loop_count];
+        if (since > loop_lag_max)
+          loop_lag_max = since;
+        if (since > bound)
+          fail($sformatf("%s: count %0d first returned at pclk rise %0d after its slice left, later than rise %0d", label, loop_count, since, bound));
+      end
+
+      // loads on every fourth read
+      if (loop_alternating) begin
+        if (loop_reads % 4 == 0) begin
+          group_value = value;
+          group_failed = 1'b0;
+        end else if (value != group_value && !group_failed) begin
+          fail($sformatf("%s: read %0d returns %0d, the first read of its four %0d", label, loop_reads, value, group_value));
+          group_failed = 1'b1;
+        end
+      end
+      loop_reads++;
+    end
+    loop_idle = 1'b1;
+  endtask
+
+  task automatic count_loop(bit alternating, int changes);
+    longint target;
+    loop_alternating = alternating;
+    loop_count = slices_sent;
+    loop_lag_max = 0;
+    loop_running = 1'b1;
+    wait_pclk(12);
+    fork
+      count_loop_reader();
+    join_none
+
+    // changes swept across the loads of the loop
+    for (int change = 0; change < changes; change++) begin
+      move_pclk_phase(change + 5);
+      wait_slice_at_port();
+      wait_pclk(alternating ? 40 : 24);
+      target = loop_reads + 4 - loop_reads % 4;
+      wait (loop_reads == target);
+      release_slice(change);
+    end
+    wait_pclk(40);
+    loop_running = 1'b0;
+    wait (loop_idle);
+    if (loop_count != slices_sent)
+      fail($sformatf("%s loop stopped at count %0d with %0d slices sent", alternating ? "alternating" : "SLICE_COUNT", loop_count, slices_sent));
+  endtask
+
+  // COUNTER READS WITH IDLE CYCLES
+  // A read of the other counter after idle cycles is still held within the
+  // loading read's hold, and an idle cycle after a held read ends the hold,
+  // so the next pair starts with a load.
+  int idle_gap_count = 3;
+  int idle_offset_count = 14;
+  logic [31:0] idle_values [4];
+  longint idle_rises [4];
+
+  task automatic read_with_gap(input string order, int gap_after, int gap);
+    for (int i = 0; i < order.len(); i++) begin
+      apb_read((order[i] == "S") ? SLICE_COUNT : PICTURE_COUNT, idle_values[i]);
+      idle_rises[i] = answer_rises;
+      if (i == gap_after)
+        repeat (gap) @(negedge pclk);
+    end
+  endtask
+
+  task automatic idle_trial(input string order, int gap_after, int gap, int offset, int step);
+    longint count;
+    int last;
+    string label;
+    string reads;
+    move_pclk_phase(step);
+    wait_slice_at_port();
+    wait_pclk(16);
+    count = slices_sent + 1;
+    @(negedge pclk);
+    fork
+      begin
+        repeat (chain_start_falls) @(negedge pclk);
+        read_with_gap(order, gap_after, gap);
+      end
+      release_slice(offset);
+    join
+    last = order.len() - 1;
+    reads = "";
+    for (int i = 0; i <= last; i++)
+      reads = {reads, $sformatf(" %c %0d", order[i], idle_values[i])};
+    label = $sformatf("%s with %0d idle cycles after read %0d, slice %0d released %0d cycles in", order, gap, gap_after + 1, count, offset);
+    for (int i = 0; i <= last; i++) begin
+      if (idle_rises[i] != idle_rises[0] + 2 * i + ((i > gap_after) ? gap : 0))
+        fail($sformatf("%s: read %0d at pclk rise %0d, the first at %0d", label, i + 1, idle_rises[i], idle_rises[0]));
+      if (longint'(idle_values[i]) != count - 1 && longint'(idle_values[i]) != count)
+        fail($sformatf("%s: reads%s, expected %0d or %0d", label, reads, count - 1, count));
+      note_count_read(idle_values[i], idle_rises[i], label);
+    end
+    if (idle_values[last] != idle_values[last - 1])
+      fail($sformatf("%s: reads%s, the last two from two snapshots", label, reads));
+  endtask
+
+  task automatic check_idle_pairs();
+    int gaps [3];
+    gaps = '{1, 3, 5};
+    for (int g = 0; g < idle_gap_count; g++)
+      for (int o = 0; o < idle_offset_count; o++)
+        idle_trial("SP", 0, gaps[g], chain_offset_first + 2 * o, 3 * o + g);
+    gaps = '{1, 2, 3};
+    for (int g = 0; g < idle_gap_count; g++)
+      for (int o = 0; o < idle_offset_count; o++)
+        idle_trial("SPSP", 1, gaps[g], chain_offset_first + 3 * o, 5 * o + g);
+  endtask
+
+  task automatic check_counter_snapshots();
+    string orders [3];
+    longint one_counter_max;
+    orders = '{"SSP", "PPS", "SPS"};
+    sink_mode = SINK_HOLD;
+    send_zero(chain_orders * (chain_offset_last - chain_offset_first + 1) + one_counter_changes + alternating_changes
+              + idle_gap_count * idle_offset_count * 2);
+
+    // polling loops
+    count_loop(1'b0, one_counter_changes);
+    one_counter_max = loop_lag_max;
+    count_loop(1'b1, alternating_changes);
+
+    // three reads around a count change
+    for (int order = 0; order < chain_orders; order++)
+      for (int offset = chain_offset_first; offset <= chain_offset_last; offset++)
+        counter_chain(orders[order], offset, offset + 17 * order);
+    check_idle_pairs();
+    $display("counter chains: first read from pclk rise %0d to %0d after the slice left, the latest read outside a hold without it at rise %0d",
+             chain_position_first, chain_position_last, outside_hold_old_latest);
+    sink_mode = SINK_READY;
+    wait_drain(20000);
+    check_counters("counter snapshots");
+    $display("FIGURE count_lag_least %0d", count_lag_least);
+    $display("FIGURE count_outside_hold_old_latest %0d", outside_hold_old_latest);
+    $display("FIGURE count_lag_one_counter_max %0d", one_counter_max);
+    $display("FIGURE count_lag_alternating_max %0d", loop_lag_max);
+  endtask
+
+  // STATUS WHILE A SLICE PASSES
+
+  int busy_phase_sweep = 11;
+
+  bit status_reading = 1'b0;
+  bit status_reader_idle = 1'b1;
+  longint status_rises [$];
+  logic [31:0] status_values [$];
+  longint busy_rise_zero_latest = -1000;
+  longint busy_rise_one_earliest = 1000;
+  longint busy_fall_one_latest = -1000;
+  longint busy_fall_zero_earliest = 1000;
+
+  task automatic status_reader();
+    logic [31:0] status;
+    status_reader_idle = 1'b0;
+    status_rises.delete();
+    status_values.delete();
+    while (status_reading) begin
+      read_status(status);
+      status_rises.push_back(answer_rises);
+      status_values.push_back(status);
+    end
+    status_reader_idle = 1'b1;
+  endtask
+
+  // The lag of the fall counts from the clk edge after the one that takes the
+  // slice's last beat on the stream, because BUSY falls one edge later.
+  task automatic busy_trial(int phase);
+    longint count;
+    longint accepted;
+    longint left;
+    longint since_accept;
+    longint since_left;
+    logic [3:0] expected;
+    move_pclk_phase(phase + 7);
+    wait_drain(20000);
+    wait_pclk(8);
+    @(negedge pclk);
+    status_reading = 1'b1;
+    fork
+      status_reader();
+    join_none
+    repeat (phase) @(posedge clk);
+    count = slices_sent + 1;
+    send_video(1);
+    wait (input_beat != 0);
+    accepted = pclk_rises;
+    wait (slices_sent == count);
+    @(posedge clk);
+    left = pclk_rises;
+    wait_pclk(8);
+    status_reading = 1'b0;
+    wait (status_reader_idle);
+
+    foreach (status_rises[i]) begin
+      since_accept = status_rises[i] - accepted;
+      since_left = status_rises[i] - left;
+      if (i > 0 && status_rises[i] != status_rises[i - 1] + 2)
+        fail($sformatf("STATUS reads at pclk rises %0d and %0d, not back to back", status_rises[i - 1], status_rises[i]));
+      if (since_accept >= -8 && since_accept <= 8) begin
+        if (status_values[i][BUSY] && since_accept < busy_rise_one_earliest)
+          busy_rise_one_earliest = since_accept;
+        if (!status_values[i][BUSY] && since_accept > busy_rise_zero_latest)
+          busy_rise_zero_latest = since_accept;
+      end
+      if (since_left >= -8 && since_left <= 8) begin
+        if (status_values[i][BUSY] && since_left > busy_fall_one_latest)
+          busy_fall_one_latest = since_left;
+        if (!status_values[i][BUSY] && since_left < busy_fall_zero_earliest)
+          busy_fall_zero_earliest = since_left;
+      end
+      if (since_accept <= 2 || since_left >= 4)
+        expected = 4'h1;
+      else if (since_accept >= 4 && since_left <= 2)
+        expected = 4'h3;
+      else
+        continue;
+      if (status_values[i][3:0] !== expected)
+        fail($sformatf("slice %0d through an idle core: STATUS %08x read at pclk rise %0d after beat 0 was taken, %0s, expected %01x",
+                       count, status_values[i], since_accept,
+                       (since_left < 0) ? $sformatf("%0d rises before the slice left", -since_left) : $sformatf("rise %0d after the slice left", since_left),
+                       expected));
+    end
+  endtask
+
+  task automatic check_busy_window();
+    for (int phase = 0; phase < busy_phase_sweep; phase++)
+      busy_trial(phase);
+    check_counters("slices through an idle core");
+    $display("STATUS.BUSY: 0 up to pclk rise %0d and 1 from rise %0d after beat 0, 1 up to rise %0d and 0 from rise %0d after the slice left",
+             busy_rise_zero_latest, busy_rise_one_earliest, busy_fall_one_latest, busy_fall_zero_earliest);
+  endtask
+
   // CONFIGURATION CROSSING
 
   task automatic write_around_core_release(int offset, bit with_apb_reset);
@@ -2020,6 +2399,13 @@ module kvlc_tb;
       apb_write(GEOMETRY, sweep_geometry);
       prove_geometry($sformatf("GEOMETRY write two pclk cycles after core reset, phase %0d", phase));
     end
+
+    // one slice a picture
+    apb_write(GEOMETRY, 1);
+    core_reset(4.0 * clk_period);
+    wait_enabled();
+    check_busy_window();
+    check_counter_snapshots();
   endtask
 
   // MAIN
