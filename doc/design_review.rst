@@ -17,7 +17,7 @@ Test names are the testbench runs (``+test=NAME``). Metal revision 2 of
 release 1.4, the first change of function made in metal, had a review of its
 plan by a reviewer who got the requirements and the whole plan, and its rows
 stand in a section of their own below, as do those of revision B of release
-1.5.
+1.5 and of the APB counter pairs and BUSY.
 
 .. list-table::
    :header-rows: 1
@@ -902,3 +902,105 @@ release 1.6.
      - Development sign-off of revision B's four configurations at commit
        e4365ec: SIGNOFF PASS on all four (run r024); the clean run of that
        commit is still to be made
+
+APB counter pairs and BUSY
+--------------------------
+
+Two faults at the APB registers were found after release 1.6 (A1 and A2).
+The changed rules of the interface specification, section APB registers, and
+its row for ``presetn`` alone were then reviewed by a reviewer who got the
+requirements and the whole plan (A3 to A10). The tests named are in the
+``config`` run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - A1
+     - GEOMETRY 1, one slice through an idle core, and the counter reads
+       S S P, P P S or S P S back to back around the edge at which the
+       slice leaves: the last two come from two snapshots in about half of
+       the phases, because a counter read made while a hold was open closed
+       it
+     - high
+     - A counter read loads the newest snapshot as its answer is registered
+       and opens a hold; inside it a read of the other counter than the
+       access before it is held. A read of the same counter loads, so a
+       polling loop is never frozen. The acknowledge is registered once more,
+       so a loading read sees a count no earlier than before
+     - Chains S S P, P P S and S P S at 41 start points each fail on the
+       old RTL; polling loops of one counter and of both show that no loop
+       is frozen
+   * - A2
+     - One slice through an idle core with STATUS read back to back: BUSY
+       reads 0 for one read in about half of the phases, 10 to 12 cycles
+       after the last beat was accepted, since the distributor's term ends
+       with ``bank_done`` one cycle before the lane's registered term rises
+     - high
+     - The lane's term also holds on ``bank_done``, and the distributor's
+       term counts an accepted beat that will be written from the edge that
+       took it. The lane's term stays up one cycle after its last word is
+       read, while the assembler's rises at that read, so that hand-over has
+       no gap
+     - STATUS read back to back at 11 phases while one slice passes; fails
+       on the old RTL
+   * - A3
+     - S P, two idle cycles, S P: with a hold of seven edges alone the third
+       read is held and the fourth loads, so the second pair splits
+     - high
+     - An idle cycle after a held read ends the hold, so a chain continues
+       only back to back; a read after idle cycles is still held when it
+       follows a loading read
+     - S P with 1, 3 and 5 idle cycles, and S P, idle, S P with 1 to 3;
+       each fails with the idle rule taken out
+   * - A4
+     - The count bounds depend on the kind of handshake, which was not stated
+     - medium
+     - The specification states a toggle handshake with two flops each way
+       and the acknowledge registered once more
+     - Specification text
+   * - A5
+     - The loop bounds did not follow from a stated first edge
+     - medium
+     - A count is in the copies by the eleventh rising ``pclk`` edge after
+       the slice's last beat (two round trips of the handshake when the
+       count changes just after a snapshot). A one-counter loop loads every
+       second edge and returns it by the twelfth, an alternating loop loads
+       every eighth and returns it by the twenty-second
+     - Polling loops: worst seen 6 and 12 rises
+   * - A6
+     - After ``presetn`` alone on an idle core the counters do not change,
+       so a rule of a snapshot on a change gives no copy
+     - medium
+     - None needed in the design: the reset clears the core-side snapshot,
+       so a new one is taken at once. The specification says so and adds the
+       hold
+     - ``restart`` (``presetn`` at beat 100, then the counters)
+   * - A7
+     - ``rst_n`` low and a ``presetn`` pulse: 0x8 by one rule, 0 by the other
+     - medium
+     - The ``presetn`` row reads 0x8 while the core is in reset
+     - Specification text
+   * - A8
+     - BUSY falling and rising again within a ``pclk`` cycle meets the rule
+       of the fourth edge twice on one read
+     - medium
+     - The rule holds until the next change, and a change undone within a
+       ``pclk`` cycle may not show
+     - Specification text
+   * - A9
+     - A pair across a core reset returns a count and then 0
+     - low
+     - The reset rule applies whatever a hold keeps
+     - Specification text
+   * - A10
+     - BUSY can read 0 before SLICE_COUNT shows the slice
+     - low
+     - None in the design; the specification states that there is no order
+     - Specification text
+

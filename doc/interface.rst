@@ -766,6 +766,9 @@ The slave has no wait states. ``apb_pready`` is 1 in the access phase of every
 transfer and 0 otherwise, and ``apb_prdata`` and ``apb_pslverr`` are valid with
 it. An access to an address outside the map reads 0, writes nothing and sets
 ``apb_pslverr``. Writes to read-only registers are ignored without an error.
+Bits that the table does not name read 0, and writes to them are ignored. A
+CTRL or GEOMETRY write takes effect at the ``pclk`` edge that starts its access
+phase.
 
 .. list-table::
    :header-rows: 1
@@ -819,13 +822,56 @@ it. An access to an address outside the map reads 0, writes nothing and sets
      - ``METAL_REVISION``
      - bits 3:0 METAL, the metal revision of the layout; bits 31:4 read 0
 
-The status bits, errors and counters are copies from the ``clk`` domain and
-lag it by a few ``pclk`` cycles. The counters are copied whenever one of them
-has changed. SLICE_COUNT and PICTURE_COUNT are copied together, and a copy
-waits for the acknowledge of its handshake. A read of either holds both copies
-until the next APB access, or for at most 8 ``pclk`` cycles, so the two read
-back to back, in either order, come from one snapshot. While the core is in
-reset they read their reset values, and STATUS reads exactly 0x8.
+The status bits and ERRORS are copies from the ``clk`` domain through two-flop
+synchronizers. A change that the core makes at a ``clk`` edge is returned by
+every read whose access phase starts at the fourth rising ``pclk`` edge after
+that edge or later, until the next change, and by no read that starts at the
+second or earlier. A read that starts at the third may return either value,
+and a change that the core undoes within a ``pclk`` cycle may not show at all.
+BUSY rises at the ``clk`` edge at which the slice's beat 0 is accepted and
+falls at the edge after the one at which the slice's last beat is taken, so it
+can read 0 before SLICE_COUNT shows the slice.
+
+SLICE_COUNT and PICTURE_COUNT are copied together from a snapshot. The core
+takes a snapshot whenever a counter differs from the last one, through a toggle
+handshake with a two-flop synchronizer each way, and the acknowledge is
+registered once more before the copies load. A read returns the copies as they
+stand after the ``pclk`` edge that starts its access phase. A slice is counted
+only by a read whose access phase starts at the fourth rising ``pclk`` edge
+after the ``clk`` edge at which its last beat was taken, or later. Its count
+is in the copies by the eleventh such edge, unless a hold keeps them.
+
+Counter reads hold the copies, so that two reads made as a pair come from one
+snapshot:
+
+- A counter read loads unless it is held. A loading read takes the newest
+  snapshot into the copies at the edge that starts its access phase, returns
+  it and opens a hold, which keeps the copies as they are at the next seven
+  rising ``pclk`` edges.
+- Inside a hold, a read of the other counter than the access before it is
+  held and returns the held copies.
+- The hold ends after those seven edges, at any access that is not a held
+  read, and at an idle ``pclk`` cycle after a held read.
+
+A read of the other counter that follows a loading read, back to back or after
+at most five idle cycles, therefore returns the same snapshot. Back-to-back
+reads that alternate between the counters return one snapshot for four reads
+from a loading read, and the fifth loads, so pairs counted from a loading read
+are whole. A read of the same counter again always loads, so the chains S S P
+and P P S end in a whole pair, and in S P S all three reads come from one
+snapshot (S is SLICE_COUNT and P PICTURE_COUNT). Reads of the two counters
+made back to back come from two snapshots only when the first is held and
+the second loads, as at the fourth and fifth reads of an alternating chain.
+A chain that alternates without end must load somewhere to show new counts.
+
+A loop of back-to-back reads of one counter loads on every read and returns a
+slice's count by the twelfth rising ``pclk`` edge after the ``clk`` edge at
+which its last beat was taken. A back-to-back loop that alternates between the
+counters returns it by the twenty-second.
+
+While ``rst_n`` is low, STATUS reads exactly 0x8 and ERRORS, SLICE_COUNT and
+PICTURE_COUNT read 0, from the first ``pclk`` edge after ``rst_n`` falls,
+whatever a hold keeps. Only their return after the release lags, as above.
 
 REVISION is a constant of the layout and has no flip-flop. METAL is 0 in a
 layout built from the RTL and is raised by each metal-only revision of it
@@ -839,9 +885,7 @@ an error. The map ends at 0x1C: 0x20 and every higher offset, and every offset
 with a bit set above bit 4, are outside it.
 
 A read returns the value registered at the ``pclk`` edge that starts its
-access phase. A slice is therefore counted in SLICE_COUNT and PICTURE_COUNT
-only by a read whose access phase starts at the fourth rising ``pclk`` edge
-after the ``clk`` edge at which the slice's last beat was taken, or later.
+access phase.
 
 Enable and errors
 -----------------
@@ -931,6 +975,11 @@ in that domain, so no crossing is left half done.
      - Registers return to their reset values, so the enable falls: the core
        discards a partly received slice, finishes the slices it holds and
        stops. ``apb_pready`` is 0 until two ``pclk`` edges after release.
+       The core's error bits and counts are kept. STATUS reads 0 (0x8 while
+       the core is in reset) and ERRORS 0 until the fifth rising ``pclk`` edge
+       after release. The reset clears the counter snapshot, so a new one is
+       taken at once, and SLICE_COUNT and PICTURE_COUNT read 0 until it loads,
+       by the eighth edge unless a hold keeps the copies.
    * - both
      - the longer of the two
      - Both of the above

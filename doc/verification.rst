@@ -50,7 +50,11 @@ Bench runs
      - GEOMETRY writes 40 ns apart and in the acknowledge's cycle; the core
        ends with the last value written. REVISION: its value, writes ignored
        without an error, and each address bit above bit 4 set alone on its
-       offset, outside the map
+       offset, outside the map. STATUS read back to back while one slice
+       passes an idle core, at 11 phases. The counter reads S S P, P P S and
+       S P S back to back, S P with idle cycles between, and S P, idle, S P,
+       each swept across the edge at which a slice leaves; polling loops of
+       one counter and of both against the stated lags
    * - ``cases``
      - The four hand-coded slices from ``tests/cases``, each twice through
        two different lanes; SLICE_COUNT read back to back while they leave
@@ -69,9 +73,14 @@ prediction runs 12 cycles behind the ports, because a bank's release is
 known only from the size report 8 cycles later. Cycles from a CTRL write or
 either reset until the bench has read the new enable state are not judged,
 and the prediction restarts at the next two cycles in which ``coef_ready`` is
-1. The ``cases`` and ``random`` runs check that no SLICE_COUNT read shows a
-slice before the fourth ``pclk`` rise after its last beat, the bound in the
-specification's APB registers section.
+1. The ``cases``, ``random`` and ``config`` runs check that no SLICE_COUNT read
+shows a slice before the fourth ``pclk`` rise after its last beat, the bound
+in the specification's APB registers section. The ``config`` run also holds
+the upper bounds there: a loading read at the eleventh rise, a polling loop
+of one counter by the twelfth and an alternating loop by the twenty-second.
+The slices wait at the stream port with ``m_axis_tready`` at 0 and are let
+go at a chosen cycle, so that each count changes at a chosen point of the
+reads.
 
 Twelve runs is the most the sign-off command takes, so the ``cases`` run took
 the place of a fourth ``random`` seed, and the REVISION tests of release 1.3
@@ -430,8 +439,12 @@ Known weaknesses
 - ``coef_ready`` is not judged around enable changes and resets, where the
   bench does not know the cycle in which the core's enable moves. A fault
   that shows only there is not caught by the prediction.
-- Only the lower bound of the counter copies' lag is checked. The upper
-  bound is left as "a few ``pclk`` cycles" in the specification.
+- The counters' upper bounds are met in the ``config`` run with room (a
+  one-counter loop at the sixth rise at worst, an alternating loop at the
+  twelfth). The bounds rest on the worst case of two handshake round trips,
+  which a count change just after a snapshot needs and which the sweeps do
+  not reach. The one-counter loop also passes on the RTL before the
+  mend; it is there to show that polling is never frozen.
 - The hand-coded cases are four slices in the released bench and eight in
   the revision-2 copy's. Codes longer than 32 bits, and a
   slice that ends in the last bits of a word before the next slice's first
