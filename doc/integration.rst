@@ -235,7 +235,11 @@ port path is 1.023 ns shorter and the top's is unchanged.
      - ``pclk``
      - 8.0 out
      - 8.0 out
-   * - ``scan_in``, ``scan_out`` in functional mode
+   * - ``scan_in[0]`` in functional mode
+     - ``pclk``
+     - 2.9 in
+     - 2.9 in
+   * - ``scan_in[7:1]``, ``scan_out[7:0]`` in functional mode
      - ``clk``
      - 2.9 in and out
      - 2.9 in and out

@@ -38,7 +38,8 @@ buffer. No input reaches an output without passing a register.
    * - ``coef_valid``
      - in
      - ``clk``
-     - Beat valid
+     - Beat valid. The input takes ``coef_valid`` and ``coef_ready`` cycle by
+       cycle, so a beat that has not been accepted may be withdrawn or changed
    * - ``coef_data[63:0]``
      - in
      - ``clk``
@@ -131,7 +132,7 @@ buffer. No input reaches an output without passing a register.
      - Scan shift enable
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
-     - ``clk``
+     - ``pclk`` for ``scan_in[0]``, else ``clk``
      - Scan chains; the chains are inserted in the layout, and the RTL ties
        ``scan_out`` low
 
@@ -754,10 +755,13 @@ coefficient from its bank (8 in this design). Lanes report independently, and
 several strobes can be 1 in one cycle. Reports are not held back by the output
 stream.
 
-Rate control receives a slice's size about 1,290 cycles after the slice's first
-beat at full rate, which is after slice *n+2* has started, so the size of slice
-*n* can set the scale of the lane's own slice after next (slice ``n +
-2*LANES``), not of slice *n+2* of the stream.
+While the lanes do not wait for the stream (see Back-pressure), a size is
+reported 1,032 to 1,036 cycles after the slice's last beat is accepted, and at
+full rate at most 1,291 cycles after its first beat. That is after slice *n+2*
+has started, so the size of slice *n* can set the scale of the lane's own slice
+after next (slice ``n + 2*LANES``), not of slice *n+2* of the stream. While
+the lanes wait for the stream, a size can arrive after slice ``n + 2*LANES``
+has started.
 
 APB registers
 -------------
@@ -909,14 +913,19 @@ GEOMETRY transfer after that reset has completed (see Configuration crossing).
   COMPONENT is set.
 - When the enable falls, a partly received slice is discarded: its beats are
   not coded, no size is reported, and the lane assignment does not advance.
-  Slices already received complete are coded and sent.
+  Slices already received complete are coded and sent. If the enable falls
+  before the zero fill of an early end has written its last beat, that slice
+  is partly received and is discarded, and the beat that ended it is dropped.
 
 ERRORS bits are sticky and clear when the enable rises and at a core reset.
 While the enable is off ``coef_ready`` is 1 and beats are dropped, except while
-the core is in reset, when ``coef_ready`` is 0.
+the core is in reset, when ``coef_ready`` is 0. A dropped beat sets no error
+bit.
 
-A picture is SLICES_PER_PICTURE slices. PICTURE_COUNT counts the pictures whose
-last slice has left on the stream.
+A picture is SLICES_PER_PICTURE slices. A slice's place in its picture is fixed
+when the core takes its beat 0, by the SLICES_PER_PICTURE that the core held in
+the cycle before. PICTURE_COUNT counts the pictures whose last slice has left
+on the stream.
 
 Back-pressure
 -------------
@@ -924,8 +933,11 @@ Back-pressure
 ``coef_ready`` falls when the lane that is due for the next slice has no free
 bank, and during the zero fill of an early end. A lane codes one coefficient a
 cycle. Its coding stops only while its ring (2,048 bytes) is nearly full or
-its table of finished slices (four entries) is full, which happens only while
-the stream is held. At full rate the block takes four coefficients a cycle.
+its table of finished slices (four entries) is full, and it then waits for the
+stream. The lanes wait while the stream is held, and also when the coded slices
+average more than the stream carries (about 2,000 bytes a slice at four
+coefficients a cycle). The input rate then falls to what the stream carries.
+Otherwise the block takes four coefficients a cycle at full rate.
 
 ``coef_ready`` comes from a register, and up to two accepted beats can wait
 behind the input register. The core takes accepted beats in order, at most

@@ -133,10 +133,14 @@ Throughput
 ~~~~~~~~~~
 
 A slice arrives in 256 input cycles and a lane needs 1,024 cycles to code it,
-so four lanes keep pace with an input that never stalls, less a few cycles a
-slice for the bank hand-over. 1080p60 10-bit 4:2:2 needs about 249 million
-coefficients a second, 1.8 a cycle at 137.5 MHz, so four lanes give about
-twice the need. With three lanes the margin falls to 1.6 times.
+so four lanes keep pace with an input that never stalls, and the bank
+hand-over costs no cycle. The stream carries 8 bytes a cycle, 2,048 bytes in
+the 256 cycles of a slice, so four coefficients a cycle hold while the coded
+slices average up to about 2,000 bytes (interface specification, section
+Back-pressure). 1080p60 10-bit 4:2:2 needs about 249 million coefficients a
+second, 1.8 a cycle at 137.5 MHz, so four lanes give about twice the need. At
+2.6 coefficients a cycle and below, slices of 3,600 bytes are taken without a
+stall. With three lanes the margin falls to 1.6 times.
 
 Distributor, assembler and rings
 --------------------------------
