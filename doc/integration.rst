@@ -712,17 +712,30 @@ after ``make signoff``. What differs:
 - the spare groups, which stand by the same rules near revision B's
   registers (73 groups against revision A's 71), and the spare report that
   names them;
-- power: 34.176 mW of standard cells at full load and 3.702 mW idle at
-  137.5 MHz (run r024), 3.2% less than revision A at full load;
-- hold, +0.067 ns at the fast corner in sign-off against revision A's
+- power: 34.190 mW of standard cells at full load and 3.702 mW idle at
+  137.5 MHz (run r025), 3.2% less than revision A at full load;
+- hold, +0.069 ns at the fast corner in sign-off against revision A's
   +0.107 ns.
 
-Revision B is not yet handed off. Its views are written by ``make
-signoff``, and they are handed off once a clean build signs off its four
-configurations: the clean build of commit faa9635 (run r024) failed them
-on one clock net's fan-out, which commit e4365ec mends. Release 1.5's
-revision B was never signed off and is superseded; its views are rebuilt
-from release 1.5's commit (d49aa71) if they are ever needed.
+Revision B is handed off from release 1.6 (commit 4958bba, run r025).
+Release 1.5's revision B was never signed off and is superseded; its views
+are rebuilt from release 1.5's commit (d49aa71) if they are ever needed.
+
+Release 1.6 and the APB mends
+-----------------------------
+
+The layouts of release 1.6, of both revisions, are built from the RTL
+before the APB mends (design review, rows A1 and A2), and software that
+drives them should allow for both faults until layouts of the mended RTL
+are handed off:
+
+- A SLICE_COUNT and PICTURE_COUNT pair read back to back right after
+  another counter read can come from two snapshots. A pair read alone, or
+  after any access to another register, comes from one, so a read of
+  STATUS before each pair avoids the fault.
+- STATUS.BUSY can read 0 for one read while the core holds a complete
+  slice. Reading BUSY 0 on two reads with at least one other access between
+  them avoids acting on it.
 
 What the views leave out
 ------------------------

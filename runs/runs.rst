@@ -287,3 +287,14 @@ cells without macros.
      - 0
      - A 37,123, B 33,176
      - A 613,900, B 581,851 (ECO revision 582,676)
+   * - r026
+     - fd70e5b
+     - the APB mends: bench and function checks on the mended RTL,
+       development layouts of both revisions (not signed off)
+     - A +0.024, B -0.043 (flow's report)
+     - B -0.159 (flow's report)
+     - A +0.099, B +0.031 (flow's report)
+     - A 22 tracks, B 89 tracks
+     - 0
+     - A 37,130, B 33,213
+     - A 613,953, B 584,725 (ECO revision 585,550)
