@@ -47,56 +47,71 @@ control logic caught, and the same four survivors as before.
 Development layouts
 -------------------
 
-Both revisions were laid out with the release's flow and settings, in a
-development build with 4 threads, from a draft of the mend that lacked the
-rule that an idle cycle after a held read ends the hold (one register and
-its gates fewer than the committed RTL, row A3 of the design review):
+Both revisions were laid out from the committed RTL with the release's flow
+and settings, in a development build with 6 and 8 threads:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Revision A, release 1.6
-     - Revision A, draft of the mend
+     - Revision A, mended
      - Revision B, release 1.6
-     - Revision B, draft of the mend
+     - Revision B, mended
    * - Synthesized cells; area with macros (um2)
      - 26,104; 1,942,331.3
-     - 26,166; 1,942,800.6
+     - 26,137; 1,942,861.4
      - 24,937; 1,930,127.5
-     - 24,767; 1,929,716.9
+     - 24,883; 1,930,120.9
+   * - Routed standard cells, base
+     - 37,123
+     - 36,913
+     - 33,176
+     - 33,308
    * - Routed standard-cell area, base; ECO revision (um2)
      - 613,900; 614,726
-     - 613,953; not made
+     - 609,865; 610,691
      - 581,851; 582,676
-     - 584,725; 585,550
+     - 584,654; 585,480
    * - Flow's setup and hold WNS (ns)
      - +0.057; +0.100
-     - +0.024; +0.099
+     - +0.041; +0.101
      - +0.012; +0.039
-     - -0.043 (TNS -0.159); +0.031
+     - +0.034; +0.025
    * - Global-route overflow at the routing stage
      - 5 tracks on 5 edges
-     - 22 on 19
+     - 2 on 2
      - 34 on 23
-     - 89 on 55
+     - 18 on 13
+   * - Router and antenna violations
+     - 0
+     - 0
+     - 0
+     - 0
 
 .. image:: pictures/r026_b.png
    :width: 500
 
-Revision B's base laid out from the draft of the mend (development build).
+Revision B's base laid out from the mended RTL (development build).
 
-Revision B's base and ECO revision from the draft are 1,520 and 2,345 um2
-over its area goal of 583,205, although its synthesized netlist is 410 um2
-smaller.
-Against release 1.6's base, the layout has 112 more ``dlygate4sd3_1``
-(1,829 um2), 184 more ``buf_4`` and 58 fewer ``buf_8`` (1,303 um2 net) and
-156 more ``a21o_1``, so the growth is in placement's buffers and hold repair,
-which move by up to 1,500 um2 with small changes (run r023). Its flow's
-setup at the 160 MHz grade is negative by 0.043 ns.
+Revision A's base comes out 4,035 um2 smaller than release 1.6's, and
+revision B's base and ECO revision 1,449 and 2,275 um2 over its area goal
+of 583,205, with a synthesized netlist of the same area as release 1.6's.
+Against release 1.6's base, revision B's layout has 120 more ``buf_4``
+(1,742 um2), 61 more ``dlygate4sd3_1`` (996 um2) and 65 more ``buf_2``,
+against 95 fewer ``buf_1`` and 24 fewer ``buf_8``, so the growth is in
+placement's buffers and in hold repair, which move by up to 1,500 um2 with
+small changes (run r023). A first draft of the mend, without the idle rule
+of row A3, gave 613,953 um2 for revision A and 584,725 and 585,550 um2 for
+revision B, with the flow's setup at 160 MHz 0.043 ns short in revision B.
+
+Revision B's first synthesis of the committed RTL in the development build
+was stale: its netlist was written after the RTL changed but had read the
+draft, and the make rule of synthesis judges by dates, so it was not
+redone until the netlist was removed. A clean build is not affected.
 
 Metal revision 2's change file names nets of release 1.3's netlist by their
-synthesized names. In the draft's netlist these names stand for other nets
+synthesized names. In the mended netlist these names stand for other nets
 (``net8017`` and ``net5907`` are gone, and the others have other loads), so
 the change file no longer applies to a layout of the mended RTL and must be
 made again on it.
@@ -105,33 +120,38 @@ Revision B's new netlist merges the test-mode bypass of ``rst_n`` and
 ``presetn`` into the capture and snapshot clock gates' enables, as S7
 found for the copy and snapshot gates; its configurations list these
 crossings as scheme ``other``. Sign-off's ``crossings`` and ``structure``
-passed on both development builds.
+passed on development builds of both revisions from the draft.
 
 Sign-off of the draft's base
 ----------------------------
 
-A development sign-off run of revision A's base from the draft, at 137.5
-MHz, passed every check that was judged but two, and both failures are the
-draft's missing rule, which the committed RTL has::
+A development sign-off run of revision A's base from the draft of the mend
+(a layout made before the idle rule was added), at 137.5 MHz, failed three
+checks. Two are the draft's missing rule, which the committed RTL has, and
+the third is ``record``::
 
   FAIL  gatesim      22 of 24 items passed
         fail synth/test=config: fails from seed1, seed2, seed3, ones: BENCH FAIL SPSP with 2 idle cycles after read 2, slice 232 released 28 cycles in: reads S 231 P 231 S 231 P 232, the last two from two snapshots
   FAIL  rtl          5 of 6 items passed
         fail registers: 1 of 4820 registers' next states differ from the RTL: u_apb.counter_hold_open
         note: 1 registers of the RTL have no partner: u_apb.held_read_last
+  FAIL  record       20 of 22 items passed
+        fail listed: 4 figures are not in runs/signoff.csv (--record writes them): bench_count_lag_alternating_max, bench_count_lag_least, bench_count_lag_one_counter_max, bench_count_outside_hold_old_latest
+        fail excepted_endpoints: 9807, recorded as 9739 (within 0.02)
 
-So the netlist simulation catches the draft with the committed bench, and
-``crossings``, ``clocks``, ``electrical``, ``slack``, ``power``, ``ir``,
-``routing`` and ``lvs`` passed on a layout of the mended design's size.
+So the netlist simulation catches the draft with the committed bench. The
+new bench figures and the new endpoints under the crossing exceptions need
+records from the clean run of the mended RTL. Every other check passed,
+among them ``crossings``, ``clocks``, ``electrical``, ``slack``, ``power``,
+``ir``, ``routing``, ``drc`` and ``lvs``.
 
 What failed or went unchecked
 -----------------------------
 
-- No layout of the committed RTL is made or signed off. The own checks,
-  the ECO of revision A, revision B's sign-off and the hand-off views were
-  not run on these builds.
-- Revision B misses its area goal and its flow's 160 MHz setup on the
-  draft, and both revisions' overflow grew.
+- No layout of the committed RTL is signed off. Sign-off, the own checks
+  and the hand-off views were not run on its development layouts, and the
+  metal revisions were not made.
+- Revision B misses its area goal on the mended RTL.
 - Revision A's metal revisions cannot be made on a new layout until the
   change file is made again.
 - The counter bounds rest on the worst case of two handshake round trips,

@@ -291,10 +291,10 @@ cells without macros.
      - fd70e5b
      - the APB mends: bench and function checks on the mended RTL,
        development layouts of both revisions (not signed off)
-     - A +0.024, B -0.043 (flow's report)
-     - B -0.159 (flow's report)
-     - A +0.099, B +0.031 (flow's report)
-     - A 22 tracks, B 89 tracks
+     - A +0.041, B +0.034 (flow's report)
      - 0
-     - A 37,130, B 33,213
-     - A 613,953, B 584,725 (ECO revision 585,550)
+     - A +0.101, B +0.025 (flow's report)
+     - A 2 tracks, B 18 tracks
+     - 0
+     - A 36,913, B 33,308
+     - A 609,865, B 584,654 (ECO revision 585,480)
