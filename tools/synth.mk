@@ -18,7 +18,20 @@ SYNTH_LIBS = $(SYNTH_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/kalymnos_vlc.v
 
-$(SYNTH_DIR)/kalymnos_vlc.v: tools/synth.tcl constraints/160/kalymnos_vlc.sdc constraints/kalymnos_vlc.sdc constraints/common.tcl $(SYNTH_RTL)
+# Redone when the content of an input or an option changes, not its date, so that a source edited while
+# synthesis runs is read again
+SYNTH_INPUTS = tools/synth.tcl constraints/160/kalymnos_vlc.sdc constraints/kalymnos_vlc.sdc constraints/common.tcl
+
+define synth_sum
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "options $(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(SYNTH_DIR)/kalymnos_vlc.sum: $(SYNTH_INPUTS) $(SYNTH_RTL) FORCE
+	$(call synth_sum,$(SYNTH_INPUTS) $(SYNTH_RTL),$(SYNTH_FIGURES) $(SYNTH_OPTIONS))
+
+$(SYNTH_DIR)/kalymnos_vlc.v: $(SYNTH_DIR)/kalymnos_vlc.sum
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_FIGURES='$(SYNTH_FIGURES)' SYNTH_OPTIONS='$(SYNTH_OPTIONS)' $(SYNTH_PIN) gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) $(SYNTH_RTL) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 \
@@ -36,7 +49,10 @@ synth-metal:
 	$(MAKE) --no-print-directory revision2-sources
 	$(MAKE) --no-print-directory $(SYNTH_METAL_DIR)/kalymnos_vlc.v
 
-$(SYNTH_METAL_DIR)/kalymnos_vlc.v: tools/synth.tcl design_metal.json constraints/160/kalymnos_vlc.sdc constraints/kalymnos_vlc.sdc constraints/common.tcl $(SYNTH_METAL_RTL)
+$(SYNTH_METAL_DIR)/kalymnos_vlc.sum: $(SYNTH_INPUTS) design_metal.json $(SYNTH_METAL_RTL) FORCE
+	$(call synth_sum,$(SYNTH_INPUTS) design_metal.json $(SYNTH_METAL_RTL),$(SYNTH_METAL_DEFINES))
+
+$(SYNTH_METAL_DIR)/kalymnos_vlc.v: $(SYNTH_METAL_DIR)/kalymnos_vlc.sum
 	mkdir -p $(SYNTH_METAL_DIR)
 	$(SYNTH_PIN) gatesyn tools/synth.tcl $(SYNTH_METAL_DIR) $(SYNTH_THREADS) $(SYNTH_METAL_DEFINES) $(SYNTH_METAL_RTL) \
 	  > $(SYNTH_METAL_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_METAL_DIR)/synth.log; exit 1; }
