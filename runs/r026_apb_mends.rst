@@ -108,7 +108,8 @@ revision B, with the flow's setup at 160 MHz 0.043 ns short in revision B.
 Revision B's first synthesis of the committed RTL in the development build
 was stale: its netlist was written after the RTL changed but had read the
 draft, and the make rule of synthesis judges by dates, so it was not
-redone until the netlist was removed. A clean build is not affected.
+redone until the netlist was removed. A clean build is not affected, and
+synthesis is now redone when the content of its inputs changes.
 
 Metal revision 2's change file names nets of release 1.3's netlist by their
 synthesized names. In the mended netlist these names stand for other nets
