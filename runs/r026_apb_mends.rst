@@ -101,7 +101,13 @@ Against release 1.6's base, revision B's layout has 120 more ``buf_4``
 (1,742 um2), 61 more ``dlygate4sd3_1`` (996 um2) and 65 more ``buf_2``,
 against 95 fewer ``buf_1`` and 24 fewer ``buf_8``, so the growth is in
 placement's buffers and in hold repair, which move by up to 1,500 um2 with
-small changes (run r023). A first draft of the mend, without the idle rule
+small changes (run r023). By the names that the repairs give their cells,
+timing repair's rebuffering added 102 ``buf_2`` and 47 ``buf_4``, hold
+repair 35 ``buf_4`` and 17 ``dlygate4sd3_1``, and slew repair 23
+``dlygate4sd3_1``, while fan-out repair used 80 fewer ``buf_1``. The paths
+into the APB registers and the counter copies keep over 7 ns of setup
+slack at placement, so timing repair had no cause there; the new crossing from the
+snapshot to the read data was not among the reported paths. A first draft of the mend, without the idle rule
 of row A3, gave 613,953 um2 for revision A and 584,725 and 585,550 um2 for
 revision B, with the flow's setup at 160 MHz 0.043 ns short in revision B.
 
