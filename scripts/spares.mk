@@ -157,14 +157,14 @@ metal-layers-list:
 
 metal-layers-list-selftest:
 	@mkdir -p $(METAL_LAYERS_BUILD)
-	sed 's/"Via3", //' signoff/$(DESIGN)_metal.toml > $(METAL_LAYERS_BUILD)/no_via3.toml
-	! cmp -s signoff/$(DESIGN)_metal.toml $(METAL_LAYERS_BUILD)/no_via3.toml
-	@if $(SPARES_PYTHON) scripts/check_metal_layers.py $(METAL_CHANGE) $(METAL_LAYERS_BUILD)/no_via3.toml \
-	    > $(METAL_LAYERS_BUILD)/no_via3.log 2>&1; then \
-	  echo "selftest: the layer list check passed a list without Via3"; exit 1; fi
-	@grep "FAIL .*lack \['Via3'\]" $(METAL_LAYERS_BUILD)/no_via3.log || \
-	  { echo "selftest: no failure naming Via3"; cat $(METAL_LAYERS_BUILD)/no_via3.log; exit 1; }
-	@echo "selftest: the layer list check failed a list without Via3"
+	sed 's/"Via4", //' signoff/$(DESIGN)_metal.toml > $(METAL_LAYERS_BUILD)/no_via4.toml
+	! cmp -s signoff/$(DESIGN)_metal.toml $(METAL_LAYERS_BUILD)/no_via4.toml
+	@if $(SPARES_PYTHON) scripts/check_metal_layers.py $(METAL_CHANGE) $(METAL_LAYERS_BUILD)/no_via4.toml \
+	    > $(METAL_LAYERS_BUILD)/no_via4.log 2>&1; then \
+	  echo "selftest: the layer list check passed a list without Via4"; exit 1; fi
+	@grep "FAIL .*lack \['Via4'\]" $(METAL_LAYERS_BUILD)/no_via4.log || \
+	  { echo "selftest: no failure naming Via4"; cat $(METAL_LAYERS_BUILD)/no_via4.log; exit 1; }
+	@echo "selftest: the layer list check failed a list without Via4"
 
 # CHANGED PATHS OF A METAL REVISION
 # The worst setup path at the slow corner and hold path at the fast corner through the spares that each lane

@@ -37,8 +37,8 @@ reason = "scan flops and chains are inserted in the layout; the RTL declares the
 [frozen]
 start = "build/kalymnos_vlc/eco/6_final.def"
 keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "metal revision 2 takes spare gates near each lane's codebook registers for the sixth level class and moves REVISION bit 1 to its tie-high, and its change file declares only Metal1 to Metal3 with Via1 and Via2, so every cell, base layer and higher layer stays as released"
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "metal revision 2 takes spare gates near each lane's codebook registers for the sixth level class and moves REVISION bit 1 to its tie-high, and its change file declares only Metal1 to Metal4 with Via1 to Via3, so every cell, base layer and higher layer stays as released"
 
 # PORTS OUTSIDE THE FUNCTIONAL BUDGETS
 # Clocks, resets, test pins and every port in shift mode, which the locked
