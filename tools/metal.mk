@@ -80,8 +80,8 @@ metal-compare: $(METAL)/6_final.def
 	  | tee $(METAL)/reports/metal_compare.txt
 
 # SELF-TEST
-# Three bad revisions: a held net's Metal4 wire moved one track, a Metal4 stub on a changed net, and a
-# standard cell moved one site
+# Three bad revisions: a held net's Metal4 wire moved one track, a Metal5 stub on a changed net (a layer that the
+# change file does not declare), and a standard cell moved one site
 METAL_SELFTEST = $(METAL)/selftest
 METAL_COMPARE_CASE = $(METAL_COMPARE) $(METAL_BASE)/6_final.def $(METAL_SELFTEST)/$(1).def $(METAL)/metal_nets.txt \
   $(METAL_CHANGE) $(firstword $(LAYOUT_LEFS))
@@ -108,10 +108,10 @@ metal-compare-selftest: $(METAL)/6_final.def
 	awk 'NR == FNR { changed[$$1] = 1; next } /^NETS / { inside = 1 } /^END NETS/ { inside = 0 } \
 	  inside && /^    - / { net = $$2 } \
 	  inside && !done && (net in changed) && /^      \+ ROUTED / { \
-	    last = sub(/ ;$$/, ""); print; print "      NEW Metal4 ( " $$5 " " $$6 " ) ( * " ($$6 + 2000) " )" (last ? " ;" : ""); \
+	    last = sub(/ ;$$/, ""); print; print "      NEW Metal5 ( " $$5 " " $$6 " ) ( * " ($$6 + 2000) " )" (last ? " ;" : ""); \
 	    done = 1; next } { print }' \
-	  $(METAL)/metal_nets.txt $(METAL)/6_final.def > $(METAL_SELFTEST)/metal4_stub.def
-	$(call metal_case,metal4_stub,^FAIL changed net .* Metal4)
+	  $(METAL)/metal_nets.txt $(METAL)/6_final.def > $(METAL_SELFTEST)/metal5_stub.def
+	$(call metal_case,metal5_stub,^FAIL changed net .* Metal5)
 	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
 	  inside && !done && $$3 ~ /^sg13g2_/ && $$3 !~ /^sg13g2_fill_/ && match($$0, /PLACED \( [0-9]+/) { \
 	    x = substr($$0, RSTART + 9, RLENGTH - 9) + 480; $$0 = substr($$0, 1, RSTART - 1) "PLACED ( " x substr($$0, RSTART + RLENGTH); \
@@ -120,7 +120,7 @@ metal-compare-selftest: $(METAL)/6_final.def
 	@echo "selftest: the comparison failed every bad revision"
 
 # The finishing step on a scratch copy of the revision's edit and route, with the length limit of a new net
-# without a buf_4 lowered from 200 to 100 um, must stop on lane 0's 182 um D net
+# without a buf_4 lowered from 200 to 100 um, must stop on lane 0's 149 um D net
 METAL_LONG_SELFTEST = $(METAL)/selftest_long_net
 
 metal-long-net-selftest: $(METAL)/6_final.def
@@ -130,7 +130,7 @@ metal-long-net-selftest: $(METAL)/6_final.def
 	@if LAYOUT_DIR=$(METAL_LONG_SELFTEST) BASE_LAYOUT_DIR=$(METAL_BASE) METAL_CHANGE=$(METAL_CHANGE) METAL_LONG_NET_UM=100 \
 	    $(PNR) $(PNR_FLAGS) flow/metal_finish.tcl > $(METAL_LONG_SELFTEST)/finish.log 2>&1; then \
 	  echo "selftest: the finishing step passed a 100 um limit"; exit 1; fi
-	@grep -E '^metal: new net rev2_lane0_level_k0 is [0-9.]+ um long and driven by sg13g2_nand2_1, not a buf_4' \
+	@grep -E '^metal: new net rev2_lane0_level_k0 is [0-9.]+ um long and driven by sg13g2_mux2_1, not a buf_4' \
 	  $(METAL_LONG_SELFTEST)/finish.log || { echo "selftest: no failure naming lane 0's D net"; \
 	  tail -n 5 $(METAL_LONG_SELFTEST)/finish.log; exit 1; }
 	@echo "selftest: the finishing step stopped on a new net over the lowered limit without a buf_4"
