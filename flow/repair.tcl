@@ -88,6 +88,32 @@ repair_timing -setup -setup_margin $routed_setup_margin
 set setup_cells [cell_kinds]
 repair_hold $routed_hold_margin
 
+# AREA RECOVERY
+set recovery_kept 0
+if {$routed_area_recovery} {
+  set kept_size {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL" &&
+          [get_property [sta::db_to_sta_net [$term getNet]] capacitance] > $recovery_load_limit} {
+        lappend kept_size $inst
+        $inst setDoNotTouch 1
+        break
+      }
+    }
+  }
+  set recovery_kept [llength $kept_size]
+  repair_timing -recover_power 100 -setup_margin [expr {$routed_setup_margin + $hold_downsize_guard}]
+  foreach inst $kept_size {
+    $inst setDoNotTouch 0
+  }
+  repair_hold $routed_hold_margin
+}
+set recovered_cells [cell_kinds]
+
 # HOLD CELL SIZES
 # A largest delay cell gives 0.24 ns at the fast corner, so a pin that needed a little hold took far more. With
 # hold_downsize_cells set, each one whose hold slack is above the margin by more than hold_downsize_step is
@@ -306,15 +332,19 @@ proc kind_changes {from to} {
 set report [open $report_dir/6_repair_cells.rpt w]
 puts $report "setup repair, cells by kind"
 puts $report [join [kind_changes $before_cells $setup_cells] "\n"]
-puts $report "hold repair, cells by kind"
-puts $report [join [kind_changes $setup_cells $hold_cells] "\n"]
+puts $report "hold repair and area recovery, cells by kind"
+puts $report [join [kind_changes $setup_cells $recovered_cells] "\n"]
+puts $report "hold cell sizes, cells by kind"
+puts $report [join [kind_changes $recovered_cells $hold_cells] "\n"]
 close $report
 
 puts "REPAIR SUMMARY"
 puts $before_line
 puts $after_line
 puts "  setup repair: [join [kind_changes $before_cells $setup_cells] {, }]"
-puts "  hold repair: [join [kind_changes $setup_cells $hold_cells] {, }]"
+puts "  hold repair and area recovery: [join [kind_changes $setup_cells $recovered_cells] {, }]"
+puts "  area recovery: drivers of more than $recovery_load_limit pF kept at their size: $recovery_kept"
+puts "  hold cell sizes: [join [kind_changes $recovered_cells $hold_cells] {, }]"
 puts "  hold cells made smaller: $hold_downsized"
 puts "  clock leaf buffers for pin slew: [llength $clock_resized] sized up, $clock_split twinned"
 puts "  router violations $violation_count, antenna violations $antenna_count"

@@ -57,6 +57,15 @@ set route_repair_last 0
 set setup_margin -0.15
 set route_setup_options {-skip_last_gasp}
 
+# AREA RECOVERY
+# Setup is repaired on placement and global-route estimates, which read up to 0.6 and 1.04 ns worse than sign-off
+# (run r012), so cells off the worst paths come out larger than the extraction needs. They are sized down to the
+# setup margin on global routes, and to the margin and the hold cells' guard on the extraction. There a resized
+# cell's net is estimated from its global route until it is routed again, which read a 0.149 pF wire short enough
+# for a NAND2 of the smallest size, so a driver of more than 0.1 pF keeps its size (run r027).
+set route_area_recovery 1
+set routed_area_recovery 1
+
 # REPAIR ON EXTRACTED PARASITICS
 # Hold reads 0.03 to 0.05 ns worse on the flow's extraction than at sign-off (run r012), so 0.02 ns here
 # meets the 0.05 ns target at sign-off

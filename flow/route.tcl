@@ -42,6 +42,10 @@ if {$route_repair_last} {
 }
 # That repair can resize the hold buffers' drivers, so hold is repaired once more
 repair_hold $hold_margin
+if {$route_area_recovery} {
+  repair_timing -recover_power 100 -setup_margin $setup_margin
+  repair_hold $hold_margin
+}
 set repair_count [expr {[llength [$block getInsts]] - $before}]
 detailed_placement
 check_placement

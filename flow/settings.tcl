@@ -219,6 +219,11 @@ set hold_downsize_from sg13g2_dlygate4sd3_1
 set hold_downsize_cells {}
 set hold_downsize_step 0.1
 set hold_downsize_guard 0.05
+# Cells with setup slack to spare sized down on global routes and again on the extraction, off if 0. On the
+# extraction a driver of more than recovery_load_limit pF keeps its size.
+set route_area_recovery 0
+set routed_area_recovery 0
+set recovery_load_limit 0.1
 # Endpoint classes below this slack are listed before and after the repair
 set routed_class_limit 0.5
 set antenna_cell sg13g2_antennanp
