@@ -1,23 +1,22 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had not
-written it, working concrete cases through it. A second review of the plan
+The plan was reviewed before any design work by reviews independent of its
+writing, working concrete cases through it. A second review of the plan
 added two cases (C1 and C2). The clock plan of release 1.1 had a review of
-its own, by a reviewer who got only the requirements and the changed plan
-(K1 to K8). The 160 MHz grade of release 1.2 had two: one of the job's plan
-before any work (G1 and G2), and one of the changed plan by a reviewer who
-had no part in it (V1 to V12). The faults that the grade's diagnosis showed
-on release 1.1's layout are D1 to D5. The spare cells, revision register and
-trial metal revision of release 1.3 were reviewed by a reviewer who got the
-requirements and the whole plan (M1 to M8); the faults that their
-implementation showed in the plan are M9 to M12. Each row gives the failing case as found, its
-severity, what the design does about it, and the test or run that shows it.
-Test names are the testbench runs (``+test=NAME``). Metal revision 2 of
-release 1.4, the first change of function made in metal, had a review of its
-plan by a reviewer who got the requirements and the whole plan, and its rows
-stand in a section of their own below, as do those of revision B of release
-1.5 and of the APB counter pairs and BUSY.
+its own, given only the requirements and the changed plan (K1 to K8). The
+160 MHz grade of release 1.2 had two: one of the job's plan before any work
+(G1 and G2), and one of the changed plan, independent of it (V1 to V12). The
+faults that the grade's diagnosis showed on release 1.1's layout are D1 to
+D5. The spare cells, revision register and trial metal revision of release
+1.3 had a review given the requirements and the whole plan (M1 to M8); the
+faults that their implementation showed in the plan are M9 to M12. Each row
+gives the failing case as found, its severity, what the design does about
+it, and the test or run that shows it. Test names are the testbench runs
+(``+test=NAME``). Metal revision 2 of release 1.4, the first change of
+function made in metal, had a review of its plan given the requirements and
+the whole plan, and its rows stand in a section of their own below, as do
+those of revision B of release 1.5 and of the APB counter pairs and BUSY.
 
 .. list-table::
    :header-rows: 1
@@ -601,8 +600,8 @@ Area and power recovery
 -----------------------
 
 Revision B lays out the released netlist a second time with its area and
-power recovered, beside the released layouts. Its plan was reviewed by a
-reviewer who got the requirements and the whole plan (R1 to R5, numbered
+power recovered, beside the released layouts. Its plan had a review
+given the requirements and the whole plan (R1 to R5, numbered
 apart from the first review's R rows above). R6 to R15 are faults in the
 plan or in the first layouts of revision B that this work showed, and R16
 a fault of the build that the first clean run of release 1.5 showed. Run r018
@@ -763,8 +762,8 @@ Revision B signed off
 ---------------------
 
 The plan to close revision B's area goal and global-route overflow at
-their causes was reviewed by a reviewer who got the requirements and the
-whole plan (S1 to S5). S6 to S9 are faults that this work showed. Run r022
+their causes had a review given the requirements and the whole plan
+(S1 to S5). S6 to S9 are faults that this work showed. Run r022
 is the diagnosis of revision A and of release 1.5's revision B, run r023
 revision B's changes and attempts, and run r024 the clean build of
 release 1.6.
@@ -848,10 +847,9 @@ release 1.6.
        capacity. Holding the skid's registers between the channel mouths
        gave 948 tracks
      - medium, because the overflow stays open
-     - Open, in the list of open items with revision B's figures (34
-       tracks on 23 edges at the routing stage; 24 on 17 routed again from
-       the final placement, 27 on 18 for the ECO revision). Detailed
-       routing has no violation
+     - Open, in the list of open items with the figures of the current
+       layouts (release 1.6's revision B had 34 tracks on 23 edges at the
+       routing stage). Detailed routing has no violation
      - The routing stage's congestion report and ``make route-overflow``
        (runs r023 and r024)
    * - S7
@@ -908,8 +906,8 @@ APB counter pairs and BUSY
 
 Two faults at the APB registers were found after release 1.6 (A1 and A2).
 The changed rules of the interface specification, section APB registers, and
-its row for ``presetn`` alone were then reviewed by a reviewer who got the
-requirements and the whole plan (A3 to A10). The tests named are in the
+its row for ``presetn`` alone were then read against the requirements and the
+whole plan (A3 to A10). The tests named are in the
 ``config`` run.
 
 .. list-table::
@@ -1004,3 +1002,77 @@ requirements and the whole plan (A3 to A10). The tests named are in the
      - None in the design; the specification states that there is no order
      - Specification text
 
+
+Layouts of the mended RTL
+-------------------------
+
+Every handed-off layout was made again from the mended RTL (run r027). The
+rows give what that rebuild found and how each item was settled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - L1
+     - Metal revision 2's change file named nets by their synthesized names
+       (``net8017``, ``_39554_`` ...), which the mended netlist gives to
+       other nets or drops, so it would have wired the wrong functions or
+       stopped
+     - high
+     - The change file is made again on the new base. Each reused net is
+       chosen by its function, from signatures that simulate the netlist
+       from random register words (``scripts/net_signatures.py``); each
+       lane's new D function was checked by signatures on the base and the
+       ECO revision before the run. The old file is kept in ``retired/``
+       with the commit at which it runs
+     - Sign-off's ``rtl`` and ``equiv`` of the four metal configurations
+       against revision 2's patched RTL; ``make metal-paths``
+   * - L2
+     - Every copy of lane 1's OR of bits 16 to 6, lane 2's
+       ``class_value[3]`` and lane 3's ``class_value[4]`` runs on Metal4 in
+       the new base, and a changed net is routed again whole, so the change
+       cannot be made on Metal1 to Metal3
+     - medium, because Metal4 and Via3 are two more masks
+     - The change file declares Metal1 to Metal4 with Via1 to Via3 and routes
+       on Metal2 to Metal4; the frozen layers of the metal configurations
+       are Via4 to TopMetal2. The plan allows Metal4 with its reason written
+     - ``make metal-layers-list`` and its self-test (a list without Via4
+       fails); the layer records of both metal revisions
+   * - L3
+     - Lane 1's first NOR2 had no access point for its output with the
+       neighbours' wiring held (router message DRT-0073), and lane 3's
+       group at band 4 gave a 221 um D net without a ``buf_4``
+     - low
+     - Lane 1 takes ``nor3``; lane 3 takes the group at band 2, 23 um from
+       its register
+     - The metal stage's finish (new nets over 200 um without a ``buf_4``
+       stop it) and its self-test at 100 um
+   * - L4
+     - Revision B laid out from the mended RTL with release 1.6's flow is
+       1,449 um2 over its area goal in the base and 2,275 um2 in the ECO
+       revision, the growth spread over the repairs' buffers and hold cells
+       in every unit
+     - high
+     - Area recovery in revision B: cells with setup slack to spare are
+       sized down on global routes to that stage's margin and on the
+       extraction to the setup margin and the hold cells' guard, with hold
+       repaired after each. A driver of more than 0.1 pF keeps its size on
+       the extraction, since without that bound the routed layout missed
+       setup through a NAND2 sized down on a 0.149 pF wire. Base 582,375
+       um2, ECO revision 583,201 um2, 4 under the goal; a placement setup
+       margin of -0.6 ns (584,373 um2, setup missed) was not taken
+     - Sign-off's ``goals`` and ``slack`` on revision B's four
+       configurations
+   * - L5
+     - The mended distributor's busy term gives a path from the assembler's
+       skid register to the status register across the die, -0.825 ns at
+       revision B's clock-tree stage at 160 MHz
+     - medium
+     - Met by the repairs on global routes and after routing in both
+       revisions; no multicycle or false path is set on it
+     - Sign-off's ``slack`` at 160 MHz

@@ -15,21 +15,22 @@ floorplan without that move.
 These notes give what the chip's top needs to place, connect, time and
 power the block. What the ports do is specified in the Kalymnos-VLC
 interface specification, and the floorplan and clocking are derived in the
-Kalymnos-VLC design plan. The figures come from one clean build and
-sign-off of both revisions, and of the trial metal revision, at both grades
-at commit 326e205 (release 1.3), recorded as run r015 (base) and run r016
-(ECO and trial). All six configurations passed sign-off in that build, with
-29 checks on the base and 30 on the ECO and the trial at each grade, and
-every own check and the checks of both view folders passed too. Release 1.3
-added spare cells, shared ties and timed synthesis against release 1.2, so
-the top must balance to the arrivals below.
+Kalymnos-VLC design plan. The layouts are those of release 1.7, made from
+the RTL with the APB mends, and the figures come from its clean build, run
+r027. Revision A's layouts (the base, the ECO revision and their metal
+revisions) were built and signed off in one ``make signoff`` of commit
+54e8d31, and those of revision B (section Revision B) in a clean build of
+commit 9dd0e03, whose revision A layouts are the same. All eight
+configurations of revision A passed sign-off, with 29 checks on the base
+and 30 on the ECO revision and on each metal revision at each grade. The
+own checks and the view checks of the base and the ECO revision passed at
+both grades. Every layout is new against release 1.6, so the top must take
+the new views and balance to the arrivals below.
 
-Release 1.4 keeps both layouts as release 1.3 released them, and ``make
-signoff`` fails a rebuild that differs from release 1.3's record on any
-layer. It adds metal revision 2 of each revision, which changes the level
-codebook by wires on Metal1 to Metal3 alone (section Metal-only changes).
-Run r017, the clean build and sign-off of release 1.4, gives the figures of
-the metal revisions.
+``make signoff`` fails a rebuild of a base or ECO layout that differs from
+its per-layer record on any layer. Revision A's base and ECO revision each
+also have metal revision 2, which changes the level codebook by wires on
+Metal1 to Metal4 alone (section Metal-only changes).
 
 Views
 -----
@@ -94,28 +95,27 @@ fast corner.
    :widths: 40 30 30
 
    * - Output
-     - Base, run r015 (ns)
-     - ECO, run r016 (ns)
+     - Base, run r027 (ns)
+     - ECO, run r027 (ns)
    * - ``m_axis_tdata[0]``, slow
-     - 2.79
-     - 3.16
+     - 2.69
+     - 3.07
    * - ``m_axis_tdata[0]``, fast
-     - 1.15
-     - 1.27
+     - 1.11
+     - 1.23
    * - All 90 stream outputs, slow
-     - 2.67 to 2.92
-     - 2.97 to 3.51
+     - 2.59 to 2.94
+     - 2.90 to 3.37
    * - All 90 stream outputs, fast
-     - 1.11 to 1.20
-     - 1.20 to 1.36
+     - 1.08 to 1.22
+     - 1.17 to 1.33
 
 The ECO's arcs are longer because it adds a long wire and a pin buffer
 between each stream register and its pin. Every other output has the same
-tables in both revisions. The arcs are within 0.1 ns of release 1.2's, and
-0.3 to 0.7 ns shorter than release 1.1's, because the base now sizes the stream's registers and port buffers
-for the ECO's wire (Kalymnos-VLC design plan, section 160 MHz grade). The
-timing models do not depend on the grade; the grade's SDC views set the
-period.
+tables in both revisions. The base sizes the stream's registers and port
+buffers for the ECO's wire (Kalymnos-VLC design plan, section 160 MHz
+grade). The timing models do not depend on the grade, and the grade's SDC
+views set the period.
 
 Pins
 ----
@@ -123,11 +123,11 @@ Pins
 Signal pins are 0.2 x 0.72 um rectangles on the die edge, on Metal3 on the
 west and east edges and on Metal4 on the south and north edges. Positions
 below are pin centers in um from the die's south-west corner, as the
-pin-order files of run r015 (base) and run r016 (ECO) give them. They are the
-same as in release 1.0. Within each
-group on the base's edges, bus bits rise with the coordinate. On the ECO's
-north edge the stream runs from ``m_axis_tvalid`` at the west end to
-``m_axis_tdata[0]`` at the east end, so its bits fall with the coordinate.
+pin-order files of run r027 give them. They are the same as in release 1.0.
+Within each group on the base's edges, bus bits rise with the coordinate.
+On the ECO's north edge the stream runs from ``m_axis_tvalid`` at the west
+end to ``m_axis_tdata[0]`` at the east end, so its bits fall with the
+coordinate.
 
 .. list-table::
    :header-rows: 1
@@ -271,60 +271,57 @@ Clocks
 block's own trees. The top must deliver its clocks so that its
 registers on the block's port paths see the edge when the block's registers
 do, which is sign-off's mean arrival below. Sign-off takes that mean over
-every register clock pin of the clock, 4,708 for ``clk`` (the SRAMs' clock
-pins left out, the 136 spare flops on ``clk`` included) and 169 for ``pclk``
-(6 spare flops), and it is the same in both modes and all three layouts. The registers on each clock's port paths are then held
+every register clock pin of the clock, 4,706 for ``clk`` (the SRAMs' clock
+pins left out, the 134 spare flops on ``clk`` included) and 170 for ``pclk``
+(4 spare flops), and it is the same in both modes and in all four layouts
+of revision A. The registers on each clock's port paths are then held
 within a window of it. The rows of the own clock-tree check are given for
-comparison, and release 1.0's arrival for the change.
+comparison. The arrivals of the earlier layouts are in their run records.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - Figure (run r015)
+   * - Figure (run r027)
      - Slow (ns)
      - Typical (ns)
      - Fast (ns)
    * - ``clk``, sign-off mean arrival
-     - 2.110
-     - 1.352
-     - 0.920
-   * - ``clk``, sign-off mean arrival in release 1.2 (run r013)
-     - 2.075
-     - 1.329
-     - 0.903
+     - 2.080
+     - 1.335
+     - 0.910
    * - ``pclk``, sign-off mean arrival
-     - 0.832
-     - 0.529
-     - 0.357
-   * - ``clk``, own clock-tree check, insertion delay over all 4,732 sinks
-     - 2.390
-     - 1.576
-     - 1.103
+     - 0.743
+     - 0.474
+     - 0.321
+   * - ``clk``, own clock-tree check, insertion delay over all 4,730 sinks
+     - 2.309
+     - 1.517
+     - 1.066
    * - ``clk``, own clock-tree check, mean over its 231 port registers
-     - 2.202
-     - 1.400
-     - 0.951
+     - 2.160
+     - 1.379
+     - 0.939
 
 The arrivals are the same at both grades, since the grades share the
-layout, and the ECO and the trial give the same figures within a
-picosecond.
+layout. Sign-off reads the same arrivals in the ECO revision and the metal
+revisions, and the own check reads the ECO revision within a picosecond of
+the base.
 
-Inside the block, the register clock pins of ``clk`` arrive within 0.234
-ns of each other at sign-off (2.009 to 2.243 ns), the ``clk`` port
-registers within 0.072 ns of their mean arrival, both at the slow corner,
-and the clock-pin slew is 109 ps at the typical corner, against its limit of
-150 ps. The own clock-tree check reads a skew of 0.425 / 0.325 / 0.250 ns
-over all 4,732 ``clk`` sinks, the 24 SRAM clock pins included, and its 231
-functional port registers within 0.040 / 0.034 / 0.043 ns of their own mean
-(slow / typical / fast). The check's skew
-is the larger because it counts the SRAM clock pins, which sign-off leaves
-out. The tree drives the SRAMs about 0.2 ns ahead of their registers
-(Kalymnos-VLC design plan, section Clock tree), and an SRAM clock pin is the
-check's earliest sink at every corner. Sign-off's port window counts every
-register on a port path, and the own check the 231 registers of the
-coefficient, size and stream ports; sign-off's figure rose from 0.063 ns in
-release 1.1, and this run did not break it down by register.
+Inside the block, the register clock pins of ``clk`` arrive within 0.211
+ns of each other at sign-off (1.954 to 2.165 ns), the ``clk`` port
+registers within 0.126 ns of their mean arrival, both at the slow corner,
+and the clock-pin slew is 123 ps at the typical corner, against its limit of
+150 ps. The own clock-tree check reads a skew of 0.384 / 0.284 / 0.230 ns
+over all 4,730 ``clk`` sinks, the 24 SRAM clock pins included, and its 231
+functional port registers within 0.083 / 0.039 / 0.030 ns of their own mean
+(slow / typical / fast). The check's skew is the larger because it counts
+the SRAM clock pins, which sign-off leaves out. The tree drives the SRAMs
+about 0.2 ns ahead of their registers (Kalymnos-VLC design plan, section
+Clock tree), and an SRAM clock pin is the check's earliest sink at every
+corner. Sign-off's port window counts every register on a port path (245
+on ``clk``), and the own check the 231 registers of the coefficient, size
+and stream ports.
 
 The own check reads each register about 6% later than sign-off's arrival.
 It takes the late arrival with the constraints' 5% derate, and it reads the
@@ -366,9 +363,8 @@ test, ``test_mode`` at 1 takes both resets straight from their pins and
 opens every clock gate, and ``scan_en`` at 1 shifts eight chains, chain *i*
 from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 starts with the ``pclk``
 flops, followed by a lockup latch and then ``clk`` flops, which is why its
-input counts from ``pclk``. In both revisions (runs r015 and r016), chains
-0 to 5 hold 592 flops and chains 6 and 7 hold 591, and chain 0 also holds
-the lockup latch.
+input counts from ``pclk``. In both revisions (run r027), chain 0 holds
+593 flops and the lockup latch, and chains 1 to 7 hold 592 flops each.
 
 Only shift is constrained for test. No mode times a capture cycle with
 ``test_mode`` at 1 and ``scan_en`` at 0, and functional operation with
@@ -399,11 +395,12 @@ The block expects TopMetal2 straps 10 um wide, VDD and VSS each at a pitch of
 200 um and 100 um apart, which cross every TopMetal1 strap of their net nine
 times (198 crossings a net). Sign-off feeds each supply only at those
 crossings, at the points listed in the sign-off configuration's power
-sources, and reads a static drop of 0.103% on VDD and 0.084% on VSS at
-137.5 MHz and 0.120% and 0.098% at 160 MHz, in runs r015 and r016 alike,
-against the specification's 3% per rail. Sign-off loads the grid with each
-cell's average power over the whole workload run at the grade's clock
-(54.23 mW with the SRAMs at 137.5 MHz, 62.97 mW at 160 MHz). Full load draws
+sources, and reads a static drop of 0.101% on VDD and 0.065% on VSS at
+137.5 MHz and 0.118% and 0.075% at 160 MHz in every layout of revision A
+(run r027), against the specification's 3% per rail. Sign-off loads the
+grid with each cell's average power over the whole workload run at the
+grade's clock (54.91 mW with the SRAMs at 137.5 MHz, 63.76 mW at 160 MHz in
+the base). Full load draws
 about a quarter more, and its drop was not computed. A sparser top grid
 raises the block's share, because the drop along a TopMetal1 strap grows
 with the distance between its feed points.
@@ -423,38 +420,36 @@ adds no shape that the top must space from.
    :widths: 40 22 22 16
 
    * - Figure (typical corner)
-     - Base, run r015, 137.5 / 160 MHz
-     - ECO, run r016, 137.5 / 160 MHz
+     - Base, run r027, 137.5 / 160 MHz
+     - ECO, run r027, 137.5 / 160 MHz
      - Source
    * - Standard-cell power at full load
-     - 35.302 / 41.025 mW
-     - 35.308 / 41.032 mW
+     - 36.169 / 42.034 mW
+     - 36.176 / 42.042 mW
      - own idle-power check
    * - Standard-cell power at idle (clock running, no coefficients)
-     - 3.716 mW (10.5%) / 4.274 mW (10.4%)
-     - 3.716 mW (10.5%) / 4.274 mW (10.4%)
+     - 3.756 mW (10.4%) / 4.321 mW (10.3%)
+     - 3.756 mW (10.4%) / 4.321 mW (10.3%)
      - own idle-power check
    * - Full load with the SRAMs
-     - 68.250 / 79.364 mW (32.949 / 38.340 mW in the SRAMs)
-     - 68.257 / 79.372 mW
+     - 69.118 / 80.374 mW (32.949 / 38.340 mW in the SRAMs)
+     - 69.124 / 80.381 mW
      - own idle-power check
    * - Idle with the SRAMs
-     - 4.060 / 4.674 mW (0.344 / 0.400 mW in the SRAMs)
-     - 4.060 / 4.675 mW
+     - 4.101 / 4.721 mW (0.344 / 0.400 mW in the SRAMs)
+     - 4.101 / 4.721 mW
      - own idle-power check
    * - Whole workload run, SRAMs included
-     - 54.23 / 62.97 mW
-     - 54.24 / 62.98 mW
+     - 54.91 / 63.76 mW
+     - 54.92 / 63.77 mW
      - sign-off power
 
 Full load and idle are windows of the testbench's workload run, while
 sign-off averages the whole run. The idle share moves by a few tenths of a
 percent between builds of the same scripts, as the run r005 record
-explains. Release 1.2 read 3.493 mW at idle (9.9%), release 1.1 3.509 mW
-(10.1%) and release 1.0 5.113 mW (14.0%). Release 1.3's rise comes with the
-spare flops, some of which are clocked from free branches that run at idle,
-and with the timed netlist; how much each gives was not measured. Full-load power at 160 MHz is 1.16 times that at 137.5 MHz, as the
-clock ratio gives, and the idle share stays the same within a few tenths.
+explains. Full-load power at 160 MHz is 1.16 times that at 137.5 MHz, as
+the clock ratio gives, and the idle share stays the same within a few
+tenths.
 
 The ECO revision
 ----------------
@@ -474,44 +469,39 @@ configuration holds the pins and the pin order of the base, the stream's
 pins excepted, and the pin-order files of the two revisions differ only in
 the stream's rows.
 
-The ECO of run r016 was made on the routed database of the r015 base in the
+The ECO of run r027 was made on the routed database of the base in the
 same build. Its whole sign-off runs passed with 30 checks at each grade,
 DRC, LVS and the check of what the ECO may change included, and the
 equivalence checker proved its netlist equal to the RTL with shift held off.
-The figures that differ between the revisions are these:
+Besides the clock-to-output and the power given above, the figures that
+differ between the revisions are these:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - Base, run r015
-     - ECO, run r016
+     - Base, run r027
+     - ECO, run r027
    * - Placed standard cells, fill left out
-     - 37,123
-     - 37,214 (91 pin buffers added, none moved)
+     - 36,913
+     - 37,004 (91 pin buffers added, none moved)
    * - Utilization
-     - 53.51%
-     - 53.53%
+     - 53.41%
+     - 53.43%
    * - Worst stream output setup slack, functional mode, slow, 137.5 / 160 MHz
      - met with the base's 2.9 ns budget
-     - +1.517 / +0.494 ns (``m_axis_tuser[12]``, 4.0 ns budget)
+     - +1.628 / +0.605 ns (``m_axis_tkeep[6]``, 4.0 ns budget)
    * - ``m_axis_tready`` setup slack, slow, 137.5 / 160 MHz
      - met
-     - +1.284 / +0.262 ns
-   * - ``m_axis_tdata[0]`` clock-to-output, slow / fast
-     - 2.79 / 1.15 ns
-     - 3.16 / 1.27 ns
-   * - Whole workload run, SRAMs included, typical corner, 137.5 / 160 MHz
-     - 54.23 / 62.97 mW
-     - 54.24 / 62.98 mW
+     - +1.335 / +0.313 ns
 
-Setup slack (+1.166 ns at 137.5 MHz and +0.144 ns at 160 MHz at the slow
-corner, a ring SRAM's read data into the assembler), hold slack (+0.107 ns at
+Setup slack (+1.143 ns at 137.5 MHz and +0.120 ns at 160 MHz at the slow
+corner, a ring SRAM's read data into the assembler), hold slack (+0.106 ns at
 the fast corner), the clock arrivals, skew and tree, the static IR drop, the
 scan chains and the idle share are the same in both. The ECO's port slacks
 were read in OpenSTA with the kit's Liberty on sign-off's parasitics, with
-each grade's ECO constraints; the kit's Liberty reads input ports 0.04 to
+each grade's ECO constraints. The kit's Liberty reads input ports 0.04 to
 0.16 ns lower than sign-off does (run r014).
 
 Metal-only changes
@@ -548,7 +538,7 @@ specification, section Coded format).
      - The trial metal revision of release 1.3, never handed off
      - Never seen in a delivered part. Treat it as unknown
    * - 2
-     - Metal revision 2 of the base and of the ECO revision, from release 1.4
+     - Metal revision 2 of revision A's base and ECO revision
      - Six-row level codebook
 
 No other value has been delivered. The interface specification has later
@@ -574,7 +564,8 @@ released layout. Metal revision 2 serves as the model:
 #. Write the change file as ``flow/metal_revision2.tcl`` is written. It
    declares its layers before the run (Metal1 to Metal3 with Via1 and Via2,
    and Metal4 with Via3 only with the reason written there, because each
-   declared layer is a new mask), names the routing layers and gives each
+   declared layer is a new mask; metal revision 2 on the layouts of the
+   mended RTL declares them), names the routing layers and gives each
    pin move as an instance, a pin and a target. A target is the net on
    another pin, a net of the released layout by name, which must exist, or
    a new net, which must not. New gates come from the spare group nearest
@@ -583,9 +574,14 @@ released layout. Metal revision 2 serves as the model:
    exchanging the nets of its tie-high and tie-low. The file also lists the
    spares that it takes by lane, for the spare report and the changed-path
    check.
-#. Choose only nets that already lie on the declared layers. A spare whose
-   tie net runs on Metal4, or a released net routed on Metal4, cannot take
-   part without a Metal4 edit (Kalymnos-VLC design review, rows V7 and V8).
+#. Choose only nets that already lie on the declared layers, since a
+   changed net is routed again whole. A spare whose tie net runs on Metal4,
+   or a released net routed on Metal4, cannot take part without a Metal4
+   edit (Kalymnos-VLC design review, rows V7 and V8). Nets are named by
+   their synthesized names, which every new netlist gives to other nets,
+   so a change file serves only the layout that it was written for;
+   ``scripts/net_signatures.py`` finds the nets of a needed function in a
+   layout's netlist.
 #. Run ``make metal`` for the base (``build/kalymnos_vlc/layout`` into
    ``build/kalymnos_vlc/metal``, against ``runs/layers_base.txt``) and
    ``make eco-metal`` for the ECO revision (``build/kalymnos_vlc/eco`` into
@@ -618,17 +614,17 @@ released layout. Metal revision 2 serves as the model:
    and via layer that the change file does not declare.
    ``make metal-layers-list`` checks those lists against the change file.
 
-``make signoff`` builds all four layouts and the copy's netlist, signs off
-the eight configurations in two batches of four, and runs the own checks of
-both metal revisions at each grade (``metal-checks``: the layout checks, the
-changed paths, scan shift, the four-state run, idle power, and the port
-slack of the ECO revision's metal revision). It then writes the spare
-reports, checks every layer record and the frozen layer lists, and writes
-the final report and the views of all four layouts.
+``make signoff`` builds revision A's four layouts, the copy's netlist and
+revision B's two layouts, signs off the twelve configurations in three
+batches of four, and runs the own checks of both metal revisions at each
+grade (``metal-checks``: the layout checks, the changed paths, scan shift,
+the four-state run, idle power, and the port slack of the ECO revision's
+metal revision). It then writes the spare reports, checks every layer
+record and the frozen layer lists, and writes the final report and the
+views of all six layouts.
 
 A later change that starts from a metal revision's layout needs that layout
-recorded layer by layer first. Release 1.4 records only the two METAL 0
-layouts.
+recorded layer by layer first. Only the METAL 0 layouts are recorded.
 
 Metal revision 2
 ~~~~~~~~~~~~~~~~
@@ -643,33 +639,39 @@ built only from release 1.3's commit.
 Each lane's ``level_k[0]`` must load 1 when a pair loads the class and
 ``class_value``, the magnitude less one, is 31 or more. Each lane takes its
 gates from the spare group nearest its codebook registers, and reuses nets
-of the released compare.
+of the released compares that hold the needed function, found by
+simulating the netlist of the layout that is changed
+(``scripts/net_signatures.py``). The change file of the layouts of the
+mended RTL is ``flow/metal_revision2.tcl``; that of releases 1.3 to 1.6
+named nets of their netlist and is kept in ``retired/``.
 
 .. list-table::
    :header-rows: 1
    :widths: 8 22 26 44
 
    * - Lane
-     - Spare group, distance from the register
+     - Spare group, distance from the register (um, along the wire to the
+       group's middle)
      - Gates
      - Where the term enters
    * - 0
-     - ``lane0_band2``, 166 um
-     - 4 NAND2, OAI21, inverter
-     - ANDed with the load net, then ORed with the released D value through
-       its inverse. The released inverter's output is left with no load
+     - ``lane0_band2``, 155
+     - 4 NAND2, NOR2, MUX2
+     - The compare is built from partial ORs of the high bits; ANDed with
+       the load net, it selects the group's tie-high in place of the
+       released D value through the MUX2
    * - 1
-     - ``lane1_band2``, 112 um
+     - ``lane1_band2``, 129
      - 2 NAND2, NOR2, OAI21, inverter
      - At the hold input of the O21AI that drives D, because lane 1's D net
-       runs on Metal4 and the lane has no load net on Metal1 to Metal3
+       runs on Metal4 and the lane has no load net of its own
    * - 2
-     - ``lane2_band0``, 71 um
+     - ``lane2_band0``, 44
      - NAND2, NOR2, OAI21, MUX2
      - The MUX2 selects the group's tie-high in place of the released D
        value
    * - 3
-     - ``lane3_band4``, 98 um
+     - ``lane3_band2``, 23
      - 2 NAND2, NOR2, AOI21, inverter
      - An AOI21 of the load, the compare and the released D value, then the
        inverter
@@ -678,27 +680,29 @@ REVISION bit 1's tie-high and tie-low exchange nets, so bit 1 reads 1. Bit
 0 stays at its tie-low.
 
 The change takes 20 spare gates and changes 64 nets: the new nets, the
-released nets that gain a load, and the group tie nets that lose pins. Only
-Metal1, Via1, Metal2, Via2 and Metal3 differ from the released layout, and
-every cell, the clock tree and the pins are as released. The longest new
-net, lane 0's D net, is 182.5 um on the base and 199.7 um on the ECO
-revision, where the held wiring differs. The longest reused net is 197.5 um
-on both. No port path passes the changed logic, so the pins and budgets
-above hold for both metal revisions. In run r017 the changed paths keep at
-least +2.023 ns of setup at 160 MHz and +0.406 ns of hold, and every other
-figure of the views' tables is the start's.
+released nets that gain a load, and the group tie nets that lose pins. It
+declares Metal1 to Metal4 with Via1 to Via3, because every copy of lane 1's
+OR of bits 16 to 6, lane 2's ``class_value[3]`` and lane 3's
+``class_value[4]`` runs on Metal4 in these layouts; only those seven layers
+differ from the start, and every cell, the clock tree and the pins are as
+in the start. The longest new net, lane 0's D net, is 149.1 um and the
+longest reused net, lane 3's ``class_value[5]``, 174.8 um, the same in both
+revisions; the worst antenna ratio of a changed net is 40.9 against 200. No
+port path passes the changed logic, so the pins and budgets above hold for
+both metal revisions. The changed paths' slack is in run r027, and every
+other figure of the views' tables is the start's.
 
 Revision B
 ----------
 
-Revision B is the same RTL laid out again, from a netlist of its own since
-release 1.6, with fewer added cells and less area (Kalymnos-VLC design
-plan, sections Revision B and Revision B at release 1.6). Its function,
-ports, pin places and order, budgets, outline, macro places, power grid and
-REVISION (0) are those of revision A, and its ECO revision moves the same
-pins in the same way. A top takes revision B's views in place of revision
-A's, from ``build/kalymnos_vlc_b/views`` and ``build/kalymnos_vlc_b/eco/views``
-after ``make signoff``. What differs:
+Revision B is the same RTL laid out again, from a netlist of its own, with
+fewer added cells and less area (Kalymnos-VLC design plan, sections
+Revision B, Revision B at release 1.6 and Revision B on the mended RTL).
+Its function, ports, pin places and order, budgets, outline, macro places,
+power grid and REVISION (0) are those of revision A, and its ECO revision
+moves the same pins in the same way. A top takes revision B's views in
+place of revision A's, from ``build/kalymnos_vlc_b/views`` and
+``build/kalymnos_vlc_b/eco/views`` after ``make signoff``. What differs:
 
 - the netlist, which revision B synthesizes at the highest effort and which
   is proved equivalent to the RTL, so the instance names of the logic are
@@ -710,24 +714,26 @@ after ``make signoff``. What differs:
   the chains' order is revision B's netlist, with the same eight chains, the
   same ports and the ``pclk`` flops at the head of chain 0;
 - the spare groups, which stand by the same rules near revision B's
-  registers (73 groups against revision A's 71), and the spare report that
+  registers (75 groups against revision A's 69), and the spare report that
   names them;
-- power: 34.190 mW of standard cells at full load and 3.702 mW idle at
-  137.5 MHz (run r025), 3.2% less than revision A at full load;
-- hold, +0.069 ns at the fast corner in sign-off against revision A's
-  +0.107 ns.
+- power: 33.826 mW of standard cells at full load and 3.695 mW idle at
+  137.5 MHz (run r027), 6.5% less than revision A at full load;
+- hold, +0.080 ns at the fast corner in sign-off against revision A's
+  +0.106 ns.
 
-Revision B is handed off from release 1.6 (commit 4958bba, run r025).
-Release 1.5's revision B was never signed off and is superseded; its views
-are rebuilt from release 1.5's commit (d49aa71) if they are ever needed.
+Revision B is handed off from release 1.7 (commit 9dd0e03, run r027). Its
+four configurations passed sign-off there, with 29 checks on the base and
+30 on the ECO revision at each grade, and its base and ECO revision hold
+582,375 and 583,201 um2 of standard cells. The revision B layouts of
+earlier releases are described in their run records.
 
-Release 1.6 and the APB mends
------------------------------
+Layouts before the APB mends
+----------------------------
 
-The layouts of release 1.6, of both revisions, are built from the RTL
-before the APB mends (design review, rows A1 and A2), and software that
-drives them should allow for both faults until layouts of the mended RTL
-are handed off:
+Every layout of release 1.7 is built from the RTL with the APB mends
+(Kalymnos-VLC design review, rows A1 and A2). Those of release 1.6 and
+earlier are not, and software that drives a part made from one of them
+should allow for both faults:
 
 - A SLICE_COUNT and PICTURE_COUNT pair read back to back right after
   another counter read can come from two snapshots. A pair read alone, or

@@ -766,10 +766,11 @@ hold the class (a zero) or restart it (a DC), ``class_value`` carries the
 zero's or the DC's value, so a term ORed at the D pin would change the class
 there (V1 in the design review). Each lane therefore ANDs the term with the
 netlist's load net, or brings it in ahead of the hold where the load net is
-out of reach. It reuses the OR of the high bits that the released compare
-(``class_value < 15``) already holds. The gates, 4 to 6 a lane, come from the
-group nearest the lane's codebook registers. REVISION bit 1 moves from its
-tie-low to its tie-high. The integration notes give the change lane by
+out of reach. It reuses the ORs of the high bits that the released
+compares already hold, found by their function in the netlist of the layout
+that is changed (``scripts/net_signatures.py``). The gates, 4 to 6 a lane,
+come from the group nearest the lane's codebook registers. REVISION bit 1
+moves from its tie-low to its tie-high. The integration notes give the change lane by
 lane.
 
 The released encoder shifts a level by any 3-bit ``level_k``, so the
@@ -801,10 +802,14 @@ Procedure
 ^^^^^^^^^
 
 ``make metal`` (base) and ``make eco-metal`` (ECO revision) read the change
-file, ``flow/metal_revision2.tcl``, which declares Metal1 to Metal3 with
-Via1 and Via2 before the run. Metal4 with Via3 would be declared only where
-a net cannot be routed in three layers, with the reason written, since it
-costs two more masks. The frozen ``layers`` list of each metal configuration
+file, ``flow/metal_revision2.tcl``, which declares its layers before the
+run. Metal4 with Via3 is declared only where a net cannot be routed in three
+layers, with the reason written, since it costs two more masks. On the
+layouts of the mended RTL it declares Metal1 to Metal4 with Via1 to Via3:
+a changed net is routed again whole, and every copy of three bits that the
+change needs (lane 1's ``class_value[6]``, which only its OR of bits 16 to
+6 carries, lane 2's ``class_value[3]`` and lane 3's ``class_value[4]``) runs
+on Metal4 there. The frozen ``layers`` list of each metal configuration
 follows from the declaration.
 
 Every layer that the change does not declare reuses the released mask. Each
@@ -832,7 +837,7 @@ buffers and moved none), so the same change file applies to it.
 
 Each keeps the base layers, placement, clock tree, pins, pin order and
 outline, and lists in ``layers`` every metal and via layer that the change
-does not declare (Via3 to TopMetal2). Each reads a design file that takes
+does not declare (Via4 to TopMetal2). Each reads a design file that takes
 the patched copy with the macro at 2, and is proved equal to that copy. The
 own checks run on both metal revisions at both grades, and the spare report
 lists the used spares by lane. ``make signoff`` signs off the eight
@@ -1143,3 +1148,28 @@ ECO revision's area too. The count by
 cell function is 8,412 against 9,538 for release 1.5's revision B. Release
 1.5's revision B was never signed off and is superseded; make rebuilds it
 from release 1.5's commit.
+
+Revision B on the mended RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The APB mends change a few dozen cells of the netlist, whose area stays
+release 1.6's. With release 1.6's flow the mended netlist lays out at
+584,654 um2 in the base and 585,480 um2 in the ECO revision, over the goal
+(run r026): a move of the size that the paragraph above warns of, spread
+over the repairs' buffers and hold cells in every unit, with one new long
+path from the assembler's skid register to the status register through the
+distributor's busy term.
+
+Setup is repaired on estimates that read worse than the extraction, so
+revision B now recovers area where the extraction shows slack to spare.
+On global routes, after the setup and hold repairs, cells are sized down to
+that stage's setup margin (-0.15 ns) and hold is repaired again. After
+routing, the same is done on the extraction down to the setup margin and
+the hold cells' guard (0.05 + 0.05 ns). A resized cell's net is then
+estimated from its global route until the stage routes it again, and a NAND2
+sized down on a 0.149 pF wire missed setup by 0.125 ns after routing, so a
+driver of more than 0.1 pF keeps its size there. The base comes to 582,375
+um2 and the ECO revision to 583,201 um2, 4 um2 under the goal (run r027).
+That margin is far below the 1,500 um2 by which neighbouring settings move
+the area, so any change to revision B's flow or to the RTL must be judged on
+its ECO revision's area again.
