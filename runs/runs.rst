@@ -298,3 +298,15 @@ cells without macros.
      - 0
      - A 36,913, B 33,308
      - A 609,865, B 584,654 (ECO revision 585,480)
+   * - r027
+     - 54e8d31, 9dd0e03
+     - release 1.7: clean builds of every layout from the mended RTL, all
+       twelve configurations SIGNOFF PASS with ``--record`` and ``--release``,
+       every own check and self-test passed; revision B's area recovery
+     - A +1.143 / +0.120, B +1.136 / +0.114
+     - 0
+     - A +0.106, B +0.080
+     - A 2 tracks, B 15 tracks
+     - 0
+     - A 36,913, B 33,301
+     - A 609,865, B 582,375 (ECO revision 583,201)
