@@ -764,8 +764,10 @@ What the views leave out
   a capacitance range, which OpenSTA reads at its top on late paths, so the
   views' input-port arcs are up to 0.16 ns more pessimistic than sign-off's
   timing (run r008). How far this moves each arc in the views was not
-  measured. The SRAM models that the two read are the
-  same.
+  measured. In revision B's ECO revision at 160 MHz the own port report
+  reads the path from ``m_axis_tready`` at -0.043 ns on the kit's copy and
+  at +0.041 ns, sign-off's figure, on the platform's copy (run r027). The
+  SRAM models that the two read are the same.
 - The kit has no SRAM model at -40 C, so the fast timing model holds the
   SRAMs' -55 C model, as sign-off's fast corner does.
 - The LEF obstructs Metal1 to TopMetal1 over the whole block, free tracks

@@ -299,9 +299,15 @@ parasitics), slow corner, revision A and then revision B::
   coefficient inputs   slow_1p08V_125C  setup +1.003 ns  coef_data[24] to u_dist.input_data[24]$_DFF_PP0_/D
 
 Revision B's ``m_axis_tready`` path reads -0.043 ns in this report, where
-sign-off passes the configuration with +0.041 ns of setup; release 1.6's
-revision B read +0.137 ns there. It is listed open; whether the area
-recovery took the difference was not isolated.
+sign-off passes the configuration with +0.041 ns of setup on the same path;
+release 1.6's revision B read +0.137 ns there. The report was run again on
+revision B's ECO revision at 160 MHz in a checkout of adc748b: with the SDC
+that sign-off wrote out (its ``effective.sdc``) in place of the grade's ECO
+constraints it read -0.044 ns, and with the layout flow's copy of the
+standard-cell Liberty (revision 0.1.3, which sign-off reads) in place of the
+kit's (revision 0.1.4) +0.041 ns, sign-off's figure. The difference is the
+Liberty revision. The hand-off timing models are written from the kit's
+Liberty, so the item stays open.
 
 Global-route overflow (pending): revision A 2 tracks on 2 gcell edges at
 the routing stage's last global route, 2 on 2 and 3 on 3 routed again from
@@ -335,5 +341,6 @@ What was not run
   stopped at 08:05 and its revision checks were run by their own target;
   build 2 did not run revision A's sign-off or revision checks, and its
   revision A layouts were compared with the records only.
-- The port-slack difference on revision B's ``m_axis_tready`` was not
-  traced to a cause.
+- Whether the area recovery took the drop from release 1.6's +0.137 ns on
+  revision B's ``m_axis_tready`` (both on the kit's Liberty) was not
+  isolated.
