@@ -966,9 +966,10 @@ whole plan (A3 to A10). The tests named are in the
      - The loop bounds did not follow from a stated first edge
      - medium
      - A count is in the copies by the eleventh rising ``pclk`` edge after
-       the slice's last beat (two round trips of the handshake when the
-       count changes just after a snapshot). A one-counter loop loads every
-       second edge and returns it by the twelfth, an alternating loop loads
+       the slice's last beat where no hold has delayed it (two round trips
+       of the handshake when the count changes just after a snapshot). A
+       one-counter loop loads every second edge and returns it by the
+       twelfth, an alternating loop loads
        every eighth and returns it by the twenty-second
      - Polling loops: worst seen 6 and 12 rises
    * - A6

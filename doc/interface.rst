@@ -843,7 +843,12 @@ registered once more before the copies load. A read returns the copies as they
 stand after the ``pclk`` edge that starts its access phase. A slice is counted
 only by a read whose access phase starts at the fourth rising ``pclk`` edge
 after the ``clk`` edge at which its last beat was taken, or later. Its count
-is in the copies by the eleventh such edge, unless a hold keeps them.
+is in the copies by the eleventh such edge or, where a hold has kept the
+copies since the slice left, by the seventh rising ``pclk`` edge after the
+last edge at which a hold kept them, whichever is later. A snapshot that
+arrives during a hold waits for the hold to end, and the next one is
+requested only after it loads, so a hold can make a count one round trip of
+the handshake late, but never wrong.
 
 Counter reads hold the copies, so that two reads made as a pair come from one
 snapshot:
@@ -875,7 +880,14 @@ counters returns it by the twenty-second.
 
 While ``rst_n`` is low, STATUS reads exactly 0x8 and ERRORS, SLICE_COUNT and
 PICTURE_COUNT read 0, from the first ``pclk`` edge after ``rst_n`` falls,
-whatever a hold keeps. Only their return after the release lags, as above.
+whatever a hold keeps. CORE_RESET is not a copy of the core's reset but
+``rst_n`` through a two-flop synchronizer of its own in the ``pclk`` domain.
+It reads 1 in reads that start up to the second rising ``pclk`` edge after
+``rst_n`` rises and 0 from the fourth, and a read that starts at the third may
+return either. The core has left reset before that third edge, so a read of 0
+never finds it in reset. CONFIG_PENDING reads 1 from the read in which
+CORE_RESET first reads 0 until the configuration has been sent again (see
+Configuration crossing). ENABLED, BUSY, ERRORS and the counts return as above.
 
 REVISION is a constant of the layout and has no flip-flop. METAL is 0 in a
 layout built from the RTL and is raised by each metal-only revision of it
@@ -987,9 +999,12 @@ in that domain, so no crossing is left half done.
      - Registers return to their reset values, so the enable falls: the core
        discards a partly received slice, finishes the slices it holds and
        stops. ``apb_pready`` is 0 until two ``pclk`` edges after release.
-       The core's error bits and counts are kept. STATUS reads 0 (0x8 while
-       the core is in reset) and ERRORS 0 until the fifth rising ``pclk`` edge
-       after release. The reset clears the counter snapshot, so a new one is
+       The core's error bits and counts are kept. STATUS.ENABLED,
+       STATUS.BUSY and ERRORS read 0 until the fifth rising ``pclk`` edge
+       after release. CORE_RESET and CONFIG_PENDING are not copies and are
+       valid at once: STATUS reads 0x8 while the core is in reset, and
+       CONFIG_PENDING reads 1 after a core reset until the configuration has
+       been sent again. The reset clears the counter snapshot, so a new one is
        taken at once, and SLICE_COUNT and PICTURE_COUNT read 0 until it loads,
        by the eighth edge unless a hold keeps the copies.
    * - both

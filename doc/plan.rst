@@ -138,9 +138,13 @@ hand-over costs no cycle. The stream carries 8 bytes a cycle, 2,048 bytes in
 the 256 cycles of a slice, so four coefficients a cycle hold while the coded
 slices average up to about 2,000 bytes (interface specification, section
 Back-pressure). 1080p60 10-bit 4:2:2 needs about 249 million coefficients a
-second, 1.8 a cycle at 137.5 MHz, so four lanes give about twice the need. At
-2.6 coefficients a cycle and below, slices of 3,600 bytes are taken without a
-stall. With three lanes the margin falls to 1.6 times.
+second, 1.8 a cycle at 137.5 MHz, so four lanes give about twice the need.
+Larger slices are taken without a stall while the coefficient rate times the
+coded bytes a coefficient stays within the 8 bytes a cycle that the stream
+carries, that is up to 8 x 1,024 / *S* coefficients a cycle for slices of *S*
+bytes: 2.27 for slices of 3,600 bytes, and the 1.8 that 1080p60 needs for
+slices up to about 4,500 bytes. With three lanes the margin falls to 1.6
+times.
 
 Distributor, assembler and rings
 --------------------------------

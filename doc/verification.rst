@@ -78,6 +78,8 @@ shows a slice before the fourth ``pclk`` rise after its last beat, the bound
 in the specification's APB registers section. The ``config`` run also holds
 the upper bounds there: a loading read at the eleventh rise, a polling loop
 of one counter by the twelfth and an alternating loop by the twenty-second.
+No run checks the bound there that applies when a hold has kept the copies
+since the slice left (the seventh rise after the hold's last edge).
 The slices wait at the stream port with ``m_axis_tready`` at 0 and are let
 go at a chosen cycle, so that each count changes at a chosen point of the
 reads.
