@@ -766,13 +766,15 @@ has started.
 APB registers
 -------------
 
-The slave has no wait states. ``apb_pready`` is 1 in the access phase of every
+The slave has no wait states, except for an access held while it leaves reset
+(see Clocks and resets). ``apb_pready`` is 1 in the access phase of every other
 transfer and 0 otherwise, and ``apb_prdata`` and ``apb_pslverr`` are valid with
 it. An access to an address outside the map reads 0, writes nothing and sets
 ``apb_pslverr``. Writes to read-only registers are ignored without an error.
-Bits that the table does not name read 0, and writes to them are ignored. A
-CTRL or GEOMETRY write takes effect at the ``pclk`` edge that starts its access
-phase.
+Bits that the table does not name read 0, and writes to them are ignored.
+Except for that held access, a CTRL or GEOMETRY write takes effect at the
+``pclk`` edge that starts its access phase, and a read returns the value
+registered at that edge.
 
 .. list-table::
    :header-rows: 1
@@ -884,10 +886,14 @@ whatever a hold keeps. CORE_RESET is not a copy of the core's reset but
 ``rst_n`` through a two-flop synchronizer of its own in the ``pclk`` domain.
 It reads 1 in reads that start up to the second rising ``pclk`` edge after
 ``rst_n`` rises and 0 from the fourth, and a read that starts at the third may
-return either. The core has left reset before that third edge, so a read of 0
-never finds it in reset. CONFIG_PENDING reads 1 from the read in which
-CORE_RESET first reads 0 until the configuration has been sent again (see
-Configuration crossing). ENABLED, BUSY, ERRORS and the counts return as above.
+return either. If ``clk`` runs at its rated frequency from the release, the
+core has left reset before that third edge, so a read of 0 never finds it in
+reset. CONFIG_PENDING reads 1 from the read in which CORE_RESET first reads 0
+until the configuration has been sent again (see Configuration crossing).
+CORE_RESET does not see ``clk``: where ``clk`` starts later, a read of 0 can
+find the core still in reset, but no beat is accepted before the core leaves
+it, and CONFIG_PENDING stays 1 until the core has taken the configuration.
+ENABLED, BUSY, ERRORS and the counts return as above.
 
 REVISION is a constant of the layout and has no flip-flop. METAL is 0 in a
 layout built from the RTL and is raised by each metal-only revision of it
@@ -899,9 +905,6 @@ slave in reset no access completes (see Clocks and resets), and the first
 access that completes after it reads METAL. A write to it is ignored without
 an error. The map ends at 0x1C: 0x20 and every higher offset, and every offset
 with a bit set above bit 4, are outside it.
-
-A read returns the value registered at the ``pclk`` edge that starts its
-access phase.
 
 Enable and errors
 -----------------
@@ -998,7 +1001,8 @@ in that domain, so no crossing is left half done.
      - 4 ``pclk`` cycles
      - Registers return to their reset values, so the enable falls: the core
        discards a partly received slice, finishes the slices it holds and
-       stops. ``apb_pready`` is 0 until two ``pclk`` edges after release.
+       stops. ``apb_pready`` is 0 until the slave is out of reset (see
+       below).
        The core's error bits and counts are kept. STATUS.ENABLED,
        STATUS.BUSY and ERRORS read 0 until the fifth rising ``pclk`` edge
        after release. CORE_RESET and CONFIG_PENDING are not copies and are
@@ -1014,10 +1018,15 @@ in that domain, so no crossing is left half done.
 Every flip-flop in a reset's scope is cleared asynchronously, so the minimum
 lengths only cover the flip-flops' own pulse width with margin; nothing waits
 for a clock edge to be cleared. After release, a domain leaves reset two edges
-of its own clock later. A beat offered in the first ``clk`` cycle after
-``rst_n`` rises is not accepted, and an APB access started in the first
-``pclk`` cycle after ``presetn`` rises is held with ``apb_pready`` 0 until the
-slave is out of reset.
+of its own clock later, or three where the release comes too close before the
+first edge for the synchronizer's first flip-flop to take it. A beat offered in
+the first ``clk`` cycle after ``rst_n`` rises is not accepted. An APB access
+whose access phase starts at the first or second rising ``pclk`` edge after
+``presetn`` rises, or began while ``presetn`` was low, is held with
+``apb_pready`` 0 until the slave is out of reset and is taken at the third: a
+write takes effect there, a read returns the value registered there, and the
+access completes at the fourth. Where the first edge did not take the release,
+each of these edges comes one later.
 
 ``test_mode`` takes each reset straight from its pin, bypassing the
 synchronizers, and opens every clock gate, so a tester controls both. It is 0

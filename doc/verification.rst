@@ -84,6 +84,15 @@ The slices wait at the stream port with ``m_axis_tready`` at 0 and are let
 go at a chosen cycle, so that each count changes at a chosen point of the
 reads.
 
+The ``resets`` runs start reads and writes in the first cycle after
+``presetn`` rises and check their read value or effect, and every run checks
+that ``apb_pready`` is 0 while ``presetn`` is low and at the first rising
+``pclk`` edge after it rises. No run checks the edges at which such a held
+access is taken and completes (the third and fourth rising edges in the
+specification's Clocks and resets section), and no run starts ``clk`` after
+``rst_n`` has risen (the limit on CORE_RESET in its APB registers section).
+Both statements come from reading the RTL.
+
 Twelve runs is the most the sign-off command takes, so the ``cases`` run took
 the place of a fourth ``random`` seed, and the REVISION tests of release 1.3
 stand in the ``config`` and ``resets`` runs.
